@@ -1,0 +1,218 @@
+Rosefinch-TMR design review
+===========================
+
+This table records the review of the plan and of the later changes to it. The
+review worked concrete cases through the plan and recomputed its budgets, and
+each row gives a fault with its failing case. Rows 1 to 11 come from the review
+of the first plan, rows 12 to 17 from the changes made since, and rows 18 to
+22 are weaknesses found while the budgets were derived again. No requirement
+was eased. A run named in the last column is a bench run, a project script or
+a sign-off check, as the plan's Verification section lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``bus_wait_n`` captured at the end of the first data phase cannot
+       stretch it. The port stage has already loaded the second data phase at
+       that edge, so the board sees D2 while it still stretches D1.
+     - high
+     - ``bus_wait_n`` is sampled at every bus edge, and a low sample at the edge
+       that starts a data-phase cycle repeats that phase. The port stage loads
+       the bus state machine's next outputs.
+     - ``bus`` (wait states before and in each data phase, against the model),
+       ``flag_phases`` (flag during a wait state)
+   * - 2
+     - Rotated segments of 418, 417, 416 and 414 flops, shifted 418 times by
+       one core gate, end displaced in source and target, and the displaced
+       pair outvotes the correct replica.
+     - high
+     - All four segments are exactly L long, with up to three padding flops.
+       L is written once and the replica checks it at elaboration.
+     - chains script, ``resync_a``, ``resync_b``, ``resync_c`` (a chain upset
+       in each)
+   * - 3
+     - The BIST read registers are on the memory clock, which is off during a
+       rotation. A chain through them is frozen and the source's state is
+       destroyed.
+     - high
+     - Every flop that is not on the core gate sits in the tail after the
+       rotation tap.
+     - chains script (clock gate of every rotated flop), resync runs
+   * - 4
+     - The SPI reset synchronizer needs SCK edges, and SCK runs only in a
+       frame. The first two bits after reset are lost and later bits are
+       decoded as commands.
+     - high
+     - The frame logic is reset asynchronously while ``spi_cs_n`` is high or
+       ``rst_n`` is low. The ``clk`` side drops a frame that was under way when
+       its reset ended.
+     - ``resets`` (``rst_n`` released before, during and after a frame, and
+       the first frame after reset)
+   * - 5
+     - Program load, replay and release switch between the BIST and functional
+       ports on consecutive memory edges, which the datasheet forbids. The
+       macro's model does not check it.
+     - high
+     - An idle memory edge on each side of every A_BIST_EN change, made by
+       holding A_MEN and A_BIST_MEN low.
+     - SRAM wrapper assertion, active in every bench run on RTL and netlists
+   * - 6
+     - An upset in the source's DSRAM during the copy, or in a source flop
+       during the rotation, is written into the target, and the two then
+       outvote the correct replica.
+     - medium
+     - The other healthy replica is read and compared during the copy (now a
+       repair by vote, row 14). Each replica's ``scan_in`` takes its own
+       majority of the three taps, through three separate gates per chain.
+     - ``repair_unrecoverable``. An upset raised during the rotation itself
+       cannot be made from the pins, because an injection runs its own
+       rotation. The run uses an upset already present in a healthy replica
+       when the rotation starts.
+   * - 7
+     - The forwarded clock kept running while the bus pins were held. About 700
+       edges reach the board, which takes a held address phase as the next
+       phase and writes to a wrong address.
+     - high
+     - ``bus_clk_out`` stops low from the stop edge and restarts in phase at
+       release. In the unrecoverable case the port stages load idle bus values
+       first.
+     - ``flag_phases`` (each bus phase and a wait state, the board model fails
+       on any spurious cycle), ``repair_unrecoverable``
+   * - 8
+     - The die width left out the bond pads and the seal ring. Two corners and
+       29 pads give 2,680 um, and 140 um more on each side are needed, so a
+       2,720 um die could not hold the replica row.
+     - high
+     - Die 2,960 um wide, core inset 360 um, core 2,240 um wide, replicas
+       700 um wide.
+     - floorplan script (outline derived from the pads), utilization script,
+       sign-off layout checks
+   * - 9
+     - Holding the bus clock gate open in resync made ``bus_clk`` 10 ns there,
+       and the GPIO, bus input and bus output paths missed their budgets by up
+       to 7 ns.
+     - high
+     - Only core-gate flops rotate, so ``bus_clk`` keeps 20 ns in resync. The
+       resync constraints are the functional ones with the rotation case
+       analysis.
+     - sign-off timing (slack, sdc) in resync mode at both levels
+   * - 10
+     - Cell area was undercounted. At 63.5 um² for the smallest scan flop,
+       5,400 flops alone take 342,900 um², so 500,000 um² for all cells was
+       short and the core at 52% could not hold the design.
+     - medium
+     - Estimate redone at about 584,000 um² of cells, core height about
+       1,073 um. The height is set from the first synthesis.
+     - first synthesis area, utilization script
+   * - 11
+     - The kit has no majority cell, so each voter takes two or three cells.
+       The forwarded edge's 5.7 ns had been subtracted from the bus output
+       budget instead of added.
+     - low
+     - Both corrected. The bus output path is about 8.8 ns against 17.4 ns.
+     - flat timing script (bus paths), sign-off port budgets
+   * - 12
+     - SRAM words that were never written differ between the replicas. The
+       first copy finds three different words and the first recovery after
+       reset is unrecoverable.
+     - high
+     - The BIST controller writes zeros into all six SRAMs after reset, within
+       1,040 cycles, before load, injection, the March test or ``run`` is
+       accepted.
+     - ``resync_a`` (first recovery after reset), ``resets`` (STATUS.ready and
+       the refused writes before it)
+   * - 13
+     - The capture refresh before release overwrote a capture register whose
+       sample the core had not yet used, so one input sample (read data or
+       ``bus_wait_n``) was lost.
+     - high
+     - Capture copies on the core gate take every sample at the next mid edge,
+       and the stop lets the core take that edge. The refresh is dropped. The
+       release bus edge samples the frozen pads in all three replicas.
+     - ``flag_phases`` (stop in each bus phase with read data in flight),
+       ``bus``, resync runs (traffic equal to the model)
+   * - 14
+     - One unnoticed SRAM upset in the source or the other healthy replica
+       makes the copy compare fail, so a resync, or an SPI resync used as a
+       scrub, becomes a full stop.
+     - medium
+     - Where the two differ, the target's old word is read and the word that
+       two of the three hold is written into the others. Only three different
+       words are unrecoverable. Each repair costs at most 8 cycles.
+     - ``repair_unrecoverable`` (latent upset in the source repaired, three
+       different words halted)
+   * - 15
+     - No timing mode covered the scan capture cycle between the SPI logic and
+       the ``clk`` logic. These paths are asynchronous in func, and shift with
+       ``scan_en`` held at 1 times only shift paths.
+     - medium
+     - Shift mode leaves ``scan_en`` free, so capture paths are timed at
+       25 MHz too.
+     - sign-off timing (slack, sdc) in shift mode
+   * - 16
+     - Chains stitched only in the layout do not exist in the RTL, so recovery
+       through the chains could not be simulated at RTL and resync could not be
+       tested before layout.
+     - high
+     - The chains are written in the RTL. Every flop of both levels is on a
+       chain and the bit order is one module's.
+     - ``resync_a``, ``resync_b``, ``resync_c`` on RTL and netlists, scan shift
+       script
+   * - 17
+     - The pipeline's last memory access can fall on the stop edge. Raising
+       A_BIST_EN at the next edge puts that access in the cycle before the
+       change.
+     - high
+     - Two idle edges before A_BIST_EN rises at a stop, one with it low and
+       one with it high. The count becomes 1,036 + L.
+     - SRAM wrapper assertion, ``flag_phases`` (memory access on the stop
+       edge), resync runs (RESYNC_CYCLES at most 1,036 + L)
+   * - 18
+     - If the release waits for the next mid edge after the last idle edge, an
+       odd L costs two more cycles and the recovery takes 1,037 + L.
+     - medium
+     - The release is registered at the first mid edge at or after the last
+       idle edge.
+     - resync runs (RESYNC_CYCLES at most 1,036 + L). The case shows only
+       when the built L is odd.
+   * - 19
+     - With L near its limit of 540, only three repaired words fit within
+       1,600 cycles, not twenty.
+     - medium
+     - None in the design. The plan states the count,
+       floor((1,600 − 1,036 − L) / 8), which is 21 at the estimated L of
+       about 390 and is fixed by the first synthesis.
+     - ``repair_unrecoverable`` measures the cost of one repaired word. A
+       recovery with many repaired words is not run.
+   * - 20
+     - A write kept only in the SPI frame logic is cleared when ``spi_cs_n``
+       rises before the ``clk`` side has taken it.
+     - medium
+     - The write holding register and the toggles are reset by the chip reset
+       only, not by ``spi_cs_n``.
+     - ``resets`` (``spi_cs_n`` rising in each ``clk`` cycle of the hand-over)
+   * - 21
+     - A GPIO or interrupt input that changes inside the capture window can be
+       taken differently by the three replicas, which then diverge. Changes on
+       several inputs at once can split two replicas and end unrecoverable.
+     - low
+     - None in the design. The inputs are specified synchronous, 9 ns against
+       the bus clock. A one-bit split is a single-replica disagreement that a
+       recovery repairs.
+     - sign-off port timing of ``gpio`` and ``irq``. The asynchronous case is
+       not simulated, since RTL simulation has no metastability.
+   * - 22
+     - The ISRAM's 7.25 ns is the Liberty's value at the smallest clock slew
+       and load. At 0.1 ns and 34 fF it is 7.37 ns, and the margin for the
+       A_DOUT wire and skew falls from 1.79 ns to about 1.66 ns.
+     - low
+     - None in the design. The instruction register stays at the macro's pin
+       edge and the A_DOUT wires are kept short.
+     - sign-off timing at the slow corner, flat timing script

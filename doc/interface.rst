@@ -1,0 +1,654 @@
+Rosefinch-TMR interface
+=======================
+
+Rosefinch-TMR runs one RV32 program in three lockstep replicas and shows the
+board a single controller. This note gives what can be seen at the chip's pins
+and registers: the pinout, the clocks and resets, the external bus, the
+processor's memory map and trap behaviour, the SPI register port, the recovery
+sequence as it appears at the pins, and test mode. A testbench must be able to
+check the chip from this note alone.
+
+Pinout
+------
+
+Seventy pads, 52 for signals and 18 for supplies. Signal order on each edge is
+the previous part's, so boards carry over.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Pads
+     - Direction
+     - Function
+   * - IOVSS, IOVDD
+     - supply
+     - 3.3 V I/O pair
+   * - ``bus_ad[0:7]``
+     - inout
+     - multiplexed address and data, low byte
+   * - VSS, VDD
+     - supply
+     - 1.2 V core pair
+   * - ``bus_ad[8:15]``
+     - inout
+     - multiplexed address and data, high byte
+   * - IOVSS, IOVDD
+     - supply
+     - second 3.3 V I/O pair
+   * - ``bus_ale``
+     - out
+     - address latch enable, high in both address phases
+   * - ``bus_oe_n``
+     - out
+     - read strobe, low in read data phases
+   * - ``bus_we_n``
+     - out
+     - write strobe, low in write data phases
+   * - ``bus_wait_n``
+     - in
+     - wait request from the board, low to stretch a data phase
+   * - ``bus_cs_n[0]``, ``bus_cs_n[1]``
+     - out
+     - chip selects of the two board regions
+   * - ``bus_clk_out``
+     - out
+     - forwarded bus clock, 50 MHz
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - Pads
+     - Direction
+     - Function
+   * - VSS, VDD
+     - supply
+     - core pair
+   * - ``clk``
+     - in
+     - 100 MHz core clock
+   * - ``rst_n``
+     - in
+     - chip reset, active low
+   * - IOVSS, IOVDD
+     - supply
+     - I/O pair
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - SPI register port, mode 0, up to 10 MHz
+   * - ``spi_miso``
+     - out
+     - SPI read data
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - Pads
+     - Direction
+     - Function
+   * - ``gpio[0:7]``
+     - inout
+     - general-purpose I/O; scan inputs and outputs in test mode
+   * - VSS, VDD
+     - supply
+     - core pair
+   * - ``gpio[8:15]``
+     - inout
+     - general-purpose I/O
+   * - IOVSS, IOVDD
+     - supply
+     - I/O pair
+   * - ``irq[0:3]``
+     - in
+     - interrupt requests, active high, level sensitive
+
+.. list-table:: East edge, south to north
+   :header-rows: 1
+
+   * - Pads
+     - Direction
+     - Function
+   * - ``test_mode``
+     - in
+     - manufacturing test, low in the mission
+   * - ``scan_en``
+     - in
+     - scan shift enable, read only in test mode
+   * - ``err``
+     - out
+     - error flag
+   * - VSS, VDD, IOVSS, IOVDD
+     - supply
+     - core and I/O pairs
+
+Board loads of up to 10 pF are allowed on every output.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Rate
+   * - ``clk``
+     - pad
+     - 100 MHz, 40 to 60% duty cycle
+   * - bus clock
+     - ``clk`` gated every second cycle
+     - 50 MHz; its rising edges are ``clk`` rising edges
+   * - ``bus_clk_out``
+     - divide-by-two register at its pad
+     - 50 MHz, rises with the internal bus clock, stops low during recovery
+   * - ``spi_sck``
+     - pad
+     - up to 10 MHz, asynchronous to ``clk``, runs only while ``spi_cs_n`` is low
+
+The board times the bus against ``bus_clk_out``: outputs are valid 8 ns before
+its rising edge, and inputs must be valid 9 ns after it (11 ns before the
+next one).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 50 ns (five ``clk`` cycles)
+     - Asserts at once and is released on the second ``clk`` edge after the pin
+       rises. Every register of the chip returns to its reset value, the SPI
+       frame logic included. The bus outputs go idle and ``bus_clk_out`` stops
+       low. The replicas stay stopped.
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - Clears the SPI frame logic (bit counter and shift register). Register
+       contents and a write already taken over by the core side are kept.
+
+After ``rst_n`` rises the chip writes zeros to all six SRAMs. STATUS.ready is
+set 1,031 ``clk`` cycles after the pin rises. Program load, fault injection, the March test and the ``run``
+bit are refused until STATUS.ready is set. SPI reads are served at once.
+
+The clock domain of ``clk`` accepts an SPI frame only if ``spi_cs_n`` was high
+at the first ``clk`` edge after ``rst_n`` rose, or went high later. A frame that
+was under way when ``rst_n`` rose is therefore dropped whole, and the first
+frame that starts after that edge is served normally.
+
+External bus
+------------
+
+The bus carries 32-bit word accesses in four bus cycles of 20 ns. Each cycle
+starts at a rising edge of ``bus_clk_out``.
+
+.. list-table:: Phases of an access
+   :header-rows: 1
+
+   * - Phase
+     - ``bus_ale``
+     - ``bus_cs_n[x]``
+     - ``bus_oe_n``
+     - ``bus_we_n``
+     - ``bus_ad``
+   * - idle
+     - 0
+     - 1
+     - 1
+     - 1
+     - not driven
+   * - A1
+     - 1
+     - 0
+     - 1
+     - 1
+     - address bits 31:16
+   * - A2
+     - 1
+     - 0
+     - 1
+     - 1
+     - address bits 15:0
+   * - D1, read
+     - 0
+     - 0
+     - 0
+     - 1
+     - not driven; the board returns data bits 15:0
+   * - D2, read
+     - 0
+     - 0
+     - 0
+     - 1
+     - not driven; the board returns data bits 31:16
+   * - D1, write
+     - 0
+     - 0
+     - 1
+     - 0
+     - write data bits 15:0
+   * - D2, write
+     - 0
+     - 0
+     - 1
+     - 0
+     - write data bits 31:16
+
+Only the selected chip select is low. Address bits 1:0 are always 0 on the bus.
+Every access is followed by at least one idle cycle.
+
+Read data of a data phase is sampled at the ``bus_clk_out`` edge that ends the
+phase's last cycle.
+
+Wait states. ``bus_wait_n`` is sampled at every rising edge of ``bus_clk_out``.
+When the sample taken at the edge that starts a data phase cycle is low, that
+phase is repeated in the next cycle. A board that needs an extra cycle in D1
+therefore drives ``bus_wait_n`` low during A2, and keeps it low during D1 for
+each further cycle. Samples taken at the start of A1, A2 or an idle cycle have
+no effect. There is no limit on the number of wait states.
+
+During recovery the chip stops ``bus_clk_out`` low and holds every bus output,
+so the board sees the current cycle stretched, never a new one (see Recovery).
+
+Processor
+---------
+
+Each replica is an RV32E processor (16 registers; RV32I when built with 32)
+with a minimal machine mode. It fetches only from its instruction SRAM and executes
+one instruction per cycle where no hazard stalls it.
+
+.. list-table:: Memory map
+   :header-rows: 1
+
+   * - Region
+     - Addresses
+     - Fetch
+     - Load
+     - Store
+   * - instruction SRAM, 1024 words
+     - ``0x0000_0000`` to ``0x0000_0FFF``
+     - yes
+     - access fault
+     - access fault
+   * - data SRAM, 512 words
+     - ``0x0001_0000`` to ``0x0001_07FF``
+     - access fault
+     - any size
+     - any size
+   * - I/O registers
+     - ``0x0002_0000`` to ``0x0002_000F``
+     - access fault
+     - any size
+     - word only
+   * - external, ``bus_cs_n[0]``
+     - ``0x1000_0000`` to ``0x1FFF_FFFF``
+     - access fault
+     - any size
+     - word only
+   * - external, ``bus_cs_n[1]``
+     - ``0x2000_0000`` to ``0x2FFF_FFFF``
+     - access fault
+     - any size
+     - word only
+   * - anything else
+     -
+     - access fault
+     - access fault
+     - access fault
+
+A byte or halfword load from the I/O or external regions reads the whole word
+and returns the addressed lanes. A byte or halfword store there raises a store
+access fault and makes no bus access. Misaligned loads and stores raise the
+misaligned exception of their kind, with no access.
+
+.. list-table:: I/O registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x0002_0000``
+     - GPIO_OUT
+     - RW
+     - 0
+     - output value of ``gpio[15:0]``
+   * - ``0x0002_0004``
+     - GPIO_OE
+     - RW
+     - 0
+     - output enable of ``gpio[15:0]``, 1 drives the pad
+   * - ``0x0002_0008``
+     - GPIO_IN
+     - RO
+     - 
+     - pad levels of ``gpio[15:0]``
+   * - ``0x0002_000C``
+     - IRQ_IN
+     - RO
+     - 
+     - levels of ``irq[3:0]`` in bits 3:0
+
+A write to GPIO_OUT or GPIO_OE reaches the pads at the start of the second bus
+cycle after the store retires at the latest. Inputs are sampled at
+``bus_clk_out`` edges, as on the bus.
+
+Traps. mtvec is direct only. Any CSR address not in the table below is an
+illegal instruction, and so is a write (CSRRW, or CSRRS and CSRRC with a
+non-zero source) to mhartid.
+
+.. list-table:: Machine CSRs
+   :header-rows: 1
+
+   * - CSR
+     - Address
+     - Writable bits
+     - Reads
+   * - mstatus
+     - 0x300
+     - 3 (MIE), 7 (MPIE)
+     - MPP (bits 12:11) reads 3
+   * - misa
+     - 0x301
+     - none, writes ignored
+     - ``0x4000_0010`` (RV32E), ``0x4000_0100`` (RV32I)
+   * - mie
+     - 0x304
+     - 19:16
+     -
+   * - mtvec
+     - 0x305
+     - 31:2
+     -
+   * - mscratch
+     - 0x340
+     - 31:0
+     -
+   * - mepc
+     - 0x341
+     - 31:2
+     -
+   * - mcause
+     - 0x342
+     - 31, 4:0
+     -
+   * - mtval
+     - 0x343
+     - none, writes ignored
+     - 0
+   * - mip
+     - 0x344
+     - none, writes ignored
+     - ``irq[3:0]`` in bits 19:16
+   * - mhartid
+     - 0xF14
+     - none
+     - 0 The
+four ``irq`` inputs appear in mip bits 19:16 and are enabled by mie bits 19:16
+and mstatus.MIE; ``irq[n]`` gives mcause ``0x8000_0010 + n``, and the lowest
+pending number is taken first. An interrupt is taken between instructions and
+mepc holds the next instruction to execute. Exceptions set mepc to the
+faulting instruction.
+
+.. list-table:: Exception causes
+   :header-rows: 1
+
+   * - mcause
+     - Cause
+   * - 0
+     - jump or branch target not word aligned
+   * - 1
+     - fetch outside the instruction SRAM
+   * - 2
+     - illegal instruction, unknown CSR, register above x15 in RV32E
+   * - 3
+     - EBREAK
+   * - 4, 6
+     - misaligned load, store
+   * - 5, 7
+     - load, store access fault
+   * - 11
+     - ECALL
+
+FENCE, FENCE.I and WFI execute as no-operations. ECALL, EBREAK, MRET and WFI
+must match their encodings exactly, and any other SYSTEM encoding with funct3
+0 is illegal. A CSR write takes effect for the next instruction. The irq
+levels in mip and IRQ_IN are the values sampled at the last ``bus_clk_out``
+edge. A store to GPIO_IN or IRQ_IN is ignored. Registers reset to zero, and
+the processor starts at address 0 when it is released after reset.
+
+SPI register port
+-----------------
+
+The port is an SPI slave in mode 0: ``spi_mosi`` is sampled on the rising edge
+of ``spi_sck``, and ``spi_miso`` changes on the rising edge and is sampled by
+the master on the next rising edge. The first bit on ``spi_miso`` is driven
+from the falling edge of ``spi_cs_n``.
+
+A frame is 48 rising edges of ``spi_sck``, most significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - ``spi_mosi``
+     - ``spi_miso``, sampled by the master at edges
+   * - 1 to 8
+     - command: bit 7 is 1 for a write, bits 6:0 the register address
+     - 0 at edges 1 to 16
+   * - 9 to 16
+     - turnaround, ignored
+     -
+   * - 17 to 48
+     - write data, bits 31 to 0
+     - read data, bits 31 to 0, at edges 17 to 48
+
+A read frame returns the register as read after edge 8. A write frame also
+returns that value, then writes the new one after edge 48. A frame with fewer
+than 48 edges writes nothing; edges after the 48th are ignored. ``spi_cs_n``
+must stay high for at least 100 ns between frames.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - ``0x5246_5431``
+     - identification
+   * - 0x01
+     - CONFIG
+     - RW
+     - 2
+     - bit 0 ``run``, bit 1 ``auto_resync``
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - bits 2:0 sequencer state, bits 5:4 last faulty replica (1 A, 2 B, 3 C),
+       bit 8 unrecoverable, bit 9 ready, bit 10 BIST busy, bit 11 replicas
+       running, bit 12 last write refused
+   * - 0x03, 0x04, 0x05
+     - MISMATCH_A, _B, _C
+     - RO, write clears
+     - 0
+     - disagreements of replica A, B or C counted as events, 16 bits,
+       saturating
+   * - 0x06
+     - RESYNC_CYCLES
+     - RO
+     - 0
+     - length of the last recovery in ``clk`` cycles
+   * - 0x07
+     - RESYNC_CMD
+     - WO
+     -
+     - bits 1:0 source, bits 5:4 target (1 A, 2 B, 3 C); a write starts a resync
+   * - 0x08
+     - BIST_CTRL
+     - RW
+     - 0
+     - write bit 0 to start a March test, bit 1 to zero all SRAMs; reads bit 0
+       busy, bit 1 done
+   * - 0x09
+     - BIST_RESULT
+     - RO
+     - 0
+     - bits 5:0 fail per macro, bit 8 a March test has completed
+   * - 0x0A to 0x0F
+     - BIST_FAIL_ADDR_0 to _5
+     - RO
+     - 0
+     - first failing word address of each macro in bits 9:0, bit 31 valid
+   * - 0x10
+     - LOAD_ADDR
+     - RW
+     - 0
+     - bits 9:0 word address, bit 16 macro (0 instruction, 1 data SRAM), bits
+       21:20 replica read back by LOAD_DATA (0 A, 1 B, 2 C)
+   * - 0x11
+     - LOAD_DATA
+     - RW
+     -
+     - a write stores the word at LOAD_ADDR in all three replicas and then
+       increments the address; a read returns the word at LOAD_ADDR from the
+       replica that LOAD_ADDR names
+   * - 0x12
+     - INJECT_ADDR
+     - RW
+     - 0
+     - SRAM: bits 9:0 word address, bits 20:16 bit number; chain: bits 9:0
+       rotation cycle, bits 17:16 chain
+   * - 0x13
+     - INJECT_CTRL
+     - WO
+     -
+     - bits 1:0 replica (1 A, 2 B, 3 C), bit 4 macro (0 instruction, 1 data),
+       bit 8 flips an SRAM bit, bit 9 flips a chain position
+   * - 0x14
+     - ERR_CLEAR
+     - WO
+     -
+     - bit 0 clears the unrecoverable state and ``err``
+   * - 0x15
+     - CHAIN_LENGTH
+     - RO
+     - L
+     - length of each rotated chain segment
+
+Macros are numbered 0 A instruction, 1 A data, 2 B instruction, 3 B data, 4 C
+instruction, 5 C data. Sequencer states are 0 idle, 1 stop, 2 copy, 3 rotate,
+4 replay, 5 release, 6 blank and 7 halted. Reads of unused addresses return 0
+and writes to them are ignored.
+
+Replicas, voting and recovery
+-----------------------------
+
+The bus and GPIO outputs of the three replicas meet in bitwise majority voters
+at the pads. A replica is outvoted when any of its voted bits differs from the
+majority. Each outvoted replica adds one to its MISMATCH counter when its
+disagreement starts.
+
+With ``auto_resync`` set, a disagreement of exactly one replica starts a
+recovery. The healthy replica that comes first in the order A, B, C is the
+source. The observable sequence is:
+
+- The bus cycle in progress is stretched: ``bus_clk_out`` stays low after its
+  next falling edge and every bus and GPIO output holds its value.
+- ``err`` is high from the second ``clk`` cycle after the disagreement until
+  release. A recovery started by RESYNC_CMD, and an injection, leave ``err``
+  low.
+- The faulty replica's SRAMs are copied from the source, its state is taken
+  from the majority of the three, and all three replicas are released together
+  on a bus clock edge. ``bus_clk_out`` restarts in phase, and the board sees the
+  stretched cycle end normally.
+- The whole sequence takes 1,036 + L ``clk`` cycles at most when no SRAM word
+  needs repair, where L is CHAIN_LENGTH. It must end within 1,600 cycles.
+  RESYNC_CYCLES holds the figure.
+- For two bus cycles after release new disagreements are ignored.
+
+During the copy the source is compared word by word with the other healthy
+replica. Where they differ, the faulty replica's old word decides: the word
+that two of the three hold is written into the third, so a single unnoticed
+SRAM upset in a healthy replica is repaired rather than copied. Each repaired
+word adds at most 8 cycles to the sequence.
+
+The recovery ends as unrecoverable, with ``err`` held high, the bus outputs
+idle and the replicas stopped, when two or three replicas disagree in one
+event, or when all three replicas hold different values in one SRAM word.
+ERR_CLEAR drops ``err`` and clears STATUS bit 8. The sequencer stays halted,
+and the replicas run again only after a reset.
+
+A write of RESYNC_CMD runs the same sequence with the given source and target.
+RESYNC_CYCLES of a RESYNC_CMD recovery counts from the accepting edge. A write
+of INJECT_CTRL stops the replicas the same way and flips one SRAM bit,
+or one chain position during a rotation, in the named replica, then releases
+them; the processor sees nothing of it until the flipped bit is used.
+
+Conflicts
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - SPI read during recovery, load or March test
+     - served at once
+   * - Write of ``run``, LOAD_DATA, BIST_CTRL, RESYNC_CMD or INJECT_CTRL while a
+       recovery, injection, load word or March test is in progress
+     - refused; STATUS bit 12 is set until the next accepted write
+   * - LOAD_DATA, BIST_CTRL or a SRAM read back while the replicas run
+     - refused; a refused read returns 0 and leaves STATUS bit 12 alone
+   * - Write of INJECT_ADDR while an injection runs
+     - takes effect for the next injection; the running one keeps the value
+       latched when it was accepted
+   * - RESYNC_CMD or INJECT_CTRL while the replicas are stopped, or with source
+       equal to target
+     - refused
+   * - Disagreement in the same cycle as an accepted RESYNC_CMD or INJECT_CTRL
+     - the disagreement wins and the command is refused
+   * - Disagreement during an injection
+     - cannot occur while the replicas are stopped; one caused by the injected
+       bit starts a normal recovery after the blanking time
+   * - Disagreement with ``auto_resync`` clear
+     - counted and shown on ``err``; the replicas keep running, even when two
+       replicas disagree
+   * - Clearing ``run`` while the replicas run
+     - they stop at the next bus clock edge, as in recovery
+   * - Setting ``run`` while the replicas are stopped and ready
+     - they are released on a bus clock edge, as in recovery
+
+Test mode
+---------
+
+With ``test_mode`` high every clock gate is open, the SPI logic runs on ``clk``,
+the reset synchronizers are bypassed so that ``rst_n`` acts directly, and six
+scan chains reach the GPIO pads. Shift runs at up to 25 MHz on ``clk`` while
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In
+     - Out
+     - Path
+   * - 0 to 3
+     - ``gpio[0]`` to ``gpio[3]``
+     - ``gpio[6]`` to ``gpio[9]``
+     - replica chain k in A, then B, then C
+   * - 4, 5
+     - ``gpio[4]``, ``gpio[5]``
+     - ``gpio[10]``, ``gpio[11]``
+     - shared logic
+
+In each replica, chain k starts with the L flip-flops of its rotated segment,
+followed by its tail. The bit order is the same in all three replicas.

@@ -1,0 +1,1148 @@
+Rosefinch-TMR design plan
+=========================
+
+Rosefinch-TMR is a radiation-tolerant spacecraft controller on IHP SG13G2 at
+100 MHz. Three identical RV32 replicas run one program in lockstep, each from
+its own instruction and data SRAM. Every output that the board sees comes from
+a port-stage register in each replica and passes through a bitwise majority
+voter straight into its pad, so a single upset is masked in the cycle it
+appears and is flagged one cycle later.
+
+A flag starts a recovery. We stop the three replicas on a bus clock boundary
+and freeze the board by stopping the forwarded clock low. We copy a healthy
+replica's SRAMs into the faulty one through the macros' BIST ports, rotate the
+scan chains of all three at 100 MHz through a per-replica majority, and release
+them together on a bus edge. The worst case is 1,036 + L cycles, where L is the
+length of a rotated chain segment, against a limit of 1,600.
+
+The board sees a 16-bit multiplexed bus at 50 MHz, 16 GPIOs, four interrupts,
+an SPI register port and an error pin. Pins, bus protocol, memory map and SPI
+registers are given in the Interface specification, which this plan follows.
+
+Levels and units
+----------------
+
+We harden the replica once and place it three times. Resync shifts state from
+one copy into another at 100 MHz, so all three need the same chain order and
+the same chain timing, which one layout gives by construction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contains
+     - Instances
+   * - ``replica``
+     - RV32 pipeline and trap unit, 1024x32 ISRAM
+       (RM_IHPSG13_1P_1024x32_c2_bm_bist), 512x32 DSRAM
+       (RM_IHPSG13_1P_512x32_c2_bm_bist), bus interface, I/O registers, port
+       stage, capture registers and copies, BIST read registers, four clock
+       gates, four scan chains
+     - ``u_replica_a``, ``u_replica_b``, ``u_replica_c``
+   * - ``rosefinch``
+     - 70 pads, voters and flags, input fan-out, rotation feed,
+       ``recovery_sequencer``, ``bist_controller``, ``spi_port`` and
+       ``spi_registers``, ``clock_reset_unit``, test control, two scan chains
+     - chip top
+
+SRAMs, clock gates, the SPI clock mux, synchronizers and pads sit behind
+wrappers (``sram_1024x32``, ``sram_512x32``, ``clock_gate``, ``clock_mux``,
+``sync_cell`` and one per pad type). The top instantiates ``replica`` without a
+parameter override, so the three copies are one netlist.
+
+Size and register count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate is 8,500 cells per replica and 4,000 shared, about 29,500 in all.
+The parameter ``NUM_REGS`` moves it most. It is 16 (RV32E) or 32 (RV32I), and
+we set its default at the first synthesis to the value whose replica cell count
+is nearest 8,500, provided that L stays at 540 or less. Both counts below come
+from that synthesis and are entered when it has run.
+
+.. list-table:: Register count, first synthesis
+   :header-rows: 1
+
+   * - ``NUM_REGS``
+     - Replica cells
+     - Core-gate flops C
+     - L = ceil(C / 4)
+     - Worst resync, 1,036 + L
+   * - 16
+     - first synthesis: to be entered
+     - first synthesis: to be entered
+     - first synthesis: to be entered
+     - first synthesis: to be entered
+   * - 32
+     - first synthesis: to be entered
+     - first synthesis: to be entered
+     - first synthesis: to be entered
+     - first synthesis: to be entered
+   * - chosen
+     - first synthesis: to be entered
+     -
+     -
+     -
+
+For planning we use the estimate of the architecture note (section Budgets) for
+32 registers, about 1,700 flops per replica of which about 1,550 are on the
+core gate, so L is about 390.
+Every figure below that depends on L says so.
+
+Replica
+-------
+
+Pipeline
+~~~~~~~~
+
+The SRAMs set the pipeline. At the slow corner the 1024x32 macro's Liberty
+gives A_DOUT 7.25 ns after A_CLK and the 512x32 macro 6.38 ns, at the smallest
+clock slew and load of its tables. A_DOUT may drive only 64 fF. With 5% derate
+the ISRAM read is 7.61 ns, and 0.3 ns of uncertainty and about 0.3 ns of setup
+for a scan flop leave under 1.8 ns of the 10 ns period for the A_DOUT wire and
+the skew between the memory gate and the core gate. No logic fits there, so
+read data is captured in a register beside the macro's pin edge and used one
+cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - next PC to the ISRAM address pins
+   * - F2
+     - ISRAM read, captured in the instruction register at the macro
+   * - D
+     - decode, register file read, bypass
+   * - E
+     - ALU, branch resolution, DSRAM address and store data
+   * - M
+     - DSRAM read, captured in the load register at the macro
+   * - W
+     - load alignment, sign extension, write back
+
+Full bypassing gives one instruction per cycle where no hazard stalls. The
+designers may move work between stages where placed timing asks for it, but the
+instruction and load registers stay at the macros. The core fetches only from
+the ISRAM. Loads and stores reach the DSRAM, the external bus and the I/O
+registers. The trap unit takes the four interrupts, ECALL, EBREAK, illegal
+instructions and the exceptions that the Interface specification lists
+(section Processor).
+
+Bus interface and port stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus state machine is core-gate logic on ``clk`` that acts only at bus edges
+(cycles with ``bus_phase`` high). A word takes four bus cycles (A1, A2, D1, D2),
+and the pipeline stalls for the whole access. ``bus_wait_n`` is sampled at every
+bus edge, and a low sample at the edge that starts a data-phase cycle repeats
+that phase in the next cycle. The state machine can act on a sample only at the
+next port-stage load, which is why the board drives the request one cycle ahead.
+
+Every voted bit leaves the replica from a port-stage flop on ``bus_clk`` behind
+the port gate. The port stage holds no state of its own. Each flop is reloaded
+at every bus edge from the state machine's next outputs, which depend on core
+flops only. With ``bus_idle`` high it loads idle bus values (``bus_ale`` 0,
+``bus_oe_n`` and ``bus_we_n`` 1, ``bus_cs_n`` 11, ``bus_ad_oe`` 0,
+``bus_ad_out`` 0) while GPIO outputs keep reloading from the GPIO registers. Its
+reset value is the idle bus with ``gpio_out`` and ``gpio_oe`` at 0. The port
+stage is held during recovery, so the pads keep their values, and it reloads
+from the resynced core at the release edge.
+
+Capture registers and capture copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus, GPIO and interrupt input is sampled at every bus edge by a capture
+register at the replica's pin, on ``bus_clk`` behind the bus gate. At the next
+mid edge (the ``clk`` edge that is not a bus edge) the core copies each capture
+register into a capture copy, which is a core-gate flop in a rotated segment.
+All core logic reads the copies only.
+
+The copies make the stop and the release exact without refreshing the capture
+registers:
+
+- At bus edge m − 1 the capture registers take their last sample.
+- At mid edge m, the core's last edge, the copies take that sample, so every
+  sample that the capture registers took has reached a copy before the core
+  stops.
+- After m the bus and port gates stay closed and ``bus_clk_out`` stays low, so
+  the board holds its outputs.
+- The copies are rotated with the rest of the core, so the faulty replica ends
+  with the majority's copies.
+- At the release bus edge r + 1 the capture registers of all three replicas
+  sample the frozen pads, which hold the values the board drove before the stop.
+  The copies take them at r + 2.
+
+The bus gate is therefore open only while ``run`` is high.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is a ``clock_gate`` wrapper around sg13g2_slgcp_1 (GATE is the
+enable, SCE is ``test_mode``). The latch takes its enable while the clock is
+low, so an enable that the top registers at edge t acts from edge t + 1 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Clocks
+   * - core
+     - ``clk``
+     - ``run | rotate``
+     - pipeline, register file, trap unit, bus state machine, I/O registers,
+       capture copies, held addresses, instruction and load registers
+   * - memory
+     - ``clk``
+     - ``run | bist_clk_en``
+     - A_CLK and A_BIST_CLK of both SRAMs, both BIST read registers
+   * - bus
+     - ``bus_clk``
+     - ``run``
+     - capture registers
+   * - port
+     - ``bus_clk``
+     - ``run | bus_idle``
+     - port stage
+
+Both clock pins of a macro take the memory gate's output because the macro's
+Liberty times A_DOUT from A_CLK alone. A read through the BIST port is timed
+only when both pins share one clock.
+
+SRAM pins and the BIST path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional pins are wired straight to the pipeline, and the BIST controller
+and sequencer reach a macro only through its BIST pins. No gate is added to the
+functional address, data or read-data paths. A_MEN is a control pin, so gating
+it with ``run`` adds nothing to those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Driven by
+   * - A_ADDR, A_DIN, A_BM
+     - pipeline, with the store byte mask expanded to bits
+   * - A_MEN
+     - pipeline request and ``run``
+   * - A_WEN, A_REN
+     - pipeline
+   * - A_DLY
+     - tied to 1, as the datasheet asks
+   * - A_CLK, A_BIST_CLK
+     - memory gate
+   * - A_BIST_EN
+     - ``bist_x_en``
+   * - A_BIST_ADDR
+     - held address while ``replay`` is high, else ``bist_x_addr``
+   * - A_BIST_MEN, A_BIST_REN
+     - ``bist_x_men`` or ``bist_x_ren``, each ORed with ``replay``
+   * - A_BIST_WEN
+     - ``bist_x_wen`` and not ``replay``
+   * - A_BIST_DIN
+     - ``bist_x_din``
+   * - A_BIST_BM
+     - tied to all ones
+
+A 32-bit BIST read register beside each macro takes A_DOUT at every memory edge
+and drives ``bist_x_dout``, so BIST and copy reads never touch the pipeline's
+registers.
+
+The datasheet allows no read or write in the cycle before and the cycle after
+A_BIST_EN changes. Every change therefore has an idle memory edge on each side,
+with A_MEN and A_BIST_MEN low. A_DOUT holds through idle edges. The pipeline's
+last memory access can fall on the stop edge itself, so a stop raises
+A_BIST_EN only after two idle edges, one with A_BIST_EN still low and one with
+it high. The SRAM wrappers hold an assertion that fails on any access, through
+either port, at a memory edge next to a change of A_BIST_EN. The behavioural
+model of the macro does not check the rule, so the assertion is the only check.
+
+Replay
+~~~~~~
+
+A copy reads the source's macros through their BIST ports, which changes their
+A_DOUT. At the stop the pipeline may have issued an ISRAM or DSRAM read whose
+data is not yet captured. The replica holds the address of the last ISRAM read
+(the F2 fetch address) and of the last DSRAM read (the M-stage load address) in
+core-gate flops, which are rotated. For one cycle before release, ``replay``
+re-reads both addresses through the BIST ports of all three replicas. A_DOUT
+holds through the idle edges that follow, so the instruction and load registers
+of all three see the same data at the first edge after release.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are written in the RTL, not stitched by the layout flow. The
+testbench must run recovery through the chains on RTL and on every netlist, so
+the rotation path has to exist in the RTL. Every flop of both levels is on a
+chain, and the bit order is the RTL's and is the same in the three replicas
+because they are one module. Synthesis maps the shift mux into the scan flop.
+
+Each replica has four chains. Chain k runs from ``scan_in[k]`` through a rotated
+segment of exactly L flops to ``rot_out[k]`` (the Q of its last rotated flop),
+then through a tail to ``scan_out[k]``.
+
+- Every core-gate flop is in exactly one rotated segment, and every flop in a
+  rotated segment is on the core gate.
+- Every other flop (port stage, capture registers, BIST read registers) is in a
+  tail. These are off during a rotation, so the tails hold.
+- All four segments have exactly L = ceil(C / 4) flops, where C is the
+  core-gate flop count. One core gate shifts them together, so a shorter segment
+  would end displaced. Up to three padding flops are added to reach equal
+  lengths, and for no other reason.
+- The shift select of every chain mux in the replica is ``scan_en | rotate``.
+- Every flop has an asynchronous reset, the register file included, so all
+  three replicas start from identical state.
+
+L is written once as ``localparam ROTATE_LENGTH`` in ``chain_length.vh``, which
+the replica and the top both include. The replica checks at elaboration that its
+own segment lengths equal it, and the SPI register CHAIN_LENGTH reads it.
+
+Replica ports
+~~~~~~~~~~~~~
+
+The module header keeps this order. ``x`` stands for ``i`` (ISRAM, 10 address
+bits) and ``d`` (DSRAM, 9 address bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 100 MHz core clock
+   * - ``bus_clk``
+     - in
+     - 1
+     - bus clock from the top's gate, one ``clk`` pulse every second cycle
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset, active low, from the top's synchronizer
+   * - ``test_mode``
+     - in
+     - 1
+     - forces the four gates open
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, already gated with ``test_mode`` by the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - chain input, chain output at the end of each tail
+   * - ``rot_out``
+     - out
+     - 4
+     - rotation taps
+   * - ``run``
+     - in
+     - 1
+     - opens core, memory, bus and port gates
+   * - ``rotate``
+     - in
+     - 1
+     - opens the core gate, every chain mux selects its scan input
+   * - ``replay``
+     - in
+     - 1
+     - re-read of the held fetch and load addresses at the edge that ends it
+   * - ``bus_phase``
+     - in
+     - 1
+     - high in each ``clk`` cycle that ends on a bus edge
+   * - ``bus_idle``
+     - in
+     - 1
+     - opens the port gate, port stage loads idle bus values
+   * - ``bus_ad_out``, ``bus_ad_oe``
+     - out
+     - 16 each
+     - port stage, one enable per pad
+   * - ``bus_ale``, ``bus_oe_n``, ``bus_we_n``
+     - out
+     - 1 each
+     - port stage
+   * - ``bus_cs_n``
+     - out
+     - 2
+     - port stage
+   * - ``bus_ad_in``
+     - in
+     - 16
+     - capture registers
+   * - ``bus_wait_n``
+     - in
+     - 1
+     - capture register
+   * - ``gpio_out``, ``gpio_oe``
+     - out
+     - 16 each
+     - port stage
+   * - ``gpio_in``
+     - in
+     - 16
+     - capture registers
+   * - ``irq_in``
+     - in
+     - 4
+     - capture registers
+   * - ``bist_clk_en``
+     - in
+     - 1
+     - opens the memory gate while ``run`` is low
+   * - ``bist_x_en``, ``bist_x_men``, ``bist_x_wen``, ``bist_x_ren``
+     - in
+     - 1 each
+     - A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+   * - ``bist_x_addr``
+     - in
+     - 10 or 9
+     - A_BIST_ADDR
+   * - ``bist_x_din``
+     - in
+     - 32
+     - A_BIST_DIN
+   * - ``bist_x_dout``
+     - out
+     - 32
+     - BIST read register
+
+The ISRAM group (``bist_i_*``) comes before the DSRAM group (``bist_d_*``).
+
+Shared logic
+------------
+
+Voters and flags
+~~~~~~~~~~~~~~~~
+
+Each voted bit has one majority function of the three port-stage outputs
+driving its pad cell directly. The kit has no majority cell, so each voter takes
+two or three cells. The voted bits are ``bus_ad`` data and enable (16 + 16),
+``bus_ale``, ``bus_oe_n``, ``bus_we_n``, ``bus_cs_n[1:0]`` and ``gpio`` data and
+enable (16 + 16), 69 in all.
+
+A replica is outvoted on a bit when it differs from the majority. The outvoted
+terms are ORed per replica into three flag registers on ``clk`` at the top.
+Port-stage outputs change only after bus edges, so a flag is always loaded at
+the mid edge that follows. The flags feed the sequencer, the three mismatch
+counters (one count when a replica's disagreement starts) and the ``err``
+register, which rises one cycle after a flag and stays high as the Interface
+specification describes (section Replicas, voting and recovery). The test-mode muxes for scan out
+sit ahead of the voters on all three inputs, so the voters see three equal
+values in test mode.
+
+Input fan-out and rotation feed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bus, GPIO and interrupt input pad drives the capture registers of all
+three replicas with no top register in between. Buffers on these nets are
+allowed.
+
+Each replica's ``scan_in[k]`` takes its own majority of the three
+``rot_out[k]``, XORed with that replica's injection bit. There are three
+separate majority gates per chain, so one upset gate touches one replica. In
+test mode ``scan_in[k]`` takes the previous element of manufacturing chain k.
+
+Recovery sequencer
+~~~~~~~~~~~~~~~~~~
+
+The sequencer's states are idle, stop, copy, rotate, replay, release, blank and
+halted (STATUS codes 0 to 7). A flag with exactly one outvoted replica F starts
+a recovery while ``auto_resync`` is set. The source H is the first healthy
+replica in the order A, B, C, and G is the other healthy one. An SPI resync
+command runs the same sequence with a named source and target.
+
+The sequence below counts ``clk`` edges. Edge n ends cycle n. The disagreement
+appears in cycle 0, right after a bus edge, so the flag register loads at mid
+edge 0 and edge 1 is a bus edge. Bus edges are the odd ones.
+
+.. list-table:: Recovery from a flag, cycle by cycle
+   :header-rows: 1
+
+   * - Edge
+     - State after it
+     - Action
+   * - 0
+     - idle
+     - the flag registers load the disagreement
+   * - 1
+     - stop
+     - ``err`` rises. Last edge of the bus and port gates, last rising edge of
+       ``bus_clk_out``
+   * - 2 (m)
+     - stop
+     - last core edge. Capture copies load. ``run`` ← 0,
+       ``forward_enable`` ← 0, ``bist_clk_en`` ← 1. ``bus_clk_out`` falls and
+       stays low. The pipeline's last memory access may fall here
+   * - 3
+     - stop
+     - idle memory edge with A_BIST_EN low. ``bist_x_en`` ← 1 on both macros of
+       all three replicas
+   * - 4
+     - copy
+     - idle memory edge with A_BIST_EN high
+   * - 5 to 1,030
+     - copy
+     - 1,026 copy edges. H and G are read at the same address on edges 5 to
+       1,028 (ISRAM words 0 to 1,023, DSRAM words 0 to 511 in parallel). Two
+       edges after each read, F's BIST port writes H's read register and the
+       top compares H's and G's. At 1,030 ``bist_clk_en`` ← 0 and
+       ``rotate`` ← 1
+   * - 1,031 to 1,030 + L
+     - rotate
+     - L core edges shift every chain by one. ``rotate`` ← 0 and
+       ``bist_clk_en`` ← 1 and ``replay`` ← 1 at the last of them
+   * - 1,031 + L
+     - replay
+     - replay read in all three replicas
+   * - 1,032 + L
+     - replay
+     - idle edge with A_BIST_EN high. ``bist_x_en`` ← 0
+   * - 1,033 + L (i)
+     - release
+     - idle edge with A_BIST_EN low. ``bist_clk_en`` ← 0
+   * - r
+     - release
+     - first mid edge at or after i (r = i for odd L, i + 1 for even L).
+       ``run`` ← 1, ``forward_enable`` ← 1
+   * - r + 1
+     - blank
+     - bus edge, the first edge of every gate. ``bus_clk_out`` rises, the
+       capture registers sample the frozen pads and the port stages reload.
+       ``err`` falls
+   * - r + 2 to r + 4
+     - blank
+     - flags ignored for two bus cycles (edges r + 1 to r + 4), then idle
+
+The recovery takes r + 2 cycles, counted from the disagreement's cycle to the
+release edge. That is 1,035 + L for odd L and 1,036 + L for even L, so at most
+1,036 + L. RESYNC_CYCLES holds this count. At the pins it equals the number of
+``clk`` edges from the rise of ``err`` to the restart of ``bus_clk_out``, plus
+two, and the bench checks that relation.
+
+Note that the release must be allowed on the idle edge i itself when i is a mid
+edge. Waiting for the next mid edge after i would cost two more cycles for odd
+L and break the 1,036 + L bound.
+
+Copy repair by vote
+~~~~~~~~~~~~~~~~~~~
+
+The copy compares H with G word by word. Where they differ, a single
+unnoticed SRAM upset in H or G must not turn a recovery, or an SPI resync used
+as a scrub, into a full stop. The stream of that macro pauses, F's old word at
+that address is read through F's BIST port, and the word that two of the three
+hold is written into every replica that differs from it (H or G, and F). The
+stream then resumes at the next address. Only when all three words differ is
+the event unrecoverable.
+
+A repaired word costs at most 8 cycles. The DSRAM stream finishes 512 edges
+before the ISRAM stream, so a repair there costs nothing until its pauses add
+up to more than that, and we count every repair as if it fell in the ISRAM
+stream. The number of repaired words that still fits in 1,600 cycles is
+floor((1,600 − 1,036 − L) / 8). That is 21 at the estimated L of about 390 and
+only 3 at the limit L = 540, so the count follows the first synthesis. The cost
+as built is measured in the repair run (see Verification).
+
+Unrecoverable events
+~~~~~~~~~~~~~~~~~~~~
+
+Two or three replicas outvoted in one event, or three different words in one
+SRAM address during a copy, are unrecoverable. While the replicas run, the
+sequencer registers ``run`` ← 0, ``forward_enable`` ← 0 and ``bus_idle`` ← 1 at
+the first mid edge, so the port gate passes the next bus edge and all three port
+stages load idle bus values. When the fault is found during a copy the replicas
+are already stopped, and only ``bus_idle`` ← 1 is needed. The sequencer then
+enters halted with ``bus_idle`` high and ``err`` high. ERR_CLEAR drops ``err``,
+and the replicas run again only after a reset.
+
+Other sequences
+~~~~~~~~~~~~~~~
+
+The same steps, in the order of the table above, serve the other sequences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Steps
+   * - start after reset (``run`` set, ready, memories loaded)
+     - A_BIST_EN rise with its two idle edges (the replicas are already
+       stopped), replay, the two idle edges of the fall, release
+   * - stop by clearing ``run``
+     - the stop edge m, then ``bist_clk_en`` ← 0
+   * - SRAM fault injection
+     - stop and the A_BIST_EN rise, read F's word through its BIST port, write
+       it back with one bit inverted, replay, fall, release, blank
+   * - chain fault injection
+     - stop and the A_BIST_EN rise, rotation with F's ``scan_in[k]`` inverted
+       in the chosen cycle, replay, fall, release, blank
+
+BIST controller
+~~~~~~~~~~~~~~~
+
+One controller drives the BIST pins of all six macros, in parallel, at
+100 MHz. Its address and data drivers serve, in order of priority, the
+sequencer's copy and repair, then SPI requests.
+
+- Memory clear after reset. It writes zeros into every word of all six SRAMs
+  before program load, injection, the March test or ``run`` is accepted. A copy
+  compares whole macros, and unwritten words would differ between replicas.
+- March C− on request (BIST_CTRL bit 0) on all six macros in parallel. It
+  reports a fail bit and the first failing word address per macro. The test
+  ends with ⇕(r0), so it leaves the macros zeroed.
+- Zeroing on request (BIST_CTRL bit 1), the same pass as the clear after reset.
+- Program load. A LOAD_DATA write stores one word at the same address in all
+  three replicas and increments LOAD_ADDR.
+- Read back. A LOAD_DATA read returns the word at LOAD_ADDR from the named
+  replica, through its BIST read register.
+- SRAM injection, the read and inverted write-back of one word in F.
+
+Every access is made with the replicas stopped, and every A_BIST_EN change gets
+its idle edges.
+
+SPI port
+~~~~~~~~
+
+The frame logic (bit counter, shift register and MISO register) runs on
+``spi_sck`` and is held in asynchronous reset while ``spi_cs_n`` is high or the
+chip reset is asserted. ``spi_sck`` runs only inside a frame, and the reset is
+released at the falling edge of ``spi_cs_n`` while SCK is low, half a period
+before its first rising edge, so no synchronizer on ``spi_sck`` is needed.
+``spi_mosi`` is sampled on rising edges. ``spi_miso`` changes on rising edges
+and is 0 from the falling edge of ``spi_cs_n`` until the read data starts.
+
+Transfers between the SPI domain and ``clk`` use a toggle and held data in each
+direction:
+
+- Read. After edge 8 the SPI side holds the address and flips a read toggle.
+  The ``clk`` side sees it through a ``sync_cell``, reads the register and
+  loads a read holding register within five ``clk`` cycles. The SPI side loads
+  that register into its shift register at edge 16, eight SCK periods (800 ns
+  at 10 MHz) after the request, so the data has been still for over 700 ns.
+- Write. At edge 48 the SPI side loads the address and data into a write
+  holding register and flips a write toggle. The ``clk`` side sees the toggle
+  through a ``sync_cell`` and takes the held data, which cannot change before
+  edge 48 of the next frame.
+
+The toggles and the write holding register are reset by the chip reset only,
+not by ``spi_cs_n``. A write whose frame ends just before ``spi_cs_n`` rises is
+thus still taken over by the ``clk`` side.
+
+The ``clk`` side keeps an armed bit, cleared by reset and set from then on once
+its synchronized ``spi_cs_n`` is high. Toggles that arrive while it is clear are
+consumed and ignored, so a frame that was under way when the reset ended is
+dropped whole. Its read returns the holding register's reset value, 0. The next
+frame is served normally.
+
+Clock and reset unit
+~~~~~~~~~~~~~~~~~~~~
+
+- Reset synchronizer. A ``sync_cell`` asserts the ``clk`` domain reset at once
+  and releases it on the second ``clk`` edge after ``rst_n`` rises. It is
+  bypassed in test mode.
+- ``bus_tick``, a ``clk`` register that is high in the cycle before each bus
+  edge. It goes to the replicas as ``bus_phase``.
+- The bus clock gate, a ``clock_gate`` with GATE = ``bus_tick`` and
+  SCE = ``test_mode``. Its output ``bus_clk`` is ``clk`` with every second pulse
+  removed, so its rising edges are ``clk`` rising edges.
+- The forwarded clock register ``bus_clk_out_q <= bus_tick & forward_enable``,
+  placed at the ``bus_clk_out`` pad. It rises with ``bus_clk``, falls one
+  ``clk`` cycle later and stays low while ``forward_enable`` is low.
+
+Test control and chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` forces every clock gate open, clocks the SPI domain from ``clk``
+through ``clock_mux``, bypasses the reset synchronizers so that ``rst_n`` acts
+directly, and routes six chains to the GPIO pads. In test mode the SPI frame
+reset comes from ``rst_n`` alone, so that scan controls it like every other
+reset. The top's shift select, and the ``scan_en`` given to the replicas, is
+``test_mode & scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In
+     - Out
+     - Path
+     - Length
+   * - 0 to 3
+     - ``gpio[0]`` to ``gpio[3]``
+     - ``gpio[6]`` to ``gpio[9]``
+     - replica chain k in A, then B, then C
+     - 3 × (L + tail k)
+   * - 4, 5
+     - ``gpio[4]``, ``gpio[5]``
+     - ``gpio[10]``, ``gpio[11]``
+     - every flop of the shared logic
+     - set by the RTL
+
+In test mode ``gpio[11:6]`` drive the chain outputs and ``gpio[5:0]`` are
+inputs. Shift runs at 25 MHz on ``clk``.
+
+Clocks and modes
+----------------
+
+.. list-table:: SDC clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func
+     - resync
+     - shift
+   * - ``clk``
+     - ``clk`` pad
+     - 10 ns
+     - 10 ns
+     - 40 ns
+   * - ``bus_clk``
+     - generated on the bus gate's output, edges 1, 2 and 5 of ``clk``
+     - 20 ns, 5 ns high
+     - 20 ns, 5 ns high
+     - gate open, ``clk`` passes
+   * - ``bus_clk_out``
+     - generated on the ``bus_clk_out`` port, edges 1, 3 and 5 of ``clk``
+     - 20 ns, 10 ns high
+     - 20 ns, 10 ns high
+     - not defined
+   * - ``spi_sck``
+     - ``spi_sck`` pad
+     - 100 ns, asynchronous to ``clk``
+     - 100 ns
+     - not defined, the SPI domain runs on ``clk``
+
+- func is the mission mode, at-speed BIST included. Case analysis holds
+  ``test_mode`` and ``rotate`` at 0.
+- resync times the rotation at 100 MHz. Case analysis sets ``rotate`` to 1, so
+  the chain muxes take the rotation path. Only core-gate flops rotate, so
+  ``bus_clk`` keeps 20 ns and every port budget holds as in func.
+- shift sets ``test_mode`` to 1 and leaves ``scan_en`` free. Both shift and
+  capture cycles are then timed at 25 MHz, including capture paths between the
+  SPI logic and the ``clk`` logic, which are asynchronous in the mission and
+  timed in no other mode.
+
+The replica's own SDC has ``clk`` and ``bus_clk`` on its pins in the same three
+modes, with ``bus_clk`` 20 ns, 5 ns high and aligned with ``clk``. Uncertainty
+is 0.3 ns for setup and 0.05 ns for hold on every clock in every mode. We apply
+5% derates, early and late, on cells and nets at every corner. Port budgets of
+the requirements hold in func and resync, at the slow corner (1.08 V, 125 °C)
+for setup and at the slow and fast corners for hold.
+
+.. list-table:: Paths between clocks
+   :header-rows: 1
+
+   * - From
+     - To
+     - How
+   * - ``bus_clk``
+     - ``clk``
+     - synchronous, one ``clk`` period (port stage to flag registers, capture
+       registers to capture copies)
+   * - ``clk``
+     - ``bus_clk``
+     - synchronous, one ``clk`` period (state machine's next outputs to the
+       port stage)
+   * - ``spi_sck``
+     - ``clk``
+     - toggles through ``sync_cell``, held data sampled only after its toggle
+       is seen. The data paths get ``set_max_delay -ignore_clock_latency`` of
+       10 ns and no hold check
+   * - ``clk``
+     - ``spi_sck``
+     - read holding register, loaded over 700 ns before the SPI side uses it.
+       Same bound of 10 ns
+   * - ``rst_n``, ``spi_cs_n`` pads
+     - ``clk``
+     - ``sync_cell`` (reset synchronizer, ``spi_cs_n`` level for the armed bit)
+   * - ``spi_cs_n`` pad
+     - ``spi_sck``
+     - asynchronous reset of the frame logic, timed as an SPI input with its
+       recovery check against the first rising SCK edge
+
+GPIO and interrupt inputs are timed against the bus clock. An input that
+changes inside a capture register's setup window can be taken differently by
+the three replicas. The replicas then diverge and a later disagreement starts a
+recovery, so the board must keep these inputs to their 9 ns budget.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n`` low
+     - 50 ns (five ``clk`` cycles)
+     - every flop of both levels, the SPI frame logic, toggles and holding
+       registers included. Bus outputs go idle, ``bus_clk_out`` stops low,
+       ``err`` is 0, the replicas are stopped
+     - SRAM contents (cleared afterwards, see below)
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - the SPI frame logic (bit counter, shift register, MISO register)
+     - every register, the toggles, the write holding register and a write
+       already sent to the ``clk`` side
+
+Every flop has an asynchronous reset, so assertion acts at once. The 50 ns of
+``rst_n`` cover the reset tree's insertion delay and pulse width with a wide
+margin. The ``clk`` domain leaves reset on the second ``clk`` edge after
+``rst_n`` rises. The 100 ns of ``spi_cs_n`` are ten ``clk`` cycles, so the
+two-flop synchronizer of the armed bit sees every high interval.
+
+No port takes a transfer while the logic behind it is in reset. During
+``rst_n`` the frame logic is held in reset and the bus is idle. After ``rst_n``
+the SPI port serves no frame until the armed bit is set.
+
+After reset the BIST controller clears all six SRAMs. The access rules need
+1,030 edges from the rise of ``rst_n``: two for the reset synchronizer, two idle
+edges for the A_BIST_EN rise, 1,024 write edges (the DSRAM's 512 in parallel)
+and two idle edges for the fall. STATUS.ready is set at most 1,040 cycles after
+``rst_n`` rises, as the Interface specification states. Until then writes of
+``run``, LOAD_DATA, BIST_CTRL, RESYNC_CMD and INJECT_CTRL are refused, and SPI
+reads are served. The replicas stay stopped until the program is loaded and
+``run`` is set.
+
+In test mode the synchronizers are bypassed and ``rst_n`` resets every flop
+directly, the SPI frame logic included.
+
+Budgets
+-------
+
+Die and core
+~~~~~~~~~~~~
+
+The south row sets the die width. Two 180 um corner cells and 29 pads of 80 um
+give 2 × 180 + 29 × 80 = 2,680 um. The 70 um bond pads outside the pad cells and
+the seal ring add 140 um on each side, so the die is 2,680 + 2 × 140 = 2,960 um
+wide.
+
+The core sits 360 um inside the die edge (140 um of bond pad and seal ring,
+180 um of pad, 40 um of core ring and clearance). It is
+2,960 − 2 × 360 = 2,240 um wide.
+
+The core height comes from 52% utilization, counted as standard-cell and SRAM
+area over core area::
+
+   H_core = (A_cells + A_SRAM) / (0.52 × 2,240 um)
+   H_die  = H_core + 2 × 360 um
+
+A_SRAM is fixed by the macros' LEF outlines, 416.64 × 336.46 um and
+416.64 × 191.34 um, so 3 × (140,184 + 79,720) = 659,713 um².
+
+.. list-table:: Core height, first synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - A_cells, standard cells of all levels
+     - 583,900 um² (5,400 scan flops at 63.5 um², 24,100 cells at 10 um²)
+     - first synthesis: to be entered
+   * - A_SRAM
+     - 659,713 um²
+     - 659,713 um²
+   * - H_core
+     - 1,073 um
+     - first synthesis: to be entered
+   * - die
+     - 2,960 × 1,793 um
+     - first synthesis: to be entered
+
+Replica blocks and strips
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core height is split into a 90 um south strip for the shared logic, the
+replica row and a 30 um north strip for the GPIO and interrupt voters. The
+replicas are therefore H_core − 120 um tall, 950 um at the estimate, and 700 um
+wide. Three blocks and two 40 um gaps take 2,180 um of the 2,240 um core,
+leaving 30 um at each end. The gaps are 10 um over the 30 um that keeps one
+particle track to one replica.
+
+In the replica the SRAM stack is 416.64 um wide and
+336.46 + 40 + 191.34 = 567.8 um tall. At the estimate a replica holds
+219,904 um² of SRAM and about 176,000 um² of cells (1,700 flops at 63.5 um²,
+6,800 cells at 10 um²), 60% of its 665,000 um². The block outline follows the
+first synthesis with the core.
+
+Top-level signals stay on Metal1 to Metal5 and never cross a replica, so they
+run in the strips and the gaps. The busiest cut of the south strip is the one
+between two replicas, which carries one replica's BIST buses (about 160 nets),
+its rotation nets (8), voter inputs of bus bits whose pads lie beyond the cut
+(about 60) and the bus inputs (17), about 250 nets. The strip has
+90 / 0.42 = 214 tracks on each of Metal3 and Metal5, about 430 together, before
+the Metal5 straps. This is an estimate, and global routing of the top decides
+it.
+
+Bus output
+~~~~~~~~~~
+
+The forwarded edge reaches its pin about 5.7 ns after the internal edge (tree
+1.0, register 0.4, 16 mA pad into 10 pF 4.3). Data launched by ``bus_clk`` at
+the port stage must be valid 8 ns before the next forwarded edge, so it is due
+at its pin 20 + 5.7 − 8 − 0.3 = 17.4 ns after the internal edge.
+
+.. list-table:: Bus output path, estimate
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - port stage clock latency
+     - 1.5
+   * - port stage clock to Q
+     - 0.5
+   * - replica edge
+     - 0.5
+   * - top route, up to 2 mm
+     - 1.5
+   * - voter
+     - 0.5
+   * - output pad into 10 pF
+     - 4.3
+   * - total, against 17.4
+     - 8.8
+
+For hold the same data must reach its pin after the forwarded edge of the
+launching cycle. Both paths end in a pad of about 4.3 ns. Before the pad the
+data takes 4.5 ns on the longest route and about 3.2 ns on the shortest,
+against 1.4 ns for the forwarded clock, so about 1.8 ns of hold margin remain at
+the slow corner (an estimate, less at the fast corner). Extra latency in the
+forwarded clock's tree gives the output budget that time and takes it from the
+input budget.
+
+Bus input
+~~~~~~~~~
+
+Data reaches its pad 5.7 + 9 = 14.7 ns after the internal edge. The input pad
+(about 1 ns), up to 2 mm of route (1.5 ns) and the replica edge (0.5 ns) bring
+it to the farthest capture register at about 17.7 ns. It is captured at 20 ns
+plus the capture register's clock latency (about 1.5 ns), less 0.3 ns of setup
+and 0.3 ns of uncertainty, so about 3.2 ns remain. This is the tighter of the
+two bus budgets, and each nanosecond of extra latency at the forwarded clock
+register is taken from it.
+
+GPIO and interrupts
+~~~~~~~~~~~~~~~~~~~
+
+GPIO and interrupts are timed against the bus clock, 9 ns each way. A GPIO
+output follows the bus output path (8.8 ns) against 20 − 9 − 0.3 = 10.7 ns,
+so about 1.9 ns remain for the longest north-strip route, from replica C to
+``gpio[0]``. A GPIO or interrupt input arrives at about 9 + 1 + 1.5 + 0.5 = 12 ns
+against about 20.9 ns. The output is the tight one.
+
+SPI
+~~~
+
+The output budget is 45 ns of 100 ns. A launch on the falling SCK edge would
+leave 5 ns for SCK pad, tree, register and a MISO pad into 10 pF (about 7 ns),
+so MISO changes on the rising edge and the master samples it one period later,
+with 55 ns available. The first bit is driven from the falling edge of
+``spi_cs_n``. The input budget of 40 ns leaves about 60 ns for MOSI. With a
+minimum input delay of 0, the MOSI and ``spi_cs_n`` paths must be longer than
+the SCK tree for hold, so we expect hold buffers there.
+
+SRAM read
+~~~~~~~~~
+
+.. list-table:: ISRAM read to the instruction register
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - A_CLK to A_DOUT, slow Liberty at its smallest slew and load
+     - 7.25
+   * - with 5% derate
+     - 7.61
+   * - uncertainty
+     - 0.3
+   * - setup of the scan flop, slow Liberty, about
+     - 0.3
+   * - left for the A_DOUT wire and gate-to-gate skew
+     - 1.79
+
+At 0.1 ns of clock slew and 34 fF the Liberty gives 7.37 ns, 7.74 ns derated,
+and the margin falls to about 1.66 ns. The DSRAM (6.38 ns, 6.70 ns derated)
+leaves about 2.7 ns. The memory gate and the core gate are separate branches of
+the ``clk`` tree, so their skew counts here.
+
+Paths between replicas
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rotation feed (``rot_out`` of one replica through a majority and an XOR to
+``scan_in`` of another), the copy data (H's BIST read register to F's
+A_BIST_DIN) and the compare of H with G run from one replica to another in one
+``clk`` period. From replica A to replica C the route is about 1.5 mm. We
+estimate each at about 5 ns of the 10 ns (register 0.5, edges 1.0, route 2.0,
+gates 0.7, setup 0.3, uncertainty 0.3), with the skew between two replicas'
+trees on top. The flat timing script checks them.
+
+Resync
+~~~~~~
+
+The worst recovery is 1,036 + L cycles with no repaired word. The limit of
+1,600 cycles gives L ≤ 564. We keep L at 540 or less, so that at least 24 cycles
+of margin remain (1,600 − 1,576). At the estimated L of about 390 the worst case
+is about 1,426 cycles and 21 repaired words fit.
+
+Floorplan and power grid
+------------------------
+
+Floorplan
+~~~~~~~~~
+
+- The three replicas are placed R0, side by side west to east (A, B, C), 40 um
+  apart in the replica row.
+- In each replica the DSRAM sits at the north-west corner and the ISRAM below
+  it with a 40 um channel, both R0 with their pins on the bottom edge. The
+  ISRAM, whose read binds hardest, faces the pipeline directly. The pipeline
+  fills the area east and south of the stack.
+- The port stage and capture registers sit along the block edge at their pins.
+  The instruction and load registers sit at their macros' pin edges.
+- Bus, BIST, scan, rotation, clock and reset pins are on the replica's south
+  edge, GPIO and interrupt pins on its north edge east of the DSRAM.
+- The south strip holds the bus voters under their pads, the sequencer, BIST
+  controller and rotation majorities near the centre, the SPI port and the
+  clock and reset unit at the west end, and test control at the east end. The
+  forwarded clock register sits at the ``bus_clk_out`` pad.
+- The north strip holds the GPIO voters under their pads and the interrupt
+  fan-out.
+
+Power grid
+~~~~~~~~~~
+
+- Replica: Metal1 rails, Metal5 straps across the whole block and over the
+  SRAMs to meet their supply pins, and TopMetal1 straps that are the block's
+  supply pins.
+- Top: a core ring on TopMetal1 and TopMetal2 joined to the VDD and VSS pads on
+  all four edges, TopMetal2 straps across the core and over the replicas joined
+  to their TopMetal1 pins, and TopMetal1 and Metal5 over the strips. The I/O
+  supplies run in the pad ring.
+- Static IR drop is at most 3% per rail. The drops of the two levels add, so we
+  give 2.0% to the top (pad to replica pins, and to the top's own cells) and
+  1.0% to the inside of the replica. At 1.2 V these are 24 mV and 12 mV.
+- TopMetal2 lines wider than 5 um keep 5 um from a neighbour that they run
+  beside for over 50 um (TM2.bR), in the ring and the straps too.
+- DC currents stay within the technology LEF's electromigration limits.
+
+Verification
+------------
+
+The reference is an instruction-set and bus model in SystemVerilog. The
+testbench is written from this plan and the Interface specification, apart
+from the RTL, and it compares every bus transaction with the model. It reaches the design only through its pins. Programs are loaded over
+SPI, and upsets are made with INJECT_CTRL. The SRAM wrapper assertion is active
+in every run. Every run passes on RTL and on the netlists.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``isa``
+     - every RV32 instruction class, CSRs, traps and exception causes, against
+       the model
+   * - ``workload``
+     - a sustained loop in local memory, ``FIGURE ipc_permille`` between two bus
+       marker writes, and the activity for power
+   * - ``bus``
+     - reads and writes on both chip selects, sub-word loads, refused sub-word
+       stores, wait states before and in each data phase
+   * - ``irq``
+     - the four interrupts, masking by mie and mstatus.MIE, lowest number
+       first, mepc and MRET
+   * - ``march``
+     - March C− on all six macros passes, BIST_RESULT and BIST_FAIL_ADDR read
+       clean, zeroing and read back
+   * - ``resync_a``, ``resync_b``, ``resync_c``
+     - an SRAM and a chain upset in replica A, B or C mid-program, the first
+       recovery after reset included. Recovery within 1,036 + L, bus traffic
+       equal to the model, RESYNC_CYCLES against the pins,
+       ``FIGURE resync_cycles``. The B run also issues a RESYNC_CMD scrub
+   * - ``flag_phases``
+     - a flag in each of the four bus phases, in a wait state and with a
+       memory access on the stop edge. The board model fails on any spurious
+       bus cycle
+   * - ``repair_unrecoverable``
+     - a latent SRAM upset in the source repaired by vote, a latent chain upset
+       in a healthy replica voted away during rotation, three different words
+       and two replicas outvoted in one event ending halted with the bus idle,
+       ERR_CLEAR
+   * - ``resets``
+     - ``rst_n`` at 50 ns and ``spi_cs_n`` high at 100 ns, alone and together,
+       from a random start state, in mid-traffic, in each ``clk`` cycle of an
+       SPI transfer between clocks, an access in the first cycle after each,
+       the first-frame rule, STATUS.ready within 1,040 cycles
+   * - ``spi_conflicts``
+     - every row of the Interface specification's Conflicts section, with
+       STATUS bit 12
+
+The bench can make no macro fail, so the March run checks only fault-free
+macros. That the controller reports a failure is left to mutation testing.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+     - Measured
+   * - ``ipc_permille``
+     - ``workload``
+     - at least 900
+     - to be entered from the bench
+   * - ``resync_cycles``
+     - ``resync_a``, ``resync_b``, ``resync_c``
+     - at most 1,600, and 1,036 + L by design
+     - to be entered from the bench
+   * - cycles per repaired word
+     - ``repair_unrecoverable``
+     - at most 8
+     - to be entered from the bench
+
+Beside the sign-off command, the project's own scripts make these checks. Each
+is seen to fail once on a bad input.
+
+.. list-table:: Project scripts
+   :header-rows: 1
+
+   * - Script
+     - Check
+   * - chains
+     - four rotated segments of exactly L flops in the replica netlist, every
+       rotated flop on the core gate, every core-gate flop rotated
+   * - scan shift
+     - a shift simulation through all six chains of the chip netlist. Each
+       chain has its expected length, and one bit order holds in all three
+       replicas
+   * - four-state
+     - a short four-state run in the simulator in which no control output is
+       unknown after reset
+   * - flat timing
+     - both levels timed together with each replica's parasitics, every mode
+       and corner, for bus, GPIO, rotation and copy paths
+   * - utilization
+     - standard-cell and SRAM area over core area at 52% or less, and the
+       floorplan targets (keep-outs, pin sides, macro orientation, routing
+       layers)
+   * - replica separation
+     - at least 30 um between any two replica regions
+   * - TM2.bR
+     - 5 um between TopMetal2 lines over 5 um wide that run side by side for
+       over 50 um, power included
+   * - electromigration
+     - DC current in every grid segment against the technology LEF's limits
+   * - clock-tree slew
+     - where the SDC limits clock slew, the slew at every clock-tree pin in
+       every mode and corner on the final layout
