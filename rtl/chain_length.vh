@@ -1,0 +1,1 @@
+localparam ROTATE_LENGTH = 290;
