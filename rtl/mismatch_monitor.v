@@ -1,0 +1,61 @@
+// Voter flag registers and the per-replica disagreement event counters.
+
+module mismatch_monitor (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [2:0]  outvoted,
+  input  wire        watch,
+  input  wire [2:0]  count_clear,
+  output wire [2:0]  flag,
+  output wire [15:0] count_a,
+  output wire [15:0] count_b,
+  output wire [15:0] count_c,
+  input  wire        scan_shift,
+  input  wire        scan_in,
+  output wire        scan_out
+);
+
+  localparam WIDTH = 54;
+
+  wire [2:0]  flag_q;
+  wire [2:0]  live_q;
+  wire [15:0] count_a_q;
+  wire [15:0] count_b_q;
+  wire [15:0] count_c_q;
+
+  // EVENTS
+  // A disagreement counts once, when it starts while the flags are watched.
+  wire [2:0] live_d = flag_q & {3{watch}};
+  wire [2:0] event_start = live_d & ~live_q;
+
+  // COUNTERS
+  // Counters saturate at all ones.
+  wire [15:0] count_a_d = count_clear[0] ? 16'd0 :
+                          (event_start[0] & ~&count_a_q) ? count_a_q + 16'd1 : count_a_q;
+  wire [15:0] count_b_d = count_clear[1] ? 16'd0 :
+                          (event_start[1] & ~&count_b_q) ? count_b_q + 16'd1 : count_b_q;
+  wire [15:0] count_c_d = count_clear[2] ? 16'd0 :
+                          (event_start[2] & ~&count_c_q) ? count_c_q + 16'd1 : count_c_q;
+
+  // STATE AND CHAIN
+  wire [WIDTH-1:0] state_d = {outvoted, live_d, count_a_d, count_b_d, count_c_d};
+  reg  [WIDTH-1:0] state_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      state_q <= {WIDTH{1'b0}};
+    else if (scan_shift)
+      state_q <= {state_q[WIDTH-2:0], scan_in};
+    else
+      state_q <= state_d;
+  end
+
+  assign {flag_q, live_q, count_a_q, count_b_q, count_c_q} = state_q;
+  assign scan_out = state_q[WIDTH-1];
+
+  assign flag = flag_q;
+  assign count_a = count_a_q;
+  assign count_b = count_b_q;
+  assign count_c = count_c_q;
+
+endmodule

@@ -1,0 +1,13 @@
+// Core ground pad wrapper.
+
+module pad_core_vss;
+
+  (* keep *)
+  sg13g2_IOPadVss u_io (
+    .iovdd(),
+    .iovss(),
+    .vdd  (),
+    .vss  ()
+  );
+
+endmodule

@@ -1,0 +1,17 @@
+// Output pad cell wrapper, 16 mA drive.
+
+module pad_output (
+  output wire pad,
+  input  wire data_out
+);
+
+  sg13g2_IOPadOut16mA u_io (
+    .iovdd(),
+    .iovss(),
+    .vdd  (),
+    .vss  (),
+    .pad  (pad),
+    .c2p  (data_out)
+  );
+
+endmodule
