@@ -8,10 +8,6 @@ module pad_bidir (
 );
 
   sg13g2_IOPadInOut16mA u_io (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (data_out),
     .c2p_en(output_enable),

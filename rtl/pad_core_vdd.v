@@ -3,11 +3,6 @@
 module pad_core_vdd;
 
   (* keep *)
-  sg13g2_IOPadVdd u_io (
-    .iovdd(),
-    .iovss(),
-    .vdd  (),
-    .vss  ()
-  );
+  sg13g2_IOPadVdd u_io ();
 
 endmodule

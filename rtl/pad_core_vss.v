@@ -3,11 +3,6 @@
 module pad_core_vss;
 
   (* keep *)
-  sg13g2_IOPadVss u_io (
-    .iovdd(),
-    .iovss(),
-    .vdd  (),
-    .vss  ()
-  );
+  sg13g2_IOPadVss u_io ();
 
 endmodule

@@ -11,10 +11,6 @@ module pad_input (
   assign pad_net = pad;
 
   sg13g2_IOPadIn u_io (
-    .iovdd(),
-    .iovss(),
-    .vdd  (),
-    .vss  (),
     .pad  (pad_net),
     .p2c  (data_in)
   );

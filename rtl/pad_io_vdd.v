@@ -3,11 +3,6 @@
 module pad_io_vdd;
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_io (
-    .iovdd(),
-    .iovss(),
-    .vdd  (),
-    .vss  ()
-  );
+  sg13g2_IOPadIOVdd u_io ();
 
 endmodule

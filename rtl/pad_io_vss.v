@@ -3,11 +3,6 @@
 module pad_io_vss;
 
   (* keep *)
-  sg13g2_IOPadIOVss u_io (
-    .iovdd(),
-    .iovss(),
-    .vdd  (),
-    .vss  ()
-  );
+  sg13g2_IOPadIOVss u_io ();
 
 endmodule

@@ -6,10 +6,6 @@ module pad_output (
 );
 
   sg13g2_IOPadOut16mA u_io (
-    .iovdd(),
-    .iovss(),
-    .vdd  (),
-    .vss  (),
     .pad  (pad),
     .c2p  (data_out)
   );
