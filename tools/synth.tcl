@@ -1,0 +1,66 @@
+# SETTINGS
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_cells {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# Standard cells first, since the first Liberty sets the units, and the macros last.
+read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {$level eq "rosefinch"} {
+  read_liberty $kit_root/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+}
+foreach sram $sram_cells {
+  read_liberty $kit_root/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+
+# Without the technology LEF the estimate falls back on the library's wire load model.
+read_lef -tech $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram $sram_cells {
+  read_lef $kit_root/sg13g2_sram/lef/$sram.lef
+}
+
+# CELLS
+# Clock gates come only from the clock_gate wrapper, delay cells only from hold repair, and the rest are physical-only cells.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+if {$level eq "rosefinch"} {
+  # Input pads would otherwise serve as buffers.
+  set_dont_use {sg13g2_IOPad*}
+}
+set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
+
+# REGISTERS
+# Every register of the RTL stays under its own name, with the value that the RTL gives it, so that lockstep replicas and
+# the chains keep the written state and the equivalence check pairs registers one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# SOURCES
+# The chip top keeps the replica as a hardened block; the replica itself is built flat.
+set rtl_options [list -top $level -include rtl -library_dir rtl]
+if {$level eq "rosefinch"} {
+  lappend rtl_options -blackbox replica
+}
+read_rtl {*}$rtl_options rtl/$level.v
+
+# RESET
+set_reset_inputs rst_n
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE func
+read_sdc -read_dir /opt/signoff constraints/$level.sdc
+
+# BUILD
+synthesize -effort medium -stages $results/synth_stages
+
+# REPORTS
+report_results > $results/synth_results.rpt
+report_cell_usage > $results/synth_cells.rpt
+report_design_area > $results/synth_area.rpt
+report_checks -path_count 20 > $results/synth_paths.rpt
+write_register_record $results/synth_registers.tsv
+
+write_netlist $results/synth.v
