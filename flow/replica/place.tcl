@@ -1,0 +1,67 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+set kit_corner slow
+source $flow_dir/common/kit.tcl
+read_db $results/power_grid.odb
+
+# MODES
+# Every mode is timed in one session at the slow corner, so placement and repair see the rotation and shift paths too.
+set modes {func resync shift}
+foreach mode $modes {
+  set ::SIGNOFF_MODE $mode
+  read_sdc -mode $mode constraints/replica.sdc
+}
+foreach mode $modes {
+  define_scene $mode -mode $mode -liberty $kit_liberty_files
+}
+set_mode func
+source $flow_dir/common/rc.tcl
+
+foreach mode $modes {
+  set_mode $mode
+  if {![check_setup -verbose]} {
+    error "place: the $mode constraints leave ports or endpoints untimed"
+  }
+}
+set_mode func
+
+# ROUTING ESTIMATE
+# The placer judges congestion from global routes, so it must see the same signal layers and track reserves as the router.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1-Metal5 0.3
+
+# GLOBAL PLACEMENT
+set place_density 0.6
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD -error_file $results/place_vdd.rpt
+check_power_grid -net VSS -error_file $results/place_vss.rpt
+
+# REPORTS
+# Clocks stay ideal until the clock tree is built.
+estimate_parasitics -placement
+report_design_area
+report_design_area > $results/place_area.rpt
+foreach mode $modes {
+  set scene [sta::find_scene $mode]
+  set worst [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+  set total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+  puts [format "mode %s: setup WNS %.3f ns, TNS %.3f ns" $mode [expr {min($worst, 0.0)}] $total]
+  puts [format "mode %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $worst \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  report_checks -scenes $mode -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 3 > $results/place_timing_$mode.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_limits.rpt
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v
