@@ -16,8 +16,8 @@ foreach sram $sram_cells {
 }
 
 # Without the technology LEF the estimate falls back on the library's wire load model.
-read_lef -tech $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach sram $sram_cells {
   read_lef $kit_root/sg13g2_sram/lef/$sram.lef
 }
