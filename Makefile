@@ -4,6 +4,8 @@ STAGES := synth floorplan power_grid place
 BUILD := build
 THREADS := 4
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 export PDK_ROOT
 
 include tools/flow.mk

@@ -9,8 +9,11 @@ if {![info exists kit_pads]} {
   set kit_pads 0
 }
 
-read_lef $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the technology and cell LEFs of the kit's flow platform, whose
+# via rules differ from the library copies, so the layout uses the same files.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 foreach sram $sram_cells {
   read_lef $kit_root/sg13g2_sram/lef/$sram.lef
 }
