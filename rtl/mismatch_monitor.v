@@ -2,6 +2,7 @@
 
 module mismatch_monitor (
   input  wire        clk,
+  input  wire        bus_clk,
   input  wire        rst_n,
   input  wire [2:0]  outvoted,
   input  wire        watch,
@@ -15,9 +16,9 @@ module mismatch_monitor (
   output wire        scan_out
 );
 
-  localparam WIDTH = 54;
+  localparam WIDTH = 51;
 
-  wire [2:0]  flag_q;
+  reg  [2:0]  flag_q;
   wire [2:0]  live_q;
   wire [15:0] count_a_q;
   wire [15:0] count_b_q;
@@ -37,20 +38,32 @@ module mismatch_monitor (
   wire [15:0] count_c_d = count_clear[2] ? 16'd0 :
                           (event_start[2] & ~&count_c_q) ? count_c_q + 16'd1 : count_c_q;
 
+  // FLAG REGISTERS
+  // The voted outputs change only at bus edges, so the flags are taken on bus_clk. Clocked on clk, the path from a
+  // replica's port stage through the voters and the OR tree would have half a bus cycle.
+  always @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n)
+      flag_q <= 3'b000;
+    else if (scan_shift)
+      flag_q <= {flag_q[1:0], scan_in};
+    else
+      flag_q <= outvoted;
+  end
+
   // STATE AND CHAIN
-  wire [WIDTH-1:0] state_d = {outvoted, live_d, count_a_d, count_b_d, count_c_d};
+  wire [WIDTH-1:0] state_d = {live_d, count_a_d, count_b_d, count_c_d};
   reg  [WIDTH-1:0] state_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       state_q <= {WIDTH{1'b0}};
     else if (scan_shift)
-      state_q <= {state_q[WIDTH-2:0], scan_in};
+      state_q <= {state_q[WIDTH-2:0], flag_q[2]};
     else
       state_q <= state_d;
   end
 
-  assign {flag_q, live_q, count_a_q, count_b_q, count_c_q} = state_q;
+  assign {live_q, count_a_q, count_b_q, count_c_q} = state_q;
   assign scan_out = state_q[WIDTH-1];
 
   assign flag = flag_q;

@@ -254,7 +254,8 @@ module recovery_sequencer (
             target_d         = live;
             fault_sequence_d = 1'b1;
             last_faulty_d    = live[0] ? 2'd1 : live[1] ? 2'd2 : 2'd3;
-            resync_count_d   = 11'd2;
+            // The flag register takes the pads one bus cycle after they disagree.
+            resync_count_d   = 11'd3;
             step_d           = S_STOP_WAIT;
           end else if (accept) begin
             step_d         = S_STOP_WAIT;

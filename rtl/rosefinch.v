@@ -458,6 +458,7 @@ module rosefinch (
 
   mismatch_monitor u_mismatch_monitor (
     .clk        (clk_in),
+    .bus_clk    (bus_clk),
     .rst_n      (rst_n_core),
     .outvoted   (outvoted),
     .watch      (watch),
