@@ -1,0 +1,244 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+set replica_views [file dirname $results]/replica
+if {[info exists ::env(REPLICA_VIEWS)]} {
+  set replica_views $::env(REPLICA_VIEWS)
+}
+set kit_corner slow
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/io.tcl
+read_lef $replica_views/replica.lef
+read_liberty $replica_views/replica_slow.lib
+read_db $results/power_grid.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MODES
+# Every mode is timed in one session at the slow corner, so placement and repair see the rotation and shift paths too.
+set modes {func resync shift}
+set liberty_files [concat $kit_liberty_files $io_liberty_files [list $replica_views/replica_slow.lib]]
+foreach mode $modes {
+  set ::SIGNOFF_MODE $mode
+  read_sdc -mode $mode constraints/rosefinch.sdc
+}
+foreach mode $modes {
+  define_scene $mode -mode $mode -liberty $liberty_files
+}
+set_mode func
+source $flow_dir/common/rc.tcl
+
+# The constraint check judges func only. In resync the case analysis on the replicas' rotate pins cannot reach
+# inside their timing model, and in shift gpio[5:0] carry scan inputs whose output drivers test_mode turns off, so
+# their output side has no arrival. The checker reports both, and a run that refuses guesses stops on them.
+set_mode func
+if {![check_setup -verbose]} {
+  error "place: the func constraints leave ports or endpoints untimed"
+}
+
+# PADS
+# Nothing may stand between a voter and its pad, nor on a pin's own net between the pad and its bond pad, so those
+# nets are left alone by repair. Every voter drives a pad on the south or north edge; the west and east output pads
+# (spi_miso, err) may be buffered. The pads themselves stay as they are.
+set core_box [$block getCoreArea]
+set pad_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set voter_edge [expr {[$box yMax] <= [$core_box yMin] || [$box yMin] >= [$core_box yMax]}]
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$pin_name eq "pad" || ($voter_edge && $pin_name in {c2p c2p_en})} {
+      lappend pad_nets [$net getName]
+    }
+  }
+}
+set_dont_touch [get_nets [lsort -unique $pad_nets]]
+set_dont_touch [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+
+# ROUTING ESTIMATE
+# The placer judges congestion from global routes, so it must see the same signal layers and track reserves as the
+# router. Top-level wires stay on Metal1 to Metal5 and pass the replicas only through the gaps.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1-Metal5 0.3
+
+# WEST END
+# The SPI frame logic and the clock and reset unit sit at the west end of the south strip, next to their pads, in
+# a fence above the rows that the bus voters take. The forwarded clock register is left out, as it goes to its pad.
+set fence_rows 6
+set replica_bottom [[[$block findInst u_replica_a] getBBox] yMin]
+set south_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $replica_bottom} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+set fence [odb::dbRegion_create $block west_end]
+odb::dbBox_create $fence [$core_box xMin] [expr {[$core_box yMin] + round($fence_rows * 3.78 * $dbu)}] \
+  [expr {[$core_box xMin] + round(400.0 * $dbu)}] $south_top
+$fence setRegionType EXCLUSIVE
+set members [odb::dbGroup_create $fence west_end]
+set fenced 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match u_spi_port.* $name] || [string match u_clock_reset.* $name] || [string match u_spi_clock_mux.* $name])
+      && ![string match *bus_clk_out_q* $name]} {
+    $members addInst $inst
+    incr fenced
+  }
+}
+puts "cells fenced at the west end: $fenced"
+
+# GLOBAL PLACEMENT
+# Rows exist only in the strips, and the band of replicas is blocked, so the shared logic stays in the strips.
+set place_density 0.6
+global_placement -timing_driven -routability_driven -density $place_density
+
+# VOTERS UNDER THEIR PADS
+# The placer pulls each voter towards the three replicas that feed it, which leaves long unbuffered wires to the
+# pad. Every cell on a south or north output pad's net moves under its pad, with the logic that drives it up to the
+# replicas' pins and registers. Synthesis shares some of that logic with the disagreement flags, so a cell whose
+# output fans out to more than four pins stays where the placer put it. Long wires then come from the replicas,
+# where repair may buffer them.
+proc pad_cone {seed} {
+  set cone $seed
+  set front $seed
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach cell $front {
+      foreach input [$cell getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        set net_iterms [[$input getNet] getITerms]
+        if {[llength $net_iterms] > 5} {
+          continue
+        }
+        foreach net_iterm $net_iterms {
+          set source [$net_iterm getInst]
+          set master [$source getMaster]
+          if {![$net_iterm isOutputSignal] || [lsearch -exact $cone $source] >= 0
+              || [$master isBlock] || [$master isPad] || [$master isSequential]} {
+            continue
+          }
+          lappend cone $source
+          lappend next $source
+        }
+      }
+    }
+    set front $next
+  }
+  return $cone
+}
+
+set strip_rows {}
+foreach row [$block getRows] {
+  lappend strip_rows [lindex [$row getOrigin] 1]
+}
+set bottom_row [tcl::mathfunc::min {*}$strip_rows]
+set top_row [tcl::mathfunc::max {*}$strip_rows]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$core_box yMin]} {
+    set row_y $bottom_row
+  } elseif {[$box yMin] >= [$core_box yMax]} {
+    set row_y $top_row
+  } else {
+    continue
+  }
+  set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach pin_name {c2p c2p_en} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set seed {}
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {![[[$net_iterm getInst] getMaster] isPad]} {
+        lappend seed [$net_iterm getInst]
+      }
+    }
+    set cluster [pad_cone $seed]
+    foreach cell [lsort -unique $cluster] {
+      $cell setLocation [expr {$pad_x - [[$cell getMaster] getWidth] / 2}] $row_y
+      $cell setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+puts "cells moved under their pads: $moved"
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# STRIP CHECK
+# No standard cell may stand outside the south and north strips.
+set replica_box [[$block findInst u_replica_a] getBBox]
+set outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] > [$replica_box yMin] && [$box yMin] < [$replica_box yMax]} {
+    puts "cell [$inst getName] stands beside the replicas"
+    incr outside
+  }
+}
+puts "cells outside the strips: $outside"
+if {$outside > 0} {
+  error "place: $outside cells stand outside the strips"
+}
+check_power_grid -net VDD -error_file $results/place_vdd.rpt
+check_power_grid -net VSS -error_file $results/place_vss.rpt
+
+# REPORTS
+# Clocks stay ideal until the clock tree is built.
+estimate_parasitics -placement
+report_design_area > $results/place_area.rpt
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isPad] && [$master getType] ne "COVER"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / double($dbu * $dbu)}]
+}
+puts [format "shared logic: %.0f um2 of cells in %.0f um2 of strip rows, %.1f%%" $cell_area $row_area \
+  [expr {100.0 * $cell_area / $row_area}]]
+foreach mode $modes {
+  set scene [sta::find_scene $mode]
+  set worst [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+  set total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+  puts [format "mode %s: setup WNS %.3f ns, TNS %.3f ns" $mode [expr {min($worst, 0.0)}] $total]
+  puts [format "mode %s: worst setup slack %.3f ns" $mode $worst]
+  report_checks -scenes $mode -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 3 > $results/place_timing_$mode.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_limits.rpt
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v
