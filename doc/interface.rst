@@ -562,8 +562,8 @@ source. The observable sequence is:
 
 - The bus cycle in progress is stretched: ``bus_clk_out`` stays low after its
   next falling edge and every bus and GPIO output holds its value.
-- ``err`` is high from the second ``clk`` cycle after the disagreement until
-  release. A recovery started by RESYNC_CMD, and an injection, leave ``err``
+- ``err`` rises at the third ``clk`` edge after the bus edge at which the
+  outputs start to disagree, and stays high until release. A recovery started by RESYNC_CMD, and an injection, leave ``err``
   low.
 - The faulty replica's SRAMs are copied from the source, its state is taken
   from the majority of the three, and all three replicas are released together

@@ -430,9 +430,11 @@ two or three cells. The voted bits are ``bus_ad`` data and enable (16 + 16),
 enable (16 + 16), 69 in all.
 
 A replica is outvoted on a bit when it differs from the majority. The outvoted
-terms are ORed per replica into three flag registers on ``clk`` at the top.
-Port-stage outputs change only after bus edges, so a flag is always loaded at
-the mid edge that follows. The flags feed the sequencer, the three mismatch
+terms are ORed per replica into three flag registers at the top. Port-stage
+outputs change only after bus edges, so the flag registers are clocked by
+``bus_clk`` and the path from a port stage through the voters and the OR tree
+has a whole bus cycle. Clocked by ``clk`` it had half of one, which missed
+10 ns by 1.6 ns at the first top placement. The flags feed the sequencer, the three mismatch
 counters (one count when a replica's disagreement starts) and the ``err``
 register, which rises one cycle after a flag and stays high as the Interface
 specification describes (section Replicas, voting and recovery). The test-mode muxes for scan out
@@ -461,8 +463,8 @@ replica in the order A, B, C, and G is the other healthy one. An SPI resync
 command runs the same sequence with a named source and target.
 
 The sequence below counts ``clk`` edges. Edge n ends cycle n. The disagreement
-appears in cycle 0, right after a bus edge, so the flag register loads at mid
-edge 0 and edge 1 is a bus edge. Bus edges are the odd ones.
+appears at the pads after bus edge −2, and the flag registers load it at bus
+edge 0. Bus edges are the even ones.
 
 .. list-table:: Recovery from a flag, cycle by cycle
    :header-rows: 1
@@ -472,41 +474,38 @@ edge 0 and edge 1 is a bus edge. Bus edges are the odd ones.
      - Action
    * - 0
      - idle
-     - the flag registers load the disagreement
-   * - 1
+     - the flag registers load the disagreement. Last edge of the bus and port
+       gates, last rising edge of ``bus_clk_out``
+   * - 1 (m)
      - stop
-     - ``err`` rises. Last edge of the bus and port gates, last rising edge of
-       ``bus_clk_out``
-   * - 2 (m)
-     - stop
-     - last core edge. Capture copies load. ``run`` ← 0,
+     - ``err`` rises. Last core edge. Capture copies load. ``run`` ← 0,
        ``forward_enable`` ← 0, ``bist_clk_en`` ← 1. ``bus_clk_out`` falls and
        stays low. The pipeline's last memory access may fall here
-   * - 3
+   * - 2
      - stop
      - idle memory edge with A_BIST_EN low. ``bist_x_en`` ← 1 on both macros of
        all three replicas
-   * - 4
+   * - 3
      - copy
      - idle memory edge with A_BIST_EN high
-   * - 5 to 1,030
+   * - 4 to 1,029
      - copy
-     - 1,026 copy edges. H and G are read at the same address on edges 5 to
-       1,028 (ISRAM words 0 to 1,023, DSRAM words 0 to 511 in parallel). Two
+     - 1,026 copy edges. H and G are read at the same address on edges 4 to
+       1,027 (ISRAM words 0 to 1,023, DSRAM words 0 to 511 in parallel). Two
        edges after each read, F's BIST port writes H's read register and the
-       top compares H's and G's. At 1,030 ``bist_clk_en`` ← 0 and
+       top compares H's and G's. At 1,029 ``bist_clk_en`` ← 0 and
        ``rotate`` ← 1
-   * - 1,031 to 1,030 + L
+   * - 1,030 to 1,029 + L
      - rotate
      - L core edges shift every chain by one. ``rotate`` ← 0 and
        ``bist_clk_en`` ← 1 and ``replay`` ← 1 at the last of them
-   * - 1,031 + L
+   * - 1,030 + L
      - replay
      - replay read in all three replicas
-   * - 1,032 + L
+   * - 1,031 + L
      - replay
      - idle edge with A_BIST_EN high. ``bist_x_en`` ← 0
-   * - 1,033 + L (i)
+   * - 1,032 + L (i)
      - release
      - idle edge with A_BIST_EN low. ``bist_clk_en`` ← 0
    * - r
@@ -522,11 +521,11 @@ edge 0 and edge 1 is a bus edge. Bus edges are the odd ones.
      - blank
      - flags ignored for two bus cycles (edges r + 1 to r + 4), then idle
 
-The recovery takes r + 2 cycles, counted from the disagreement's cycle to the
-release edge. That is 1,035 + L for odd L and 1,036 + L for even L, so at most
+The recovery takes r + 3 cycles, counted from the disagreement's first cycle
+to the release edge. That is 1,035 + L for odd L and 1,036 + L for even L, so at most
 1,036 + L. RESYNC_CYCLES holds this count. At the pins it equals the number of
 ``clk`` edges from the rise of ``err`` to the restart of ``bus_clk_out``, plus
-two, and the bench checks that relation.
+three, and the bench checks that relation.
 
 Note that the release must be allowed on the idle edge i itself when i is a mid
 edge. Waiting for the next mid edge after i would cost two more cycles for odd
@@ -746,8 +745,8 @@ for setup and at the slow and fast corners for hold.
      - How
    * - ``bus_clk``
      - ``clk``
-     - synchronous, one ``clk`` period (port stage to flag registers, capture
-       registers to capture copies)
+     - synchronous, one ``clk`` period (capture registers to capture copies);
+       the port stage reaches the flag registers within ``bus_clk``
    * - ``clk``
      - ``bus_clk``
      - synchronous, one ``clk`` period (state machine's next outputs to the

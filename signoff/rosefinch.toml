@@ -41,3 +41,22 @@ sdc = ["constraints/rosefinch.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosefinch.sdc"]
+
+# PORTS
+# The board drives a bidirectional pin through a pad like the chip's own, since
+# a small buffer into the 10 pF board load would take most of the input budget.
+[[timing.port]]
+name = ["bus_ad*", "gpio*"]
+driver = "sg13g2_IOPadInOut16mA"
+
+# Manufacturing test: the tester launches and samples 10 ns from the edges of
+# the 40 ns clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
