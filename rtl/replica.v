@@ -598,12 +598,17 @@ module replica #(
     .gpio_oe       (gpio_oe)
   );
 
+  // MEMORY ENABLES IN SCAN SHIFT
+  // Scan shift scrambles the flops behind every SRAM control pin, so both ports are held idle while scan_en is high.
+  // Only the enables are gated, never address, data or read data.
+  wire memory_allowed = ~scan_en;
+
   // INSTRUCTION SRAM
   // Replay re-reads the held fetch address through the BIST port before a release.
   sram_1024x32 u_isram (
     .clk       (clk_memory),
     .rst_n     (rst_n),
-    .men       (run),
+    .men       (run & memory_allowed),
     .wen       (1'b0),
     .ren       (1'b1),
     .addr      (isram_addr),
@@ -611,7 +616,7 @@ module replica #(
     .bit_mask  (32'd0),
     .dout      (isram_dout),
     .bist_en   (bist_i_en),
-    .bist_men  (bist_i_men | replay),
+    .bist_men  ((bist_i_men | replay) & memory_allowed),
     .bist_wen  (bist_i_wen & ~replay),
     .bist_ren  (bist_i_ren | replay),
     .bist_addr (replay ? pc_f2[11:2] : bist_i_addr),
@@ -631,7 +636,7 @@ module replica #(
   sram_512x32 u_dsram (
     .clk       (clk_memory),
     .rst_n     (rst_n),
-    .men       (dsram_men),
+    .men       (dsram_men & memory_allowed),
     .wen       (dsram_wen),
     .ren       (dsram_ren),
     .addr      (dsram_addr),
@@ -639,7 +644,7 @@ module replica #(
     .bit_mask  (dsram_bit_mask),
     .dout      (dsram_dout),
     .bist_en   (bist_d_en),
-    .bist_men  (bist_d_men | replay),
+    .bist_men  ((bist_d_men | replay) & memory_allowed),
     .bist_wen  (bist_d_wen & ~replay),
     .bist_ren  (bist_d_ren | replay),
     .bist_addr (replay ? held_load_address : bist_d_addr),
