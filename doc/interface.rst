@@ -560,8 +560,9 @@ With ``auto_resync`` set, a disagreement of exactly one replica starts a
 recovery. The healthy replica that comes first in the order A, B, C is the
 source. The observable sequence is:
 
-- The bus cycle in progress is stretched: ``bus_clk_out`` stays low after its
-  next falling edge and every bus and GPIO output holds its value.
+- The bus cycle that follows the one in which the outputs start to disagree is
+  stretched: ``bus_clk_out`` rises once more, then stays low after its next
+  falling edge, and every bus and GPIO output holds its value.
 - ``err`` rises at the third ``clk`` edge after the bus edge at which the
   outputs start to disagree, and stays high until release. A recovery started by RESYNC_CMD, and an injection, leave ``err``
   low.
