@@ -4,8 +4,9 @@ Rosefinch-TMR design review
 This table records the review of the plan and of the later changes to it. The
 review worked concrete cases through the plan and recomputed its budgets, and
 each row gives a fault with its failing case. Rows 1 to 11 come from the review
-of the first plan, rows 12 to 17 from the changes made since, and rows 18 to
-22 are weaknesses found while the budgets were derived again. No requirement
+of the first plan, rows 12 to 17 from the changes made since, rows 18 to 22
+are weaknesses found while the budgets were derived again, and rows 23 and 24
+came from the first placement and the scan-shift check. No requirement
 was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
@@ -216,3 +217,21 @@ a sign-off check, as the plan's Verification section lists them.
      - None in the design. The instruction register stays at the macro's pin
        edge and the A_DOUT wires are kept short.
      - sign-off timing at the slow corner, flat timing script
+   * - 23
+     - The flag registers on ``clk`` gave the path from a replica's port stage
+       through the voters and the OR tree half a bus cycle. It missed 10 ns by
+       1.6 ns at the first chip placement.
+     - high
+     - The flag registers are clocked by ``bus_clk``, since the voted outputs
+       change only at bus edges. The stop still falls three cycles after the
+       pads disagree.
+     - sign-off timing of the chip (slack in func and resync),
+       ``flag_phases``
+   * - 24
+     - In scan shift every SRAM control flop shifts, so the macros take random
+       reads and writes and break the A_BIST_EN rule 11,550 times in one shift
+       of the chains.
+     - medium
+     - Both memory enables are gated with ``scan_en``. Address, data and read
+       data paths are unchanged.
+     - scan shift script (assertion count while shifting)

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous-integration steps: sources and bench, the replica flow through
+# placement, equivalence, early sign-off of both levels and floorplan targets.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+step() {
+    local name="$1"
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
+# A sign-off run passes here on PASS, OPEN (every miss listed as pending) or
+# PARTIAL (a run limited by --only or --early).
+signoff_step() {
+    local log="build/ci/$1.log"
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench
+step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench
+step replica-flow make ci-flow
+step equivalence make eqcheck
+step chains make check-chains NETLIST=build/replica/place.v
+step floorplan-targets make check-floorplan DEF=build/replica/place.def
+step top-synthesis make synth-rosefinch
+step early-replica signoff_step early-replica run signoff/replica.toml --early build/replica/place.def
+step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
+
+echo
+[ -z "$failures" ] || echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
