@@ -3,6 +3,7 @@ SYNTH := gatesyn
 PNR := laypnr
 EQCHECK := eqcheck
 OPENROAD := openroad
+KLAYOUT := klayout
 
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
@@ -18,8 +19,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) --no-guess $(PNR_HOOK)
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 EQUIVALENCE_RUN = bash $(EQUIVALENCE_SCRIPT)
 
-# PICTURES
+# PICTURES AND GDS
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit
+STREAM_RUN = $(KLAYOUT) -zz -r
 
 # Tool versions go into every stage's input record, so a new tool reruns the flow.
 TOOL_VERSIONS := $(shell { $(SYNTH) --version; $(PNR) -version; $(EQCHECK) --version; } 2>/dev/null | tr '\n' ' ')
