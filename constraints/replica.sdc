@@ -54,24 +54,32 @@ switch $constraint_mode {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without input drivers, since the top times its own cells into these pins.
+if {![info exists ::replica_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.03 [all_outputs]
 
-# Hold at every port is checked from the replica's own clock pins, with no credit for the clock-to-output, voters or
-# pads outside it.
+# PORT REFERENCE
+# Port delays count from the mean clock arrival at the replica's registers, the ideal edge until the clock tree is
+# built. Hold at every port is checked from there, with no credit for the clock-to-output, voters or pads outside.
+source /opt/signoff/sdc.tcl
+set clk_reference [at_mean_arrival clk]
+set bus_clk_reference [at_mean_arrival bus_clk]
 
 # BUS OUTPUTS
 # Board setup is 8 ns before a forwarded edge that reaches its pad 5.7 ns after the internal edge.
 set bus_output_due [expr {$bus_clk_period + 5.7 - 8.0}]
 # Top route of up to 2 mm, voter and 16 mA output pad.
 set bus_output_outside [expr {1.5 + 0.5 + 4.3}]
-# The top's clock tree reaches the replica's clock pins about 1 ns after the internal edge.
+# The top's clock tree reaches its own registers, the forwarded clock's among them, about 1 ns after the internal edge,
+# and is balanced to reach the replica's registers at the same time.
 set top_clock_latency 1.0
 set bus_output_delay [expr {$bus_clk_period - ($bus_output_due - $bus_output_outside - $top_clock_latency)}]
 
 set bus_outputs [get_ports {bus_ad_out[*] bus_ad_oe[*] bus_ale bus_oe_n bus_we_n bus_cs_n[*]}]
-set_output_delay -clock bus_clk -max $bus_output_delay $bus_outputs
-set_output_delay -clock bus_clk -min 0.0 $bus_outputs
+set_output_delay {*}$bus_clk_reference -max $bus_output_delay $bus_outputs
+set_output_delay {*}$bus_clk_reference -min 0.0 $bus_outputs
 
 # BUS INPUTS
 # The board drives 9 ns after the forwarded edge, which reaches its pad 5.7 ns after the internal edge.
@@ -81,8 +89,8 @@ set bus_input_outside [expr {1.0 + 1.5}]
 set bus_input_delay [expr {$bus_input_at_pad + $bus_input_outside - $top_clock_latency}]
 
 set bus_inputs [get_ports {bus_ad_in[*] bus_wait_n}]
-set_input_delay -clock bus_clk -max $bus_input_delay $bus_inputs
-set_input_delay -clock bus_clk -min 0.0 $bus_inputs
+set_input_delay {*}$bus_clk_reference -max $bus_input_delay $bus_inputs
+set_input_delay {*}$bus_clk_reference -min 0.0 $bus_inputs
 
 # GPIO AND INTERRUPTS
 # Board setup for GPIO outputs is 9 ns before the forwarded edge.
@@ -92,12 +100,12 @@ set gpio_output_delay [expr {$bus_clk_period - ($gpio_output_due - $bus_output_o
 set gpio_input_delay $bus_input_delay
 
 set gpio_outputs [get_ports {gpio_out[*] gpio_oe[*]}]
-set_output_delay -clock bus_clk -max $gpio_output_delay $gpio_outputs
-set_output_delay -clock bus_clk -min 0.0 $gpio_outputs
+set_output_delay {*}$bus_clk_reference -max $gpio_output_delay $gpio_outputs
+set_output_delay {*}$bus_clk_reference -min 0.0 $gpio_outputs
 
 set gpio_inputs [get_ports {gpio_in[*] irq_in[*]}]
-set_input_delay -clock bus_clk -max $gpio_input_delay $gpio_inputs
-set_input_delay -clock bus_clk -min 0.0 $gpio_inputs
+set_input_delay {*}$bus_clk_reference -max $gpio_input_delay $gpio_inputs
+set_input_delay {*}$bus_clk_reference -min 0.0 $gpio_inputs
 
 # CONTROL FROM THE TOP
 # Launched by the top's registers on clk: their clock-to-output, a gate or two and up to 2 mm of top wiring.
@@ -108,8 +116,8 @@ set top_input_delay [expr {$top_wiring_share * $clk_period}]
 set top_inputs [get_ports {run rotate replay bus_phase bus_idle bist_clk_en test_mode scan_en rst_n
                            bist_i_en bist_i_men bist_i_wen bist_i_ren bist_i_addr[*]
                            bist_d_en bist_d_men bist_d_wen bist_d_ren bist_d_addr[*]}]
-set_input_delay -clock clk -max $top_input_delay $top_inputs
-set_input_delay -clock clk -min 0.0 $top_inputs
+set_input_delay {*}$clk_reference -max $top_input_delay $top_inputs
+set_input_delay {*}$clk_reference -min 0.0 $top_inputs
 
 # REPLICA TO REPLICA
 # Chains and copies cross the top with no register on the way: a rotation tap or chain end passes the top's majority
@@ -119,10 +127,14 @@ set_input_delay -clock clk -min 0.0 $top_inputs
 set replica_share 0.3
 set replica_to_replica_delay [expr {(1.0 - $replica_share) * $clk_period}]
 
+# The minimum of 0 ns takes no credit for the source register's clock-to-output or the top's mux and wires. Hold
+# into the SRAM BIST data pins (the macro asks 0.82 ns at the slow corner) is therefore repaired inside the block,
+# with delay cells on bist_i_din and bist_d_din. The three copies then hold it whatever the top's placement, and the
+# top's south strip, which carries these buses, needs no hold cells for them.
 set crossing_inputs [get_ports {scan_in[*] bist_i_din[*] bist_d_din[*]}]
-set_input_delay -clock clk -max $replica_to_replica_delay $crossing_inputs
-set_input_delay -clock clk -min 0.0 $crossing_inputs
+set_input_delay {*}$clk_reference -max $replica_to_replica_delay $crossing_inputs
+set_input_delay {*}$clk_reference -min 0.0 $crossing_inputs
 
 set crossing_outputs [get_ports {rot_out[*] scan_out[*] bist_i_dout[*] bist_d_dout[*]}]
-set_output_delay -clock clk -max $replica_to_replica_delay $crossing_outputs
-set_output_delay -clock clk -min 0.0 $crossing_outputs
+set_output_delay {*}$clk_reference -max $replica_to_replica_delay $crossing_outputs
+set_output_delay {*}$clk_reference -min 0.0 $crossing_outputs

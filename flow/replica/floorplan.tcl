@@ -14,11 +14,14 @@ source $flow_dir/common/rc.tcl
 
 # OUTLINE
 # A third of the chip core's width less two 40 um gaps (1500 sites), and the chip core's height at 52% utilization less
-# the 90 um and 30 um strips of shared logic (231 rows). The core fills the block, as no ring is drawn inside it.
+# the 90 um and 30 um strips of shared logic (231 rows). No ring is drawn inside the block, but the core leaves out the
+# first and the last row, so that the rails at its edges and their vias to TopMetal1 stay inside the block.
 set block_width [expr {1500 * 0.48}]
 set block_height [expr {231 * 3.78}]
+set core_bottom 3.78
+set core_top [expr {$core_bottom + 229 * 3.78}]
 initialize_floorplan -die_area [list 0 0 $block_width $block_height] \
-  -core_area [list 0 0 $block_width $block_height] -site CoreSite
+  -core_area [list 0 $core_bottom $block_width $core_top] -site CoreSite
 source $flow_dir/common/tracks.tcl
 
 # MACROS
@@ -43,7 +46,7 @@ set dbu [$block getDbUnitsPerMicron]
 set dsram_height [expr {[[$dsram getMaster] getHeight] / double($dbu)}]
 set isram_height [expr {[[$isram getMaster] getHeight] / double($dbu)}]
 set sram_channel 40.0
-set dsram_y [expr {$block_height - $dsram_height}]
+set dsram_y [expr {$core_top - $dsram_height}]
 set isram_y [expr {$dsram_y - $sram_channel - $isram_height}]
 
 place_macro -macro_name [$dsram getName] -location [list 0 $dsram_y] -orientation R0 -exact

@@ -28,6 +28,16 @@ foreach mode $modes {
 }
 set_mode func
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, so that no port meets logic directly. buffer_ports leaves out the inputs
+# that the mission mode holds by case analysis, so these get theirs one by one, kept from later repairs, which would
+# take out a buffer that was put in by hand.
+buffer_ports -inputs -outputs
+foreach port {rotate test_mode scan_en} {
+  set buffer [insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  set_dont_touch $buffer
+}
+
 # ROUTING ESTIMATE
 # The placer judges congestion from global routes, so it must see the same signal layers and track reserves as the router.
 set_routing_layers -signal Metal1-Metal5
@@ -36,6 +46,49 @@ set_global_routing_layer_adjustment Metal1-Metal5 0.3
 # GLOBAL PLACEMENT
 set place_density 0.6
 global_placement -timing_driven -routability_driven -density $place_density
+
+# CHANNEL
+# The legalizer treats the channel's partial blockage as a full one and would push the registers at the data SRAM's
+# pins out of the channel, so the blockage is removed once global placement has spread the cells under it.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# PORT BUFFERS AT THE PORTS
+# Each port's buffer is moved into the row at its port and held there. Left to the placer, the buffers of the data
+# SRAM's BIST pins went to the far end of their nets, so that the pins showed the top about 0.23 pF of wire around the
+# instruction SRAM, and the hold padding behind them rested on that wire.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[$net getSigType] ne "SIGNAL" || [llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  if {[$pin_box yMin] < [$core yMin]} {
+    set y [$core yMin]
+  } else {
+    set y [expr {[$core yMax] - $row_height}]
+  }
+  $buffer setLocation $x $y
+  lappend port_buffers $buffer
+}
+detailed_placement
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
+puts "port buffers held at their ports: [llength $port_buffers]"
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 # DESIGN
 # The replica's abstract and timing views come from its own flow, beside this level's results unless REPLICA_VIEWS
 # names another folder.
-set replica_views [file dirname $results]/replica
+set replica_views [file dirname $results]/replica/views
 if {[info exists ::env(REPLICA_VIEWS)]} {
   set replica_views $::env(REPLICA_VIEWS)
 }

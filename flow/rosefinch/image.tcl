@@ -1,6 +1,6 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set ::env(RESULTS) [file dirname $::env(IMAGE_DEF)]
-set replica_views [file dirname $::env(RESULTS)]/replica
+set replica_views [file dirname $::env(RESULTS)]/replica/views
 if {[info exists ::env(REPLICA_VIEWS)]} {
   set replica_views $::env(REPLICA_VIEWS)
 }

@@ -3,7 +3,7 @@ set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
 # DESIGN
-set replica_views [file dirname $results]/replica
+set replica_views [file dirname $results]/replica/views
 if {[info exists ::env(REPLICA_VIEWS)]} {
   set replica_views $::env(REPLICA_VIEWS)
 }
