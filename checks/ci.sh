@@ -27,9 +27,10 @@ step() {
 # A sign-off run passes here on PASS, OPEN (every miss listed as pending) or
 # PARTIAL (a run limited by --only or --early).
 signoff_step() {
-    local log="build/ci/$1.log"
+    local name="$1"
+    local log="build/ci/$name.log"
     shift
-    signoff "$@" 2>&1 | tee "$log"
+    signoff "$@" --out "build/ci/signoff-$name" -j 4 2>&1 | tee "$log"
     [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }

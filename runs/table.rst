@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is the worst at the slow corner
+for setup and at the fast corner for hold, over all modes, with ideal clocks
+before the clock tree. The record named in the last column gives the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - replica
+     - synthesis, NUM_REGS 16 and 32
+     - +0.23 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 141,709 (16)
+     - 001-first-synthesis
+   * - replica
+     - placement
+     - 0 (+0.589)
+     - 0
+     - -0.747 (before repair)
+     - not run
+     - not run
+     - 146,643
+     - 002-replica-placement
+   * - rosefinch
+     - placement, replica views estimated
+     - -1.602
+     - -2.787
+     - not run
+     - not run
+     - not run
+     - 86,785 (shared logic)
+     - 003-top-placement
+   * - replica
+     - GDS, whole sign-off
+     - 0 (+1.039)
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 156,870
+     - 005-replica-signoff
