@@ -317,13 +317,12 @@ module bus_model
     end
   end
 
-  // Start of the last cycle of the named phase at or before the given time,
-  // or -1.
-  function automatic realtime phase_start(string name, realtime moment);
+  // Start of the bus cycle that was in progress at the given time, or -1.
+  function automatic realtime cycle_start(realtime moment);
     realtime start;
     start = -1;
     foreach (phase_log_time[i])
-      if (phase_log_time[i] <= moment && phase_log_name[i] == name) start = phase_log_time[i];
+      if (phase_log_time[i] <= moment) start = phase_log_time[i];
     return start;
   endfunction
 

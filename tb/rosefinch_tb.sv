@@ -68,8 +68,9 @@ module rosefinch_tb;
     forever #(period / 2.0) clk = ~clk;
   end
 
+  // $rtoi truncates, where a cast to int would round a second time
   function automatic int cycles(realtime duration);
-    return int'(duration / period + 0.5);
+    return $rtoi(duration / period + 0.5);
   endfunction
 
   // REFERENCE MODEL AND PROGRAM IMAGE
@@ -203,32 +204,30 @@ module rosefinch_tb;
   end
 
   // ERR AND FORWARDED CLOCK
-  typedef struct {
-    realtime start[7];
-  } phase_starts_t;
-
-  string phase_names[7] = '{"A1", "A2", "D1", "D2", "D1 waited", "D2 waited", "idle"};
+  // The replicas' outputs start to disagree at a bus edge, err rises three clk
+  // edges later, and the bus cycle that began in between is the stretched one.
   bit monitoring = 0;
   realtime err_rise;
   realtime err_rises[$];
   realtime err_falls[$];
   realtime err_delays[$];                // from the last rise of bus_clk_out
-  string err_phases[$];                  // cycle that began two clk cycles before
-  phase_starts_t err_phase_starts[$];    // last start of each phase
+  string err_phases[$];                  // cycle in progress three clk cycles before
+  realtime err_cycle_starts[$];          // its start
+  string err_next_phases[$];             // cycle in progress one clk cycle before
+  realtime err_next_starts[$];
   realtime clock_rise;
   realtime clock_fall;
   realtime stretch_start[$];
   realtime stretch_end[$];
 
   always @(posedge err) if (monitoring) begin
-    phase_starts_t starts;
     err_rise = $realtime;
     err_rises.push_back(err_rise);
-    err_phases.push_back(board.phase_at(err_rise - 2 * period + 0.5));
     err_delays.push_back(err_rise - clock_rise);
-    foreach (phase_names[i])
-      starts.start[i] = board.phase_start(phase_names[i], err_rise);
-    err_phase_starts.push_back(starts);
+    err_phases.push_back(board.phase_at(err_rise - 3 * period + 0.5));
+    err_cycle_starts.push_back(board.cycle_start(err_rise - 3 * period + 0.5));
+    err_next_phases.push_back(board.phase_at(err_rise - period + 0.5));
+    err_next_starts.push_back(board.cycle_start(err_rise - period + 0.5));
   end
 
   always @(posedge bus_clk_out) clock_rise = $realtime;
@@ -243,12 +242,47 @@ module rosefinch_tb;
     stretch_end.push_back($realtime);
   end
 
+  // Bus and GPIO outputs hold while bus_clk_out is stopped. They are sampled
+  // in mid cycle, so that a change at the restart edge is never taken for a
+  // change in the stretch. The unrecoverable stop idles the bus on purpose,
+  // and GPIO pins count only where the board leaves them to the chip.
+  logic [20:0] held_bus;
+  logic [15:0] held_gpio;
+  bit [15:0] held_free;
+  realtime held_fall = -1;
+  int unsigned hold_failures;
+
+  always @(negedge clk) begin
+    logic [20:0] bus_pins;
+    bit [15:0] free;
+    bit changed;
+    bit stopped;
+    bus_pins = {bus_ad, bus_ale, bus_oe_n, bus_we_n, bus_cs_n};
+    free = ~board.drive_enable;
+    stopped = bus_clk_out === 1'b0 && clock_fall > clock_rise;
+    changed = bus_pins !== held_bus;
+    for (int i = 0; i < 16; i++)
+      if (free[i] && held_free[i] && gpio[i] !== held_gpio[i]) changed = 1;
+    if (monitoring && !board.abandon_allowed && stopped && held_fall == clock_fall && changed) begin
+      hold_failures++;
+      if (hold_failures <= 4)
+        check_fail($sformatf("outputs changed while bus_clk_out was stopped: bus %h gpio %h, %h and %h before",
+                             bus_pins, gpio, held_bus, held_gpio));
+    end
+    held_fall = stopped ? clock_fall : -1;
+    held_bus = bus_pins;
+    held_gpio = gpio;
+    held_free = free;
+  end
+
   function automatic void clear_monitors();
     err_rises.delete();
     err_falls.delete();
     err_phases.delete();
     err_delays.delete();
-    err_phase_starts.delete();
+    err_cycle_starts.delete();
+    err_next_phases.delete();
+    err_next_starts.delete();
     stretch_start.delete();
     stretch_end.delete();
   endfunction
@@ -451,7 +485,10 @@ module rosefinch_tb;
   int resync_maximum;
   realtime last_err_rise;
   realtime last_stretch_start;
-  phase_starts_t last_phase_starts;
+  realtime last_restart;
+  realtime last_cycle_start;
+  string last_next_phase;
+  realtime last_next_start;
   string recovery_log[$];
 
   task automatic take_snapshot(output snapshot_t snapshot);
@@ -467,10 +504,12 @@ module rosefinch_tb;
   endfunction
 
   // Checks one recovery of the replica (1 A, 2 B, 3 C) and returns the phase
-  // of the bus cycle in which the disagreement arrived.
+  // of the bus cycle in which the disagreement arrived. RESYNC_CYCLES counts
+  // from the first cycle of the disagreement, three clk edges before err
+  // rises, to the restart of bus_clk_out.
   task automatic check_recovery(int replica, snapshot_t earlier, snapshot_t later, int repairs, output string phase);
     int resync, low, high, last, limit;
-    realtime fall;
+    realtime rise;
     for (int other = 1; other <= 3; other++) begin
       int expected;
       expected = earlier.mismatch[other - 1] + (other == replica ? 1 : 0);
@@ -487,16 +526,19 @@ module rosefinch_tb;
     if (err_falls.size() != err_rises.size())
       bench_fail("err still high after the recovery");
     resync = later.resync_cycles;
-    high = cycles(err_falls[last] - err_rises[last]);
-    fall = err_falls[last];
+    rise = err_rises[last];
+    high = cycles(err_falls[last] - rise);
     low = -1;
     foreach (stretch_end[i])
-      if (stretch_end[i] >= fall - 3 * period && stretch_end[i] <= fall + 3 * period) begin
+      if (stretch_start[i] > rise - 3 * period && stretch_start[i] < rise + 3 * period) begin
         low = cycles(stretch_end[i] - stretch_start[i]);
         last_stretch_start = stretch_start[i];
+        last_restart = stretch_end[i];
       end
     last_err_rise = err_rises[last];
-    last_phase_starts = err_phase_starts[last];
+    last_cycle_start = err_cycle_starts[last];
+    last_next_phase = err_next_phases[last];
+    last_next_start = err_next_starts[last];
     phase = err_phases[last];
     limit = RESYNC_BASE + chain_length + REPAIR_COST * repairs;
     recovery_log.push_back($sformatf("replica %s: flag in %s, err %0.1f ns after bus_clk_out rose, RESYNC_CYCLES %0d, bus_clk_out low %0d, err high %0d cycles",
@@ -505,11 +547,16 @@ module rosefinch_tb;
     if (resync == 0 || resync > limit || resync > RESYNC_LIMIT)
       bench_fail($sformatf("RESYNC_CYCLES %0d over the limit %0d", resync, limit < RESYNC_LIMIT ? limit : RESYNC_LIMIT));
     if (low < 0)
-      bench_fail("no stretched bus_clk_out cycle at the release");
-    if (low > resync + 1 || low < resync - 4)
-      bench_fail($sformatf("bus_clk_out low for %0d cycles against RESYNC_CYCLES %0d", low, resync));
-    if (high > resync + 1 || high < resync - 4)
-      bench_fail($sformatf("err high for %0d cycles against RESYNC_CYCLES %0d", high, resync));
+      bench_fail("no stretched bus_clk_out cycle around the rise of err");
+    if (last_stretch_start - rise > 0.5 || rise - last_stretch_start > 0.5)
+      check_fail($sformatf("bus_clk_out stopped %0.1f ns after err rose, at the same clk edge expected",
+                           last_stretch_start - rise));
+    if (cycles(last_restart - rise) + 3 != resync)
+      check_fail($sformatf("%0d clk edges from the rise of err to the restart of bus_clk_out, RESYNC_CYCLES %0d, %0d expected",
+                           cycles(last_restart - rise), resync, cycles(last_restart - rise) + 3));
+    if (err_falls[last] - last_restart > 0.5 || last_restart - err_falls[last] > 0.5)
+      check_fail($sformatf("err fell %0.1f ns after bus_clk_out restarted, at the release edge expected",
+                           err_falls[last] - last_restart));
     if (resync > resync_maximum)
       resync_maximum = resync;
   endtask
@@ -649,21 +696,36 @@ module rosefinch_tb;
     bit [31:0] value;
     int macro_words[2] = '{1024, 512};
 
-    // run refused before ready
+    // A frame that starts as rst_n rises, before the first clk edge, is
+    // dropped whole: neither taken nor refused. The next frame is served.
+    @(negedge clk);
     chip_reset(100);
     spi_write(REG_CONFIG, 3);
-    wait_ready();
-    expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was set before ready");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in the frame after one dropped at reset");
+    expect_register(REG_STATUS, (1 << STATUS_REFUSED) | (1 << STATUS_RUNNING), 0,
+                    "STATUS after a frame dropped at reset");
+    expect_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "CONFIG after a frame dropped at reset");
 
-    // memory clear, and a load refused before ready
-    chip_reset(100);
-    spi_write(REG_LOAD_DATA, 32'hDEAD_BEEF);
-    spi_read(REG_STATUS, value);
-    if (value[STATUS_READY])
-      bench_fail("ready set within 5 us of reset, before the memory clear can end");
-    if (!value[STATUS_REFUSED])
-      check_fail($sformatf("LOAD_DATA before ready did not set STATUS bit 12 (STATUS %h)", value));
-    wait_ready();
+    // run, then a load, refused before ready, each in a frame that starts
+    // after the first clk edge behind the rise of rst_n
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      @(negedge clk);
+      chip_reset(100);
+      @(posedge clk);
+      #1;
+      spi_write(attempt == 0 ? REG_CONFIG : REG_LOAD_DATA, attempt == 0 ? 32'h3 : 32'hDEAD_BEEF);
+      spi_read(REG_STATUS, value);
+      if (value[STATUS_READY])
+        bench_fail("ready set within 6 us of reset, before the memory clear can end");
+      if (!value[STATUS_REFUSED])
+        check_fail($sformatf("%s before ready did not set STATUS bit 12 (STATUS %h)",
+                             attempt == 0 ? "run" : "LOAD_DATA", value));
+      wait_ready();
+      if (attempt == 0) begin
+        expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was set before ready");
+        expect_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "CONFIG after run was refused");
+      end
+    end
     expect_register(REG_LOAD_ADDR, 32'hFFFF_FFFF, 0, "LOAD_ADDR after a LOAD_DATA refused before ready");
     for (int replica = 1; replica <= 3; replica++)
       for (int macro = 0; macro < 2; macro++)
@@ -735,14 +797,13 @@ module rosefinch_tb;
   endtask
 
   // Upsets of table A words make one replica disagree in a chosen phase.
-  // Entries 12 to 15 get three wait states before each data phase, so the
-  // stop falls on a cycle that the board stretches with bus_wait_n. The gpio
-  // word of entry 14 disagrees after its bus write, in an idle cycle. For the
-  // bus phases the disagreement starts with the cycle of that phase, so err
-  // must rise within two clk cycles of its start and bus_clk_out must stay
-  // low from its falling edge in that cycle.
+  // Entries 12 to 15 get three wait states before each data phase, so that
+  // the stretched cycle is one that the board also repeats with bus_wait_n.
+  // The gpio word of entry 14 disagrees after its bus write, in an idle cycle.
   task automatic run_flag_phases();
     string phase;
+    string phase_names[7] = '{"A1", "A2", "D1", "D2", "D1 waited", "D2 waited", "idle"};
+    string next_names[7] = '{"A2", "D1", "D2", "idle", "D1 repeat", "D2 repeat", ""};
     int entry[7] = '{0, 1, 2, 3, 12, 13, 14};
     int field[7] = '{0, 0, 1, 1, 1, 1, 2};
     int bit_number[7] = '{20, 4, 3, 19, 6, 22, 2};
@@ -751,26 +812,22 @@ module rosefinch_tb;
     read_chain_length();
     wait_marker(1);
     foreach (phase_names[i]) begin
-      realtime start;
       sram_fault(1 + i % 3, 1, table_a_word(entry[i], field[i]), bit_number[i], 1, 0, phase);
-      if (phase_names[i] == "idle") begin
-        if (phase != "idle")
-          check_fail($sformatf("gpio disagreement classified as %s, idle expected", phase));
+      $display("disagreement in %s: err rose %0.1f ns after that cycle began, the %s cycle after it stretched",
+               phase, last_err_rise - last_cycle_start, last_next_phase);
+      if (phase != phase_names[i]) begin
+        check_fail($sformatf("disagreement seen in %s, %s intended", phase, phase_names[i]));
         continue;
       end
-      start = last_phase_starts.start[i];
-      if (start < 0 || last_err_rise - start > 6 * period) begin
-        check_fail($sformatf("no %s cycle just before err rose", phase_names[i]));
-        continue;
-      end
-      $display("disagreement in %s: err rose %0.1f ns and bus_clk_out stayed low %0.1f ns after the cycle began",
-               phase_names[i], last_err_rise - start, last_stretch_start - start);
-      if (last_err_rise - start > 2 * period + 0.5)
-        check_fail($sformatf("err rose %0.1f ns after a disagreement that began with a %s cycle, by the second clk cycle expected",
-                             last_err_rise - start, phase_names[i]));
-      if (last_stretch_start - start > period + 0.5)
-        check_fail($sformatf("bus_clk_out stretched from %0.1f ns after the %s cycle began, not from the falling edge in that cycle",
-                             last_stretch_start - start, phase_names[i]));
+      if (last_err_rise - last_cycle_start - 3 * period > 0.5 || last_err_rise - last_cycle_start - 3 * period < -0.5)
+        check_fail($sformatf("err rose %0.1f ns after the bus edge that began the %s cycle, at the third clk edge expected",
+                             last_err_rise - last_cycle_start, phase));
+      if (last_next_start - last_cycle_start - 2 * period > 0.5 || last_next_start - last_cycle_start - 2 * period < -0.5)
+        check_fail($sformatf("bus_clk_out rose %0.1f ns after the %s cycle began, once more at the next bus edge expected",
+                             last_next_start - last_cycle_start, phase));
+      if (next_names[i] != "" && last_next_phase != next_names[i])
+        check_fail($sformatf("a %s cycle was stretched after a disagreement in %s, %s expected", last_next_phase, phase,
+                             next_names[i]));
     end
     finish_fault_program();
   endtask
@@ -1068,6 +1125,92 @@ module rosefinch_tb;
     start_program("resets");
     wait_accesses(8);
     $display("resets in each cycle behind a frame: registers at reset values, chip runs");
+
+    // scan shift from a stopped program, then a reset back to the mission
+    scan_check();
+    chip_reset(50);
+    wait_ready();
+    start_program("resets");
+    wait_accesses(8);
+    $display("after test mode and a reset the program runs again");
+  endtask
+
+  // TEST MODE
+  // The replicas are stopped in lockstep first, so chain k shifts out the
+  // same bits from C, B and A in turn. The pattern shifted in is sparse, so
+  // that the sequencer bits which pass A_BIST_EN make no access next to a
+  // change of it.
+  localparam int SCAN_SHIFTS = 2400;
+
+  task automatic scan_check();
+    bit [5:0] sent[SCAN_SHIFTS];
+    bit [5:0] seen[SCAN_SHIFTS];
+    bit [31:0] noise;
+    int length[6];
+    read_chain_length();
+    spi_write(REG_CONFIG, 2);
+    expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was cleared");
+    comparing = 0;
+    monitoring = 0;
+    board.checking = 0;
+    board.abort();
+    board.drive_enable = 16'h003F;
+    board.drive_value = 0;
+    noise = 32'h6B8B_4567;
+
+    // shift, sampling the chain ends before each edge
+    @(negedge clk);
+    test_mode = 1;
+    scan_en = 1;
+    for (int n = 0; n < SCAN_SHIFTS; n++) begin
+      for (int chain = 0; chain < 6; chain++) begin
+        noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+        sent[n][chain] = &noise[3:0] && n < SCAN_SHIFTS - 1200;
+        seen[n][chain] = gpio[6 + chain];
+      end
+      board.drive_value[5:0] = sent[n];
+      @(negedge clk);
+    end
+    scan_en = 0;
+    test_mode = 0;
+    board.drive_enable = 16'hFFFF;
+
+    // a chain of n flops returns at sample m what was sent at m - n
+    foreach (length[chain]) begin
+      length[chain] = -1;
+      for (int candidate = 1; candidate < SCAN_SHIFTS - 1300 && length[chain] < 0; candidate++) begin
+        bit same;
+        same = 1;
+        for (int m = candidate; m < SCAN_SHIFTS && same; m++)
+          if (seen[m][chain] !== sent[m - candidate][chain]) same = 0;
+        if (same) length[chain] = candidate;
+      end
+      if (length[chain] < 0)
+        bench_fail($sformatf("scan chain %0d: what was shifted in never came out", chain));
+    end
+    $display("scan chains 0 to 5: %0d, %0d, %0d, %0d, %0d and %0d flip-flops", length[0], length[1],
+             length[2], length[3], length[4], length[5]);
+
+    // one bit order and one state in all three replicas
+    for (int chain = 0; chain < 4; chain++) begin
+      int part;
+      int ones;
+      part = length[chain] / 3;
+      if (length[chain] % 3 != 0 || part < chain_length)
+        bench_fail($sformatf("scan chain %0d has %0d flip-flops, not three parts of at least L = %0d", chain,
+                             length[chain], chain_length));
+      ones = 0;
+      for (int i = 0; i < part; i++) begin
+        ones += seen[i][chain];
+        if (seen[i][chain] !== seen[part + i][chain] || seen[i][chain] !== seen[2 * part + i][chain])
+          bench_fail($sformatf("scan chain %0d: bit %0d of its %0d differs between the replicas (C %b, B %b, A %b)",
+                               chain, i, part, seen[i][chain], seen[part + i][chain], seen[2 * part + i][chain]));
+      end
+      if (ones == 0 || ones == part)
+        bench_fail($sformatf("scan chain %0d: the stopped state shifts out as %0d ones in %0d, no bit order is seen",
+                             chain, ones, part));
+    end
+    $display("scan chains 0 to 3: one bit order and one state in the three replicas");
   endtask
 
   // CONFLICTS OF THE SPI PORT

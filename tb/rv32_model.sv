@@ -255,7 +255,7 @@ package rv32_model_pkg;
         end
         12'h342: begin
           old = csr_mcause;
-          if (do_write) csr_mcause = value;
+          if (do_write) csr_mcause = value & 32'h8000_001F;
         end
         12'h343: old = 0;
         12'h344: old = {12'h0, irq_level, 16'h0};

@@ -463,6 +463,20 @@ def program_isa():
     emit_result(a, 6)
     a.csrrc(6, "mstatus", 5)
 
+    # writable bits of mcause, and the registers that ignore writes
+    a.li(5, -1)
+    a.csrrw(6, "mcause", 5)
+    a.csrr(6, "mcause")
+    emit_result(a, 6)
+    a.csrw("mcause", 0)
+    for name in ("misa", "mtval", "mip"):
+        a.csrrw(6, name, 5)
+        emit_result(a, 6)
+        a.csrr(6, name)
+        emit_result(a, 6)
+    a.csrrs(6, "mhartid", 0)
+    emit_result(a, 6)
+
     # traps
     a.ecall()
     a.ebreak()
@@ -471,6 +485,9 @@ def program_isa():
     a.word(0x4000_1033)             # sll with a wrong funct7
     a.word(0x4000_5013 | (1 << 25)) # srai with a wrong funct7
     a.word(0x0020_0073)             # unknown system function
+    a.word(0x0000_4073)             # system function 4
+    a.csrrw(6, "mhartid", 5)        # mhartid is read only
+    a.csrrsi(6, "mhartid", 1)
     a.csr(2, 6, 0xC00, 0)           # cycle is not implemented
     a.csr(2, 6, 0x7C0, 0)
     a.csr(2, 6, 0x305, 0)           # mtvec read, legal
