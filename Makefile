@@ -162,7 +162,6 @@ image: image-$(LEVEL)
 image-final: image-final-$(LEVEL)
 views: views-$(LEVEL)
 gds: gds-$(LEVEL)
-signoff: signoff-$(LEVEL)
 eqcheck: equivalence-$(LEVEL)
 eqcheck-synth: equivalence-synth-$(LEVEL)
 
@@ -182,3 +181,212 @@ FORCE:
 .PHONY: ci
 ci:
 	bash checks/ci.sh
+
+# PROJECT LAYOUT CHECKS
+# Each target prints its check's lines and one verdict, and fails on a fault, a missing input or a tool error. Each
+# -fault target feeds its check a damaged copy of an input and passes only when the check fails with that fault's line.
+PYTHON_EXE ?= python3
+LAYOUT_CHECKS := $(BUILD)/checks
+LAYOUT_CHECK_TIME := 3600
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+KIT_TECH_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+REPLICA_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef \
+  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+# The chip's pad LEFs are the run-time copies that its floorplan writes.
+CHIP_LEFS := $(REPLICA_LEFS) $(BUILD)/rosefinch/io_views/sg13g2_io.lef $(BUILD)/rosefinch/io_views/bondpad_70x70.lef \
+  $(REPLICA_VIEWS)/replica.lef
+LAYOUT_PYTHON = timeout $(LAYOUT_CHECK_TIME) $(OPENROAD) -python -exit -no_splash -threads $(THREADS)
+KLAYOUT_PYTHON = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE)
+DAMAGE = $(PYTHON_EXE) checks/damage_layout.py
+TOOL_BANNERS := ^(\[INFO |swig/python detected|\[WARNING ORD-0039|OpenROAD [0-9]|OpenSTA [0-9]|Features included|This program|Components of|License GPL|This is free|under certain|$$)
+
+.PHONY: check-flat-timing check-flat-timing-fault check-tm2-spacing check-tm2-spacing-fault check-electromigration \
+        check-electromigration-fault check-separation-utilisation check-separation-utilisation-fault check-clock-slew \
+        check-clock-slew-fault check-layout check-layout-faults
+
+check-layout: check-flat-timing check-tm2-spacing check-electromigration check-separation-utilisation check-clock-slew
+check-layout-faults: check-flat-timing-fault check-tm2-spacing-fault check-electromigration-fault \
+                     check-separation-utilisation-fault check-clock-slew-fault
+
+# Runs command $(3) into log $(2), prints the check's lines and passes only on exit 0 with the verdict $(4).
+define layout_check
+	@mkdir -p $(dir $(2))
+	@status=0; $(3) > $(2) 2>&1 || status=$$?; \
+	grep -avE '$(TOOL_BANNERS)' $(2) || true; \
+	if [ $$status -eq 0 ] && grep -aq '^$(strip $(4))' $(2); then \
+	  echo "$(1): PASS, log $(2)"; \
+	else \
+	  echo "$(1): FAIL with status $$status, log $(2)"; exit 1; \
+	fi
+endef
+
+# Runs command $(3) on a damaged input into log $(2), and passes only when it fails with a line matching $(4).
+define layout_fault
+	@mkdir -p $(dir $(2))
+	@status=0; $(3) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -aEq '$(strip $(4))' $(2); then \
+	  echo "caught:"; grep -aE '^FAIL' $(2) | head -n 8; \
+	  echo "$(1): PASS, the check failed on the damaged input, log $(2)"; \
+	else \
+	  grep -avE '$(TOOL_BANNERS)' $(2) | tail -n 20; \
+	  echo "$(1): FAIL, the check did not catch the damaged input (status $$status), log $(2)"; exit 1; \
+	fi
+endef
+
+# FLAT TIMING
+# Both levels from their final netlists, with each level's parasitics of its last whole sign-off run, in every mode
+# at the slow and fast corners. While the chip is not routed, FLAT_TOP_NETLIST=build/rosefinch/place.v with
+# FLAT_TOP_PARASITICS=none gives estimates, which never pass.
+FLAT_CORNERS ?= slow fast
+FLAT_TOP_NETLIST ?=
+FLAT_TOP_PARASITICS ?=
+FLAT_TIMING = env FLAT_SDC=constraints/$(1).sdc FLAT_TOP=$(1) FLAT_TOP_DIR=$(BUILD)/$(1) FLAT_TOP_RUN=$(2) \
+  FLAT_MODES="func resync shift" FLAT_CORNERS="$(3)" FLAT_WORK=$(4) PDK_ROOT=$(PDK_ROOT) \
+  timeout $(LAYOUT_CHECK_TIME) tclsh checks/flat_timing.tcl
+
+check-flat-timing:
+	$(call layout_check,check-flat-timing,$(LAYOUT_CHECKS)/flat_timing/flat_timing.log,\
+	  FLAT_BLOCK=replica FLAT_BLOCK_DIR=$(BUILD)/replica FLAT_BLOCK_RUN=$(BUILD)/signoff/replica \
+	  FLAT_BLOCK_INSTANCES="u_replica_a u_replica_b u_replica_c" \
+	  FLAT_EXTRA_LIBERTY=$(BUILD)/rosefinch/io_views/bondpad_70x70.lib FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  $(call FLAT_TIMING,rosefinch,$(BUILD)/signoff/rosefinch,$(FLAT_CORNERS),$(LAYOUT_CHECKS)/flat_timing),FLAT TIMING PASS)
+
+# The replica alone, with the instruction SRAM's read net at 100 times its capacitance at the slow corner.
+FLAT_FAULT_DIR := $(LAYOUT_CHECKS)/flat_timing_fault
+
+check-flat-timing-fault:
+	@mkdir -p $(FLAT_FAULT_DIR)/run/parasitics
+	@cp $(BUILD)/signoff/replica/report.json $(FLAT_FAULT_DIR)/run/
+	@$(DAMAGE) spef-capacitance $(BUILD)/signoff/replica/parasitics/slow_1p08V_125C.spef \
+	  $(FLAT_FAULT_DIR)/run/parasitics/slow_1p08V_125C.spef
+	$(call layout_fault,check-flat-timing-fault,$(FLAT_FAULT_DIR)/flat_timing.log,\
+	  $(call FLAT_TIMING,replica,$(FLAT_FAULT_DIR)/run,slow,$(FLAT_FAULT_DIR)),^FAIL setup func slow: WNS -)
+
+# TM2.bR
+# The replica's grid ends at TopMetal1, so its GDS may hold no TopMetal2. The chip's must.
+check-tm2-spacing:
+	$(call layout_check,check-tm2-spacing (replica),$(LAYOUT_CHECKS)/tm2_spacing/replica.log,\
+	  $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(BUILD)/replica/final.gds --allow-empty,TM2 SPACING PASS)
+	$(call layout_check,check-tm2-spacing (rosefinch),$(LAYOUT_CHECKS)/tm2_spacing/rosefinch.log,\
+	  $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(BUILD)/rosefinch/final.gds,TM2 SPACING PASS)
+
+# An 8 um line with a 2 um line 3 um beside it over 70 um, added to the replica's GDS beside two pairs that keep
+# the rule.
+TM2_FAULT_GDS ?= $(BUILD)/replica/final.gds
+
+check-tm2-spacing-fault:
+	@mkdir -p $(LAYOUT_CHECKS)/tm2_spacing_fault
+	@$(DAMAGE) gds-topmetal2 $(TM2_FAULT_GDS) $(LAYOUT_CHECKS)/tm2_spacing_fault/damaged.gds
+	$(call layout_fault,check-tm2-spacing-fault,$(LAYOUT_CHECKS)/tm2_spacing_fault/tm2_spacing.log,\
+	  $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(LAYOUT_CHECKS)/tm2_spacing_fault/damaged.gds --allow-empty,\
+	  ^FAIL TM2.bR: 3.000 um .* 70.0 um side by side)
+
+# ELECTROMIGRATION
+# Currents of each level's last whole sign-off run, on the layout that it read.
+ELECTROMIGRATION = $(LAYOUT_PYTHON) checks/electromigration.py --def $(BUILD)/$(1)/final.def --ir $(2) \
+  --tech-lef $(TECH_LEF) --kit-lef $(KIT_TECH_LEF) --lef $(3)
+
+check-electromigration:
+	$(call layout_check,check-electromigration (replica),$(LAYOUT_CHECKS)/electromigration/replica.log,\
+	  $(call ELECTROMIGRATION,replica,$(BUILD)/signoff/replica/ir,$(REPLICA_LEFS)),ELECTROMIGRATION PASS)
+	$(call layout_check,check-electromigration (rosefinch),$(LAYOUT_CHECKS)/electromigration/rosefinch.log,\
+	  $(call ELECTROMIGRATION,rosefinch,$(BUILD)/signoff/rosefinch/ir,$(CHIP_LEFS)),ELECTROMIGRATION PASS)
+
+# The replica's Metal5 segment with the most current carries 2,000 times as much.
+check-electromigration-fault:
+	@mkdir -p $(LAYOUT_CHECKS)/electromigration_fault
+	@cp $(BUILD)/signoff/replica/report.json $(LAYOUT_CHECKS)/electromigration_fault/
+	@$(DAMAGE) current $(BUILD)/signoff/replica/ir $(LAYOUT_CHECKS)/electromigration_fault/ir --layer Metal5 --factor 2000
+	$(call layout_fault,check-electromigration-fault,$(LAYOUT_CHECKS)/electromigration_fault/electromigration.log,\
+	  $(call ELECTROMIGRATION,replica,$(LAYOUT_CHECKS)/electromigration_fault/ir,$(REPLICA_LEFS)),\
+	  ^FAIL over the limit: .* Metal5)
+
+# REPLICA SEPARATION AND UTILISATION
+SEPARATION_DEF ?= $(BUILD)/rosefinch/final.def
+SEPARATION = $(LAYOUT_PYTHON) checks/separation_utilisation.py --def $(1) --replica-def $(BUILD)/replica/final.def \
+  --lef $(TECH_LEF) $(CHIP_LEFS)
+
+check-separation-utilisation:
+	$(call layout_check,check-separation-utilisation,$(LAYOUT_CHECKS)/separation_utilisation/check.log,\
+	  $(call SEPARATION,$(SEPARATION_DEF)),SEPARATION AND UTILISATION PASS)
+
+# Three damaged chip layouts from placement, where the replicas are fixed: replica C 15 um closer to B, replica C
+# mirrored, and a core 100 rows taller than its content needs.
+SEPARATION_FAULT_DEF ?= $(BUILD)/rosefinch/place.def
+SEPARATION_FAULT_DIR := $(LAYOUT_CHECKS)/separation_utilisation_fault
+
+check-separation-utilisation-fault:
+	@mkdir -p $(SEPARATION_FAULT_DIR)
+	@$(DAMAGE) def-replica-moved $(SEPARATION_FAULT_DEF) $(SEPARATION_FAULT_DIR)/moved.def --instance u_replica_c --move -15
+	$(call layout_fault,check-separation-utilisation-fault (moved replica),$(SEPARATION_FAULT_DIR)/moved.log,\
+	  $(call SEPARATION,$(SEPARATION_FAULT_DIR)/moved.def),^FAIL separation u_replica_b to u_replica_c)
+	@$(DAMAGE) def-replica-flipped $(SEPARATION_FAULT_DEF) $(SEPARATION_FAULT_DIR)/flipped.def --instance u_replica_c
+	$(call layout_fault,check-separation-utilisation-fault (mirrored replica),$(SEPARATION_FAULT_DIR)/flipped.log,\
+	  $(call SEPARATION,$(SEPARATION_FAULT_DIR)/flipped.def),^FAIL replicas differ in orientation)
+	@$(DAMAGE) def-rows $(SEPARATION_FAULT_DEF) $(SEPARATION_FAULT_DIR)/taller.def --rows 100
+	$(call layout_fault,check-separation-utilisation-fault (taller core),$(SEPARATION_FAULT_DIR)/taller.log,\
+	  $(call SEPARATION,$(SEPARATION_FAULT_DIR)/taller.def),^FAIL utilisation)
+
+# CLOCK-TREE SLEW
+# Measured only where a level's constraints limit the slew on clock paths (set_max_transition -clock_path): at every
+# clock tree pin of its final layout, in each mode at each corner, with the parasitics of its last whole sign-off run.
+SLEW_LIMITED := $(shell grep -l -E '^[^\#]*set_max_transition.*-clock_path' $(wildcard constraints/*.sdc) 2>/dev/null)
+SLEW_MODES := func resync shift
+SLEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_LIBERTY = $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$(1).lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(1).lib
+SLEW_LIBERTY_slow_1p08V_125C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(call SRAM_LIBERTY,slow_1p08V_125C)
+SLEW_LIBERTY_typ_1p20V_25C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(call SRAM_LIBERTY,typ_1p20V_25C)
+SLEW_LIBERTY_fast_1p32V_m40C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(call SRAM_LIBERTY,fast_1p32V_m55C)
+# The chip takes its pads and the replica's own timing view of the corner.
+SLEW_CHIP_slow_1p08V_125C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(REPLICA_VIEWS)/replica_slow.lib
+SLEW_CHIP_typ_1p20V_25C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(REPLICA_VIEWS)/replica_typ.lib
+SLEW_CHIP_fast_1p32V_m40C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(REPLICA_VIEWS)/replica_fast.lib
+
+# $(1) level, $(2) SDC, $(3) mode, $(4) corner, $(5) parasitics folder, $(6) work folder
+CLOCK_SLEW = env SLEW_TOP=$(1) SLEW_NETLIST=$(BUILD)/$(1)/final.v SLEW_SPEF=$(strip $(5))/$(4).spef SLEW_SDC=$(2) \
+  SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_REPORT=$(strip $(6))/$(1)_$(3)_$(4).tsv \
+  SLEW_LIBERTY="$(SLEW_LIBERTY_$(4)) $(if $(filter rosefinch,$(1)),$(SLEW_CHIP_$(4)) \
+    $(BUILD)/rosefinch/io_views/bondpad_70x70.lib)" \
+  timeout $(LAYOUT_CHECK_TIME) sta -no_init -threads $(THREADS) -exit checks/clock_slew.tcl
+
+define clock_slew_target
+check-clock-slew-$(1)-$(2)-$(3):
+	$$(call layout_check,check-clock-slew $(1) $(2) $(3),$$(LAYOUT_CHECKS)/clock_slew/$(1)_$(2)_$(3).log,\
+	  $$(call CLOCK_SLEW,$(1),constraints/$(1).sdc,$(2),$(3),$$(BUILD)/signoff/$(1)/parasitics,$$(LAYOUT_CHECKS)/clock_slew),\
+	  PASS clock slew)
+SLEW_TARGETS += check-clock-slew-$(1)-$(2)-$(3)
+endef
+SLEW_TARGETS :=
+$(foreach level,$(basename $(notdir $(SLEW_LIMITED))),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+  $(eval $(call clock_slew_target,$(level),$(mode),$(corner))))))
+.PHONY: $(SLEW_TARGETS)
+
+check-clock-slew: $(SLEW_TARGETS)
+	@if [ -z "$(SLEW_LIMITED)" ]; then \
+	  echo "check-clock-slew: no SDC in constraints/ sets a clock-path slew limit (set_max_transition -clock_path)"; \
+	  echo "check-clock-slew: PASS, nothing to measure"; \
+	else \
+	  echo "check-clock-slew: PASS, $(words $(SLEW_TARGETS)) modes and corners of $(notdir $(SLEW_LIMITED))"; \
+	fi
+
+# The replica's constraints with every clock path limited to 50 ps, which its tree exceeds.
+check-clock-slew-fault:
+	@mkdir -p $(LAYOUT_CHECKS)/clock_slew_fault
+	@$(DAMAGE) sdc-clock-slew constraints/replica.sdc $(LAYOUT_CHECKS)/clock_slew_fault/replica.sdc --limit 0.05
+	$(call layout_fault,check-clock-slew-fault,$(LAYOUT_CHECKS)/clock_slew_fault/clock_slew.log,\
+	  $(call CLOCK_SLEW,replica,$(LAYOUT_CHECKS)/clock_slew_fault/replica.sdc,func,slow_1p08V_125C,\
+	    $(BUILD)/signoff/replica/parasitics,$(LAYOUT_CHECKS)/clock_slew_fault),^FAIL clock slew replica func slow)
+
+# WHOLE SIGN-OFF
+# Every level rebuilt from the committed files to GDS, a whole sign-off run of each level, one at a time, then every
+# check of the project's own. It fails unless each level gives SIGNOFF PASS and every check passes. make -n signoff
+# prints the commands of every step without running them.
+signoff:
+	@MAKE='$(MAKE)' BUILD='$(BUILD)' bash checks/signoff.sh
