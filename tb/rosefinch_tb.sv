@@ -793,7 +793,65 @@ module rosefinch_tb;
     sram_fault(replica, 1, table_a_word(5, 1), 9, 1, 0, phase);
     sram_fault(replica, 0, image[1537], 20, 1, 0, phase);
     chain_fault(replica, 1, 0, replica);
+    if (replica == 2)
+      scrub_by_command();
+    clear_mismatch(replica);
     finish_fault_program();
+  endtask
+
+  // Writes to the other counters leave the replica's count alone, and a
+  // write of its own clears it, whatever the value written.
+  task automatic clear_mismatch(int replica);
+    snapshot_t earlier;
+    take_snapshot(earlier);
+    if (earlier.mismatch[replica - 1] == 0)
+      bench_fail($sformatf("MISMATCH_%s is 0 before the clear", replica_name(replica)));
+    for (int other = 1; other <= 3; other++)
+      if (other != replica)
+        spi_write(REG_MISMATCH_A + other - 1, 32'hFFFF_FFFF);
+    expect_register(REG_MISMATCH_A + replica - 1, 32'hFFFF_FFFF, earlier.mismatch[replica - 1],
+                    "MISMATCH after writes to the other counters");
+    spi_write(REG_MISMATCH_A + replica - 1, 32'h0000_5A5A);
+    expect_accepted("MISMATCH write");
+    for (int other = 1; other <= 3; other++)
+      expect_register(REG_MISMATCH_A + other - 1, 32'hFFFF_FFFF, 0, "MISMATCH after the clear");
+  endtask
+
+  // A RESYNC_CMD from A into B, used as a scrub, overwrites latent upsets in
+  // B. It counts no mismatch and leaves err low. The accepting edge is not
+  // seen at the pins, only that it comes at most two cycles before the stop.
+  task automatic scrub_by_command();
+    snapshot_t earlier, later;
+    bit [31:0] words[3];
+    int low;
+    fault_step((4 << 16) | 500, (1 << 8) | (1 << 4) | 2, 1);
+    fault_step((9 << 16) | 900, (1 << 8) | 2, 1);
+    words = '{0, 1 << 4, 0};
+    expect_words(1, 500, words, "latent upset in B");
+    words = '{0, 1 << 9, 0};
+    expect_words(0, 900, words, "latent upset in B");
+    take_snapshot(earlier);
+    go(1);
+    spi_write(REG_RESYNC_CMD, (2 << 4) | 1);
+    expect_accepted("RESYNC_CMD");
+    wait_marker(2);
+    go(1);
+    wait_marker(1);
+    take_snapshot(later);
+    if (later.mismatch[0] != earlier.mismatch[0] || later.mismatch[1] != earlier.mismatch[1]
+        || later.mismatch[2] != earlier.mismatch[2] || later.err_count != earlier.err_count)
+      bench_fail("a resync command counted a mismatch or raised err");
+    low = -1;
+    if (stretch_end.size() != 0)
+      low = cycles(stretch_end[$] - stretch_start[$]);
+    $display("RESYNC_CMD scrub of B: RESYNC_CYCLES %0d, bus_clk_out low %0d cycles", later.resync_cycles, low);
+    if (low < 0 || later.resync_cycles < low || later.resync_cycles > low + 3
+        || later.resync_cycles > RESYNC_BASE + chain_length)
+      check_fail($sformatf("RESYNC_CYCLES %0d after a resync command that stopped bus_clk_out for %0d cycles",
+                           later.resync_cycles, low));
+    words = '{0, 0, 0};
+    expect_words(1, 500, words, "scrubbed word");
+    expect_words(0, 900, words, "scrubbed word");
   endtask
 
   // Upsets of table A words make one replica disagree in a chosen phase.
@@ -859,17 +917,18 @@ module rosefinch_tb;
     board.abandon_allowed = 0;
   endtask
 
-  // Stops the replicas by clearing run, reads one data SRAM word from every
-  // replica and starts them again.
-  task automatic expect_data_words(int word, bit [31:0] expected[3], string what);
+  // Stops the replicas by clearing run, reads one SRAM word (macro 0
+  // instruction, 1 data) from every replica and starts them again.
+  task automatic expect_words(int macro, int word, bit [31:0] expected[3], string what);
     bit [31:0] value;
     spi_write(REG_CONFIG, 2);
     expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was cleared");
     for (int replica = 1; replica <= 3; replica++) begin
-      read_back(replica, 1, word, value);
+      read_back(replica, macro, word, value);
       if (value != expected[replica - 1])
-        bench_fail($sformatf("%s: data word %0d reads %h in replica %s, %h expected", what, word, value,
-                             replica_name(replica), expected[replica - 1]));
+        bench_fail($sformatf("%s: %s word %0d reads %h in replica %s, %h expected", what,
+                             macro == 0 ? "instruction" : "data", word, value, replica_name(replica),
+                             expected[replica - 1]));
     end
     spi_write(REG_CONFIG, 3);
   endtask
@@ -879,17 +938,47 @@ module rosefinch_tb;
     bit [31:0] words[3];
     int latent;
     int outvoted[$];
+    string phase;
+    bit [31:0] plain, repaired;
 
-    // a latent upset in the source A is repaired by the recovery of B
+    // A latent upset in a healthy replica is repaired by the recovery of B:
+    // a data word of the source A, whose stream ends 512 cycles before the
+    // other, an instruction word of A in mid stream, and the last instruction
+    // word of C, the other healthy replica.
     board.wait_mode = 1;
     boot("fault");
     read_chain_length();
     latent = table_b_word(5);
     wait_marker(1);
+    sram_fault(2, 1, table_a_word(6, 1), 5, 1, 0, phase);
+    spi_read(REG_RESYNC_CYCLES, plain);
     fault_step((7 << 16) | latent, (1 << 8) | (1 << 4) | 1, 1);
     words = '{image[1024 + latent] ^ (1 << 7), image[1024 + latent], image[1024 + latent]};
-    expect_data_words(latent, words, "latent upset in A");
+    expect_words(1, latent, words, "latent upset in A");
     chain_fault(2, 1, 1, 0);
+    spi_read(REG_RESYNC_CYCLES, repaired);
+    if (repaired != plain)
+      check_fail($sformatf("a data word repair made the recovery %0d cycles long, %0d without it", repaired, plain));
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      int word, holder;
+      word = attempt == 0 ? 1000 : 1023;
+      holder = attempt == 0 ? 1 : 3;
+      fault_step((attempt << 16) | word, (1 << 8) | holder, 1);
+      words = '{0, 0, 0};
+      words[holder - 1] = 1 << attempt;
+      expect_words(0, word, words, "latent upset");
+      sram_fault(2, 1, table_a_word(7 + attempt, 1), 3, 1, 1, phase);
+      spi_read(REG_RESYNC_CYCLES, repaired);
+      $display("repair of instruction word %0d in %s added %0d cycles to the recovery", word,
+               replica_name(holder), repaired - plain);
+      if (repaired <= plain || repaired - plain > REPAIR_COST)
+        check_fail($sformatf("an instruction word repair added %0d cycles, 1 to %0d expected", repaired - plain,
+                             REPAIR_COST));
+      else if (attempt == 0)
+        $display("FIGURE repair_cycles %0d", repaired - plain);
+      words = '{0, 0, 0};
+      expect_words(0, word, words, "repaired instruction word");
+    end
     take_snapshot(earlier);
     go(1);
     wait_marker(2);
@@ -900,7 +989,7 @@ module rosefinch_tb;
     wait_end(200_000);
     final_checks();
     words = '{image[1024 + latent], image[1024 + latent], image[1024 + latent]};
-    expect_data_words(latent, words, "repaired word");
+    expect_words(1, latent, words, "repaired word");
     $display("latent upset repaired: word %0d reads %h in A, B and C", latent, words[0]);
 
     // two replicas outvoted in one event
@@ -933,7 +1022,7 @@ module rosefinch_tb;
     spi_write(REG_INJECT_CTRL, (1 << 8) | (1 << 4) | 2);
     expect_accepted("INJECT_CTRL");
     words = '{image[1024 + latent] ^ (1 << 1), image[1024 + latent] ^ (1 << 9), image[1024 + latent]};
-    expect_data_words(latent, words, "two latent upsets");
+    expect_words(1, latent, words, "two latent upsets");
     take_snapshot(earlier);
     board.abandon_allowed = 1;
     unrecoverable_chain_fault(3, earlier);
@@ -1120,6 +1209,23 @@ module rosefinch_tb;
     end
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after resets behind frames");
 
+    // STATUS.ready is set 1,031 clk cycles after rst_n rises. A read takes
+    // the register within five cycles of edge 8 of its frame, so a read
+    // whose edge 8 falls 1,025 cycles after the rise finds it clear and one
+    // whose edge 8 falls 1,031 cycles after it finds it set.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      @(negedge clk);
+      assert_reset();
+      #50;
+      rst_n = 1;
+      #((attempt == 0 ? 1025 : 1031) * period - spi.low_time - 7 * (spi.high_time + spi.low_time));
+      spi_read(REG_STATUS, value);
+      if (value[STATUS_READY] != attempt)
+        bench_fail($sformatf("STATUS.ready is %0d when read %0d cycles after rst_n rose", value[STATUS_READY],
+                             attempt == 0 ? 1025 : 1031));
+    end
+    $display("STATUS.ready clear 1,025 cycles and set 1,031 cycles after rst_n rises");
+
     // the chip runs normally afterwards
     wait_ready();
     start_program("resets");
@@ -1290,6 +1396,46 @@ module rosefinch_tb;
     if (later.mismatch[2] != earlier.mismatch[2])
       bench_fail("replica C still disagrees after the resync command");
     finish_fault_program();
+
+    for (int phase = 0; phase < 2; phase++)
+      two_replicas_without_resync(phase);
+  endtask
+
+  // Two replicas that disagree with auto_resync clear keep running and keep
+  // err high. Setting auto_resync then ends the event as unrecoverable. The
+  // write is made at both clk phases, so that the sequencer takes it once in
+  // a cycle that ends on a bus edge and once in one that does not.
+  task automatic two_replicas_without_resync(int phase);
+    snapshot_t earlier, later;
+    int outvoted[$];
+    boot("fault");
+    wait_marker(1);
+    spi_write(REG_CONFIG, 1);
+    take_snapshot(earlier);
+    for (int replica = 2; replica <= 3; replica++) begin
+      spi_write(REG_INJECT_ADDR, ((replica - 1) << 16) | table_a_word(15, 2));
+      spi_write(REG_INJECT_CTRL, (1 << 8) | (1 << 4) | replica);
+      expect_accepted("INJECT_CTRL");
+    end
+    go(1);
+    wait_marker(2);
+    go(1);
+    wait_marker(1);
+    take_snapshot(later);
+    if (later.mismatch[0] != earlier.mismatch[0] || later.mismatch[1] != earlier.mismatch[1] + 1
+        || later.mismatch[2] != earlier.mismatch[2] + 1)
+      bench_fail($sformatf("MISMATCH %0d, %0d and %0d after B and C disagreed with auto_resync clear",
+                           later.mismatch[0], later.mismatch[1], later.mismatch[2]));
+    if (err !== 1'b1 || !later.status[STATUS_RUNNING] || later.status[STATUS_UNRECOVERABLE])
+      bench_fail($sformatf("err %b, STATUS %h while B and C disagree with auto_resync clear", err, later.status));
+    $display("B and C disagree with auto_resync clear: counted, err high, replicas running");
+    @(posedge clk);
+    #(1 + phase * period);
+    board.abandon_allowed = 1;
+    spi_write(REG_CONFIG, 3);
+    outvoted = '{2, 3};
+    expect_unrecoverable(outvoted, earlier);
+    $display("auto_resync set while B and C disagree: unrecoverable, ERR_CLEAR drops err");
   endtask
 
   // RUN SELECTION

@@ -734,6 +734,26 @@ def program_irq():
     a.bne(6, 0, "irq_low")
     a.csrw("mie", 0)
 
+    # IRQ_IN polled from every offset after the bus write that moves a line,
+    # so that a poll falls into each clk cycle around the input's capture
+    for offset in range(8):
+        a.li(5, 1 << (offset % 4))
+        a.sw(5, BOARD_IRQ, board)
+        for _ in range(offset):
+            a.nop()
+        label = "irq_rise_%d" % offset
+        a.label(label)
+        a.lw(6, IRQ_IN, io)
+        a.bne(6, 5, label)
+        a.sw(0, BOARD_IRQ, board)
+        for _ in range(offset):
+            a.nop()
+        label = "irq_fall_%d" % offset
+        a.label(label)
+        a.lw(6, IRQ_IN, io)
+        a.bne(6, 0, label)
+    emit_result(a, 6)
+
     # gpio: the board lets go of the low byte, the chip drives it
     a.li(5, 0xFF00)
     a.sw(5, BOARD_DRIVE_EN, board)
