@@ -46,7 +46,9 @@ each:
 | `make ci-flow` | the replica through placement, with its checks |
 | `make eqcheck` | equivalence of the placed replica netlist with the RTL |
 | `make check-chains`, `check-scan-shift`, `check-four-state`, `check-floorplan` | the project's own checks, each with a `-fault` target that shows it failing on a damaged input |
+| `make check-flat-timing`, `check-tm2-spacing`, `check-electromigration`, `check-separation-utilisation`, `check-clock-slew` | the project's layout checks, each with a `-fault` target |
 | `make signoff-replica` | the replica's whole sign-off run |
+| `make signoff` | every level rebuilt to GDS, both whole sign-off runs and every own check |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs.
