@@ -14,12 +14,14 @@ source $flow_dir/common/rc.tcl
 
 # OUTLINE
 # A third of the chip core's width less two 40 um gaps (1500 sites), and the chip core's height at 52% utilization less
-# the 90 um and 30 um strips of shared logic (231 rows). No ring is drawn inside the block, but the core leaves out the
-# first and the last row, so that the rails at its edges and their vias to TopMetal1 stay inside the block.
+# the chip's 32-row south and 8-row north strips of shared logic (237 rows, derived in the plan's Budgets). No ring is
+# drawn inside the block, but the core leaves out the first and the last row, so that the rails at its edges and their
+# vias to TopMetal1 stay inside the block.
+set block_rows 237
 set block_width [expr {1500 * 0.48}]
-set block_height [expr {231 * 3.78}]
+set block_height [expr {$block_rows * 3.78}]
 set core_bottom 3.78
-set core_top [expr {$core_bottom + 229 * 3.78}]
+set core_top [expr {$core_bottom + ($block_rows - 2) * 3.78}]
 initialize_floorplan -die_area [list 0 0 $block_width $block_height] \
   -core_area [list 0 $core_bottom $block_width $core_top] -site CoreSite
 source $flow_dir/common/tracks.tcl
