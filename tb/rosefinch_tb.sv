@@ -215,6 +215,7 @@ module rosefinch_tb;
   realtime err_cycle_starts[$];          // its start
   string err_next_phases[$];             // cycle in progress one clk cycle before
   realtime err_next_starts[$];
+  bit [31:0] err_addresses[$];           // address of the board's last access
   realtime clock_rise;
   realtime clock_fall;
   realtime stretch_start[$];
@@ -228,6 +229,7 @@ module rosefinch_tb;
     err_cycle_starts.push_back(board.cycle_start(err_rise - 3 * period + 0.5));
     err_next_phases.push_back(board.phase_at(err_rise - period + 0.5));
     err_next_starts.push_back(board.cycle_start(err_rise - period + 0.5));
+    err_addresses.push_back(board.address);
   end
 
   always @(posedge bus_clk_out) clock_rise = $realtime;
@@ -283,6 +285,7 @@ module rosefinch_tb;
     err_cycle_starts.delete();
     err_next_phases.delete();
     err_next_starts.delete();
+    err_addresses.delete();
     stretch_start.delete();
     stretch_end.delete();
   endfunction
@@ -466,6 +469,7 @@ module rosefinch_tb;
   endfunction
 
   task automatic pass();
+    $display("run ended at %t", $realtime);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -887,7 +891,46 @@ module rosefinch_tb;
         check_fail($sformatf("a %s cycle was stretched after a disagreement in %s, %s expected", last_next_phase, phase,
                              next_names[i]));
     end
+    walk_voted_bits();
     finish_fault_program();
+  endtask
+
+  // Every bus_ad bit (D1 write data) and every driven GPIO bit of every
+  // replica disagrees alone once. Each must start one recovery in the D1
+  // cycle, or the idle cycle, of the table A write that carries it. A bit
+  // that goes unflagged shows later, in the register dump.
+  task automatic walk_voted_bits();
+    snapshot_t earlier, later;
+    for (int replica = 1; replica <= 3; replica++) begin
+      take_snapshot(earlier);
+      for (int bit_number = 0; bit_number < 24; bit_number++) begin
+        int entry, pulses;
+        bit [31:0] pointer;
+        string expected_phase;
+        entry = bit_number % 12;
+        pointer = image[1024 + table_a_word(entry, 0)];
+        expected_phase = bit_number < 16 ? "D1" : "idle";
+        pulses = err_rises.size();
+        if (bit_number < 16)
+          fault_step((bit_number << 16) | table_a_word(entry, 1), (1 << 8) | (1 << 4) | replica, 1);
+        else
+          fault_step(((bit_number - 16) << 16) | table_a_word(entry, 2), (1 << 8) | (1 << 4) | replica, 1);
+        if (err_rises.size() != pulses + 1 || err_phases[$] != expected_phase || err_addresses[$] != pointer)
+          check_fail($sformatf("%s bit %0d of %s: %0d err pulses, the last from %s of the access to %h, one from %s of the access to %h expected",
+                               bit_number < 16 ? "bus_ad" : "gpio", bit_number % 16, replica_name(replica),
+                               err_rises.size() - pulses, err_phases[$], err_addresses[$], expected_phase, pointer));
+      end
+      take_snapshot(later);
+      for (int other = 1; other <= 3; other++)
+        if (later.mismatch[other - 1] != earlier.mismatch[other - 1] + (other == replica ? 24 : 0))
+          bench_fail($sformatf("MISMATCH_%s went from %0d to %0d while bus_ad and gpio bits of %s disagreed one by one",
+                               replica_name(other), earlier.mismatch[other - 1], later.mismatch[other - 1],
+                               replica_name(replica)));
+      if (later.err_count != earlier.err_count + 24)
+        bench_fail($sformatf("%0d err pulses for 24 single bits of %s", later.err_count - earlier.err_count,
+                             replica_name(replica)));
+    end
+    $display("every bus_ad bit and gpio bits 7 to 0 of every replica were flagged alone");
   endtask
 
   task automatic expect_unrecoverable(int replicas_outvoted[$], snapshot_t earlier);
