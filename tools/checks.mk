@@ -215,3 +215,21 @@ check-floorplan-fault:
 
 # The default goal is cleared, so that the first target of the Makefile after its include line stays the default.
 .DEFAULT_GOAL :=
+
+# BENCH
+# One run of the chip bench in the team's simulator, from the repository root: make bench RUN=workload.
+RUN ?= isa
+.PHONY: bench bench-all
+bench:
+	@mkdir -p $(CHECKS_DIR)
+	@timeout $(CHECK_TIME_LIMIT) poppy sim --threads 1 -f tb/files.f $(RTL_SOURCES) --top rosefinch_tb +test=$(RUN) \
+	  +period_ns=10 > $(CHECKS_DIR)/bench_$(RUN).log 2>&1 || true; \
+	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log; \
+	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log | grep -q '^BENCH PASS'
+
+BENCH_RUNS := isa workload bus irq march resync_a resync_b resync_c flag_phases repair_unrecoverable resets spin
+bench-all:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(MAKE) -s bench RUN=$$run > /dev/null 2>&1 && echo "$$run: pass" || { echo "$$run: FAIL"; failed=1; }; \
+	done; exit $$failed
