@@ -512,7 +512,7 @@ must stay high for at least 100 ns between frames.
      - RW
      - 0
      - bits 9:0 word address, bit 16 macro (0 instruction, 1 data SRAM), bits
-       21:20 replica read back by LOAD_DATA (0 A, 1 B, 2 C)
+       21:20 replica read back by LOAD_DATA (0 A, 1 B, 2 C; 3 reads 0)
    * - 0x11
      - LOAD_DATA
      - RW
@@ -560,11 +560,13 @@ With ``auto_resync`` set, a disagreement of exactly one replica starts a
 recovery. The healthy replica that comes first in the order A, B, C is the
 source. The observable sequence is:
 
-- The bus cycle that follows the one in which the outputs start to disagree is
-  stretched: ``bus_clk_out`` rises once more, then stays low after its next
-  falling edge, and every bus and GPIO output holds its value.
+- The replica outputs start to disagree at the bus edge that starts bus cycle
+  n, which is not yet visible at the voted pins. Cycle n + 1 is stretched:
+  ``bus_clk_out`` rises at its start, falls one ``clk`` cycle later, at the
+  edge at which ``err`` rises, and stays low until release. Every bus and GPIO
+  pin holds the value it took at the start of cycle n + 1.
 - ``err`` rises at the third ``clk`` edge after the bus edge at which the
-  outputs start to disagree, and stays high until release. A recovery started by RESYNC_CMD, and an injection, leave ``err``
+  outputs start to disagree, and falls at release. A recovery started by RESYNC_CMD, and an injection, leave ``err``
   low.
 - The faulty replica's SRAMs are copied from the source, its state is taken
   from the majority of the three, and all three replicas are released together
@@ -572,7 +574,9 @@ source. The observable sequence is:
   stretched cycle end normally.
 - The whole sequence takes 1,036 + L ``clk`` cycles at most when no SRAM word
   needs repair, where L is CHAIN_LENGTH. It must end within 1,600 cycles.
-  RESYNC_CYCLES holds the figure.
+  RESYNC_CYCLES counts from the bus edge at which the outputs start to
+  disagree to the release edge. At the pins it equals the ``clk`` edges from
+  the rise of ``err`` to the restart of ``bus_clk_out``, plus three.
 - For two bus cycles after release new disagreements are ignored.
 
 During the copy the source is compared word by word with the other healthy
@@ -588,7 +592,9 @@ ERR_CLEAR drops ``err`` and clears STATUS bit 8. The sequencer stays halted,
 and the replicas run again only after a reset.
 
 A write of RESYNC_CMD runs the same sequence with the given source and target.
-RESYNC_CYCLES of a RESYNC_CMD recovery counts from the accepting edge. A write
+RESYNC_CYCLES of a RESYNC_CMD recovery counts from the ``clk`` edge at which
+the write is accepted, which comes at most two cycles before ``bus_clk_out``
+stops. A write
 of INJECT_CTRL stops the replicas the same way and flips one SRAM bit,
 or one chain position during a rotation, in the named replica, then releases
 them; the processor sees nothing of it until the flipped bit is used.
@@ -619,6 +625,11 @@ Conflicts
    * - Disagreement during an injection
      - cannot occur while the replicas are stopped; one caused by the injected
        bit starts a normal recovery after the blanking time
+   * - Write of ``run``, LOAD_DATA, BIST_CTRL, RESYNC_CMD or INJECT_CTRL before
+       STATUS.ready
+     - refused; STATUS bit 12 is set
+   * - ``auto_resync`` set while a disagreement is present
+     - treated as a disagreement that starts then
    * - Disagreement with ``auto_resync`` clear
      - counted and shown on ``err``; the replicas keep running, even when two
        replicas disagree
