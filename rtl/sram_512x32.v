@@ -40,10 +40,15 @@ module sram_512x32 (
 `ifndef SYNTHESIS
   // A_BIST_EN RULE
   // The macro allows no read or write at the edge before or after A_BIST_EN changes, and its model does not check it.
+  // The check starts at the first reset, since a random start state before it holds no real access.
+  reg  reset_seen = 1'b0;
   reg  history_valid;
   reg  previous_bist_en;
   reg  previous_access;
   wire access = (men & (wen | ren)) | (bist_men & (bist_wen | bist_ren));
+
+  always @(negedge rst_n)
+    reset_seen <= 1'b1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,7 +56,7 @@ module sram_512x32 (
       previous_bist_en <= 1'b0;
       previous_access  <= 1'b0;
     end else begin
-      if (history_valid && (bist_en !== previous_bist_en) && (access || previous_access))
+      if (reset_seen && history_valid && (bist_en !== previous_bist_en) && (access || previous_access))
         $error("%m: access at a memory edge next to an A_BIST_EN change");
       history_valid    <= 1'b1;
       previous_bist_en <= bist_en;
