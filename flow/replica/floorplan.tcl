@@ -13,11 +13,11 @@ read_sdc constraints/replica.sdc
 source $flow_dir/common/rc.tcl
 
 # OUTLINE
-# A third of the chip core's width less two 40 um gaps (1500 sites), and the chip core's height at 52% utilization less
-# the chip's 32-row south and 8-row north strips of shared logic (237 rows, derived in the plan's Budgets). No ring is
-# drawn inside the block, but the core leaves out the first and the last row, so that the rails at its edges and their
-# vias to TopMetal1 stay inside the block.
-set block_rows 237
+# A third of the chip core's width less two 40 um gaps (1500 sites), and the chip core's height at 52% utilization at
+# first synthesis less the 90 um and 30 um strips of shared logic (231 rows). No ring is drawn inside the block, but the
+# core leaves out the first and the last row, so that the rails at its edges and their vias to TopMetal1 stay inside
+# the block.
+set block_rows 231
 set block_width [expr {1500 * 0.48}]
 set block_height [expr {$block_rows * 3.78}]
 set core_bottom 3.78
