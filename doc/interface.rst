@@ -412,6 +412,11 @@ faulting instruction.
    * - 11
      - ECALL
 
+A fetch outside the instruction SRAM, including one at mtvec or at the mepc of
+an MRET, traps with mcause 1 and mepc set to that address. A trap vector
+outside the instruction SRAM therefore makes the processor trap to it again
+without end, with no bus access.
+
 FENCE, FENCE.I and WFI execute as no-operations. ECALL, EBREAK, MRET and WFI
 must match their encodings exactly, and any other SYSTEM encoding with funct3
 0 is illegal. A CSR write takes effect for the next instruction. The irq
@@ -664,3 +669,7 @@ scan chains reach the GPIO pads. Shift runs at up to 25 MHz on ``clk`` while
 
 In each replica, chain k starts with the L flip-flops of its rotated segment,
 followed by its tail. The bit order is the same in all three replicas.
+
+While ``scan_en`` is high in test mode no SRAM port makes an access, so SRAM
+contents are kept through a scan shift. A shift that returns every chain its
+own bits leaves the chip in the state it had before.

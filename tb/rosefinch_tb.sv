@@ -1282,6 +1282,12 @@ module rosefinch_tb;
     start_program("resets");
     wait_accesses(8);
     $display("after test mode and a reset the program runs again");
+
+    restoring_shift();
+    chip_reset(50);
+    wait_ready();
+    start_program("resets");
+    wait_accesses(8);
   endtask
 
   // TEST MODE
@@ -1290,6 +1296,7 @@ module rosefinch_tb;
   // that the sequencer bits which pass A_BIST_EN make no access next to a
   // change of it.
   localparam int SCAN_SHIFTS = 2400;
+  int scan_length[6];
 
   task automatic scan_check();
     bit [5:0] sent[SCAN_SHIFTS];
@@ -1339,6 +1346,7 @@ module rosefinch_tb;
     end
     $display("scan chains 0 to 5: %0d, %0d, %0d, %0d, %0d and %0d flip-flops", length[0], length[1],
              length[2], length[3], length[4], length[5]);
+    scan_length = length;
 
     // one bit order and one state in all three replicas
     for (int chain = 0; chain < 4; chain++) begin
@@ -1360,6 +1368,90 @@ module rosefinch_tb;
                              chain, ones, part));
     end
     $display("scan chains 0 to 3: one bit order and one state in the three replicas");
+  endtask
+
+  // A shift that feeds every chain its own output back, so that the last
+  // scan_length[k] bits shifted in are the ones shifted out first, leaves
+  // every flip-flop as it was. Chains shorter than the longest take random
+  // bits ahead of their own, which walk the shared logic through arbitrary
+  // states. No SRAM port may make an access while scan_en is high, so the
+  // words read back afterwards, without a reset, must be the loaded ones.
+  localparam int RESTORE_INSTRUCTION_WORDS = 96;
+  localparam int RESTORE_DATA_WORDS = 16;
+
+  task automatic restoring_shift();
+    bit [5:0] seen[$];
+    bit [31:0] noise;
+    bit [31:0] value;
+    int shifts;
+    int differences;
+    shifts = 0;
+    foreach (scan_length[chain])
+      if (scan_length[chain] > shifts) shifts = scan_length[chain];
+    spi_write(REG_CONFIG, 2);
+    expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was cleared");
+    comparing = 0;
+    monitoring = 0;
+    board.checking = 0;
+    board.abort();
+    board.drive_enable = 16'h003F;
+    board.drive_value = 0;
+    noise = 32'h2545_F491;
+
+    @(negedge clk);
+    test_mode = 1;
+    scan_en = 1;
+    for (int n = 0; n < shifts; n++) begin
+      bit [5:0] feed;
+      bit [5:0] sample;
+      for (int chain = 0; chain < 6; chain++)
+        sample[chain] = gpio[6 + chain];
+      seen.push_back(sample);
+      for (int chain = 0; chain < 6; chain++) begin
+        int head;
+        noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+        head = shifts - scan_length[chain];
+        feed[chain] = n < head ? noise[0] : seen[n - head][chain];
+      end
+      board.drive_value[5:0] = feed;
+      @(negedge clk);
+    end
+    scan_en = 0;
+    test_mode = 0;
+    board.drive_enable = 16'hFFFF;
+    board.drive_value = 0;
+    #200;
+
+    // the chip is back in its stopped state, with its program
+    expect_register(REG_STATUS, (1 << STATUS_READY) | (1 << STATUS_RUNNING) | (1 << STATUS_UNRECOVERABLE) | 32'h7,
+                    1 << STATUS_READY, "STATUS after a restoring scan shift");
+    expect_register(REG_CONFIG, 32'hFFFF_FFFF, 32'h2, "CONFIG after a restoring scan shift");
+    differences = 0;
+    for (int replica = 1; replica <= 3; replica++) begin
+      for (int word = 0; word < RESTORE_INSTRUCTION_WORDS; word++) begin
+        read_back(replica, 0, word, value);
+        if (value != (word < image_instructions ? image[word] : 32'd0)) begin
+          differences++;
+          if (differences <= 4)
+            check_fail($sformatf("replica %s instruction word %0d reads %h after a scan shift, %h loaded",
+                                 replica_name(replica), word, value,
+                                 word < image_instructions ? image[word] : 32'd0));
+        end
+      end
+      for (int word = 0; word < RESTORE_DATA_WORDS; word++) begin
+        read_back(replica, 1, word, value);
+        if (value != 0) begin
+          differences++;
+          if (differences <= 4)
+            check_fail($sformatf("replica %s data word %0d reads %h after a scan shift, 0 expected",
+                                 replica_name(replica), word, value));
+        end
+      end
+    end
+    if (differences != 0)
+      bench_fail($sformatf("%0d SRAM words changed by a scan shift", differences));
+    else
+      $display("a restoring scan shift of %0d cycles left the state and the SRAM words as they were", shifts);
   endtask
 
   // CONFLICTS OF THE SPI PORT

@@ -320,6 +320,12 @@ EDGE_VALUES = [0x0000_0000, 0x0000_0001, 0xFFFF_FFFF, 0x7FFF_FFFF, 0x8000_0000,
                0x0000_001F, 0x1234_5678, 0xFFFF_F800, 0x0000_07FF, 0x8000_0001]
 
 
+# Targets with every address bit above the instruction SRAM set or clear
+# somewhere, and an mtvec bit above it for the last trap.
+FAR_TARGETS = (0xFFFF_FFFC, 0xAAAA_AAA8, 0x5555_5554)
+FAR_VECTOR = 0x0020_0000
+
+
 def program_isa():
     a = Assembler()
     emit_prologue(a)
@@ -539,13 +545,56 @@ def program_isa():
     a.csrr(6, "mstatus")
     emit_result(a, 6)
 
+    # fetch faults far outside the instruction SRAM, by a jump and by MRET
+    for target in FAR_TARGETS:
+        label = "far_jump_return_%08x" % target
+        a.la(5, label)
+        a.csrw("mscratch", 5)
+        a.li(5, target)
+        a.jalr(1, 5, 0)
+        a.label(label)
+        emit_result(a, 1)
+    for target in FAR_TARGETS:
+        label = "far_mret_return_%08x" % target
+        a.la(5, label)
+        a.csrw("mscratch", 5)
+        a.li(5, target)
+        a.csrw("mepc", 5)
+        a.mret()
+        a.label(label)
+
+    # every writable bit of mtvec and mepc
+    for name in ("mtvec", "mepc"):
+        for value in FAR_TARGETS + (0xFFFF_FFFF,):
+            a.li(5, value)
+            a.csrrw(6, name, 5)
+            a.csrr(6, name)
+            emit_result(a, 6)
+    a.la(5, "handler")
+    a.csrw("mtvec", 5)
+
     # registers x1 to x31, where they exist
     for register in list(range(1, 11)) + list(range(16, 32)):
         a.li(register, 0x0101_0101 * register)
     a.li(RESULT, BUS0 + 0x8000)
     for register in list(range(1, 11)) + list(range(16, 32)):
         a.sw(register, 4 * register, RESULT)
-    emit_end(a)
+
+    # A trap to an mtvec outside the instruction SRAM faults on its own fetch
+    # and traps there again, so the processor loops with no bus traffic after
+    # the end marker. The low half of that mtvec is the handler, which would
+    # dump to the bus if the upper bits were lost.
+    t0, t1, _ = SCRATCH
+    a.li(t0, END_PASS)
+    a.lui(t1, BOARD >> 12)
+    a.sw(t0, BOARD_END, t1)
+    a.la(5, "handler")
+    a.li(6, FAR_VECTOR)
+    a.or_(5, 5, 6)
+    a.csrw("mtvec", 5)
+    a.ecall()
+    a.label("halt")
+    a.j("halt")
     return finish(a)
 
 
