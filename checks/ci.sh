@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Continuous-integration steps: sources and bench, the replica flow through
-# placement, equivalence, early sign-off of both levels and floorplan targets.
+# Continuous-integration steps: sources, bench, coverage and mutants, the
+# replica flow through placement, equivalence, early sign-off of both levels
+# and floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,8 +36,8 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench
-step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench
+step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants
+step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
 step replica-flow make ci-flow
 step equivalence make eqcheck
 step chains make check-chains NETLIST=build/replica/place.v
