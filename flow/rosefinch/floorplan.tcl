@@ -251,6 +251,25 @@ foreach {net_name type} {VDD POWER VSS GROUND IOVDD POWER IOVSS GROUND} {
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $placed_pads
 remove_io_rows
 
+# Signals keep to Metal5 and below, ports included, so each signal terminal is drawn on its bond pad's Metal5, the
+# top signal layer of the pad's metal stack. Supply terminals stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set signal_pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $signal_pin $metal5 {*}$box
+    }
+    $signal_pin setPlacementStatus $status
+  }
+}
+
 # PAD CHECK
 # Each edge must hold its pads in pinout order, and no abutting pair may be one that the rule above forbids.
 set pad_faults 0

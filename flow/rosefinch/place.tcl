@@ -31,12 +31,31 @@ foreach mode $modes {
 set_mode func
 source $flow_dir/common/rc.tcl
 
-# The constraint check judges func only. In resync the case analysis on the replicas' rotate pins cannot reach
-# inside their timing model, and in shift gpio[5:0] carry scan inputs whose output drivers test_mode turns off, so
-# their output side has no arrival. The checker reports both, and a run that refuses guesses stops on them.
+# UNTIMED ENDS
+# Every end must be timed in every mode, except the output side of gpio[5:0] in shift: these pins carry the scan
+# inputs, test_mode turns their output drivers off, and so their output delays have no path to time. Sign-off
+# takes them as held by the mode's constants. Any other untimed end, or these in another mode, stops the stage.
+set exempt_ends {shift {gpio[0] gpio[1] gpio[2] gpio[3] gpio[4] gpio[5]}}
+set untimed_faults 0
+foreach mode $modes {
+  set_mode $mode
+  set report $results/place_untimed_$mode.rpt
+  check_setup -verbose -unconstrained_endpoints > $report
+  set channel [open $report]
+  set untimed [regexp -all -inline -line {^  \S+$} [read $channel]]
+  close $channel
+  set allowed [expr {[dict exists $exempt_ends $mode] ? [dict get $exempt_ends $mode] : {}}]
+  foreach name $untimed {
+    if {[lsearch -exact $allowed [string trim $name]] < 0} {
+      puts "untimed end in $mode: [string trim $name]"
+      incr untimed_faults
+    }
+  }
+  puts "place $mode: [llength $untimed] untimed ends"
+}
 set_mode func
-if {![check_setup -verbose]} {
-  error "place: the func constraints leave ports or endpoints untimed"
+if {$untimed_faults > 0} {
+  error "place: $untimed_faults untimed ends"
 }
 
 # PADS

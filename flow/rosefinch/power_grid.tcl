@@ -109,6 +109,23 @@ set inner_middle [expr {round(($ring_offset + $ring_width / 2.0) * $dbu)}]
 set clearance [expr {round(2.0 * $dbu)}]
 set finger_gap [expr {round(6.0 * $dbu)}]
 set pad_connections 0
+
+# Where a TopMetal1 strap of the same net crosses the ring under a finger, the grid builder has put its own via
+# there, and a second one would overlap its cuts.
+proc via_beside {net x y} {
+  global ring_width dbu
+  set reach [expr {round(($ring_width / 2.0 + 2.0) * $dbu)}]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox xMin] < $x + $reach && [$sbox xMax] > $x - $reach
+          && [$sbox yMin] < $y + $reach && [$sbox yMax] > $y - $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
@@ -189,7 +206,7 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
   foreach x $fingers {
     odb::dbSBox_create $swire $layer $x $y0 [expr {$x + $finger}] $y1 STRIPE
-    if {$layer eq $topmetal1} {
+    if {$layer eq $topmetal1 && ![via_beside $net [expr {$x + $finger / 2}] $via_y]} {
       odb::dbSBox_create $swire $ring_via [expr {$x + $finger / 2}] $via_y STRIPE
     }
     incr pad_connections
@@ -198,35 +215,34 @@ foreach inst [$block getInsts] {
 puts "south and north pad fingers: $pad_connections"
 
 # PAD RING SUPPLIES
-# The I/O supplies run in the pads' own rings, joined by abutment and, in each corner cell, by L-shaped bands that
-# its LEF leaves out. A copy of one band per supply on TopMetal1, drawn exactly over the corner's own metal, lets the
-# connectivity checks see each ring closed without changing the layout.
-set corner_bands {IOVDD {66.0 91.5} IOVSS {7.0 32.5}}
-set corner_layer [[ord::get_db_tech] findLayer TopMetal1]
+# The I/O supplies run in the pads' own rings, joined by abutment and, in each corner cell, by bands that the
+# run-time pad LEF gives the corner's pins as a path inside the corner's own metal. One supply wire per net follows
+# that path, so that the supply checks can follow each ring round the corner and the layout gains no shape.
+set corner_layer [$tech findLayer TopMetal1]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_Corner"} {
     continue
   }
   set box [$inst getBBox]
-  set size [expr {[$box xMax] - [$box xMin]}]
+  set size [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
   set orient [$inst getOrient]
-  foreach {net_name band} $corner_bands {
-    set low [expr {round([lindex $band 0] * $dbu)}]
-    set high [expr {round([lindex $band 1] * $dbu)}]
-    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    foreach arm [list [list $low $low $size $high] [list $low $low $high $size]] {
-      lassign $arm x0 y0 x1 y1
+  foreach {pin band} $corner_bands {
+    set swire [odb::dbSWire_create [$block findNet [string toupper $pin]] ROUTED]
+    foreach piece [corner_band_pieces $band $size] {
+      lassign $piece x0 y0 x1 y1
       if {$orient in {MY R180}} {
         lassign [list [expr {$size - $x1}] [expr {$size - $x0}]] x0 x1
       }
       if {$orient in {MX R180}} {
         lassign [list [expr {$size - $y1}] [expr {$size - $y0}]] y0 y1
       }
-      odb::dbSBox_create $swire $corner_layer [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
-        [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] RING
+      odb::dbSBox_create $swire $corner_layer [expr {[$box xMin] + round($x0 * $dbu)}] \
+        [expr {[$box yMin] + round($y0 * $dbu)}] [expr {[$box xMin] + round($x1 * $dbu)}] \
+        [expr {[$box yMin] + round($y1 * $dbu)}] RING
     }
   }
 }
+
 puts [format "TopMetal1 strip straps: %.1f um wide, pairs every %.3f um from %.3f um" \
   $strip_strap_width $strip_strap_pitch $strip_strap_offset]
 
