@@ -57,7 +57,8 @@ The estimate is 8,500 cells per replica and 4,000 shared, about 29,500 in all.
 The parameter ``NUM_REGS`` moves it most. It is 16 (RV32E) or 32 (RV32I), and
 we set its default at the first synthesis to the value whose replica cell count
 is nearest 8,500, provided that L stays at 540 or less. Both counts below come
-from that synthesis and are entered when it has run.
+from that synthesis (see the run record of the first synthesis); cell counts
+include the four clock gates and the two SRAMs.
 
 .. list-table:: Register count, first synthesis
    :header-rows: 1
@@ -68,25 +69,24 @@ from that synthesis and are entered when it has run.
      - L = ceil(C / 4)
      - Worst resync, 1,036 + L
    * - 16
-     - first synthesis: to be entered
-     - first synthesis: to be entered
-     - first synthesis: to be entered
-     - first synthesis: to be entered
+     - 9,420
+     - 1,160
+     - 290
+     - 1,326
    * - 32
-     - first synthesis: to be entered
-     - first synthesis: to be entered
-     - first synthesis: to be entered
-     - first synthesis: to be entered
+     - 12,282
+     - 1,672
+     - 418
+     - 1,454
    * - chosen
-     - first synthesis: to be entered
+     - 16
      -
      -
      -
 
-For planning we use the estimate of the architecture note (section Budgets) for
-32 registers, about 1,700 flops per replica of which about 1,550 are on the
-core gate, so L is about 390.
-Every figure below that depends on L says so.
+The plan was first made for 32 registers, about 1,700 flops per replica of which
+about 1,550 are on the core gate, so L is about 390. The chosen 16 registers
+give L = 290. Every figure below that depends on L says so.
 
 Replica
 -------
@@ -849,16 +849,16 @@ A_SRAM is fixed by the macros' LEF outlines, 416.64 × 336.46 um and
      - First synthesis
    * - A_cells, standard cells of all levels
      - 583,900 um² (5,400 scan flops at 63.5 um², 24,100 cells at 10 um²)
-     - first synthesis: to be entered
+     - 495,800 um² (3 × 141,709 of the replica and 70,622 shared)
    * - A_SRAM
      - 659,713 um²
      - 659,713 um²
    * - H_core
      - 1,073 um
-     - first synthesis: to be entered
+     - 992 um
    * - die
      - 2,960 × 1,793 um
-     - first synthesis: to be entered
+     - 2,960 × 1,712 um
 
 Replica blocks and strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,6 +875,15 @@ In the replica the SRAM stack is 416.64 um wide and
 219,904 um² of SRAM and about 176,000 um² of cells (1,700 flops at 63.5 um²,
 6,800 cells at 10 um²), 60% of its 665,000 um². The block outline follows the
 first synthesis with the core.
+
+As built, the replica is 1,500 sites by 231 rows, 720 × 873.18 um, and the
+gaps are 39.84 um, since the core is 2,239.68 um wide on the site grid. The
+south strip was widened from 24 to 32 rows (120.96 um) when the 90 um strip
+failed global routing, and the north strip has 8 rows (30.24 um). The core is
+therefore 2,239.68 × 1,024.38 um and the die 2,960 × 1,748 um. On the final
+layout the cells and SRAMs take 53.4% of the core (top cells 92,191 um², each
+replica 377,556 um²). A replica of 238 rows would bring this to 52.0%, with a
+die 1,774 um high.
 
 Top-level signals stay on Metal1 to Metal5 and never cross a replica, so they
 run in the strips and the gaps. The busiest cut of the south strip is the one
@@ -1100,15 +1109,15 @@ macros. That the controller reports a failure is left to mutation testing.
    * - ``ipc_permille``
      - ``workload``
      - at least 900
-     - to be entered from the bench
+     - 974
    * - ``resync_cycles``
      - ``resync_a``, ``resync_b``, ``resync_c``
      - at most 1,600, and 1,036 + L by design
-     - to be entered from the bench
+     - 1,326 (L = 290)
    * - cycles per repaired word
      - ``repair_unrecoverable``
      - at most 8
-     - to be entered from the bench
+     - 4
 
 Beside the sign-off command, the project's own scripts make these checks. Each
 is seen to fail once on a bad input.
