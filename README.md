@@ -10,29 +10,32 @@ chains at full speed, and releases all three in the same cycle. One March BIST
 controller serves all six SRAMs, and an SPI port holds configuration, mismatch
 counts, BIST results and the resync command.
 
-![Replica layout, routed](runs/replica_final.png)
+![Chip layout, routed, without fill](runs/rosefinch_final.png)
 
 The replica is hardened once (`replica`, 720 x 873 um) and placed three times
-in the chip top (`rosefinch`, 2,960 x 1,748 um die).
+in the chip top (`rosefinch`, 2,960 x 1,748 um die, seal ring included).
 
-**Status: not signed off.** The replica's layout passes every layout, timing
-and deck check of sign-off; its bench still fails two runs, so coverage and
-mutants are not judged yet. The chip top is placed, and its back end is in
-progress. Open items are listed below and in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS. The replica's
+whole sign-off passes every check but the mutant bar, which the bench has
+since met in a run of that check alone. The chip's whole sign-off still fails
+on the items in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | replica: +1.039 ns setup slack, all modes | replica sign-off, `runs/005-replica-signoff.rst` |
-| Hold, fast corner | 0.05 ns uncertainty | replica: +0.143 ns | same |
-| Throughput | 900 instructions per 1,000 cycles | 974 per 1,000 (`FIGURE ipc_permille`) | bench run `workload`, RTL |
-| Resync time | within 1,600 cycles of the flag | 1,326 cycles (1,036 + L, L = 290) | bench runs `resync_a/b/c`, RTL |
-| Size | 8,500 cells per replica, 4,000 shared | 9,420 per replica, about 5,800 shared | first synthesis, `runs/001-first-synthesis.rst` |
-| Utilisation | 52% of the chip core | about 50 to 53% (placement estimate) | `runs/003-top-placement.rst` |
-| Replica separation | at least 30 um | 39.84 um | chip floorplan |
-| Static IR drop | 1.0% in the replica, 2.0% at the top | replica 0.009%; top not yet run | replica sign-off |
-| DRC and LVS | no violation | replica clean; top not yet run | replica sign-off |
+| Clock | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | replica +1.039 ns, chip +0.074 ns setup slack in every mode | `runs/005-replica-signoff.rst`, `runs/006-chip-signoff.rst` |
+| Hold | 0.05 ns uncertainty, fast corner | replica +0.143 ns, chip +0.029 ns | same |
+| Throughput | 900 instructions per 1,000 cycles | 974 (`FIGURE ipc_permille`) | bench run `workload` |
+| Resync time | within 1,600 cycles of the flag | 1,326 cycles (1,036 + L, L = 290) | bench runs `resync_a/b/c` |
+| Size | 8,500 cells per replica, 4,000 shared | 9,592 per replica, 5,678 shared (synthesis) | whole sign-off runs |
+| Utilisation | 52% of the chip core | 53.4% on the final layout | `runs/006-chip-signoff.rst` |
+| Replica separation | at least 30 um | 39.84 um, all three R0 | `make check-separation-utilisation` |
+| Static IR drop | 1.0% in the replica, 2.0% at the top | replica 0.009%; chip within its limit (sign-off ir passes) | whole sign-off runs |
+| Power | none set | replica 3.04 mW, chip 13.87 mW on the workload | whole sign-off runs |
+| DRC and LVS | no violation | replica clean; chip clean on the final GDS (`--only drc,lvs`) | same |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | chip 29 and 18; replica 28 and 16 | sign-off mutants |
 
 ## Building
 
