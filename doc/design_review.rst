@@ -5,8 +5,8 @@ This table records the review of the plan and of the later changes to it. The
 review worked concrete cases through the plan and recomputed its budgets, and
 each row gives a fault with its failing case. Rows 1 to 11 come from the review
 of the first plan, rows 12 to 17 from the changes made since, rows 18 to 22
-are weaknesses found while the budgets were derived again, and rows 23 and 24
-came from the first placement and the scan-shift check. No requirement
+are weaknesses found while the budgets were derived again, and rows 23 to 26
+came from the layouts and the scan-shift check. No requirement
 was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
@@ -235,3 +235,22 @@ a sign-off check, as the plan's Verification section lists them.
      - Both memory enables are gated with ``scan_en``. Address, data and read
        data paths are unchanged.
      - scan shift script (assertion count while shifting)
+   * - 25
+     - The replica's constraints hold ``rotate`` constant in func and resync,
+       so its fan-out (about 1,550 chain-mux selects and the core gate's
+       enable) was built for the 40 ns shift period. The sequencer toggles it
+       in the mission, and at the first chip placement the path missed 10 ns
+       by 0.63 ns.
+     - high
+     - For now the chip's clock plan clocks the sequencer's rotate register
+       early, at the replicas' pin arrival plus 0.12 ns, which meets timing
+       through the replica's views. The lasting fix, timing ``rotate`` at
+       10 ns inside the replica, is open.
+     - sign-off slack of the chip in func, flat timing script
+   * - 26
+     - The bidirectional pads turn their drivers on and off about 2.5 ns
+       faster than they pass data, so the bus output enables missed hold
+       against the data at the pins. The plan's budgets left this out.
+     - medium
+     - 135 delay cells ahead of the enable voters, on the replica side.
+     - sign-off slack of the chip (output hold)
