@@ -37,6 +37,16 @@ on the items in `signoff/pending` and in the table below.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | chip 29 and 18; replica 28 and 16 | sign-off mutants |
 
+## RTL freeze
+
+The RTL is frozen at commit c7ec4e4. From there on an RTL change needs a
+reason from a report, a review row or a failing test. At the freeze the die is
+2,960 x 1,748 um and the core 2,239.68 x 1,024.38 um; cells and SRAMs take
+53.4% of the core (each replica 377,556 um2 with its SRAMs, the top's cells
+92,191 um2), against the 52% that sized it at first synthesis. Coverage is
+100% of lines and branches, and mutants are caught at 29 of 30 and 18 of 20
+(chip draw) and 28 of 30 and 16 of 20 (replica draw).
+
 ## Building
 
 The flow is driven by make, one Tcl script per stage with a database after
