@@ -47,3 +47,8 @@ is repaired inside the replica with delay cells, so the top needs none.
 The remaining failures are the bench's ``march`` and ``flag_phases`` runs,
 which also fail on the RTL; coverage and mutants, which need every run to
 pass; and ``record``, which needs a row in ``runs/signoff.csv``.
+
+A later whole run, with the bench's new checks for the surviving mutants,
+ended ``SIGNOFF PASS replica: 28 passed``: mutants 28 of 30 over all modules
+and 16 of 20 in control logic, gatesim 24 of 24, and the same timing, DRC and
+LVS figures. Its figures are the replica's rows in ``runs/signoff.csv``.

@@ -53,3 +53,30 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 156,870
      - 005-replica-signoff
+   * - replica
+     - GDS, whole sign-off PASS
+     - 0 (+1.039)
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 158,051
+     - 005-replica-signoff
+   * - rosefinch
+     - placement, routed replica views
+     - -0.627
+     - -1.584
+     - not judged
+     - not run
+     - not run
+     - 92,191 (shared logic, final)
+     - 006-chip-signoff
+   * - rosefinch
+     - GDS, whole sign-off
+     - 0 (+0.074)
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 92,191 (shared logic)
+     - 006-chip-signoff

@@ -15,10 +15,9 @@ counts, BIST results and the resync command.
 The replica is hardened once (`replica`, 720 x 873 um) and placed three times
 in the chip top (`rosefinch`, 2,960 x 1,748 um die, seal ring included).
 
-**Status: not signed off.** Both levels are routed to GDS. The replica's
-whole sign-off passes every check but the mutant bar, which the bench has
-since met in a run of that check alone. The chip's whole sign-off still fails
-on the items in `signoff/pending` and in the table below.
+**Status: not signed off.** Both levels are routed to GDS. The replica is
+signed off (`SIGNOFF PASS`, whole run on its routed layout). The chip's whole
+sign-off still fails on the items in `signoff/pending`, so the chip is not.
 
 ## Targets and results
 
