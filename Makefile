@@ -18,7 +18,7 @@ include tools/flow.mk
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
-.PHONY: all ci-flow eqcheck eqcheck-synth image image-final views gds signoff clean-level FORCE $(STAGES) \
+.PHONY: all ci-flow equivalence equivalence-synth image image-final views gds signoff clean-level FORCE $(STAGES) \
         $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) equivalence equivalence-synth image image-final \
           views gds signoff))
 
@@ -162,8 +162,8 @@ image: image-$(LEVEL)
 image-final: image-final-$(LEVEL)
 views: views-$(LEVEL)
 gds: gds-$(LEVEL)
-eqcheck: equivalence-$(LEVEL)
-eqcheck-synth: equivalence-synth-$(LEVEL)
+equivalence: equivalence-$(LEVEL)
+equivalence-synth: equivalence-synth-$(LEVEL)
 
 # CONTINUOUS INTEGRATION
 # The replica is the main partition: synthesis, floorplan, power grid and global placement, each stage failing on an

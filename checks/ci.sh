@@ -39,7 +39,7 @@ signoff_step() {
 step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants
 step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
 step replica-flow make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step chains make check-chains NETLIST=build/replica/place.v
 step floorplan-targets make check-floorplan DEF=build/replica/place.def
 step top-synthesis make synth-rosefinch

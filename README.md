@@ -56,7 +56,7 @@ each:
 | `make synth-replica`, `floorplan-`, `power_grid-`, `place-`, `cts-`, `route-`, `finish-`, `views-`, `gds-replica` | the replica's stages, in `build/replica/` |
 | the same with `-rosefinch` | the chip top's stages, in `build/rosefinch/` |
 | `make ci-flow` | the replica through placement, with its checks |
-| `make eqcheck` | equivalence of the placed replica netlist with the RTL |
+| `make equivalence` | equivalence of the placed replica netlist with the RTL |
 | `make check-chains`, `check-scan-shift`, `check-four-state`, `check-floorplan` | the project's own checks, each with a `-fault` target that shows it failing on a damaged input |
 | `make check-flat-timing`, `check-tm2-spacing`, `check-electromigration`, `check-separation-utilisation`, `check-clock-slew` | the project's layout checks, each with a `-fault` target |
 | `make signoff-replica` | the replica's whole sign-off run |
