@@ -43,6 +43,9 @@ step equivalence make equivalence
 step chains make check-chains NETLIST=build/replica/place.v
 step floorplan-targets make check-floorplan DEF=build/replica/place.def
 step top-synthesis make synth-rosefinch
+# The chip's sign-off configuration reads the pad and bond pad views that its
+# floorplan writes, and the floorplan reads the replica's views.
+step top-floorplan make views-replica floorplan-rosefinch
 step early-replica signoff_step early-replica run signoff/replica.toml --early build/replica/place.def
 step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
 
