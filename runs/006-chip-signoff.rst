@@ -62,3 +62,21 @@ The sign-off failures, and what followed:
 
 Utilisation on the final layout is 53.4% of the chip core against the 52%
 target. Power on the workload is 13.87 mW.
+
+The final whole run, after those fixes and with the replica signed off:
+
+::
+
+    SIGNOFF OPEN rosefinch: 26 passed; open: equiv, rtl, crossings, electrical
+
+DRC with density, LVS, slack (+0.074 ns setup, +0.029 ns hold), clocks,
+electrical limits other than the board driver, mutants (29 of 30, 18 of 20),
+gatesim (24 of 24), coverage, IR, power (13.87 mW) and levels pass. The four
+open checks stand in ``signoff/pending`` with their reasons.
+
+The project's layout checks on the final chip: TM2.bR passes with the closest
+long run exactly 5.000 um apart; separation 39.84 um with all three replicas
+R0; utilisation 53.39%, within two points of the target; no SDC sets a
+clock-path slew limit. The electromigration check fails because 59 TopMetal
+segments of sign-off's current file match no shape of the DEF; the matched
+ones are at most 12.3% of their limits.
