@@ -80,3 +80,44 @@ R0; utilisation 53.39%, within two points of the target; no SDC sets a
 clock-path slew limit. The electromigration check fails because 59 TopMetal
 segments of sign-off's current file match no shape of the DEF; the matched
 ones are at most 12.3% of their limits.
+
+Flat timing across both levels (``make check-flat-timing``, both final
+netlists and parasitics) disagrees with sign-off's timing through the
+replica's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat setup WNS
+     - Flat hold WNS
+     - Chip through views
+   * - func
+     - slow
+     - -0.485 ns (76 ends)
+     - +0.246 ns
+     - +0.074 / +0.247 ns
+   * - func
+     - fast
+     - +5.927 ns
+     - +0.012 ns
+     - +5.756 / +0.029 ns
+   * - resync
+     - slow
+     - -0.086 ns (1 end)
+     - +0.246 ns
+     - +0.231 / +0.247 ns
+   * - shift
+     - slow
+     - +14.495 ns
+     - +0.246 ns
+     - +15.080 / +0.247 ns
+
+The func misses all start at the sequencer's rotate register and end in the
+replicas' pipeline flops through the chain-mux selects: the early clock that
+the chip gives that register meets the replica's view but not the flat
+paths, since the replica's own constraints hold ``rotate`` constant in func.
+The resync miss is the copy path from one replica's data SRAM read register
+to another's ``A_BIST_MEN``. Both stay open (``signoff/pending``), and the
+fix for the first is to time ``rotate`` at 10 ns in the replica.
