@@ -17,13 +17,18 @@ in the chip top (`rosefinch`, 2,960 x 1,748 um die, seal ring included).
 
 **Status: not signed off.** Both levels are routed to GDS. The replica is
 signed off (`SIGNOFF PASS`, whole run on its routed layout). The chip's whole
-sign-off still fails on the items in `signoff/pending`, so the chip is not.
+run ends `SIGNOFF OPEN`: 26 checks pass, and equivalence and rtl (bond pads),
+crossings (two items) and electrical (the board driver at the bidirectional
+ports) stand in `signoff/pending`. Of the project's own checks, flat timing
+across both levels (-0.485 ns in func at the slow corner) and the chip's
+electromigration check are open there too; chains, scan shift, four-state,
+floorplan, TM2.bR, separation and utilisation pass on the final layouts.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | replica +1.039 ns, chip +0.074 ns setup slack in every mode | `runs/005-replica-signoff.rst`, `runs/006-chip-signoff.rst` |
+| Clock | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | replica +1.039 ns, chip +0.074 ns setup slack in every mode (sign-off); flat -0.485 ns in func | `runs/005-replica-signoff.rst`, `runs/006-chip-signoff.rst` |
 | Hold | 0.05 ns uncertainty, fast corner | replica +0.143 ns, chip +0.029 ns | same |
 | Throughput | 900 instructions per 1,000 cycles | 974 (`FIGURE ipc_permille`) | bench run `workload` |
 | Resync time | within 1,600 cycles of the flag | 1,326 cycles (1,036 + L, L = 290) | bench runs `resync_a/b/c` |
@@ -32,7 +37,7 @@ sign-off still fails on the items in `signoff/pending`, so the chip is not.
 | Replica separation | at least 30 um | 39.84 um, all three R0 | `make check-separation-utilisation` |
 | Static IR drop | 1.0% in the replica, 2.0% at the top | replica 0.009%; chip within its limit (sign-off ir passes) | whole sign-off runs |
 | Power | none set | replica 3.04 mW, chip 13.87 mW on the workload | whole sign-off runs |
-| DRC and LVS | no violation | replica clean; chip clean on the final GDS (`--only drc,lvs`) | same |
+| DRC and LVS | no violation | replica and chip clean, density rules included at the chip | whole sign-off runs |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | chip 29 and 18; replica 28 and 16 | sign-off mutants |
 
