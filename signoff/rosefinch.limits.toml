@@ -82,3 +82,11 @@ min = 900
 [[goal]]
 figure = "bench_max_resync_cycles"
 max = 1600
+
+# Outline at RTL freeze: 2,960 um wide for the south pad row, and as high as
+# 52% utilization of the core by cells and SRAMs (1,224,900 um2 at the freeze)
+# requires, held to 51.5 to 52.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 5225000
+max = 5286000
