@@ -38,8 +38,9 @@ set_timing_derate -late -net_delay 1.05
 # CASE ANALYSIS
 switch $constraint_mode {
   func {
-    # Mission mode: no rotation, no test and no shift.
-    set_case_analysis 0 [get_ports {rotate test_mode scan_en}]
+    # Mission mode: no test and no shift. The rotate enable stays free, since it switches at full speed at the start
+    # and end of every rotation and its fan-out to every chain mux and the core gate is timed here.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
   resync {
     # Rotation at full speed: the core gate is open and every chain mux takes its scan input.
@@ -114,15 +115,15 @@ set top_wiring_share 0.4
 set top_input_delay [expr {$top_wiring_share * $clk_period}]
 
 set top_inputs [get_ports {run rotate replay bus_phase bus_idle bist_clk_en test_mode scan_en rst_n
-                           bist_i_en bist_i_men bist_i_wen bist_i_ren bist_i_addr[*]
-                           bist_d_en bist_d_men bist_d_wen bist_d_ren bist_d_addr[*]}]
+                           bist_i_en bist_i_ren bist_i_addr[*] bist_d_en bist_d_ren bist_d_addr[*]}]
 set_input_delay {*}$clk_reference -max $top_input_delay $top_inputs
 set_input_delay {*}$clk_reference -min 0.0 $top_inputs
 
 # REPLICA TO REPLICA
 # Chains and copies cross the top with no register on the way: a rotation tap or chain end passes the top's majority
 # gate or test mux into the next replica's first flop, and a BIST read register passes the top's source mux or word
-# majority into another replica's SRAM data pins, both within one clk period. Each replica keeps 30% of the period at
+# majority into another replica's SRAM data pins, both within one clk period. The copy's word compare also decides
+# the target's memory and write enables in that cycle, so those pins take the same budget. Each replica keeps 30% of the period at
 # its end and the top keeps 40% in the middle.
 set replica_share 0.3
 set replica_to_replica_delay [expr {(1.0 - $replica_share) * $clk_period}]
@@ -131,7 +132,7 @@ set replica_to_replica_delay [expr {(1.0 - $replica_share) * $clk_period}]
 # into the SRAM BIST data pins (the macro asks 0.82 ns at the slow corner) is therefore repaired inside the block,
 # with delay cells on bist_i_din and bist_d_din. The three copies then hold it whatever the top's placement, and the
 # top's south strip, which carries these buses, needs no hold cells for them.
-set crossing_inputs [get_ports {scan_in[*] bist_i_din[*] bist_d_din[*]}]
+set crossing_inputs [get_ports {scan_in[*] bist_i_din[*] bist_d_din[*] bist_i_men bist_i_wen bist_d_men bist_d_wen}]
 set_input_delay {*}$clk_reference -max $replica_to_replica_delay $crossing_inputs
 set_input_delay {*}$clk_reference -min 0.0 $crossing_inputs
 

@@ -33,7 +33,7 @@ set_mode func
 # that the mission mode holds by case analysis, so these get theirs one by one, kept from later repairs, which would
 # take out a buffer that was put in by hand.
 buffer_ports -inputs -outputs
-foreach port {rotate test_mode scan_en} {
+foreach port {test_mode scan_en} {
   set buffer [insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer -net_name ${port}_buffered]
   set_dont_touch $buffer
 }

@@ -16,12 +16,12 @@ foreach sram {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} 
 
 # CONSTRAINTS
 # The views leave the input drivers to the top, which times its own cells into the block's pins. The mode's case
-# analysis is lifted, so that the one view serves the top in every mode, rotation and shift paths included.
+# analysis on the test pins is lifted, so that the one view serves the top in every mode, shift paths included.
 set ::clock_tree_built 1
 set ::replica_views 1
 set ::SIGNOFF_MODE func
 read_sdc constraints/replica.sdc
-unset_case_analysis [get_ports {rotate test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 read_spef $results/final.spef
 
