@@ -24,6 +24,8 @@
     "rtl/bist_lane.v",
     "rtl/clock_mux.v",
     "rtl/clock_reset_unit.v",
+    "rtl/reset_mux.v",
+    "rtl/reset_sync_cell.v",
     "rtl/mismatch_monitor.v",
     "rtl/pad_bidir.v",
     "rtl/pad_core_vdd.v",

@@ -19,7 +19,7 @@ module clock_reset_unit (
   reg  bus_clk_out_q;
 
   // RESET SYNCHRONIZER
-  sync_cell u_reset_sync (
+  reset_sync_cell u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n_pad),
     .d         (1'b1),
@@ -29,7 +29,12 @@ module clock_reset_unit (
   );
 
   // The pin acts directly in test mode so that the tester controls reset
-  assign rst_n_core = test_mode ? rst_n_pad : reset_sync_q;
+  reset_mux u_reset_mux (
+    .synchronized_rst_n(reset_sync_q),
+    .pad_rst_n         (rst_n_pad),
+    .select_pad        (test_mode),
+    .rst_n             (rst_n_core)
+  );
 
   // BUS TICK
   // High in every cycle that ends on a bus clock edge.

@@ -14,4 +14,8 @@ module pad_bidir (
     .p2c   (data_in)
   );
 
+  bondpad_70x70 u_bond (
+    .pad(pad)
+  );
+
 endmodule

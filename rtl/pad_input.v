@@ -15,4 +15,8 @@ module pad_input (
     .p2c  (data_in)
   );
 
+  bondpad_70x70 u_bond (
+    .pad(pad_net)
+  );
+
 endmodule

@@ -10,4 +10,8 @@ module pad_output (
     .c2p  (data_out)
   );
 
+  bondpad_70x70 u_bond (
+    .pad(pad)
+  );
+
 endmodule

@@ -9,20 +9,24 @@ module sync_cell (
   input  wire scan_in
 );
 
-  reg stage1_q;
-  reg stage2_q;
+  wire stage1_q;
+  reg  stage2_q;
+
+  // The first stage is a kit scan flop, so the asynchronous input reaches its data pin with no chain mux ahead of it.
+  sg13g2_sdfrbpq_1 u_stage1 (
+    .CLK    (clk),
+    .RESET_B(rst_n),
+    .D      (d),
+    .SCD    (scan_in),
+    .SCE    (scan_shift),
+    .Q      (stage1_q)
+  );
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_q <= 1'b0;
+    if (!rst_n)
       stage2_q <= 1'b0;
-    end else if (scan_shift) begin
-      stage1_q <= scan_in;
+    else
       stage2_q <= stage1_q;
-    end else begin
-      stage1_q <= d;
-      stage2_q <= stage1_q;
-    end
   end
 
   assign q = stage2_q;

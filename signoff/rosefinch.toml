@@ -219,14 +219,14 @@ reason = "read request from the SPI frame logic, a level held until acknowledged
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "u_spi_port.u_ack_sync.stage2_q"]
-to = ["u_spi_registers.u_cs_sync.stage1_q"]
+to = ["u_spi_registers.u_cs_sync.u_stage1"]
 gated_by = ["shared_shift"]
 reason = "chip select pin; the SPI side's last flop reaches the same first stage only through the chain mux, which test mode alone selects"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spi_port.held_q"]
-to = ["u_spi_registers.u_write_sync.stage1_q"]
+to = ["u_spi_registers.u_write_sync.u_stage1"]
 reason = "write toggle, held with its command and data until the next frame"
 
 [[crossing]]
@@ -238,7 +238,7 @@ reason = "command and write data, held by the chip reset only and taken after th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spi_registers.state_q"]
-to = ["u_spi_port.u_ack_sync.stage1_q"]
+to = ["u_spi_port.u_ack_sync.u_stage1"]
 reason = "read acknowledge toggle into the SPI domain"
 
 [[crossing]]
@@ -250,7 +250,7 @@ reason = "read data, written by the clk side eight SCK periods before the frame 
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.u_reset_sync.stage2_q"]
-to = ["u_spi_port.frame_q", "u_spi_port.held_q", "u_spi_port.u_ack_sync.stage1_q", "u_spi_port.u_ack_sync.stage2_q"]
+to = ["u_spi_port.frame_q", "u_spi_port.held_q", "u_spi_port.u_ack_sync.u_stage1", "u_spi_port.u_ack_sync.stage2_q"]
 reason = "the chip reset clears the SPI frame logic asynchronously; spi_sck is idle at its release, and a frame under way then is dropped by the clk side"
 
 [[crossing]]
