@@ -39,10 +39,10 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 
 # SIMULATOR
 # The simulator is four-state, and registers start unknown. FUNCTIONAL selects the SRAM models' behaviour without
-# timing, and netlists run without specify blocks. A placed chip netlist holds the flow's bond pads, which the kit
-# models nowhere, so netlist runs take an empty model of them.
+# timing, and netlists run without specify blocks. The chip's pad wrappers hold bond pads, which the kit models
+# nowhere, so every run takes an empty model of them.
 SIMULATE = timeout $(CHECK_TIME_LIMIT) poppy sim --threads $(THREADS) --build-threads $(THREADS) +define+FUNCTIONAL
-SIMULATE_RTL = $(SIMULATE) -I rtl
+SIMULATE_RTL = $(SIMULATE) -I rtl checks/bondpad_70x70.v
 SIMULATE_NETLIST = $(SIMULATE) -nospecify -I rtl checks/bondpad_70x70.v
 
 # Lines of the checks themselves, and the simulator's own errors, are copied to the terminal. When a check fails, the

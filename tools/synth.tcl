@@ -39,10 +39,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # SOURCES
-# The chip top keeps the replica as a hardened block; the replica itself is built flat.
+# The chip top keeps the replica as a hardened block and the bond pads as bare metal; the replica itself is built flat.
 set rtl_options [list -top $level -include rtl -library_dir rtl]
 if {$level eq "rosefinch"} {
-  lappend rtl_options -blackbox replica
+  # The bond pad has no Liberty view, so its empty model declares its one pin.
+  lappend rtl_options -blackbox replica -blackbox bondpad_70x70 -library_file checks/bondpad_70x70.v
 }
 read_rtl {*}$rtl_options rtl/$level.v
 
