@@ -115,6 +115,33 @@ def current_files(source, target, layer, factor):
         target, layer, ",".join(rows[number][:6]), os.path.basename(path), factor, current))
 
 
+def current_shifted(source, target, layer, shift_um):
+    # A VIA SEGMENT IN ANOTHER FRAME
+    # The via segment from the layer with the highest current has both nodes moved east. Every other file is copied.
+    os.makedirs(target, exist_ok=True)
+    best = None
+    for path in sorted(glob.glob(os.path.join(source, "*.current.csv"))):
+        with open(path, newline="") as table:
+            rows = list(csv.reader(table))
+        for number, row in enumerate(rows[1:], start=1):
+            if row[0] == layer and row[3] != layer and (best is None or abs(float(row[6])) > best[0]):
+                best = (abs(float(row[6])), path, number)
+    if best is None:
+        stop("no via segment from %s in %s" % (layer, source))
+    for path in glob.glob(os.path.join(source, "*.current.csv")):
+        shutil.copy(path, target)
+    current, path, number = best
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    original = ",".join(rows[number][:6])
+    for column in (1, 4):
+        rows[number][column] = "%.4f" % (float(rows[number][column]) + shift_um)
+    with open(os.path.join(target, os.path.basename(path)), "w", newline="") as table:
+        csv.writer(table, lineterminator="\n").writerows(rows)
+    print("damaged currents %s: the via segment %s of %s moved %+.1f um east" % (
+        target, original, os.path.basename(path), shift_um))
+
+
 def def_replica_moved(source, target, instance, dx_um):
     # REPLICA TOO CLOSE TO ITS NEIGHBOUR
     text = read(source)
@@ -170,9 +197,49 @@ def sdc_clock_slew(source, target, limit):
     print("damaged SDC %s: clock-path transitions limited to %g ns" % (target, limit))
 
 
+def sdc_load(source, target, factor):
+    # BOARD LOAD TOO LARGE
+    # Every set_load value is multiplied.
+    text = read(source)
+    pattern = re.compile(r"^(\s*set_load\s+)([0-9.eE+-]+)", re.M)
+    if not pattern.search(text):
+        stop("no set_load in %s" % source)
+    text = pattern.sub(lambda match: "%s%g" % (match.group(1), float(match.group(2)) * factor), text)
+    write(target, text)
+    print("damaged SDC %s: every set_load multiplied by %g" % (target, factor))
+
+
+def liberty_index(source, target, cell, pin, limit):
+    # PAD INPUT TABLES CUT SHORT
+    # Every index_1 of the cell's pin is scaled so that it ends at the limit. The values stay as they are.
+    text = read(source)
+    start = text.find("cell (%s)" % cell)
+    if start < 0:
+        stop("no cell %s in %s" % (cell, source))
+    end = text.find("\n cell (", start + 1)
+    end = len(text) if end < 0 else end
+    pin_start = text.find("pin (%s)" % pin, start, end)
+    if pin_start < 0:
+        stop("no pin %s of %s in %s" % (pin, cell, source))
+    pin_end = text.find("\n    pin (", pin_start + 1, end)
+    pin_end = end if pin_end < 0 else pin_end
+    pattern = re.compile(r'index_1 \("([^"]*)"\)')
+
+    def scaled(match):
+        values = [float(value) for value in match.group(1).split(",")]
+        return 'index_1 ("%s")' % ", ".join("%g" % (value * limit / max(values)) for value in values)
+
+    block, count = pattern.subn(scaled, text[pin_start:pin_end])
+    if not count:
+        stop("no index_1 in pin %s of %s in %s" % (pin, cell, source))
+    write(target, text[:pin_start] + block + text[pin_end:])
+    print("damaged Liberty %s: %d index_1 lists of %s pin %s end at %g" % (target, count, cell, pin, limit))
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=["spef-capacitance", "gds-topmetal2", "current", "def-replica-moved",
-                                     "def-replica-flipped", "def-rows", "sdc-clock-slew"])
+parser.add_argument("kind", choices=["spef-capacitance", "gds-topmetal2", "current", "current-shifted",
+                                     "def-replica-moved", "def-replica-flipped", "def-rows", "sdc-clock-slew",
+                                     "sdc-load", "liberty-index"])
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--pin", default="u_isram\\.u_macro:A_DOUT[0]")
@@ -182,6 +249,9 @@ parser.add_argument("--instance", default="u_replica_b")
 parser.add_argument("--move", type=float, default=-15.0)
 parser.add_argument("--rows", type=int, default=100)
 parser.add_argument("--limit", type=float, default=0.02)
+parser.add_argument("--shift", type=float, default=5000.0)
+parser.add_argument("--cell", default="sg13g2_IOPadInOut16mA")
+parser.add_argument("--cell-pin", default="p2c")
 arguments = parser.parse_args()
 if not os.path.exists(arguments.source):
     stop("cannot read %s" % arguments.source)
@@ -192,11 +262,17 @@ elif arguments.kind == "gds-topmetal2":
     gds_topmetal2(arguments.source, arguments.target)
 elif arguments.kind == "current":
     current_files(arguments.source, arguments.target, arguments.layer, arguments.factor)
+elif arguments.kind == "current-shifted":
+    current_shifted(arguments.source, arguments.target, arguments.layer, arguments.shift)
 elif arguments.kind == "def-replica-moved":
     def_replica_moved(arguments.source, arguments.target, arguments.instance, arguments.move)
 elif arguments.kind == "def-replica-flipped":
     def_replica_flipped(arguments.source, arguments.target, arguments.instance)
 elif arguments.kind == "def-rows":
     def_rows_added(arguments.source, arguments.target, arguments.rows)
-else:
+elif arguments.kind == "sdc-clock-slew":
     sdc_clock_slew(arguments.source, arguments.target, arguments.limit)
+elif arguments.kind == "sdc-load":
+    sdc_load(arguments.source, arguments.target, arguments.factor)
+else:
+    liberty_index(arguments.source, arguments.target, arguments.cell, arguments.cell_pin, arguments.limit)

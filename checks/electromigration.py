@@ -14,6 +14,8 @@ from openroad import Design, Tech
 # Positions in the current files are rounded to 0.1 nm, so a node is taken to lie on a shape within this margin.
 MARGIN_UM = 0.002
 BIN_UM = 20.0
+# Farthest that a via segment's node may lie from the via array it is matched to through the crossing of its wires.
+CROSSING_REACH_UM = 10.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -139,6 +141,12 @@ if block is None:
     fault("%s could not be read" % arguments.def_file)
     verdict()
 dbu = block.getDbUnitsPerMicron()
+# Sign-off solves only some supplies. The others are named here, as they go unjudged.
+unsolved = sorted(net.getName() for net in block.getNets()
+                  if net.getSigType() in ("POWER", "GROUND") and net.getName() not in current_files)
+if unsolved:
+    print("supply nets of %s with no current file in %s, not judged: %s" % (arguments.def_file, arguments.ir,
+                                                                           ", ".join(unsolved)))
 
 
 def cut_count(sbox):
@@ -232,6 +240,15 @@ def wire_width(wires, layer, x0, y0, x1, y1):
     return min(ends)
 
 
+def distance(rect, x, y):
+    return math.hypot(max(rect[0] - x, 0.0, x - rect[2]), max(rect[1] - y, 0.0, y - rect[3]))
+
+
+def overlaps(first, second):
+    return (first[0] <= second[2] + MARGIN_UM and second[0] <= first[2] + MARGIN_UM and
+            first[1] <= second[3] + MARGIN_UM and second[1] <= first[3] + MARGIN_UM)
+
+
 def find_via(vias, bottom, top, x0, y0, x1, y1):
     candidates = vias.get((bottom, top), {})
     found = []
@@ -246,6 +263,42 @@ def find_via(vias, bottom, top, x0, y0, x1, y1):
     return min(found, key=lambda entry: entry[2])
 
 
+def find_crossing_via(wires, vias, layer0, x0, y0, layer1, x1, y1):
+    # The solver joins a via array to nodes of its own grid on the two metals, and these can both lie outside the
+    # array, a few microns along the wires (TopVia2 of the chip's grid). Such a segment is matched to the array that
+    # joins the shape holding its first node to the shape holding its second, nearest to the two nodes.
+    def holding(layer, x, y):
+        key = (int(math.floor(x / BIN_UM)), int(math.floor(y / BIN_UM)))
+        return [rect for rect in wires.get(layer, {}).get(key, []) if inside(rect, x, y)]
+
+    below = holding(layer0, x0, y0)
+    above = holding(layer1, x1, y1)
+    if not below or not above:
+        return None, None
+    window = (min(x0, x1) - CROSSING_REACH_UM, min(y0, y1) - CROSSING_REACH_UM,
+              max(x0, x1) + CROSSING_REACH_UM, max(y0, y1) + CROSSING_REACH_UM)
+    best = None
+    for pair in ((layer0, layer1), (layer1, layer0)):
+        candidates = vias.get(pair, {})
+        seen = set()
+        for key in bins_of(*window):
+            for entry in candidates.get(key, []):
+                rect = entry[0]
+                if rect in seen:
+                    continue
+                seen.add(rect)
+                if not any(overlaps(rect, shape) for shape in below):
+                    continue
+                if not any(overlaps(rect, shape) for shape in above):
+                    continue
+                reach = max(distance(rect, x0, y0), distance(rect, x1, y1))
+                if reach <= CROSSING_REACH_UM and (best is None or (reach, entry[2]) < (best[1], best[0][2])):
+                    best = (entry, reach)
+    if best is None:
+        return None, None
+    return best
+
+
 # CURRENTS
 # A via array can join several nodes of the metal below it, and the solver then gives it one segment for each. Its
 # current is the sum of those segments.
@@ -256,15 +309,17 @@ over = []
 segments = 0
 via_currents = collections.defaultdict(float)
 via_places = {}
+crossings = 0
+crossing_reach = 0.0
 
 
-def judge(layer, density, milliamperes, where):
+def judge(net_name, layer, density, milliamperes, where):
     if layer not in limits:
         unmatched["no limit for " + layer] += 1
         return
     ratio = density / limits[layer]
-    if layer not in worst or ratio > worst[layer][0]:
-        worst[layer] = (ratio, milliamperes, density, where)
+    if (net_name, layer) not in worst or ratio > worst[(net_name, layer)][0]:
+        worst[(net_name, layer)] = (ratio, milliamperes, density, where)
     if ratio > 1.0:
         over.append((ratio, where, milliamperes))
 
@@ -301,11 +356,16 @@ for net_name, path in current_files.items():
                     continue
                 density = milliamperes / width
                 where = "%s %s (%.3f %.3f) to (%.3f %.3f), %.3f um wide" % (net_name, layer0, x0, y0, x1, y1, width)
-                judge(layer0, density, milliamperes, where)
+                judge(net_name, layer0, density, milliamperes, where)
             else:
                 via = find_via(vias, layer0, layer1, x0, y0, x1, y1)
                 if via is None:
                     via = find_via(vias, layer1, layer0, x1, y1, x0, y0)
+                if via is None:
+                    via, reach = find_crossing_via(wires, vias, layer0, x0, y0, layer1, x1, y1)
+                    if via is not None:
+                        crossings += 1
+                        crossing_reach = max(crossing_reach, reach)
                 if via is None or not via[2]:
                     unmatched[layer0 + "-" + layer1] += 1
                     unmatched_example.setdefault(layer0 + "-" + layer1, (net_name, x0, y0, x1, y1))
@@ -318,24 +378,37 @@ for (net_name, cut_layer, rect), milliamperes in via_currents.items():
     cuts = via_places[(net_name, cut_layer, rect)]
     where = "%s %s at (%.3f %.3f), %d cuts" % (net_name, cut_layer, (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2,
                                                cuts)
-    judge(cut_layer, milliamperes / cuts, milliamperes, where)
+    judge(net_name, cut_layer, milliamperes / cuts, milliamperes, where)
 
 # FIGURES
 print("%d segments and vias of %s from %s, %d vias" % (segments, ", ".join(current_files), arguments.ir,
                                                         len(via_currents)))
-print("%-10s %10s %12s %12s %10s  %s" % ("layer", "limit", "worst", "current mA", "ratio", "where"))
-for layer in limits:
-    if layer not in worst:
-        continue
-    ratio, milliamperes, density, where = worst[layer]
-    unit = "mA/cut" if layer_types.get(layer) == "CUT" else "mA/um"
-    print("%-10s %10s %12.4g %12.4g %9.2f%%  %s" % (layer, "%g %s" % (limits[layer], unit), density, milliamperes,
-                                                    100 * ratio, where))
+if crossings:
+    print("%d via segments have neither node inside their via array and were matched to the array where their "
+          "wires cross, at most %.3f um from a node" % (crossings, crossing_reach))
+print("%-6s %-10s %10s %12s %12s %10s  %s" % ("rail", "layer", "limit", "worst", "current mA", "ratio", "where"))
+for net_name in current_files:
+    for layer in limits:
+        if (net_name, layer) not in worst:
+            continue
+        ratio, milliamperes, density, where = worst[(net_name, layer)]
+        unit = "mA/cut" if layer_types.get(layer) == "CUT" else "mA/um"
+        print("%-6s %-10s %10s %12.4g %12.4g %9.2f%%  %s" % (net_name, layer, "%g %s" % (limits[layer], unit),
+                                                             density, milliamperes, 100 * ratio, where))
+for net_name in current_files:
+    judged = [(value[0], layer) for (net, layer), value in worst.items() if net == net_name]
+    if judged:
+        ratio, layer = max(judged)
+        print("%s worst: %.2f%% of the limit on %s" % (net_name, 100 * ratio, layer))
+    else:
+        fault("no segment of %s was judged" % net_name)
 
 # VERDICT
 for what, count in sorted(unmatched.items()):
-    fault("%d segments on %s match no shape of %s, such as %s" % (count, what, arguments.def_file,
-                                                                   unmatched_example.get(what, "")))
+    example = ""
+    if what in unmatched_example:
+        example = ", such as %s (%.3f %.3f) to (%.3f %.3f)" % unmatched_example[what]
+    fault("%d segments on %s match no shape of %s%s" % (count, what, arguments.def_file, example))
 over.sort(reverse=True)
 for ratio, where, milliamperes in over[:10]:
     fault("over the limit: %.2f times, %.4g mA in %s" % (ratio, milliamperes, where))
