@@ -57,7 +57,7 @@ foreach name {FLAT_TOP FLAT_TOP_DIR FLAT_TOP_RUN FLAT_SDC FLAT_MODES FLAT_CORNER
   }
 }
 foreach name {FLAT_BLOCK FLAT_BLOCK_DIR FLAT_BLOCK_RUN FLAT_BLOCK_INSTANCES FLAT_TOP_NETLIST FLAT_TOP_PARASITICS
-              FLAT_EXTRA_LIBERTY} {
+              FLAT_EXTRA_LIBERTY FLAT_THROUGH} {
   if {![info exists ::env($name)]} {
     set ::env($name) ""
   }
@@ -163,10 +163,54 @@ foreach {level name directory run} $levels {
   }
 }
 
+# SPECIAL NETS
+# The extractor leaves out the nets that a DEF gives as special: the chip's pad nets, which have no wires, and the
+# supply nets. The sessions give those empty parasitics where the SPEF has none. A special signal net with wires
+# would need an extraction of its own, so it is left to fail as unannotated.
+proc special_nets {def} {
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nSPECIALNETS " $text]
+  set end [string first "\nEND SPECIALNETS" $text]
+  set nets {empty {} wired {}}
+  if {$start < 0 || $end < 0} {
+    return $nets
+  }
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      continue
+    }
+    set name [regsub -all {\\(.)} $name {\1}]
+    set use SIGNAL
+    regexp {\+\s*USE\s+(\w+)} $statement -> use
+    set wired [regexp {\+\s*(ROUTED|FIXED|COVER|SHIELD|RECT|POLYGON|VIA)\M} $statement]
+    if {$use in {POWER GROUND} || !$wired} {
+      dict lappend nets empty $name
+    } else {
+      dict lappend nets wired $name
+    }
+  }
+  return $nets
+}
+
+set empty_nets {top {} block {}}
+foreach {level name directory run} $levels {
+  if {$level eq "top" && $partial} {
+    continue
+  }
+  set nets [special_nets [file join $directory final.def]]
+  dict set empty_nets $level [dict get $nets empty]
+  puts "special nets of $name: [llength [dict get $nets empty]] supply nets or nets without wires,\
+    [llength [dict get $nets wired]] signal nets with wires"
+}
+
 # SESSIONS
 # One timer session for each mode and corner, as sign-off times them, so that no generated clock mixes corners.
 set session_script [file join [file dirname [file normalize [info script]]] flat_timing_session.tcl]
 set results {}
+set first_names {}
+set through {}
 foreach corner $::env(FLAT_CORNERS) {
   set signoff_corner [dict get $corner_views $corner signoff]
   foreach mode $::env(FLAT_MODES) {
@@ -183,6 +227,8 @@ foreach corner $::env(FLAT_CORNERS) {
       set ::env(FLAT_BLOCK_SPEF) ""
       set ::env(FLAT_BLOCK_INSTANCES) ""
     }
+    set ::env(FLAT_TOP_EMPTY_NETS) [dict get $empty_nets top]
+    set ::env(FLAT_BLOCK_EMPTY_NETS) [dict get $empty_nets block]
     set ::env(FLAT_REPORT) [file join $work ${mode}_$corner.rpt]
     set log [file join $work ${mode}_$corner.log]
     set status [catch {exec timeout 1800 sta -no_init -threads $threads -exit $session_script > $log 2>@1} message]
@@ -191,8 +237,14 @@ foreach corner $::env(FLAT_CORNERS) {
     close $channel
     set result {}
     foreach line $lines {
-      if {[regexp {^(FAIL|WORST|PATHS) } $line]} {
+      if {[regexp {^(FAIL|WORST|PATHS|PARASITICS|UNANNOTATED|PARTIAL|THROUGH) } $line]} {
         puts $line
+      }
+      if {[regexp {^THROUGH (\S+) \S+ \S+: setup (\S+) ns, hold (\S+) ns$} $line -> pin setup hold]} {
+        dict set through $mode $corner $pin [list $setup $hold]
+      }
+      if {[regexp {^(UNANNOTATED|PARTIAL) \S+ \S+: (.*)$} $line -> kind names]} {
+        dict set first_names $mode $corner $kind $names
       }
       if {[regexp {^RESULT (\S+) (\S+) (.*)$} $line -> result_mode result_corner values]} {
         set result $values
@@ -246,10 +298,30 @@ dict for {mode by_corner} $results {
           [dict get $values ${kind}_tns] [dict get $values ${kind}_failing]]
       }
     }
+    foreach pin $::env(FLAT_THROUGH) {
+      if {![dict exists $through $mode $corner $pin]} {
+        fault "$mode $corner: no figure for the paths through $pin"
+        continue
+      }
+      foreach kind {setup hold} worst [dict get $through $mode $corner $pin] {
+        if {![string is double -strict $worst]} {
+          fault "$kind $mode $corner through $pin: no path"
+        } elseif {$worst < $slack_limit} {
+          fault "$kind $mode $corner through $pin: $worst ns"
+        }
+      }
+    }
     set unannotated [dict get $values unannotated]
     set incomplete [dict get $values partial]
     if {($unannotated > 0 || $incomplete > 0) && !$partial} {
-      fault "parasitics $mode $corner: $unannotated drivers have no parasitics and $incomplete have only part of them"
+      set names {}
+      foreach kind {UNANNOTATED PARTIAL} {
+        if {[dict exists $first_names $mode $corner $kind]} {
+          lappend names [dict get $first_names $mode $corner $kind]
+        }
+      }
+      fault "parasitics $mode $corner: $unannotated drivers without parasitics, $incomplete with only part of them\
+        (first: [join $names " "])"
     }
   }
 }

@@ -8,7 +8,8 @@ foreach name {FLAT_TOP FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC FLAT_MODE FLAT_CO
     fail "missing input: $name is not set"
   }
 }
-foreach name {FLAT_BLOCK_NETLIST FLAT_BLOCK_SPEF FLAT_BLOCK_INSTANCES} {
+foreach name {FLAT_BLOCK_NETLIST FLAT_BLOCK_SPEF FLAT_BLOCK_INSTANCES FLAT_TOP_EMPTY_NETS FLAT_BLOCK_EMPTY_NETS
+              FLAT_THROUGH} {
   if {![info exists ::env($name)]} {
     set ::env($name) ""
   }
@@ -82,12 +83,158 @@ if {[catch {
   fail "$mode $corner: parasitics could not be read: $message"
 }
 
-# TIMING
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "$mode $corner: no count of unannotated drivers in: $annotation"
+# ANNOTATION
+# The timer's own count of drivers without parasitics, and of drivers with loads that their parasitics miss.
+proc annotation {} {
+  global mode corner
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set counts {}
+  set names {unannotated {} partial {}}
+  set list ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.?$} $line -> count]} {
+      dict set counts unannotated $count
+      set list unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.?$} $line -> count]} {
+      dict set counts partial $count
+      set list partial
+    } elseif {$list eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend names unannotated $name
+    } elseif {$list eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend names partial $name
+    } elseif {$list eq "partial" && [regexp {^  +\S} $line]} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      fail "$mode $corner: an unread line in the annotation report: $line"
+    }
+  }
+  if {![dict exists $counts unannotated] || ![dict exists $counts partial]} {
+    fail "$mode $corner: no count of unannotated drivers in: $text"
+  }
+  if {[llength [dict get $names unannotated]] != [dict get $counts unannotated]} {
+    fail "$mode $corner: the annotation report counts [dict get $counts unannotated] unannotated drivers and lists\
+      [llength [dict get $names unannotated]]"
+  }
+  return [dict create unannotated [dict get $counts unannotated] partial [dict get $counts partial] \
+    unannotated_names [dict get $names unannotated] partial_names [dict get $names partial]]
 }
+
+# NETS WITHOUT WIRES
+# The extractor reads a layout's regular nets only, so a SPEF leaves out every net that the DEF gives as special. The
+# chip's pad nets are special and have no wires, because the bond pad lies over the pad cell's pad pin and the chip's
+# pin is drawn on the bond pad. Its supply nets reach the timer only as wires to the supply bond pads and carry no
+# timing. Each such net that the layout lists (FLAT_TOP_EMPTY_NETS, FLAT_BLOCK_EMPTY_NETS) gets a D_NET with no
+# capacitance and zero-ohm joins, but only when none of its drivers has parasitics, so an extracted net is never
+# replaced and a net with wires that the SPEF lost stays unannotated.
+proc spef_name {name {bus 0}} {
+  set index ""
+  if {$bus} {
+    regexp {^(.*)(\[\d+\])$} $name -> name index
+  }
+  return "[regsub -all {[^A-Za-z0-9_]} $name {\\&}]$index"
+}
+
+proc spef_pin {pin prefix} {
+  set name [get_full_name $pin]
+  set port [get_property $pin lib_pin_name]
+  set instance [string range $name 0 end-[expr {[string length $port] + 1}]]
+  if {$prefix ne ""} {
+    set instance [string range $instance [string length $prefix/] end]
+    return "$prefix/[spef_name $instance]:[spef_name $port 1]"
+  }
+  return "[spef_name $instance]:[spef_name $port 1]"
+}
+
+set directions {input I output O tristate O bidirect B}
+set before [annotation]
+set unannotated_drivers [dict get $before unannotated_names]
+set candidates {}
+foreach name $::env(FLAT_TOP_EMPTY_NETS) {
+  lappend candidates "" $name
+}
+foreach instance $::env(FLAT_BLOCK_INSTANCES) {
+  foreach name $::env(FLAT_BLOCK_EMPTY_NETS) {
+    lappend candidates $instance $name
+  }
+}
+set empty_spef [file rootname $::env(FLAT_REPORT)]_empty_nets.spef
+set channel [open $empty_spef w]
+puts $channel "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"$::env(FLAT_TOP)\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing\"\n*VERSION \"\""
+puts $channel "*DESIGN_FLOW \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]"
+puts $channel "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+set filled {}
+foreach {prefix name} $candidates {
+  set path [expr {$prefix eq "" ? $name : "$prefix/$name"}]
+  set net [get_nets -quiet $path]
+  if {[llength $net] != 1} {
+    continue
+  }
+  set connections {}
+  set drivers {}
+  foreach port [get_ports -quiet -of_objects $net] {
+    set direction [get_property $port direction]
+    lappend connections [list *P [spef_name [get_full_name $port] 1] [dict get $directions $direction]]
+    if {$direction in {input bidirect}} {
+      lappend drivers [get_full_name $port]
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical]} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {![dict exists $directions $direction]} {
+      continue
+    }
+    lappend connections [list *I [spef_pin $pin $prefix] [dict get $directions $direction]]
+    if {$direction in {output tristate bidirect}} {
+      lappend drivers [get_full_name $pin]
+    }
+  }
+  if {[llength $connections] < 2 || [llength $drivers] == 0} {
+    continue
+  }
+  set annotated 0
+  foreach driver $drivers {
+    if {$driver ni $unannotated_drivers} {
+      incr annotated
+    }
+  }
+  if {$annotated > 0} {
+    continue
+  }
+  puts $channel "*D_NET [expr {$prefix eq "" ? [spef_name $name 1] : "$prefix/[spef_name $name 1]"}] 0\n*CONN"
+  foreach connection $connections {
+    puts $channel [join $connection " "]
+  }
+  puts $channel "*RES"
+  set first [lindex $connections 0 1]
+  set number 0
+  foreach connection [lrange $connections 1 end] {
+    puts $channel "[incr number] $first [lindex $connection 1] 0"
+  }
+  puts $channel "*END\n"
+  lappend filled $path
+}
+close $channel
+if {[llength $filled] > 0 && [catch {read_spef $empty_spef} message]} {
+  fail "$mode $corner: $empty_spef could not be read: $message"
+}
+
+set after [annotation]
+set unannotated [dict get $after unannotated]
+set partial [dict get $after partial]
+puts [format "PARASITICS %s %s: %d drivers unannotated after extraction, %d nets without wires took empty parasitics (%s)" \
+  $mode $corner [dict get $before unannotated] [llength $filled] $empty_spef]
+puts [format "PARASITICS %s %s: %d drivers without parasitics, %d with only part of them" $mode $corner $unannotated $partial]
+if {$unannotated > 0} {
+  puts "UNANNOTATED $mode $corner: [join [lrange [dict get $after unannotated_names] 0 9] " "]"
+}
+if {$partial > 0} {
+  puts "PARTIAL $mode $corner: [join [lrange [dict get $after partial_names] 0 9] " "]"
+}
+
+# TIMING
 
 set setup_worst [worst_slack -max]
 set setup_total [total_negative_slack -max]
@@ -101,20 +248,22 @@ foreach value [list $setup_worst $hold_worst $setup_total $hold_total] {
   }
 }
 
-# The worst paths go to a report beside the log, and the worst of each kind is named here.
+# The worst paths go to a report beside the log, and the worst five endpoints of each kind are named here.
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 3 > $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 3 >> $::env(FLAT_REPORT)
 
 foreach {kind delay} {setup max hold min} {
-  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
     puts "WORST $kind $mode $corner: no path"
     continue
   }
-  puts [format "WORST %s %s %s: %.3f ns from %s to %s" $kind $mode $corner [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach path [lrange $paths 0 4] {
+    puts [format "WORST %s %s %s: %.3f ns from %s to %s" $kind $mode $corner [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 
 # PATHS BETWEEN THE LEVELS
@@ -161,6 +310,16 @@ if {$::env(FLAT_BLOCK_INSTANCES) ne ""} {
     puts [format "PATHS %s %s %s: setup %s ns, hold %s ns" $kind $mode $corner [worst_slack_of max {*}$queries] \
       [worst_slack_of min {*}$queries]]
   }
+}
+
+# PATHS THROUGH GIVEN PINS
+foreach name $::env(FLAT_THROUGH) {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    fail "$mode $corner: no pin $name to time through"
+  }
+  puts [format "THROUGH %s %s %s: setup %s ns, hold %s ns" $name $mode $corner \
+    [worst_slack_of max [list -through $pins]] [worst_slack_of min [list -through $pins]]]
 }
 
 puts [format "RESULT %s %s setup_wns %.4f setup_tns %.4f setup_failing %d hold_wns %.4f hold_tns %.4f hold_failing %d unannotated %d partial %d" \
