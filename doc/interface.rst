@@ -8,33 +8,132 @@ processor's memory map and trap behaviour, the SPI register port, the recovery
 sequence as it appears at the pins, and test mode. A testbench must be able to
 check the chip from this note alone.
 
-Pinout
-------
+Pad list
+--------
 
-Seventy pads, 52 for signals and 18 for supplies. Signal order on each edge is
-the previous part's, so boards carry over.
+The chip has 70 pads, 52 for signals and 18 for supplies. Signal order on each
+edge is the previous part's, so boards carry over.
 
-.. list-table:: South edge, west to east
+Each edge is listed from its first corner. The south and north edges run from
+west to east, from the south-west and the north-west corner, and the west and
+east edges run from south to north, from the south-west and the south-east
+corner. A position is the distance along the edge from the inner side of the
+first corner cell to the near side of the pad cell. Pad cells are 80 um wide,
+and each one has a 70 um bond pad outside it, centred on the cell, so the bond
+pad's centre lies 40 um further along the edge.
+
+The south row is full. The west and east pads close up from the south end, and
+the north pads are spread evenly over their edge. A 1 um filler separates an
+IOVDD pad from an input pad that follows it, because the kit's contact and
+TopVia2 spacing rules (Cnt.b, TV2.b) fail where those two cells abut, so the
+pads after it sit 1 um off the pitch.
+
+Outputs and bidirectional pads drive 16 mA, and board loads of up to 10 pF are
+allowed on every output. Signal pads take their levels from the 3.3 V I/O
+supply.
+
+The board budget is the input or output delay of the pin against its reference
+clock. An output with a budget of t ns is valid at the pin t ns before the next
+rising edge of the reference, and an input must be valid at the pin t ns after
+a rising edge. Minimum delays are 0 both ways. The bus clock is the internal
+one, whose rising edges are rising edges of ``clk`` (see Clocks). The 2 ns on
+``bus_clk_out`` holds the forwarded edge inside the ``clk`` cycle that launches
+it, where the bus budgets expect it, and asks nothing of the board. ``err`` is a
+level that the board reads without a clock, and ``rst_n`` is asynchronous. In
+test mode the tester drives and strobes the bus, GPIO, interrupt and SPI pins,
+``bus_clk_out`` and ``scan_en`` against ``clk``, with a quarter of the shift
+period (10 ns at 25 MHz) on each side.
+
+.. csv-table:: Pads
+   :header: Edge, Position (um), Pad cell, Signal, Direction, Drive, Supply domain, Board budget
+   :widths: 6, 8, 20, 12, 8, 6, 10, 30
+
+   south, 0, sg13g2_IOPadIOVss, IOVSS, supply, , 3.3 V I/O, none
+   south, 80, sg13g2_IOPadIOVdd, IOVDD, supply, , 3.3 V I/O, none
+   south, 160, sg13g2_IOPadInOut16mA, ``bus_ad[0]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 240, sg13g2_IOPadInOut16mA, ``bus_ad[1]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 320, sg13g2_IOPadInOut16mA, ``bus_ad[2]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 400, sg13g2_IOPadInOut16mA, ``bus_ad[3]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 480, sg13g2_IOPadInOut16mA, ``bus_ad[4]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 560, sg13g2_IOPadInOut16mA, ``bus_ad[5]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 640, sg13g2_IOPadInOut16mA, ``bus_ad[6]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 720, sg13g2_IOPadInOut16mA, ``bus_ad[7]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 800, sg13g2_IOPadVss, VSS, supply, , 1.2 V core, none
+   south, 880, sg13g2_IOPadVdd, VDD, supply, , 1.2 V core, none
+   south, 960, sg13g2_IOPadInOut16mA, ``bus_ad[8]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1040, sg13g2_IOPadInOut16mA, ``bus_ad[9]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1120, sg13g2_IOPadInOut16mA, ``bus_ad[10]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1200, sg13g2_IOPadInOut16mA, ``bus_ad[11]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1280, sg13g2_IOPadInOut16mA, ``bus_ad[12]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1360, sg13g2_IOPadInOut16mA, ``bus_ad[13]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1440, sg13g2_IOPadInOut16mA, ``bus_ad[14]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1520, sg13g2_IOPadInOut16mA, ``bus_ad[15]``, inout, 16 mA, 3.3 V I/O, 8 ns out and 9 ns in against ``bus_clk_out``
+   south, 1600, sg13g2_IOPadIOVss, IOVSS, supply, , 3.3 V I/O, none
+   south, 1680, sg13g2_IOPadIOVdd, IOVDD, supply, , 3.3 V I/O, none
+   south, 1760, sg13g2_IOPadOut16mA, ``bus_ale``, out, 16 mA, 3.3 V I/O, 8 ns out against ``bus_clk_out``
+   south, 1840, sg13g2_IOPadOut16mA, ``bus_oe_n``, out, 16 mA, 3.3 V I/O, 8 ns out against ``bus_clk_out``
+   south, 1920, sg13g2_IOPadOut16mA, ``bus_we_n``, out, 16 mA, 3.3 V I/O, 8 ns out against ``bus_clk_out``
+   south, 2000, sg13g2_IOPadIn, ``bus_wait_n``, in, , 3.3 V I/O, 9 ns in against ``bus_clk_out``
+   south, 2080, sg13g2_IOPadOut16mA, ``bus_cs_n[0]``, out, 16 mA, 3.3 V I/O, 8 ns out against ``bus_clk_out``
+   south, 2160, sg13g2_IOPadOut16mA, ``bus_cs_n[1]``, out, 16 mA, 3.3 V I/O, 8 ns out against ``bus_clk_out``
+   south, 2240, sg13g2_IOPadOut16mA, ``bus_clk_out``, out, 16 mA, 3.3 V I/O, 2 ns out against ``clk``
+   west, 0, sg13g2_IOPadVss, VSS, supply, , 1.2 V core, none
+   west, 80, sg13g2_IOPadVdd, VDD, supply, , 1.2 V core, none
+   west, 160, sg13g2_IOPadIn, ``clk``, in, , 3.3 V I/O, none
+   west, 240, sg13g2_IOPadIn, ``rst_n``, in, , 3.3 V I/O, none
+   west, 320, sg13g2_IOPadIOVss, IOVSS, supply, , 3.3 V I/O, none
+   west, 400, sg13g2_IOPadIOVdd, IOVDD, supply, , 3.3 V I/O, none
+   west, 481, sg13g2_IOPadIn, ``spi_sck``, in, , 3.3 V I/O, none
+   west, 561, sg13g2_IOPadIn, ``spi_cs_n``, in, , 3.3 V I/O, 40 ns in against ``spi_sck``
+   west, 641, sg13g2_IOPadIn, ``spi_mosi``, in, , 3.3 V I/O, 40 ns in against ``spi_sck``
+   west, 721, sg13g2_IOPadOut16mA, ``spi_miso``, out, 16 mA, 3.3 V I/O, 45 ns out against ``spi_sck``
+   north, 15, sg13g2_IOPadInOut16mA, ``gpio[0]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 111, sg13g2_IOPadInOut16mA, ``gpio[1]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 207, sg13g2_IOPadInOut16mA, ``gpio[2]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 303, sg13g2_IOPadInOut16mA, ``gpio[3]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 399, sg13g2_IOPadInOut16mA, ``gpio[4]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 495, sg13g2_IOPadInOut16mA, ``gpio[5]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 591, sg13g2_IOPadInOut16mA, ``gpio[6]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 687, sg13g2_IOPadInOut16mA, ``gpio[7]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 783, sg13g2_IOPadVss, VSS, supply, , 1.2 V core, none
+   north, 879, sg13g2_IOPadVdd, VDD, supply, , 1.2 V core, none
+   north, 975, sg13g2_IOPadInOut16mA, ``gpio[8]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1071, sg13g2_IOPadInOut16mA, ``gpio[9]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1167, sg13g2_IOPadInOut16mA, ``gpio[10]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1263, sg13g2_IOPadInOut16mA, ``gpio[11]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1359, sg13g2_IOPadInOut16mA, ``gpio[12]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1455, sg13g2_IOPadInOut16mA, ``gpio[13]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1551, sg13g2_IOPadInOut16mA, ``gpio[14]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1647, sg13g2_IOPadInOut16mA, ``gpio[15]``, inout, 16 mA, 3.3 V I/O, 9 ns out and 9 ns in against the bus clock
+   north, 1743, sg13g2_IOPadIOVss, IOVSS, supply, , 3.3 V I/O, none
+   north, 1839, sg13g2_IOPadIOVdd, IOVDD, supply, , 3.3 V I/O, none
+   north, 1936, sg13g2_IOPadIn, ``irq[0]``, in, , 3.3 V I/O, 9 ns in against the bus clock
+   north, 2032, sg13g2_IOPadIn, ``irq[1]``, in, , 3.3 V I/O, 9 ns in against the bus clock
+   north, 2128, sg13g2_IOPadIn, ``irq[2]``, in, , 3.3 V I/O, 9 ns in against the bus clock
+   north, 2224, sg13g2_IOPadIn, ``irq[3]``, in, , 3.3 V I/O, 9 ns in against the bus clock
+   east, 0, sg13g2_IOPadIn, ``test_mode``, in, , 3.3 V I/O, none
+   east, 80, sg13g2_IOPadIn, ``scan_en``, in, , 3.3 V I/O, none
+   east, 160, sg13g2_IOPadOut16mA, ``err``, out, 16 mA, 3.3 V I/O, none
+   east, 240, sg13g2_IOPadVss, VSS, supply, , 1.2 V core, none
+   east, 320, sg13g2_IOPadVdd, VDD, supply, , 1.2 V core, none
+   east, 400, sg13g2_IOPadIOVss, IOVSS, supply, , 3.3 V I/O, none
+   east, 480, sg13g2_IOPadIOVdd, IOVDD, supply, , 3.3 V I/O, none
+
+The pad list check (``make check-pad-list``) holds this table to the pinout of
+the floorplan script and to the chip's layout. It fails on any pad whose edge,
+order, cell, signal, direction, drive or position (within 1 um) differs, on a
+pad missing or extra, and on a bond pad off its cell's centre or on another
+net. The supply domain and board budget columns are not checked.
+
+.. list-table:: Signals
    :header-rows: 1
 
-   * - Pads
+   * - Signals
      - Direction
      - Function
-   * - IOVSS, IOVDD
-     - supply
-     - 3.3 V I/O pair
-   * - ``bus_ad[0:7]``
+   * - ``bus_ad[15:0]``
      - inout
-     - multiplexed address and data, low byte
-   * - VSS, VDD
-     - supply
-     - 1.2 V core pair
-   * - ``bus_ad[8:15]``
-     - inout
-     - multiplexed address and data, high byte
-   * - IOVSS, IOVDD
-     - supply
-     - second 3.3 V I/O pair
+     - multiplexed address and data, low byte on ``bus_ad[7:0]``
    * - ``bus_ale``
      - out
      - address latch enable, high in both address phases
@@ -47,66 +146,31 @@ the previous part's, so boards carry over.
    * - ``bus_wait_n``
      - in
      - wait request from the board, low to stretch a data phase
-   * - ``bus_cs_n[0]``, ``bus_cs_n[1]``
+   * - ``bus_cs_n[1:0]``
      - out
      - chip selects of the two board regions
    * - ``bus_clk_out``
      - out
      - forwarded bus clock, 50 MHz
-
-.. list-table:: West edge, south to north
-   :header-rows: 1
-
-   * - Pads
-     - Direction
-     - Function
-   * - VSS, VDD
-     - supply
-     - core pair
    * - ``clk``
      - in
      - 100 MHz core clock
    * - ``rst_n``
      - in
      - chip reset, active low
-   * - IOVSS, IOVDD
-     - supply
-     - I/O pair
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - in
      - SPI register port, mode 0, up to 10 MHz
    * - ``spi_miso``
      - out
      - SPI read data
-
-.. list-table:: North edge, west to east
-   :header-rows: 1
-
-   * - Pads
-     - Direction
-     - Function
-   * - ``gpio[0:7]``
+   * - ``gpio[15:0]``
      - inout
-     - general-purpose I/O; scan inputs and outputs in test mode
-   * - VSS, VDD
-     - supply
-     - core pair
-   * - ``gpio[8:15]``
-     - inout
-     - general-purpose I/O
-   * - IOVSS, IOVDD
-     - supply
-     - I/O pair
-   * - ``irq[0:3]``
+     - general-purpose I/O. In test mode ``gpio[5:0]`` are scan inputs and
+       ``gpio[11:6]`` scan outputs
+   * - ``irq[3:0]``
      - in
      - interrupt requests, active high, level sensitive
-
-.. list-table:: East edge, south to north
-   :header-rows: 1
-
-   * - Pads
-     - Direction
-     - Function
    * - ``test_mode``
      - in
      - manufacturing test, low in the mission
@@ -116,11 +180,12 @@ the previous part's, so boards carry over.
    * - ``err``
      - out
      - error flag
-   * - VSS, VDD, IOVSS, IOVDD
+   * - VDD, VSS
      - supply
-     - core and I/O pairs
-
-Board loads of up to 10 pF are allowed on every output.
+     - 1.2 V core, one pair on each edge
+   * - IOVDD, IOVSS
+     - supply
+     - 3.3 V I/O, one pair on each edge and a second pair on the south edge
 
 Clocks
 ------

@@ -1,0 +1,301 @@
+Rosefinch-TMR integration notes
+===============================
+
+Rosefinch-TMR is a radiation-tolerant controller in which three lockstep RV32E
+replicas drive every output through a bitwise majority voter at its pad. The
+board sees one controller: a 16-bit multiplexed bus at 50 MHz with a forwarded
+clock, 16 GPIOs, four interrupts, an SPI register port, an error pin and the
+test pins. These notes are for whoever places the chip on a board or in a
+package. Pins, registers and protocols are defined in the Interface
+specification, and budgets and their derivations in the design plan.
+
+Die and pad ring
+----------------
+
+The die is 2,960 um wide, seal ring included, and its height follows the core.
+It carries 70 pads, 52 for signals and 18 for supplies, in a ring of the kit's
+80 um I/O cells between 180 um corner cells. Every pad has a 70 um bond pad
+outside its cell and centred on it. The Interface specification (section Pad
+list) gives each pad's edge, position from the first corner of its edge, cell,
+signal, direction, drive and board budget. The pad list check holds that table
+to the floorplan script and to the chip's layout.
+
+.. list-table:: Pads by edge
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Signals
+     - Supply pairs
+   * - south
+     - west to east
+     - ``bus_ad[15:0]``, ``bus_ale``, ``bus_oe_n``, ``bus_we_n``,
+       ``bus_wait_n``, ``bus_cs_n[1:0]``, ``bus_clk_out``
+     - one core, two I/O
+   * - west
+     - south to north
+     - ``clk``, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``
+     - one core, one I/O
+   * - north
+     - west to east
+     - ``gpio[15:0]``, ``irq[3:0]``
+     - one core, one I/O
+   * - east
+     - south to north
+     - ``test_mode``, ``scan_en``, ``err``
+     - one core, one I/O
+
+The south row is full. The west and east pads close up from the south end and
+the north pads are spread over their edge, so no position measured from an
+edge's first corner depends on the die height.
+
+Supplies
+--------
+
+- The core runs at 1.2 V from VDD and VSS, one pair on each edge. A core ring
+  on TopMetal1 and TopMetal2 joins the VDD and VSS pads of all four edges and
+  feeds the grid over the replicas and the strips.
+- The I/O cells run at 3.3 V from IOVDD and IOVSS, one pair on each edge and a
+  second pair on the south edge, where the 23 bus pads are. The I/O supplies
+  run in the pad ring, and pads, corners and fillers join their rings by
+  abutment.
+- Signal pads take their levels from the 3.3 V I/O supply. Outputs and
+  bidirectional pads are 16 mA cells, and board loads of up to 10 pF are
+  allowed on every output.
+- The static IR drop budget of the top is 2.0% (24 mV), counted from the pads
+  to the replicas' pins and to the top's own cells.
+
+The specification sets no order or ramp for the two supplies.
+
+Board timing
+------------
+
+The bus is timed against the forwarded clock ``bus_clk_out`` at its pin. It
+runs at 50 MHz, rises with the internal bus clock, stays high for one ``clk``
+cycle (10 ns) and stops low during reset and recovery. GPIO and interrupt pins
+are timed against the internal bus clock, whose rising edges are every second
+rising edge of ``clk``. That clock is not at any pin.
+
+.. list-table:: Board budgets
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Outputs valid before the next edge
+     - Inputs valid after the edge
+   * - ``bus_ad``, ``bus_ale``, ``bus_oe_n``, ``bus_we_n``, ``bus_cs_n``,
+       ``bus_wait_n``
+     - ``bus_clk_out``, 20 ns
+     - 8 ns
+     - 9 ns (11 ns before the next edge)
+   * - ``gpio``, ``irq``
+     - internal bus clock, 20 ns
+     - 9 ns
+     - 9 ns
+   * - ``spi_miso``, ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sck``, 100 ns
+     - 45 ns
+     - 40 ns
+
+Minimum delays are 0 both ways. The budgets are timed at the slow corner
+(1.08 V, 125 °C) for setup and at the slow and fast corners for hold.
+
+- A GPIO or interrupt input that changes inside the capture window can be
+  taken differently by the three replicas. They then diverge, and a later
+  disagreement starts a recovery, so these inputs must keep to their 9 ns.
+- ``bus_wait_n`` acts one cycle ahead. A board that needs an extra cycle in
+  D1 drives it low during A2, and keeps it low during D1 for each further
+  cycle.
+- ``spi_miso`` changes on the rising edge of ``spi_sck`` and is sampled by the
+  master on the next rising edge. Its first bit is driven from the falling
+  edge of ``spi_cs_n``.
+- ``err`` is a level that the board reads without a clock. ``rst_n`` is
+  asynchronous.
+
+Reset and power-up
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 50 ns (five ``clk`` cycles)
+     - every register of the chip, the SPI frame logic included. The bus
+       outputs go idle, ``bus_clk_out`` stops low, ``err`` is 0 and the
+       replicas stay stopped
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - the SPI frame logic only
+
+Reset asserts at once, so ``rst_n`` can be held low while the supplies come
+up. It is released on the second ``clk`` edge after the pin rises, so ``clk``
+must be running by then.
+
+After ``rst_n`` rises the chip writes zeros to all six SRAMs. STATUS.ready
+(bit 9) is set 1,031 ``clk`` cycles after the pin rises. Until then writes of
+``run``, LOAD_DATA, BIST_CTRL, RESYNC_CMD and INJECT_CTRL are refused and set
+STATUS bit 12, while SPI reads are served at once.
+
+An SPI frame is served only if ``spi_cs_n`` was high at the first ``clk``
+edge after ``rst_n`` rose, or went high later. A frame that was under way when
+the reset ended is dropped whole, and the next one is served normally.
+
+Program load and start
+----------------------
+
+The program is loaded over the SPI register port (mode 0, up to 10 MHz). A
+frame is 48 rising edges of ``spi_sck``, most significant bit first: a command
+byte (bit 7 set for a write, bits 6:0 the register address), eight turnaround
+edges and 32 data bits. ``spi_miso`` returns the register as read after edge 8,
+at edges 17 to 48. A frame with fewer than 48 edges writes nothing, and
+``spi_cs_n`` must stay high for at least 100 ns between frames.
+
+A load and start runs as follows:
+
+#. Read ID (0x00), which returns ``0x5246_5431``.
+#. Read STATUS (0x02) until bit 9 (ready) is set.
+#. If wanted, run the March test: write 1 to BIST_CTRL (0x08), read it until
+   bit 1 (done) is set, then read BIST_RESULT (0x09) and BIST_FAIL_ADDR_0 to
+   _5 (0x0A to 0x0F). The test leaves every SRAM zeroed.
+#. Write LOAD_ADDR (0x10) with the first word address in bits 9:0 and bit 16
+   clear for the instruction SRAM (1,024 words) or set for the data SRAM (512
+   words).
+#. Write each word to LOAD_DATA (0x11). A write stores the word in all three
+   replicas and increments the address.
+#. To read back, write LOAD_ADDR with the address, the macro and the replica
+   in bits 21:20 (0 A, 1 B, 2 C), then read LOAD_DATA.
+#. Write CONFIG (0x01) with bit 0 (``run``) set and bit 1 (``auto_resync``)
+   as wanted. Its reset value is 2, so 3 keeps recovery on. The replicas are
+   released on a bus clock edge and start at address 0, and STATUS bit 11
+   shows them running.
+
+A refused write sets STATUS bit 12 until the next accepted write, so the bit
+shows only the fate of the last write, and the read back is the check of a
+whole load. Loads and read back are refused while the replicas run. Clearing
+``run`` stops them at the next bus clock edge.
+
+Manufacturing scan
+------------------
+
+With ``test_mode`` high every clock gate is open, the SPI logic runs on
+``clk``, the reset synchronizers are bypassed so that ``rst_n`` acts directly,
+and six scan chains reach the GPIO pads. ``gpio[5:0]`` are then scan inputs and
+``gpio[11:6]`` scan outputs. The chains shift at up to 25 MHz on ``clk`` while
+``scan_en`` is high. The tester drives and strobes the pins against ``clk``
+with a quarter of the shift period (10 ns) on each side.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - In
+     - Out
+     - Path
+     - Length
+   * - 0 to 3
+     - ``gpio[0]`` to ``gpio[3]``
+     - ``gpio[6]`` to ``gpio[9]``
+     - replica chain k in A, then B, then C
+     - 3 × (L + tail k)
+   * - 4, 5
+     - ``gpio[4]``, ``gpio[5]``
+     - ``gpio[10]``, ``gpio[11]``
+     - the shared logic
+     - set by the RTL
+
+L is the length of a rotated chain segment, 290 in the current RTL, and the
+CHAIN_LENGTH register (0x15) reads it. The bit order is the same in all three
+replicas. While ``scan_en`` is high in test mode no SRAM port makes an access,
+so SRAM contents survive a shift, and a shift that returns every chain its own
+bits leaves the chip in the state it had before.
+
+In the mission ``test_mode`` is held low. ``scan_en`` is read only in test
+mode.
+
+Recovery at the pins
+--------------------
+
+In normal operation the voters mask an upset in one replica at once, and the
+outvoted replica's MISMATCH counter (0x03 to 0x05) counts the event. With
+``auto_resync`` set, a disagreement of exactly one replica starts a recovery,
+which the board sees as one long bus cycle:
+
+- The replica outputs start to disagree at the bus edge that starts cycle n.
+  Cycle n + 1 is stretched. ``bus_clk_out`` rises at its start, falls one
+  ``clk`` cycle later and stays low until the release. Every bus and GPIO pin
+  holds the value that it took at the start of cycle n + 1.
+- ``err`` rises together with that fall of ``bus_clk_out``, at the third
+  ``clk`` edge after the disagreement's bus edge, and falls at the release.
+- At the release ``bus_clk_out`` restarts in phase, and the stretched cycle ends
+  normally. The board never sees a new cycle start during a recovery.
+- The recovery takes at most 1,036 + L ``clk`` cycles with no repaired SRAM
+  word, and each repaired word adds at most 8. It must end within 1,600
+  cycles, which is 16 us at 100 MHz. Bench runs ``resync_a``, ``resync_b``
+  and ``resync_c`` measured 1,326 cycles (L = 290).
+- RESYNC_CYCLES (0x06) holds the length of the last recovery. At the pins it
+  equals the ``clk`` edges from the rise of ``err`` to the restart of
+  ``bus_clk_out``, plus three.
+
+The board must therefore accept ``bus_clk_out`` held low for up to 16 us in
+the middle of a cycle, and must not time out the stretched cycle.
+
+A recovery started by RESYNC_CMD (0x07), and a fault injection, stop and
+release the bus in the same way but leave ``err`` low. With ``auto_resync``
+clear a disagreement is counted and shown on ``err``, and the replicas keep
+running.
+
+When two or three replicas disagree in one event, or all three hold different
+values in one SRAM word, the recovery ends as unrecoverable: ``err`` stays high,
+the bus outputs go idle and the replicas stop. STATUS bit 8 is set. A write of
+bit 0 to ERR_CLEAR (0x14) drops ``err``, and the replicas run again only after
+a reset. With ``auto_resync`` set, an ``err`` that stays high for more than
+1,600 ``clk`` cycles therefore means this halted state.
+
+What is open
+------------
+
+This section gives the state of the current run records, which are the chip's
+last whole sign-off run, its pending list and the project's own checks on the
+final layouts. The
+replica is signed off (``SIGNOFF PASS``). The chip is not: its whole run ends
+``SIGNOFF OPEN`` with 26 checks passing and four open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - electrical (board driver)
+     - Sign-off holds the board's driving cell at each bidirectional port
+       (``bus_ad``, ``gpio``) to that cell's own capacitance limit against the
+       10 pF board load, and no kit cell drives 10 pF within its limits. The
+       chip's own pads meet the load, and input timing at 10 pF passes.
+   * - equivalence and rtl
+     - The 70 bond pads are placed by the layout's pad-ring step and have no
+       RTL. They carry no logic.
+   * - crossings, ``spi_cs_n``
+     - The first stage of the chip-select synchronizer has the mux of scan
+       chain 5 ahead of it, selected only in test mode, and the check reads
+       the mux as logic that can glitch.
+   * - crossings, ``rst_n``
+     - In the mission the raw reset reaches the BIST controller's state flops
+       through the test-mode reset bypass mux, whose select is held constant,
+       and the check counts them as first stages of a reset chain. Not yet
+       diagnosed further.
+   * - flat timing
+     - Both levels timed together miss by 0.485 ns in func at the slow corner
+       (76 ends, the sequencer's rotate register through the replicas' rotate
+       fan-out) and by 0.087 ns in resync (a replica's data SRAM read register
+       to another replica's A_BIST_MEN during the copy). 154 drivers have no
+       parasitics in the flat read. Sign-off's own slack, timed through the
+       replica's views, passes at both levels.
+   * - electromigration
+     - 59 TopMetal1 and TopMetal2 segments of sign-off's current file match no
+       shape of the chip's layout and are not judged. Every matched segment and
+       via is within its DC limit.
+   * - utilisation
+     - 53.4% of the chip core against the 52% target.

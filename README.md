@@ -85,6 +85,7 @@ floorplan check, and KLayout merges the GDS.
 
 - `doc/plan.rst`: the specification, with floorplan, clocking, resets and budgets
 - `doc/interface.rst`: pins, bus protocol, memory map and SPI registers
+- `doc/integration.rst`: notes for the board and the package: supplies, board timing, reset, program load, scan and recovery
 - `doc/design_review.rst`: the review of the plan
 - `tb/README.rst`: the bench and its runs
 - `runs/`: the table of runs and a record of each run that decided something
