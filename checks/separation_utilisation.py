@@ -12,13 +12,10 @@ SEPARATION_UM = 30.0
 REPLICAS = ["u_replica_a", "u_replica_b", "u_replica_c"]
 REPLICA_MASTER = "replica"
 
-# Utilisation is standard-cell and SRAM area over the chip core, against a target of 52%. The floorplan builds the
-# core height from the replica block and 40 strip rows rather than from this figure, so it can follow the target only
-# in whole rows and with the replica's own size. A band of 2 points either way is about 40 um of core height, ten
-# rows. It holds the eight rows that the south strip took beyond its planned 90 um to route, and still fails a core
-# that is more than ten rows too tall or too short for its content.
+# Utilisation is standard-cell and SRAM area over the chip core, against a target of 52% held to half a point either
+# way. Half a point is about 10 um of core height, so the floorplan's whole rows reach it with room to spare.
 UTILISATION_TARGET = 0.52
-UTILISATION_TOLERANCE = 0.02
+UTILISATION_TOLERANCE = 0.005
 
 # Fill, decap, antenna and tap cells hold no logic and are counted apart.
 EXCLUDED_TYPES = {"CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP"}
@@ -158,7 +155,7 @@ print("cells: shared logic %.0f um2, replica %.0f um2 (from %s) x %d" % (
 print("SRAM: %.0f um2 x %d, at the top %.0f um2" % (replica_sram, copies, top_sram))
 print("left out as fill, antenna and tap cells: %.0f um2 at the top, %.0f um2 per replica" % (
     top_excluded, replica_excluded))
-figure = "%.2f%% (cells %.0f um2 and SRAM %.0f um2 over a core of %.0f um2), target %.0f%% +- %.0f points" % (
+figure = "%.2f%% (cells %.0f um2 and SRAM %.0f um2 over a core of %.0f um2), target %.0f%% +- %.1f points" % (
     100 * utilisation, cell_area, sram_area, core_area, 100 * UTILISATION_TARGET, 100 * UTILISATION_TOLERANCE)
 if copies == 0 or abs(utilisation - UTILISATION_TARGET) > UTILISATION_TOLERANCE:
     fault("utilisation " + figure)

@@ -77,11 +77,13 @@ switch $constraint_mode {
 
 # DRIVERS AND LOADS
 # A buffer drives each input. The bidirectional pins carry the 10 pF board load on their input side too, which a
-# buffer would drive far beyond its tables, so there the board's driver is taken to be a 16 mA pad like the chip's own.
+# buffer would drive far beyond its tables, so there the board's driver is taken to be the kit's 30 mA pad. A 16 mA
+# pad gives 3.8 ns edges into 10 pF at the slow corner, beyond the 3.5 ns that the input pad's tables reach, so the
+# board must drive these pins at least as hard as the 30 mA pad (2.4 ns).
 set bidir_ports [get_ports {bus_ad[*] gpio[*]}]
 set input_ports [get_ports {clk rst_n spi_sck spi_cs_n spi_mosi bus_wait_n irq[*] test_mode scan_en}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $input_ports
-set_driving_cell -lib_cell sg13g2_IOPadInOut16mA -from_pin c2p -pin pad $bidir_ports
+set_driving_cell -lib_cell sg13g2_IOPadInOut30mA -from_pin c2p -pin pad $bidir_ports
 set_load 10.0 [all_outputs]
 
 # BUS

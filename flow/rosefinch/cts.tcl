@@ -24,9 +24,9 @@ set_global_routing_layer_adjustment Metal1-Metal5 0.3
 # and its view does not show them. The two pins of each replica must therefore be reached at the same time, and the
 # top's registers as late as the registers behind the pins: the clk registers by the replica's clk insertion delay,
 # the disagreement flags on bus_clk by its bus_clk insertion delay. Each group gets a tree of its own under a root
-# buffer beside the bus clock gate, and the earlier roots are then delayed until the groups line up. Two registers
-# have roots of their own and are clocked early: the forwarded clock's, so that bus_clk_out leads the bus pins by
-# enough for the bus input budget, and the rotate enable's, described where its root is delayed.
+# buffer beside the bus clock gate, and the earlier roots are then delayed until the groups line up. The forwarded
+# clock's register has a root of its own and is clocked early, so that bus_clk_out leads the bus pins by enough for
+# the bus input budget.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -96,22 +96,16 @@ proc driving_register {iterm} {
     set iterm [lindex $inputs 0]
   }
 }
-set rotate_register [driving_register [[$block findInst u_replica_a] findITerm rotate]]
-puts "rotate register: [$rotate_register getName]"
-
 # The forwarded clock's register drives the bus_clk_out pad.
 set forward_register [driving_register [[$block findInst u_pad_bus_clk_out.u_io] findITerm c2p]]
 puts "forwarded clock register: [$forward_register getName]"
 
 set register_clk_pins {}
 set forward_clk_pins {}
-set rotate_clk_pins {}
 foreach pin [register_clock_pins $clk_net] {
   set inst_name [file dirname $pin]
   if {$inst_name eq [$forward_register getName]} {
     lappend forward_clk_pins $pin
-  } elseif {$inst_name eq [$rotate_register getName]} {
-    lappend rotate_clk_pins $pin
   } else {
     lappend register_clk_pins $pin
   }
@@ -125,7 +119,7 @@ lassign [$gate getLocation] gate_x gate_y
 set root_location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
 set roots {}
 foreach {name net pins} [list replica_clk $clk_net $replica_clk_pins register_clk $clk_net $register_clk_pins \
-                           forward_clk $clk_net $forward_clk_pins rotate_clk $clk_net $rotate_clk_pins \
+                           forward_clk $clk_net $forward_clk_pins \
                            replica_bus_clk $bus_clk_net $replica_bus_clk_pins flag_clk $bus_clk_net $flag_clk_pins] {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location $root_location \
     -buffer_name ${name}_root -net_name $name]
@@ -192,10 +186,6 @@ if {$replica_clk_arrival < $replica_bus_clk_arrival} {
 set pin_arrival [expr {max([mean_arrival $replica_clk_pins], [mean_arrival $replica_bus_clk_pins])}]
 delay_root [dict get $roots register_clk] $register_clk_pins [expr {$pin_arrival + $clk_insertion}]
 delay_root [dict get $roots flag_clk] $flag_clk_pins [expr {$pin_arrival + $bus_clk_insertion}]
-# The rotate enable meets the replica's pins in a window of a few tenths of a nanosecond: its setup there counts
-# most of the replica's own wiring, which that block times at the shift period only. Its register is clocked as
-# early as the replica pins, plus 0.12 ns at the slow corner, so that hold at the fast corner keeps a margin too.
-delay_root [dict get $roots rotate_clk] $rotate_clk_pins [expr {$pin_arrival + 0.12}]
 foreach pin [concat $replica_clk_pins $replica_bus_clk_pins] {
   puts [format "clock pin %s: %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }

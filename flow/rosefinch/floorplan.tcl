@@ -48,11 +48,13 @@ set replica_master [[$block findInst u_replica_a] getMaster]
 set replica_width [expr {[$replica_master getWidth] / double($dbu)}]
 set replica_height [expr {[$replica_master getHeight] / double($dbu)}]
 
-# The core holds a south strip of 32 rows for the shared logic, the row of replicas and a north strip of 8 rows for
-# the GPIO and interrupt voters. With 24 rows (90 um) global routing ran out of east to west tracks in the middle of
-# the south strip, where the replicas' BIST read data, the BIST write data and the outer replicas' bus outputs all
-# meet. From 30 rows on every crowded edge kept free tracks.
-set south_rows 32
+# The core holds a south strip for the shared logic, the row of replicas and a north strip of 8 rows for the GPIO and
+# interrupt voters. With 24 south rows (90 um) global routing ran out of east to west tracks in the middle of the
+# south strip, where the replicas' BIST read data, the BIST write data and the outer replicas' bus outputs all meet,
+# and from 30 rows on every crowded edge kept free tracks. The core's height is set by 52% utilization: cells and
+# SRAMs take 1,224,900 um2 at the RTL freeze, which asks for 278 rows of the 2,239.68 um core width, so the south
+# strip takes the 7 rows left over from 32.
+set south_rows 39
 set north_rows 8
 set replica_rows [expr {int(ceil($replica_height / $row_height - 1e-6))}]
 set core_rows [expr {$south_rows + $replica_rows + $north_rows}]
@@ -248,7 +250,33 @@ foreach {net_name type} {VDD POWER VSS GROUND IOVDD POWER IOVSS GROUND} {
 }
 
 # The 70 um bond pads stand outside the pad cells, 5 um in from each cell's side, and carry the chip's terminals.
+# Each pad wrapper of the netlist holds its own bond pad. The ring command draws a twin for every pad, whose place,
+# orientation and net the netlist's bond pad takes over before the twin is removed. Supply bond pads get their
+# supply net this way, since the netlist carries no supplies.
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $placed_pads
+foreach pad_name $placed_pads {
+  set twin [$block findInst IO_BOND_$pad_name]
+  set bond_name [string range $pad_name 0 [string last . $pad_name]]u_bond
+  set bond [$block findInst $bond_name]
+  if {$twin eq "NULL" || $bond eq "NULL" || [[$bond getMaster] getName] ne "bondpad_70x70"} {
+    error "floorplan: pad $pad_name has no bond pad $bond_name in the netlist"
+  }
+  set net [[$twin findITerm pad] getNet]
+  set bond_pin [$bond findITerm pad]
+  if {[$bond_pin getNet] eq "NULL"} {
+    $bond_pin connect $net
+  } elseif {[[$bond_pin getNet] getName] ne [$net getName]} {
+    error "floorplan: bond pad $bond_name is on net [[$bond_pin getNet] getName], its pad on [$net getName]"
+  }
+  $bond setOrient [$twin getOrient]
+  $bond setLocation {*}[$twin getLocation]
+  $bond setPlacementStatus FIRM
+  odb::dbInst_destroy $twin
+}
+set bond_pads [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] bondpad_70x70]
+if {[llength $bond_pads] != 70} {
+  error "floorplan: [llength $bond_pads] bond pads, expected 70"
+}
 remove_io_rows
 
 # Signals keep to Metal5 and below, ports included, so each signal terminal is drawn on its bond pad's Metal5, the
