@@ -242,11 +242,12 @@ a sign-off check, as the plan's Verification section lists them.
        in the mission, and at the first chip placement the path missed 10 ns
        by 0.63 ns.
      - high
-     - For now the chip's clock plan clocks the sequencer's rotate register
-       early, at the replicas' pin arrival plus 0.12 ns, which meets timing
-       through the replica's views. The lasting fix, timing ``rotate`` at
-       10 ns inside the replica, is open.
-     - sign-off slack of the chip in func, flat timing script
+     - ``rotate`` is free in the replica's func mode with the top's 4 ns share
+       of the period, so its fan-out is built for 10 ns, and the chip's clock
+       plan clocks the rotate register with the other top registers. (The
+       first fix, an early clock for that register, met the views but missed
+       flat timing by 0.485 ns.)
+     - sign-off slack of both levels in func, flat timing script
    * - 26
      - The bidirectional pads turn their drivers on and off about 2.5 ns
        faster than they pass data, so the bus output enables missed hold
@@ -254,3 +255,47 @@ a sign-off check, as the plan's Verification section lists them.
      - medium
      - 135 delay cells ahead of the enable voters, on the replica side.
      - sign-off slack of the chip (output hold)
+   * - 27
+     - The copy compare of H with G decides F's ``bist_x_men`` and
+       ``bist_x_wen`` in the cycle of the source read, across two replicas and
+       the top, yet the replica took those pins as top inputs at 4 ns. Flat
+       timing missed 10 ns by 0.087 ns in resync.
+     - medium
+     - The four pins take the replica-to-replica budget (7 ns arrival) like the
+       BIST data, so each replica builds its part of the path to 3 ns.
+     - flat timing script (resync), replica sign-off slack
+   * - 28
+     - Synthesis built the test-mode reset bypass as a mux with a consensus
+       term, through which the pad's ``rst_n`` reached every ``rst_n_core``
+       register in func whatever ``test_mode`` was held at. The crossing check
+       took each of those registers as a first synchronizer stage.
+     - medium
+     - The bypass is one kit mux cell behind a wrapper (``reset_mux``).
+     - sign-off crossings (reset scheme in func)
+   * - 29
+     - The chip-select synchronizer's first stage had the chain mux of scan
+       chain 5 ahead of it, so logic from another clock joined the
+       asynchronous pin ahead of the first flop.
+     - medium
+     - The first stage of every signal synchronizer is the kit's scan flop, so
+       the pin reaches its data pin directly. The reset synchronizer, whose
+       data input is a constant and which heads chain 5, keeps written flops
+       (``reset_sync_cell``), since a scan flop there would take the GPIO scan
+       input on a data pin that func cannot switch off.
+     - sign-off crossings, scan shift script
+   * - 30
+     - The 70 bond pads existed only in the layout, so the RTL and the final
+       netlist held different instances and equivalence could not pair them.
+     - low
+     - Each pad wrapper instantiates its bond pad. The floorplan places them
+       where the ring command puts its own, and gives the supply bond pads
+       their nets.
+     - sign-off equiv and rtl
+   * - 31
+     - With a 16 mA pad as the board's driver, the bidirectional pins see
+       3.8 ns edges into 10 pF at the slow corner, beyond the 3.5 ns that the
+       input pad is characterized for, so input timing there is extrapolated.
+     - low
+     - The constraints take the kit's 30 mA pad as the board's driver (2.4 ns),
+       and the integration notes ask the board for that drive.
+     - board transition script

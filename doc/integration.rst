@@ -63,6 +63,11 @@ Supplies
 - Signal pads take their levels from the 3.3 V I/O supply. Outputs and
   bidirectional pads are 16 mA cells, and board loads of up to 10 pF are
   allowed on every output.
+- The input pads are characterized for edges of up to 3.5 ns. The board's
+  drivers on ``bus_ad`` and ``gpio`` must therefore be at least as strong as
+  the kit's 30 mA pad, which gives 2.4 ns into 10 pF at the slow corner. The
+  chip's constraints assume that driver, and a 16 mA driver (3.8 ns) is too
+  weak at that load.
 - The static IR drop budget of the top is 2.0% (24 mV), counted from the pads
   to the replicas' pins and to the top's own cells.
 

@@ -721,7 +721,9 @@ Clocks and modes
      - not defined, the SPI domain runs on ``clk``
 
 - func is the mission mode, at-speed BIST included. Case analysis holds
-  ``test_mode`` and ``rotate`` at 0.
+  ``test_mode`` and ``scan_en`` at 0. ``rotate`` stays free, because the
+  sequencer switches it at full speed at the start and end of every rotation,
+  so its fan-out to every chain mux and the core gate is timed at 10 ns.
 - resync times the rotation at 100 MHz. Case analysis sets ``rotate`` to 1, so
   the chain muxes take the rotation path. Only core-gate flops rotate, so
   ``bus_clk`` keeps 20 ns and every port budget holds as in func.
@@ -878,12 +880,14 @@ first synthesis with the core.
 
 As built, the replica is 1,500 sites by 231 rows, 720 × 873.18 um, and the
 gaps are 39.84 um, since the core is 2,239.68 um wide on the site grid. The
-south strip was widened from 24 to 32 rows (120.96 um) when the 90 um strip
-failed global routing, and the north strip has 8 rows (30.24 um). The core is
-therefore 2,239.68 × 1,024.38 um and the die 2,960 × 1,748 um. On the final
-layout the cells and SRAMs take 53.4% of the core (top cells 92,191 um², each
-replica 377,556 um²). A replica of 238 rows would bring this to 52.0%, with a
-die 1,774 um high.
+south strip was widened from 24 to 32 rows when the 90 um strip failed global
+routing, and the north strip has 8 rows (30.24 um). With 32 south rows the
+core was 1,024.38 um high and the cells and SRAMs took 53.4% of it (1,224,900 um²
+at the RTL freeze). 52% asks for 1,224,900 / (0.52 × 2,239.68) = 1,051.8 um,
+278 rows, so the south strip takes the 7 rows left over and has 39 rows
+(147.42 um). The core is 2,239.68 × 1,050.84 um and the die
+2,960 × 1,774 um (5,251,040 um²). On the final layout the cells and SRAMs take
+51.97% of the core (utilisation check).
 
 Top-level signals stay on Metal1 to Metal5 and never cross a replica, so they
 run in the strips and the gaps. The busiest cut of the south strip is the one
@@ -990,11 +994,21 @@ Paths between replicas
 
 The rotation feed (``rot_out`` of one replica through a majority and an XOR to
 ``scan_in`` of another), the copy data (H's BIST read register to F's
-A_BIST_DIN) and the compare of H with G run from one replica to another in one
+A_BIST_DIN) and the compare of H with G, which decides F's ``bist_x_men`` and
+``bist_x_wen`` in the same cycle, run from one replica to another in one
 ``clk`` period. From replica A to replica C the route is about 1.5 mm. We
 estimate each at about 5 ns of the 10 ns (register 0.5, edges 1.0, route 2.0,
 gates 0.7, setup 0.3, uncertainty 0.3), with the skew between two replicas'
 trees on top. The flat timing script checks them.
+
+The replica's constraints share each of these paths as 3 ns at the launching
+replica (read register or rotation tap to its pin), 4 ns at the top and 3 ns at
+the capturing replica (pin to flop or macro pin), so the replica's input delay
+on ``scan_in``, ``bist_x_din``, ``bist_x_men`` and ``bist_x_wen`` is 7 ns and its
+output delay on ``rot_out``, ``scan_out`` and ``bist_x_dout`` is 7 ns. Control
+that a top register launches (``run``, ``rotate``, ``replay``, the BIST
+addresses and the other BIST enables) arrives at the replica's pins at 4 ns and
+has 6 ns inside.
 
 Resync
 ~~~~~~
