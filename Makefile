@@ -14,6 +14,7 @@ export REPLICA_VIEWS
 
 include tools/flow.mk
 -include tools/checks.mk
+-include tools/exit.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
@@ -206,9 +207,11 @@ TOOL_BANNERS := ^(\[INFO |swig/python detected|\[WARNING ORD-0039|OpenROAD [0-9]
         check-electromigration-fault check-separation-utilisation check-separation-utilisation-fault check-clock-slew \
         check-clock-slew-fault check-layout check-layout-faults
 
-check-layout: check-flat-timing check-tm2-spacing check-electromigration check-separation-utilisation check-clock-slew
+check-layout: check-flat-timing check-tm2-spacing check-electromigration check-board-transition \
+              check-separation-utilisation check-clock-slew check-pad-list
 check-layout-faults: check-flat-timing-fault check-tm2-spacing-fault check-electromigration-fault \
-                     check-separation-utilisation-fault check-clock-slew-fault
+                     check-board-transition-fault check-separation-utilisation-fault check-clock-slew-fault \
+                     check-pad-list-fault
 
 # Runs command $(3) into log $(2), prints the check's lines and passes only on exit 0 with the verdict $(4).
 define layout_check
@@ -237,13 +240,14 @@ endef
 
 # FLAT TIMING
 # Both levels from their final netlists, with each level's parasitics of its last whole sign-off run, in every mode
-# at the slow and fast corners. While the chip is not routed, FLAT_TOP_NETLIST=build/rosefinch/place.v with
+# at the slow and fast corners. A driver without parasitics fails, except that the pad and supply nets, which the
+# extraction leaves out, take empty ones. While the chip is not routed, FLAT_TOP_NETLIST=build/rosefinch/place.v with
 # FLAT_TOP_PARASITICS=none gives estimates, which never pass.
 FLAT_CORNERS ?= slow fast
 FLAT_TOP_NETLIST ?=
 FLAT_TOP_PARASITICS ?=
 FLAT_TIMING = env FLAT_SDC=constraints/$(1).sdc FLAT_TOP=$(1) FLAT_TOP_DIR=$(BUILD)/$(1) FLAT_TOP_RUN=$(2) \
-  FLAT_MODES="func resync shift" FLAT_CORNERS="$(3)" FLAT_WORK=$(4) PDK_ROOT=$(PDK_ROOT) \
+  FLAT_MODES="$(or $(5),func resync shift)" FLAT_CORNERS="$(3)" FLAT_WORK=$(4) PDK_ROOT=$(PDK_ROOT) \
   timeout $(LAYOUT_CHECK_TIME) tclsh checks/flat_timing.tcl
 
 check-flat-timing:
@@ -254,8 +258,12 @@ check-flat-timing:
 	  FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
 	  $(call FLAT_TIMING,rosefinch,$(BUILD)/signoff/rosefinch,$(FLAT_CORNERS),$(LAYOUT_CHECKS)/flat_timing),FLAT TIMING PASS)
 
-# The replica alone, with the instruction SRAM's read net at 100 times its capacitance at the slow corner.
+# The replica alone in func, with the instruction SRAM's read net at 100 times its capacitance at the slow corner,
+# must fail on the paths through that pin, since other paths of the replica alone can miss too. Then the replica
+# alone in func, with its first inner net taken out of the slow corner's SPEF, so one driver has no parasitics.
 FLAT_FAULT_DIR := $(LAYOUT_CHECKS)/flat_timing_fault
+FLAT_MISSING_DIR := $(LAYOUT_CHECKS)/flat_timing_missing_net
+SPEF_DAMAGE = $(PYTHON_EXE) checks/damage_spef.py
 
 check-flat-timing-fault:
 	@mkdir -p $(FLAT_FAULT_DIR)/run/parasitics
@@ -263,7 +271,15 @@ check-flat-timing-fault:
 	@$(DAMAGE) spef-capacitance $(BUILD)/signoff/replica/parasitics/slow_1p08V_125C.spef \
 	  $(FLAT_FAULT_DIR)/run/parasitics/slow_1p08V_125C.spef
 	$(call layout_fault,check-flat-timing-fault,$(FLAT_FAULT_DIR)/flat_timing.log,\
-	  $(call FLAT_TIMING,replica,$(FLAT_FAULT_DIR)/run,slow,$(FLAT_FAULT_DIR)),^FAIL setup func slow: WNS -)
+	  FLAT_THROUGH='u_isram.u_macro/A_DOUT[0]' $(call FLAT_TIMING,replica,$(FLAT_FAULT_DIR)/run,slow,$(FLAT_FAULT_DIR),func),\
+	  ^FAIL setup func slow through u_isram\.u_macro/A_DOUT\[0\]: -)
+	@mkdir -p $(FLAT_MISSING_DIR)/run/parasitics
+	@cp $(BUILD)/signoff/replica/report.json $(FLAT_MISSING_DIR)/run/
+	@$(SPEF_DAMAGE) remove-net $(BUILD)/signoff/replica/parasitics/slow_1p08V_125C.spef \
+	  $(FLAT_MISSING_DIR)/run/parasitics/slow_1p08V_125C.spef
+	$(call layout_fault,check-flat-timing-fault (missing net),$(FLAT_MISSING_DIR)/flat_timing.log,\
+	  $(call FLAT_TIMING,replica,$(FLAT_MISSING_DIR)/run,slow,$(FLAT_MISSING_DIR),func),\
+	  ^FAIL parasitics func slow: 1 drivers without parasitics)
 
 # TM2.bR
 # The replica's grid ends at TopMetal1, so its GDS may hold no TopMetal2. The chip's must.
@@ -295,14 +311,68 @@ check-electromigration:
 	$(call layout_check,check-electromigration (rosefinch),$(LAYOUT_CHECKS)/electromigration/rosefinch.log,\
 	  $(call ELECTROMIGRATION,rosefinch,$(BUILD)/signoff/rosefinch/ir,$(CHIP_LEFS)),ELECTROMIGRATION PASS)
 
-# The replica's Metal5 segment with the most current carries 2,000 times as much.
+# The replica's Metal5 segment with the most current carries 2,000 times as much. Then its Metal5 via segment with the
+# most current lies 5,000 um east, where no via is.
 check-electromigration-fault:
-	@mkdir -p $(LAYOUT_CHECKS)/electromigration_fault
+	@mkdir -p $(LAYOUT_CHECKS)/electromigration_fault/shifted
 	@cp $(BUILD)/signoff/replica/report.json $(LAYOUT_CHECKS)/electromigration_fault/
 	@$(DAMAGE) current $(BUILD)/signoff/replica/ir $(LAYOUT_CHECKS)/electromigration_fault/ir --layer Metal5 --factor 2000
 	$(call layout_fault,check-electromigration-fault,$(LAYOUT_CHECKS)/electromigration_fault/electromigration.log,\
 	  $(call ELECTROMIGRATION,replica,$(LAYOUT_CHECKS)/electromigration_fault/ir,$(REPLICA_LEFS)),\
 	  ^FAIL over the limit: .* Metal5)
+	@cp $(BUILD)/signoff/replica/report.json $(LAYOUT_CHECKS)/electromigration_fault/shifted/
+	@$(DAMAGE) current-shifted $(BUILD)/signoff/replica/ir $(LAYOUT_CHECKS)/electromigration_fault/shifted/ir \
+	  --layer Metal5 --shift 5000
+	$(call layout_fault,check-electromigration-fault (shifted via),$(LAYOUT_CHECKS)/electromigration_fault/shifted.log,\
+	  $(call ELECTROMIGRATION,replica,$(LAYOUT_CHECKS)/electromigration_fault/shifted/ir,$(REPLICA_LEFS)),\
+	  ^FAIL 1 segments on Metal5-TopMetal1 match no shape)
+
+# BOARD TRANSITION
+# The board's driving cell at each bidirectional pin of the chip, as its constraints give it, into the board load, at
+# each corner with the chip's final netlist and the parasitics of its last whole sign-off run. The transition must lie
+# within the input-transition index of the pad's own input arcs, where the timer needs no extrapolation. The driving
+# cell and the load are the same in every mode, so the check reads the constraints in func only.
+.PHONY: check-board-transition check-board-transition-fault
+BOARD_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+BOARD_PADS_slow_1p08V_125C := $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+BOARD_PADS_typ_1p20V_25C := $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+BOARD_PADS_fast_1p32V_m40C := $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+BOARD_VIEW_slow_1p08V_125C := slow
+BOARD_VIEW_typ_1p20V_25C := typ
+BOARD_VIEW_fast_1p32V_m40C := fast
+
+# $(1) corner, $(2) pad Liberty
+BOARD_CORNER = --corner $(1) $(2) $(BUILD)/signoff/rosefinch/parasitics/$(1).spef \
+  $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(REPLICA_VIEWS)/replica_$(BOARD_VIEW_$(1)).lib \
+  $(BUILD)/rosefinch/io_views/bondpad_70x70.lib
+# $(1) SDC, $(2) corner options, $(3) work folder
+BOARD_TRANSITION = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/board_transition.py --top rosefinch \
+  --netlist $(BUILD)/rosefinch/final.v --layout $(BUILD)/rosefinch/final.def --sdc $(1) --mode func --work $(3) \
+  --threads $(THREADS) $(2)
+
+check-board-transition:
+	$(call layout_check,check-board-transition,$(LAYOUT_CHECKS)/board_transition/board_transition.log,\
+	  $(call BOARD_TRANSITION,constraints/rosefinch.sdc,\
+	    $(foreach corner,$(BOARD_CORNERS),$(call BOARD_CORNER,$(corner),$(BOARD_PADS_$(corner)))),\
+	    $(LAYOUT_CHECKS)/board_transition),BOARD TRANSITION PASS)
+
+# At the fast corner, where the board's driver stays inside the tables: the constraints with a 100 pF board load,
+# then the pad Liberty with the input index of the 16 mA bidirectional pad's p2c arcs ending at 1.5 ns.
+BOARD_FAULT_DIR := $(LAYOUT_CHECKS)/board_transition_fault
+
+check-board-transition-fault:
+	@mkdir -p $(BOARD_FAULT_DIR)
+	@$(DAMAGE) sdc-load constraints/rosefinch.sdc $(BOARD_FAULT_DIR)/rosefinch.sdc --factor 10
+	$(call layout_fault,check-board-transition-fault (board load),$(BOARD_FAULT_DIR)/load.log,\
+	  $(call BOARD_TRANSITION,$(BOARD_FAULT_DIR)/rosefinch.sdc,\
+	    $(call BOARD_CORNER,fast_1p32V_m40C,$(BOARD_PADS_fast_1p32V_m40C)),$(BOARD_FAULT_DIR)/load),\
+	  ^FAIL board transition fast_1p32V_m40C .* outside 0.120 to 3.500 ns)
+	@$(DAMAGE) liberty-index $(BOARD_PADS_fast_1p32V_m40C) $(BOARD_FAULT_DIR)/sg13g2_io_fast.lib \
+	  --cell sg13g2_IOPadInOut16mA --cell-pin p2c --limit 1.5
+	$(call layout_fault,check-board-transition-fault (pad tables),$(BOARD_FAULT_DIR)/tables.log,\
+	  $(call BOARD_TRANSITION,constraints/rosefinch.sdc,\
+	    $(call BOARD_CORNER,fast_1p32V_m40C,$(BOARD_FAULT_DIR)/sg13g2_io_fast.lib),$(BOARD_FAULT_DIR)/tables),\
+	  ^FAIL board transition fast_1p32V_m40C .* outside 0.051 to 1.500 ns)
 
 # REPLICA SEPARATION AND UTILISATION
 SEPARATION_DEF ?= $(BUILD)/rosefinch/final.def
@@ -314,7 +384,7 @@ check-separation-utilisation:
 	  $(call SEPARATION,$(SEPARATION_DEF)),SEPARATION AND UTILISATION PASS)
 
 # Three damaged chip layouts from placement, where the replicas are fixed: replica C 15 um closer to B, replica C
-# mirrored, and a core 100 rows taller than its content needs.
+# mirrored, and a core 5 rows (19 um) taller than its content needs.
 SEPARATION_FAULT_DEF ?= $(BUILD)/rosefinch/place.def
 SEPARATION_FAULT_DIR := $(LAYOUT_CHECKS)/separation_utilisation_fault
 
@@ -326,7 +396,7 @@ check-separation-utilisation-fault:
 	@$(DAMAGE) def-replica-flipped $(SEPARATION_FAULT_DEF) $(SEPARATION_FAULT_DIR)/flipped.def --instance u_replica_c
 	$(call layout_fault,check-separation-utilisation-fault (mirrored replica),$(SEPARATION_FAULT_DIR)/flipped.log,\
 	  $(call SEPARATION,$(SEPARATION_FAULT_DIR)/flipped.def),^FAIL replicas differ in orientation)
-	@$(DAMAGE) def-rows $(SEPARATION_FAULT_DEF) $(SEPARATION_FAULT_DIR)/taller.def --rows 100
+	@$(DAMAGE) def-rows $(SEPARATION_FAULT_DEF) $(SEPARATION_FAULT_DIR)/taller.def --rows 5
 	$(call layout_fault,check-separation-utilisation-fault (taller core),$(SEPARATION_FAULT_DIR)/taller.log,\
 	  $(call SEPARATION,$(SEPARATION_FAULT_DIR)/taller.def),^FAIL utilisation)
 
@@ -383,6 +453,152 @@ check-clock-slew-fault:
 	$(call layout_fault,check-clock-slew-fault,$(LAYOUT_CHECKS)/clock_slew_fault/clock_slew.log,\
 	  $(call CLOCK_SLEW,replica,$(LAYOUT_CHECKS)/clock_slew_fault/replica.sdc,func,slow_1p08V_125C,\
 	    $(BUILD)/signoff/replica/parasitics,$(LAYOUT_CHECKS)/clock_slew_fault),^FAIL clock slew replica func slow)
+
+# PAD LIST
+# The placed pad ring against the pad table of the Interface specification and the floorplan's pinout: edge, order,
+# cell, signal, direction, drive and position of every pad, within 1 um. The pad LEFs are the run-time copies beside
+# the layout.
+PAD_DEF ?= $(BUILD)/rosefinch/final.def
+PAD_LEFS ?= $(dir $(PAD_DEF))io_views/sg13g2_io.lef $(dir $(PAD_DEF))io_views/bondpad_70x70.lef
+PAD_TABLE := doc/interface.rst
+PAD_LIST = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/pad_list.py check --table $(PAD_TABLE) \
+  --floorplan flow/rosefinch/floorplan.tcl --def $(1) --lef $(PAD_LEFS)
+PAD_FAULT_DIR := $(LAYOUT_CHECKS)/pad_list_fault
+
+.PHONY: check-pad-list check-pad-list-fault
+
+check-pad-list:
+	$(call layout_check,check-pad-list,$(LAYOUT_CHECKS)/pad_list/pad_list.log,$(call PAD_LIST,$(PAD_DEF)),PAD LIST PASS)
+
+# Two damaged copies of the layout: bus_ad[3] and bus_ad[4] trade places, and spi_miso moves 2 um north.
+check-pad-list-fault:
+	@mkdir -p $(PAD_FAULT_DIR)
+	@$(PYTHON_EXE) checks/pad_list.py swap $(PAD_DEF) $(PAD_FAULT_DIR)/swapped.def u_pad_bus_ad_3.u_io u_pad_bus_ad_4.u_io
+	$(call layout_fault,check-pad-list-fault (swapped pads),$(PAD_FAULT_DIR)/swapped.log,\
+	  $(call PAD_LIST,$(PAD_FAULT_DIR)/swapped.def),^FAIL bus_ad\[3\]: order)
+	@$(PYTHON_EXE) checks/pad_list.py move $(PAD_DEF) $(PAD_FAULT_DIR)/moved.def u_pad_spi_miso.u_io --dy 2
+	$(call layout_fault,check-pad-list-fault (moved pad),$(PAD_FAULT_DIR)/moved.log,\
+	  $(call PAD_LIST,$(PAD_FAULT_DIR)/moved.def),^FAIL spi_miso: position 721.00 um .* 723.00 um)
+
+# HAND-OFF
+# Each level's GDS, abstract, timing views, netlist, parasitics and one resolved SDC per mode, with timing reports of
+# every mode and corner, in build/handoff/LEVEL, and a manifest of it all. The parasitics are those of the level's
+# last whole sign-off run, which must have read the level's final layout. The chip is timed with the replica's
+# timing views as they are handed off.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := replica rosefinch
+HANDOFF_MODES := func resync shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The kit's cell Liberty, as the layout flow and the views read it. Sign-off reads the flow platform's older copy in
+# $(FLOW_HOME)/platforms/ihp-sg13g2/lib, which can be set here to compare with its slacks.
+HANDOFF_STDCELL_LIBERTY ?= $(HANDOFF_KIT)/sg13g2_stdcell/lib
+HANDOFF_SRAMS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+HANDOFF_STA = timeout 900 sta -no_init -threads $(THREADS) -exit
+
+# The flow's views are named by the first word of the corner, and the SRAM and pad views by corners of their own.
+handoff_view = $(firstword $(subst _, ,$(1)))
+handoff_sram_corner = $(subst m40C,m55C,$(1))
+handoff_pad_slow_1p08V_125C := slow_1p08V_3p0V_125C
+handoff_pad_typ_1p20V_25C := typ_1p2V_3p3V_25C
+handoff_pad_fast_1p32V_m40C := fast_1p32V_3p6V_m40C
+handoff_liberty_replica = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
+  $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(call handoff_sram_corner,$(1)).lib)
+handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
+  $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(handoff_pad_$(1)).lib $(BUILD)/rosefinch/io_views/bondpad_70x70.lib \
+  $(HANDOFF)/replica/replica_$(1).lib
+
+# In shift, test_mode turns off the output drivers of gpio[5:0], which carry the scan inputs, so their output delays
+# time nothing there. As in the chip's layout flow, these six ends may stay untimed in shift and no other end may.
+handoff_untimed_rosefinch_shift := gpio[0] gpio[1] gpio[2] gpio[3] gpio[4] gpio[5]
+
+# The chip's views are timed through the replica's, so they are written again when those change.
+$(BUILD)/rosefinch/views.inputs: $(REPLICA_VIEWS)/replica.lef \
+  $(foreach corner,slow typ fast,$(REPLICA_VIEWS)/replica_$(corner).lib)
+$(REPLICA_VIEWS)/replica.lef: $(REPLICA_VIEWS)/done ;
+$(REPLICA_VIEWS)/replica_%.lib: $(REPLICA_VIEWS)/done ;
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# $(1) level
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/done
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1).lef $$@
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/done
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1)_$$(call handoff_view,$$*).lib $$@
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef $(BUILD)/signoff/$(1)/report.json \
+  $(BUILD)/$(1)/final.def
+	@mkdir -p $$(@D)
+	@hash=$$$$(sha256sum $(BUILD)/$(1)/final.def | cut -d ' ' -f 1); \
+	if ! grep -q "\"$$$$hash\"" $(BUILD)/signoff/$(1)/report.json; then \
+	  echo "$(1) hand-off: the sign-off run in $(BUILD)/signoff/$(1) read another layout than $(BUILD)/$(1)/final.def"; \
+	  exit 1; \
+	fi
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/timing/slack.tsv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(1)/timing/$(mode)_$(corner).rpt))
+	@{ printf 'level\tmode\tcorner\tclock\tsetup_wns_ns\tsetup_tns_ns\tsetup_failing\tsetup_ends\t'; \
+	  printf 'hold_wns_ns\thold_tns_ns\thold_failing\thold_ends\n'; \
+	  cat $$(patsubst $(HANDOFF)/$(1)/timing/%.rpt,$(HANDOFF)/logs/$(1)/%.clocks.tsv,$$^); } > $$@
+	@{ printf 'level\tmode\tcorner\tdirection\tports\tclock\tmax_delay_ns\tmin_delay_ns\tsetup_slack_ns\t'; \
+	  printf 'hold_slack_ns\tmet\n'; \
+	  cat $$(patsubst $(HANDOFF)/$(1)/timing/%.rpt,$(HANDOFF)/logs/$(1)/%.ports.tsv,$$^); } > $$(@D)/ports.tsv
+
+handoff_files_$(1) := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/timing/slack.tsv
+handoff-$(1): $$(handoff_files_$(1))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# One session for each mode, with every corner loaded, writes the mode's SDC. $(1) level, $(2) mode
+define handoff_constraints
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v constraints/$(1).sdc flow/handoff/constraints.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_liberty_$(1),$(corner)))
+	@mkdir -p $(HANDOFF)/logs/$(1)
+	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUTPUT=$$@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty_$(1),$(corner))" \
+	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	  $(HANDOFF_STA) flow/handoff/constraints.tcl > $(HANDOFF)/logs/$(1)/$(2).sdc.log 2>&1 \
+	  || { grep -a '^FAIL\|Error' $(HANDOFF)/logs/$(1)/$(2).sdc.log; exit 1; }
+	@grep -a '^resolved ' $(HANDOFF)/logs/$(1)/$(2).sdc.log
+endef
+
+# One session for each mode and corner, from the final netlist, the corner's parasitics and the level's SDC.
+# $(1) level, $(2) mode, $(3) corner
+define handoff_timing
+$(HANDOFF)/$(1)/timing/$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
+  flow/handoff/timing.tcl $(call handoff_liberty_$(1),$(3))
+	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
+	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1).sdc \
+	  HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(3))" HANDOFF_UNTIMED="$(handoff_untimed_$(1)_$(2))" \
+	  HANDOFF_WORK=$(HANDOFF)/logs/$(1) \
+	  $(HANDOFF_STA) flow/handoff/timing.tcl > $(HANDOFF)/logs/$(1)/$(2)_$(3).log 2>&1 \
+	  || { grep -a '^FAIL\|Error' $(HANDOFF)/logs/$(1)/$(2)_$(3).log; exit 1; }
+	@mv $(HANDOFF)/logs/$(1)/$(2)_$(3).rpt $$@
+	@grep -a '^timed ' $(HANDOFF)/logs/$(1)/$(2)_$(3).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_constraints,$(level),$(mode)))\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+# The manifest is written on every call, so that it names the checkout as it stands.
+$(HANDOFF)/manifest.tsv: $(foreach level,$(HANDOFF_LEVELS),$(handoff_files_$(level))) FORCE
+	@bash flow/handoff/manifest.sh $(HANDOFF) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/signoff/$(level)/report.json)
+	@echo "hand-off: $(HANDOFF), $$(grep -vc '^#' $@) lines in $@"
+
+handoff: $(HANDOFF)/manifest.tsv
 
 # WHOLE SIGN-OFF
 # Every level rebuilt from the committed files to GDS, a whole sign-off run of each level, one at a time, then every
