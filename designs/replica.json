@@ -48,6 +48,8 @@
       "rtl/bist_lane.v",
       "rtl/clock_mux.v",
       "rtl/clock_reset_unit.v",
+      "rtl/reset_mux.v",
+      "rtl/reset_sync_cell.v",
       "rtl/mismatch_monitor.v",
       "rtl/pad_bidir.v",
       "rtl/pad_core_vdd.v",
@@ -64,6 +66,7 @@
       "rtl/test_control.v",
       "rtl/voter.v",
       "rtl/rosefinch.v",
+      "checks/bondpad_70x70.v",
       "tb/rv32_model.sv",
       "tb/bus_model.sv",
       "tb/spi_master.sv",
