@@ -602,7 +602,7 @@ handoff: $(HANDOFF)/manifest.tsv
 
 # WHOLE SIGN-OFF
 # Every level rebuilt from the committed files to GDS, a whole sign-off run of each level, one at a time, then every
-# check of the project's own. It fails unless each level gives SIGNOFF PASS and every check passes. make -n signoff
-# prints the commands of every step without running them.
+# check of the project's own, the exit-criteria runs and the hand-off views. It fails unless each level gives
+# SIGNOFF PASS and every step passes. make -n signoff prints the commands of every step without running them.
 signoff:
 	@MAKE='$(MAKE)' BUILD='$(BUILD)' bash checks/signoff.sh

@@ -95,6 +95,12 @@ step check-tm2-spacing "$make_command" check-tm2-spacing
 step check-electromigration "$make_command" check-electromigration
 step check-separation-utilisation "$make_command" check-separation-utilisation
 step check-clock-slew "$make_command" check-clock-slew
+step check-board-transition "$make_command" check-board-transition
+step check-pad-list "$make_command" check-pad-list
+
+# EXIT CRITERIA AND HAND-OFF
+step exit-criteria "$make_command" exit-criteria
+step handoff "$make_command" handoff
 
 # SUMMARY
 echo
