@@ -30,6 +30,7 @@ module rosefinch_tb;
   localparam int RESYNC_BASE = 1036;
   localparam int RESYNC_LIMIT = 1600;
   localparam int REPAIR_COST = 8;
+  localparam bit [31:0] RESETS_LAST_ACCESS = 32'h1000_0008;  // last bus access of a pass of the resets program
 
   // PINS
   logic clk = 0;
@@ -62,10 +63,11 @@ module rosefinch_tb;
 
   // CLOCK
   real period = 10.0;
+  bit clock_held = 0;   // holds clk low, as a tester may in test mode
 
   initial begin
     void'($value$plusargs("period_ns=%f", period));
-    forever #(period / 2.0) clk = ~clk;
+    forever #(period / 2.0) clk = clock_held ? 1'b0 : ~clk;
   end
 
   // $rtoi truncates, where a cast to int would round a second time
@@ -96,6 +98,7 @@ module rosefinch_tb;
   // BUS ACCESSES AGAINST THE MODEL
   bit comparing = 0;
   int unsigned compared;
+  bit [31:0] last_address;
   bit [31:0] marker_value[$];
   realtime marker_time[$];
   longint unsigned marker_retired[$];
@@ -145,6 +148,7 @@ module rosefinch_tb;
       bench_fail($sformatf("bus access %0d differs\n  seen     %s\n  expected %s%s", compared,
                            describe(seen.access), describe(expected), model.history()));
     compared++;
+    last_address = seen.access.address;
     if (expected.write && expected.address == BOARD_MARKER) begin
       marker_value.push_back(expected.data);
       marker_time.push_back(seen.start);
@@ -753,9 +757,19 @@ module rosefinch_tb;
     end
     if (!value[1] || value[0])
       bench_fail($sformatf("March test not done: BIST_CTRL %h", value));
-    expect_register(REG_BIST_RESULT, 32'h13F, 32'h100, "BIST_RESULT");
-    for (int macro = 0; macro < 6; macro++)
-      expect_register(REG_BIST_FAIL_ADDR_0 + macro, 32'h8000_0000, 0, "BIST_FAIL_ADDR");
+
+    // every failing macro is named before the run ends
+    spi_read(REG_BIST_RESULT, value);
+    for (int macro = 0; macro < 6; macro++) begin
+      bit [31:0] address;
+      spi_read(REG_BIST_FAIL_ADDR_0 + macro, address);
+      if (value[macro] || address[31])
+        check_fail($sformatf("March test failed in replica %s %s SRAM (macro %0d) at word %0d: BIST_RESULT %h, BIST_FAIL_ADDR_%0d %h",
+                             replica_name(macro / 2 + 1), macro % 2 ? "data" : "instruction", macro, address[9:0],
+                             value, macro, address));
+    end
+    if ((value & 32'h13F) != 32'h100)
+      bench_fail($sformatf("BIST_RESULT %h after the March test, %h expected", value, 32'h100));
     expect_register(REG_STATUS, 1 << STATUS_BIST_BUSY, 0, "STATUS after the March test");
     $display("March test passed on all six macros");
 
@@ -1143,6 +1157,14 @@ module rosefinch_tb;
       bench_fail("program traffic stopped");
   endtask
 
+  task automatic wait_access_to(bit [31:0] address);
+    for (int count = 0; count < 16; count++) begin
+      wait_accesses(1);
+      if (last_address == address) return;
+    end
+    bench_fail($sformatf("no access to %h in 16 accesses", address));
+  endtask
+
   task automatic run_resets();
     bit [31:0] value, earlier;
 
@@ -1275,8 +1297,11 @@ module rosefinch_tb;
     wait_accesses(8);
     $display("resets in each cycle behind a frame: registers at reset values, chip runs");
 
-    // scan shift from a stopped program, then a reset back to the mission
+    // scan shift from a stopped program, capture and reset in test mode, then a
+    // reset back to the mission
     scan_check();
+    capture_check();
+    test_mode_reset_check();
     chip_reset(50);
     wait_ready();
     start_program("resets");
@@ -1304,6 +1329,11 @@ module rosefinch_tb;
     bit [31:0] noise;
     int length[6];
     read_chain_length();
+
+    // The frame starts at the last bus access of a pass of the program, so
+    // that the replicas stop in its data SRAM burst, with the fetch address
+    // moving on and a data SRAM access in flight in most cycles.
+    wait_access_to(RESETS_LAST_ACCESS);
     spi_write(REG_CONFIG, 2);
     expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was cleared");
     comparing = 0;
@@ -1314,10 +1344,12 @@ module rosefinch_tb;
     board.drive_value = 0;
     noise = 32'h6B8B_4567;
 
-    // shift, sampling the chain ends before each edge
+    // shift, sampling the chain ends before each edge. The first sample
+    // waits 1 ns for the pads to turn to the scan outputs.
     @(negedge clk);
     test_mode = 1;
     scan_en = 1;
+    #1;
     for (int n = 0; n < SCAN_SHIFTS; n++) begin
       for (int chain = 0; chain < 6; chain++) begin
         noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
@@ -1370,6 +1402,144 @@ module rosefinch_tb;
     $display("scan chains 0 to 3: one bit order and one state in the three replicas");
   endtask
 
+  // CAPTURE AND RESET IN TEST MODE
+  // Three replicas that hold one state and see the same inputs must take the
+  // same next state, and a reset must bring all three to their reset values.
+  // Both are checked from the replica parts of chains 0 to 3, which are split
+  // as the scan check found them.
+  function automatic void compare_parts(bit [5:0] seen[$], string what);
+    for (int chain = 0; chain < 4; chain++) begin
+      int part;
+      part = scan_length[chain] / 3;
+      for (int i = 0; i < part; i++)
+        if (seen[i][chain] !== seen[part + i][chain] || seen[i][chain] !== seen[2 * part + i][chain])
+          bench_fail($sformatf("scan chain %0d: bit %0d of its %0d differs between the replicas %s (C %b, B %b, A %b)",
+                               chain, i, part, what, seen[i][chain], seen[part + i][chain],
+                               seen[2 * part + i][chain]));
+    end
+  endfunction
+
+  // Shifts every chain by the longest chain's length. Chains 0 to 3 end with
+  // one pattern in each replica part, in which a bit is 1 with a chance of
+  // eighths / 8. Chains 4 and 5 take their own output after random bits, so
+  // that the shared logic keeps its state. With every_chain set, all six
+  // chains are filled with ones (eighths 8) or zeros (eighths 0).
+  task automatic shift_parts(bit [31:0] seed, int eighths, bit every_chain, output bit [5:0] seen[$]);
+    bit [31:0] noise;
+    bit pattern[4][$];
+    int shifts;
+    noise = seed;
+    shifts = 0;
+    foreach (scan_length[chain])
+      if (scan_length[chain] > shifts) shifts = scan_length[chain];
+    for (int chain = 0; chain < 4; chain++)
+      for (int i = 0; i < scan_length[chain] / 3; i++) begin
+        repeat (3) noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+        pattern[chain].push_back(noise[2:0] < eighths);
+      end
+    seen.delete();
+    for (int n = 0; n < shifts; n++) begin
+      bit [5:0] feed;
+      bit [5:0] sample;
+      for (int chain = 0; chain < 6; chain++)
+        sample[chain] = gpio[6 + chain];
+      seen.push_back(sample);
+      for (int chain = 0; chain < 6; chain++) begin
+        int head;
+        head = shifts - scan_length[chain];
+        noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+        if (every_chain)
+          feed[chain] = eighths != 0;
+        else if (n < head)
+          feed[chain] = noise[0];
+        else if (chain < 4)
+          feed[chain] = pattern[chain][(n - head) % (scan_length[chain] / 3)];
+        else
+          feed[chain] = seen[n - head][chain];
+      end
+      board.drive_value[5:0] = feed;
+      @(negedge clk);
+    end
+  endtask
+
+  // The replicas are stopped, so the shared logic makes no SRAM access in a
+  // capture cycle. Each pass loads one pattern into every replica and lets
+  // scan_en fall for a single clk edge. The bus clock phase, which the
+  // capture copies follow, turns over at each capture, so two passes of
+  // random patterns and two of zeros meet both phases with each. The dense
+  // passes that follow reach states that need several control bits high at
+  // once, such as a write-back of a load.
+  localparam int CAPTURE_PASSES = 52;
+
+  task automatic capture_check();
+    bit [5:0] seen[$];
+    int eighths;
+    comparing = 0;
+    monitoring = 0;
+    board.checking = 0;
+    board.abort();
+    board.drive_enable = 16'h003F;
+    board.drive_value = 0;
+    @(negedge clk);
+    test_mode = 1;
+    scan_en = 1;
+    #1;
+    for (int pass = 0; pass <= CAPTURE_PASSES; pass++) begin
+      eighths = pass < 2 ? 4 : pass < 4 ? 0 : 6;
+      if (pass == CAPTURE_PASSES)
+        eighths = 8;
+      shift_parts(32'h1B87_3593 ^ (pass * 32'h9E37_79B9), eighths, pass == CAPTURE_PASSES, seen);
+      if (pass > 0)
+        compare_parts(seen, $sformatf("after capture %0d", pass));
+      if (pass < CAPTURE_PASSES) begin
+        scan_en = 0;
+        @(negedge clk);
+        scan_en = 1;
+      end
+    end
+    $display("scan chains 0 to 3: %0d capture cycles in test mode left the replicas alike", CAPTURE_PASSES);
+  endtask
+
+  // A reset must bring every flip-flop to its reset value whatever it held,
+  // so the chains must read the same after a reset from all ones as after one
+  // from all zeros. clk is held while rst_n is low, so that no flip-flop can
+  // take a new value other than through the reset. This runs in test mode
+  // after capture_check, with every chain full of ones, and the chip leaves
+  // test mode in reset, since the shifts scramble the shared logic.
+  task automatic held_reset(output bit [5:0] seen[$]);
+    @(posedge clk);
+    clock_held = 1;
+    #(2.25 * period);
+    rst_n = 0;
+    #(6 * period);
+    rst_n = 1;
+    #(2 * period);
+    clock_held = 0;
+    shift_parts(32'h7C4A_2E19, 0, 1, seen);
+  endtask
+
+  task automatic test_mode_reset_check();
+    bit [5:0] after_ones[$];
+    bit [5:0] after_zeros[$];
+    held_reset(after_ones);
+    held_reset(after_zeros);
+    for (int chain = 0; chain < 6; chain++)
+      for (int i = 0; i < scan_length[chain]; i++)
+        if (after_ones[i][chain] !== after_zeros[i][chain])
+          bench_fail($sformatf("scan chain %0d: flip-flop %0d from the output reads %b after a reset from ones and %b after one from zeros",
+                               chain, i, after_ones[i][chain], after_zeros[i][chain]));
+    $display("scan chains 0 to 5: a reset in test mode gives one state from all ones and from all zeros");
+    clock_held = 1;
+    #(2 * period);
+    assert_reset();
+    test_mode = 0;
+    scan_en = 0;
+    board.drive_enable = 16'hFFFF;
+    board.drive_value = 0;
+    #(period);
+    clock_held = 0;
+  endtask
+
   // A shift that feeds every chain its own output back, so that the last
   // scan_length[k] bits shifted in are the ones shifted out first, leaves
   // every flip-flop as it was. Chains shorter than the longest take random
@@ -1401,6 +1571,7 @@ module rosefinch_tb;
     @(negedge clk);
     test_mode = 1;
     scan_en = 1;
+    #1;
     for (int n = 0; n < shifts; n++) begin
       bit [5:0] feed;
       bit [5:0] sample;

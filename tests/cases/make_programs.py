@@ -486,6 +486,19 @@ def program_isa():
     # traps
     a.ecall()
     a.ebreak()
+
+    # An exception waits in execute behind a bus access, with another
+    # instruction of a different cause already decoded behind it.
+    a.sw(10, 0, RESULT)
+    a.ecall()
+    a.ebreak()
+    a.lw(10, 0, RESULT)
+    a.ebreak()
+    a.ecall()
+    a.lw(10, 0, RESULT)
+    a.word(0x0000_0000)
+    a.nop()
+
     a.word(0x0000_0000)
     a.word(0xFFFF_FFFF)
     a.word(0x4000_1033)             # sll with a wrong funct7
@@ -554,6 +567,18 @@ def program_isa():
         a.jalr(1, 5, 0)
         a.label(label)
         emit_result(a, 1)
+
+    # Jumps and backward branches are taken in decode. These wrap below
+    # address 0.
+    a.la(5, "far_jal_return")
+    a.csrw("mscratch", 5)
+    a.jal(1, a.here - 0x10_0000)
+    a.label("far_jal_return")
+    emit_result(a, 1)
+    a.la(5, "far_branch_return")
+    a.csrw("mscratch", 5)
+    a.beq(0, 0, a.here - 0x1000)
+    a.label("far_branch_return")
     for target in FAR_TARGETS:
         label = "far_mret_return_%08x" % target
         a.la(5, label)
@@ -961,16 +986,33 @@ def program_fault():
     return finish(a)
 
 
+# Each pass of the loop makes three bus accesses, the last to BUS0 + 8, and
+# then about 7.7 us of data SRAM accesses with no bus access and no stall, so
+# that an SPI write started at that access ends inside the burst. The burst
+# keeps above data word 15, which the bench reads back as zero.
+RESETS_BURST = 96
+
+
 def program_resets():
     a = Assembler()
     a.lui(1, BUS0 >> 12)
     a.sw(0, 0, 1)
+    a.li(5, DSRAM + 0x100)
     a.label("loop")
     a.lw(2, 4, 1)
     a.addi(2, 2, 1)
     a.sw(2, 4, 1)
     a.addi(3, 3, 1)
     a.sw(3, 8, 1)
+    a.li(4, RESETS_BURST)
+    a.label("burst")
+    a.lw(6, 0, 5)
+    a.lw(7, 4, 5)
+    a.sw(3, 8, 5)
+    a.sw(4, 0, 5)
+    a.sw(6, 4, 5)
+    a.addi(4, 4, -1)
+    a.bne(4, 0, "burst")
     a.j("loop")
     return finish(a)
 
