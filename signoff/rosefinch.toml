@@ -134,11 +134,11 @@ name = "shift"
 sdc = ["constraints/rosefinch.sdc"]
 
 # PORTS
-# The board drives a bidirectional pin through a pad like the chip's own, since
-# a small buffer into the 10 pF board load would take most of the input budget.
+# The board drives a bidirectional pin at least as hard as the kit's 30 mA pad,
+# whose edges into the 10 pF board load stay within the input pad's tables.
 [[timing.port]]
 name = ["bus_ad*", "gpio*"]
-driver = "sg13g2_IOPadInOut16mA"
+driver = "sg13g2_IOPadInOut30mA"
 
 # Manufacturing test: the tester launches and samples 10 ns from the edges of
 # the 40 ns clock.
@@ -203,7 +203,7 @@ reason = "Each output or bidirectional pad drives the 10 pF board load, which li
 # The forwarded clock's register is clocked from the root of the clock tree, ahead of the other registers, so that
 # bus_clk_out leaves early enough for the bus input budget, and its edge is the reference of every bus pin.
 [[timing.offset]]
-name = ["u_clock_reset.bus_clk_out_q$_DFF_PP0_"]
+name = ["u_clock_reset.bus_clk_out_q$_DFF_PN0_"]
 reason = "The forwarded clock register takes its clock from the tree's root, so that bus_clk_out leads the bus pins it times."
 
 
@@ -218,10 +218,9 @@ reason = "read request from the SPI frame logic, a level held until acknowledged
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n", "u_spi_port.u_ack_sync.stage2_q"]
+from = ["spi_cs_n"]
 to = ["u_spi_registers.u_cs_sync.u_stage1"]
-gated_by = ["shared_shift"]
-reason = "chip select pin; the SPI side's last flop reaches the same first stage only through the chain mux, which test mode alone selects"
+reason = "chip select pin into the data pin of the synchronizer's first stage, a scan flop"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -252,12 +251,6 @@ scheme = "other"
 from = ["u_clock_reset.u_reset_sync.stage2_q"]
 to = ["u_spi_port.frame_q", "u_spi_port.held_q", "u_spi_port.u_ack_sync.u_stage1", "u_spi_port.u_ack_sync.stage2_q"]
 reason = "the chip reset clears the SPI frame logic asynchronously; spi_sck is idle at its release, and a frame under way then is dropped by the clk side"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_replica_a.rst_n", "u_replica_b.rst_n", "u_replica_c.rst_n"]
-reason = "the pad reset reaches the replicas directly only through the test-mode bypass mux; in the mission they take the synchronizer's output"
 
 [[crossing]]
 scheme = "reset"
