@@ -29,6 +29,14 @@ create_clock -name bus_clk -period $bus_clk_period -waveform [list 0 $bus_clk_hi
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The top reaches clk and bus_clk through separate trees, the bus clock's behind its gate, and lines them up only on
+# average over the three replicas. At one replica the two pins stood up to 0.16 ns apart (flat timing, fast corner,
+# -0.001 ns hold from a capture register to its copy), so paths between the two clocks keep 0.2 ns more margin.
+foreach {from to} {clk bus_clk bus_clk clk} {
+  set_clock_uncertainty -setup 0.5 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 0.25 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
