@@ -43,15 +43,25 @@ common_files := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common
 scene_files = $(wildcard flow/$(1)/scenes.tcl)
 
 synth_inputs = $(rtl_files) constraints/$(1).sdc $(SYNTH_SCRIPT)
-floorplan_inputs = $(BUILD)/$(1)/synth.v constraints/$(1).sdc $(common_files) flow/$(1)/floorplan.tcl $(PNR_HOOK)
+# The chip places and times the replica through its abstract and timing views, so each of its layout stages reruns
+# when they change.
+block_views = $(if $(filter rosefinch,$(1)),$(REPLICA_VIEWS)/replica.lef \
+  $(foreach corner,slow typ fast,$(REPLICA_VIEWS)/replica_$(corner).lib))
+
+floorplan_inputs = $(BUILD)/$(1)/synth.v constraints/$(1).sdc $(common_files) flow/$(1)/floorplan.tcl $(PNR_HOOK) \
+  $(call block_views,$(1))
 power_grid_inputs = $(BUILD)/$(1)/floorplan.odb $(common_files) flow/$(1)/power_grid.tcl $(PNR_HOOK)
-place_inputs = $(BUILD)/$(1)/power_grid.odb constraints/$(1).sdc $(common_files) flow/$(1)/place.tcl $(PNR_HOOK)
+place_inputs = $(BUILD)/$(1)/power_grid.odb constraints/$(1).sdc $(common_files) flow/$(1)/place.tcl $(PNR_HOOK) \
+  $(call block_views,$(1))
 cts_inputs = $(BUILD)/$(1)/place.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) flow/$(1)/cts.tcl \
-  $(PNR_HOOK)
+  $(PNR_HOOK) \
+  $(call block_views,$(1))
 route_inputs = $(BUILD)/$(1)/cts.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) \
-  flow/$(1)/route.tcl $(PNR_HOOK)
+  flow/$(1)/route.tcl $(PNR_HOOK) \
+  $(call block_views,$(1))
 finish_inputs = $(BUILD)/$(1)/route.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) \
-  flow/$(1)/finish.tcl $(PNR_HOOK)
+  flow/$(1)/finish.tcl $(PNR_HOOK) \
+  $(call block_views,$(1))
 views_inputs = $(BUILD)/$(1)/final.odb constraints/$(1).sdc flow/$(1)/views.tcl $(PNR_HOOK)
 gds_inputs = $(BUILD)/$(1)/final.odb flow/$(1)/stream.py
 # A level may bring its own picture script, for instance to read the pad cells.
