@@ -647,7 +647,9 @@ source. The observable sequence is:
   RESYNC_CYCLES counts from the bus edge at which the outputs start to
   disagree to the release edge. At the pins it equals the ``clk`` edges from
   the rise of ``err`` to the restart of ``bus_clk_out``, plus three.
-- For two bus cycles after release new disagreements are ignored.
+- For two bus cycles and one ``clk`` cycle after release new disagreements are
+  ignored. A disagreement that lasts past that time starts a recovery like a
+  new one, with ``err`` rising on the edge that stops ``bus_clk_out``.
 
 During the copy the source is compared word by word with the other healthy
 replica. Where they differ, the faulty replica's old word decides: the word

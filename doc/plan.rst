@@ -517,9 +517,12 @@ edge 0. Bus edges are the even ones.
      - bus edge, the first edge of every gate. ``bus_clk_out`` rises, the
        capture registers sample the frozen pads and the port stages reload.
        ``err`` falls
-   * - r + 2 to r + 4
+   * - r + 2 to r + 5
      - blank
-     - flags ignored for two bus cycles (edges r + 1 to r + 4), then idle
+     - flags ignored for two bus cycles and one ``clk`` cycle (edges r + 1 to
+       r + 5), then idle. The first idle cycle then ends on a mid edge, like
+       the cycle after a new flag, so a disagreement that outlasts the blank
+       stops the replicas on the edge that raises ``err``
 
 The recovery takes r + 3 cycles, counted from the disagreement's first cycle
 to the release edge. That is 1,035 + L for odd L and 1,036 + L for even L, so at most

@@ -425,9 +425,11 @@ module recovery_sequencer (
           release_now = 1'b1;
       end
 
+      // Five edges from the mid-edge release, so the first idle cycle ends on a mid edge, as after a new flag. A
+      // disagreement that outlasts the blank then stops the replicas on the edge that raises err.
       S_BLANK: begin
         counter_d = counter_q + 10'd1;
-        if (counter_q == 10'd3) begin
+        if (counter_q == 10'd4) begin
           step_d = S_IDLE;
           job_d  = J_NONE;
         end
