@@ -77,7 +77,7 @@ module rosefinch_tb;
 
   // REFERENCE MODEL AND PROGRAM IMAGE
   rv32_model model = new();
-  bit [31:0] image[0:1539];
+  bit [31:0] image[0:1540];
   int image_instructions;
   int image_data;
   int unsigned step_budget = 2_000_000;
@@ -103,6 +103,9 @@ module rosefinch_tb;
   realtime marker_time[$];
   longint unsigned marker_retired[$];
   bit end_seen;
+  bit watching;
+  bit [31:0] watched_data;
+  realtime watched_writes[$];            // starts of bus writes that carry watched_data
 
   always @(posedge clk) begin
     while (board.completed.size() != 0)
@@ -149,6 +152,8 @@ module rosefinch_tb;
                            describe(seen.access), describe(expected), model.history()));
     compared++;
     last_address = seen.access.address;
+    if (watching && expected.write && expected.data == watched_data)
+      watched_writes.push_back(seen.start);
     if (expected.write && expected.address == BOARD_MARKER) begin
       marker_value.push_back(expected.data);
       marker_time.push_back(seen.start);
@@ -522,7 +527,7 @@ module rosefinch_tb;
       int expected;
       expected = earlier.mismatch[other - 1] + (other == replica ? 1 : 0);
       if (later.mismatch[other - 1] != expected)
-        bench_fail($sformatf("MISMATCH_%s is %0d, %0d expected", replica_name(other),
+        check_fail($sformatf("MISMATCH_%s is %0d, %0d expected", replica_name(other),
                              later.mismatch[other - 1], expected));
     end
     if (later.err_count != earlier.err_count + 1)
@@ -553,7 +558,7 @@ module rosefinch_tb;
                                      replica_name(replica), phase, err_delays[last], resync, low, high));
     $display("recovery of %s", recovery_log[$]);
     if (resync == 0 || resync > limit || resync > RESYNC_LIMIT)
-      bench_fail($sformatf("RESYNC_CYCLES %0d over the limit %0d", resync, limit < RESYNC_LIMIT ? limit : RESYNC_LIMIT));
+      check_fail($sformatf("RESYNC_CYCLES %0d over the limit %0d", resync, limit < RESYNC_LIMIT ? limit : RESYNC_LIMIT));
     if (low < 0)
       bench_fail("no stretched bus_clk_out cycle around the rise of err");
     if (last_stretch_start - rise > 0.5 || rise - last_stretch_start > 0.5)
@@ -815,6 +820,96 @@ module rosefinch_tb;
       scrub_by_command();
     clear_mismatch(replica);
     finish_fault_program();
+  endtask
+
+  // FLOPS AND MEMORY CORRUPTED TOGETHER
+  // A table B data word and the table B store instruction are upset in one
+  // replica, and a chain position of that replica is inverted during a pass
+  // over table A, which reads neither word. The recovery that the flop starts
+  // must repair all three, so the pass over table B that follows shows no
+  // second disagreement. The chain attempts that leave no trace are cleared
+  // by the rotation of the next one.
+  task automatic run_corrupt(int replica);
+    snapshot_t earlier, later;
+    bit [31:0] words[3];
+    bit [31:0] data_value, code_value;
+    int data_word, data_bit, code_word, code_bit, pins;
+    string name;
+    name = replica_name(replica);
+    board.wait_mode = 1;
+    read_image("fault");
+    data_word = table_b_word(9);
+    data_bit = 6 * replica + 1;
+    code_word = image[1540];
+    code_bit = 28;                       // offset bit 8 of the store, which moves it off its address
+    data_value = image[1024 + data_word];
+    code_value = image[code_word];
+    watched_data = data_value;
+    watched_writes.delete();
+    watching = 1;
+    boot("fault");
+    read_chain_length();
+    wait_marker(1);
+    take_snapshot(earlier);
+
+    // latent upsets, in the one replica only
+    fault_step((data_bit << 16) | data_word, (1 << 8) | (1 << 4) | replica, 1);
+    fault_step((code_bit << 16) | code_word, (1 << 8) | replica, 1);
+    if (err_rises.size() != earlier.err_count || watched_writes.size() != 0)
+      bench_fail("a latent upset was read before the flop upset");
+    words = '{data_value, data_value, data_value};
+    words[replica - 1] ^= 1 << data_bit;
+    expect_words(1, data_word, words, "latent data upset");
+    words = '{code_value, code_value, code_value};
+    words[replica - 1] ^= 1 << code_bit;
+    expect_words(0, code_word, words, "latent instruction upset");
+    $display("corruption of replica %s: data word %0d bit %0d and instruction word %0d bit %0d read back upset in %s alone",
+             name, data_word, data_bit, code_word, code_bit, name);
+
+    // flop upset and its recovery
+    chain_fault(replica, 1, 0, replica + 3);
+    pins = cycles(last_restart - last_err_rise) + 3;
+    if (pins > RESYNC_LIMIT)
+      check_fail($sformatf("recovery of %0d cycles at the pins, over %0d", pins, RESYNC_LIMIT));
+
+    // table B reads both latent words, then the program ends
+    go(1);
+    wait_marker(2);
+    go(2);
+    wait_marker(1);
+    finish_fault_program();
+    watching = 0;
+
+    // one event for all three upsets
+    take_snapshot(later);
+    for (int other = 1; other <= 3; other++)
+      if (later.mismatch[other - 1] != earlier.mismatch[other - 1] + (other == replica ? 1 : 0))
+        check_fail($sformatf("MISMATCH_%s went from %0d to %0d over the corruption of %s", replica_name(other),
+                             earlier.mismatch[other - 1], later.mismatch[other - 1], name));
+    if (later.err_count != earlier.err_count + 1)
+      check_fail($sformatf("%0d err pulses over the corruption of %s, one expected", later.err_count - earlier.err_count,
+                           name));
+    $display("corruption of replica %s counted: MISMATCH_A %0d to %0d, MISMATCH_B %0d to %0d, MISMATCH_C %0d to %0d, %0d err pulses, RESYNC_CYCLES %0d, %0d cycles at the pins",
+             name, earlier.mismatch[0], later.mismatch[0], earlier.mismatch[1], later.mismatch[1], earlier.mismatch[2],
+             later.mismatch[2], later.err_count - earlier.err_count, later.resync_cycles, pins);
+
+    // latent words read after the release
+    if (watched_writes.size() == 0)
+      check_fail($sformatf("table B data word %0d (%h) never reached the bus", data_word, data_value));
+    else if (watched_writes[0] < last_restart)
+      check_fail($sformatf("table B data word %0d reached the bus at %t, before the release at %t", data_word,
+                           watched_writes[0], last_restart));
+    else
+      $display("corruption of replica %s: table B data word %0d written to the bus %0d times, first at %t, %0d cycles after the release",
+               name, data_word, watched_writes.size(), watched_writes[0], cycles(watched_writes[0] - last_restart));
+
+    // words repaired in the faulty replica
+    words = '{data_value, data_value, data_value};
+    expect_words(1, data_word, words, "repaired data word");
+    words = '{code_value, code_value, code_value};
+    expect_words(0, code_word, words, "repaired instruction word");
+    $display("corruption of replica %s: repaired, data word %0d and instruction word %0d equal in A, B and C", name,
+             data_word, code_word);
   endtask
 
   // Writes to the other counters leave the replica's count alone, and a
@@ -1774,6 +1869,9 @@ module rosefinch_tb;
       "resync_a": run_resync(1);
       "resync_b": run_resync(2);
       "resync_c": run_resync(3);
+      "corrupt_a": run_corrupt(1);
+      "corrupt_b": run_corrupt(2);
+      "corrupt_c": run_corrupt(3);
       "flag_phases": run_flag_phases();
       "repair_unrecoverable": run_repair_unrecoverable();
       "resets": run_resets();

@@ -964,6 +964,7 @@ def program_fault():
     a.li(8, FAULT_TABLE_ENTRIES)
     a.label("table_b_loop")
     a.lw(10, 0, 7)
+    a.label("table_b_store")
     a.sw(10, 0x100, RESULT)
     a.addi(7, 7, 4)
     a.addi(8, 8, -1)
@@ -982,7 +983,7 @@ def program_fault():
 
     a.label("finish")
     emit_end(a)
-    a.symbols = [a.labels["table_add"] // 4, FAULT_TABLE_A, FAULT_TABLE_B]
+    a.symbols = [a.labels["table_add"] // 4, FAULT_TABLE_A, FAULT_TABLE_B, a.labels["table_b_store"] // 4]
     return finish(a)
 
 
@@ -1042,7 +1043,7 @@ PROGRAMS = {
 # from @400. At @600 follow the data word count (bits 31:16) with the
 # instruction word count (bits 15:0), then the symbols that the bench needs
 # (fault program: word address of the table A add, word indexes of tables A
-# and B).
+# and B, word address of the table B store).
 def write_image(path, name, words, data, symbols):
     with open(path, "w") as out:
         out.write("// Made by tests/cases/make_programs.py (program %s); do not edit.\n" % name)
