@@ -118,39 +118,60 @@ exit-march-fault:
 	fi
 
 # CORRUPTION AND RESYNC
-# The runs resync_a, resync_b and resync_c each upset a data SRAM word, an instruction SRAM word and a chain flop of
-# their replica mid-program, one recovery each, and compare every bus access with the model. The figure is the
-# longest RESYNC_CYCLES of the run.
+# The runs corrupt_a, corrupt_b and corrupt_c upset a data SRAM word and an instruction SRAM word of their replica
+# that the program reads only later, then a chain flop of the same replica mid-program, and one recovery must repair
+# all three. The evidence is taken from the bench's own lines: both words read back upset before the recovery, the
+# chain upset reaching the bus, one recovery checked, MISMATCH of that replica alone up by one with one err pulse up
+# to the end of the program, the data word on the bus after the release, and both words read back repaired.
 EXIT_REPLICAS := a b c
 
 define corruption_runs
 failed=0; \
 for replica in $(EXIT_REPLICAS); do \
-  log=$(EXIT_DIR)/$(2)/resync_$$replica.log; \
-  $(call exit_run,$$log,$(3) $(EXIT_BENCH_TOP) +test=resync_$$replica); \
-  grep -E '^(recovery of|chain [0-9]+ cycle .* reached|RESYNC_CMD|compared|FIGURE|BENCH)' $$log || true; \
+  log=$(EXIT_DIR)/$(2)/corrupt_$$replica.log; \
+  $(call exit_run,$$log,$(3) $(EXIT_BENCH_TOP) +test=corrupt_$$replica); \
+  grep -E '^(corruption of|chain [0-9]+ cycle .* reached|recovery of|compared|FIGURE|BENCH)' $$log || true; \
   name=$$(echo $$replica | tr a-c A-C); \
   reason=""; \
   $(call bench_verdict,$$log); \
   figure=$$(awk '/^FIGURE resync_cycles [0-9]+$$/ { value = $$3 } END { print value }' $$log); \
   if [ -z "$$figure" ]; then reason="$$reason, no FIGURE resync_cycles"; \
   elif [ "$$figure" -gt $(EXIT_RESYNC_LIMIT) ]; then reason="$$reason, resync_cycles $$figure over $(EXIT_RESYNC_LIMIT)"; fi; \
-  recoveries=$$(grep -c "^recovery of replica $$name:" $$log); \
-  if [ "$$recoveries" -lt 3 ]; then reason="$$reason, $$recoveries recoveries of $$name where 3 are due"; fi; \
-  grep -q "^chain [0-9]* cycle [0-9]* of replica $$name reached the bus" $$log \
+  grep -Eq "^corruption of replica $$name: data word [0-9]+ bit [0-9]+ and instruction word [0-9]+ bit [0-9]+ read back upset in $$name alone$$" $$log \
+    || reason="$$reason, no SRAM upsets of $$name read back before the recovery"; \
+  grep -Eq "^chain [0-9]+ cycle [0-9]+ of replica $$name reached the bus$$" $$log \
     || reason="$$reason, no chain upset of $$name reached the bus"; \
+  recoveries=$$(grep -c "^recovery of replica $$name:" $$log); \
+  if [ "$$recoveries" -ne 1 ]; then reason="$$reason, $$recoveries recoveries of $$name checked where one is due"; fi; \
+  counts=$$(awk -v name=$$name '$$1 == "corruption" && $$4 == name && $$5 == "counted:" { own = "none"; others = 0; \
+    for (i = 6; i < NF; i++) if ($$i ~ /^MISMATCH_[ABC]$$/) { rise = $$(i + 3) - $$(i + 1); \
+      if (substr($$i, 10) == name) own = rise; else others += rise < 0 ? -rise : rise } \
+    print own, others, $$18, $$22 + 0, $$23 + 0; exit }' $$log); \
+  set -- $$counts; \
+  if [ $$# -ne 5 ]; then reason="$$reason, no count line"; \
+  else \
+    if [ "$$1" != 1 ]; then reason="$$reason, MISMATCH_$$name rose by $$1 where one is due"; fi; \
+    if [ "$$2" != 0 ]; then reason="$$reason, the other replicas counted $$2"; fi; \
+    if [ "$$3" != 1 ]; then reason="$$reason, $$3 err pulses where one is due"; fi; \
+    if [ "$$4" -gt $(EXIT_RESYNC_LIMIT) ] || [ "$$5" -gt $(EXIT_RESYNC_LIMIT) ]; then \
+      reason="$$reason, RESYNC_CYCLES $$4 and $$5 cycles at the pins, limit $(EXIT_RESYNC_LIMIT)"; fi; \
+  fi; \
+  grep -Eq "^corruption of replica $$name: table B data word [0-9]+ written to the bus [0-9]+ times, first at .*, [0-9]+ cycles after the release$$" $$log \
+    || reason="$$reason, the upset data word not seen on the bus after the release"; \
+  grep -Eq "^corruption of replica $$name: repaired, data word [0-9]+ and instruction word [0-9]+ equal in A, B and C$$" $$log \
+    || reason="$$reason, the upset words not read back repaired"; \
   accesses=$$(awk '/^compared [0-9]+ bus accesses/ { value = $$2 } END { print value + 0 }' $$log); \
   if [ -z "$$reason" ]; then \
-    echo "resync_$$replica: pass, $$recoveries recoveries (SRAM words and a chain flop)," \
+    echo "corrupt_$$replica: pass, one recovery repaired the chain flop and both SRAM words of $$name," \
       "resync_cycles $$figure, $$accesses bus accesses equal to the model ($$seconds s)"; \
   else \
     grep -m 5 -E '$(TOOL_ERRORS)' $$log || true; \
-    echo "resync_$$replica: FAIL$$reason, log $$log ($$seconds s)"; \
+    echo "corrupt_$$replica: FAIL$$reason, log $$log ($$seconds s)"; \
     failed=1; \
   fi; \
 done; \
 if [ $$failed -eq 0 ]; then \
-  echo "$(1): PASS, replicas A, B and C resynchronized within $(EXIT_RESYNC_LIMIT) cycles, logs $(EXIT_DIR)/$(2)/"; \
+  echo "$(1): PASS, flops and memory of A, B and C each repaired by one recovery within $(EXIT_RESYNC_LIMIT) cycles, logs $(EXIT_DIR)/$(2)/"; \
 else \
   echo "$(1): FAIL, logs $(EXIT_DIR)/$(2)/"; exit 1; \
 fi
