@@ -299,3 +299,13 @@ a sign-off check, as the plan's Verification section lists them.
      - The constraints take the kit's 30 mA pad as the board's driver (2.4 ns),
        and the integration notes ask the board for that drive.
      - board transition script
+   * - 32
+     - A flop upset put in during a rotation can reach the voters at the
+       release edge, inside the blank. The blank ended on a mid edge, so the
+       first idle cycle ended on a bus edge: ``err`` rose one ``clk`` cycle
+       before ``bus_clk_out`` stopped, and RESYNC_CYCLES read 1,327 for
+       L = 290, one over 1,036 + L.
+     - medium
+     - The blank lasts five ``clk`` edges, so its first idle cycle ends on a
+       mid edge as after a new flag.
+     - ``corrupt_c``
