@@ -86,9 +86,6 @@
       "+test=resync_a",
       "+test=resync_b",
       "+test=resync_c",
-      "+test=corrupt_a",
-      "+test=corrupt_b",
-      "+test=corrupt_c",
       "+test=flag_phases",
       "+test=repair_unrecoverable",
       "+test=resets",

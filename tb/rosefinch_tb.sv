@@ -819,7 +819,7 @@ module rosefinch_tb;
     if (replica == 2)
       scrub_by_command();
     clear_mismatch(replica);
-    finish_fault_program();
+    corrupt_replica(replica);
   endtask
 
   // FLOPS AND MEMORY CORRUPTED TOGETHER
@@ -829,15 +829,14 @@ module rosefinch_tb;
   // must repair all three, so the pass over table B that follows shows no
   // second disagreement. The chain attempts that leave no trace are cleared
   // by the rotation of the next one.
-  task automatic run_corrupt(int replica);
+  // Runs with the fault program stopped at marker 1 and its image read, and ends the program.
+  task automatic corrupt_replica(int replica);
     snapshot_t earlier, later;
     bit [31:0] words[3];
     bit [31:0] data_value, code_value;
     int data_word, data_bit, code_word, code_bit, pins;
     string name;
     name = replica_name(replica);
-    board.wait_mode = 1;
-    read_image("fault");
     data_word = table_b_word(9);
     data_bit = 6 * replica + 1;
     code_word = image[1540];
@@ -847,9 +846,6 @@ module rosefinch_tb;
     watched_data = data_value;
     watched_writes.delete();
     watching = 1;
-    boot("fault");
-    read_chain_length();
-    wait_marker(1);
     take_snapshot(earlier);
 
     // latent upsets, in the one replica only
@@ -1869,9 +1865,6 @@ module rosefinch_tb;
       "resync_a": run_resync(1);
       "resync_b": run_resync(2);
       "resync_c": run_resync(3);
-      "corrupt_a": run_corrupt(1);
-      "corrupt_b": run_corrupt(2);
-      "corrupt_c": run_corrupt(3);
       "flag_phases": run_flag_phases();
       "repair_unrecoverable": run_repair_unrecoverable();
       "resets": run_resets();

@@ -227,7 +227,7 @@ bench:
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log; \
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log | grep -q '^BENCH PASS'
 
-BENCH_RUNS := isa workload bus irq march resync_a resync_b resync_c corrupt_a corrupt_b corrupt_c flag_phases repair_unrecoverable resets spin
+BENCH_RUNS := isa workload bus irq march resync_a resync_b resync_c flag_phases repair_unrecoverable resets spin
 bench-all:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
