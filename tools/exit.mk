@@ -118,9 +118,9 @@ exit-march-fault:
 	fi
 
 # CORRUPTION AND RESYNC
-# The runs corrupt_a, corrupt_b and corrupt_c upset a data SRAM word and an instruction SRAM word of their replica
-# that the program reads only later, then a chain flop of the same replica mid-program, and one recovery must repair
-# all three. The evidence is taken from the bench's own lines: both words read back upset before the recovery, the
+# The runs resync_a, resync_b and resync_c end by upsetting a data SRAM word and an instruction SRAM word of their
+# replica that the program reads only later, then a chain flop of the same replica mid-program, and one recovery must
+# repair all three. The evidence is taken from the bench's own lines: both words read back upset before the recovery, the
 # chain upset reaching the bus, one recovery checked, MISMATCH of that replica alone up by one with one err pulse up
 # to the end of the program, the data word on the bus after the release, and both words read back repaired.
 EXIT_REPLICAS := a b c
@@ -128,8 +128,8 @@ EXIT_REPLICAS := a b c
 define corruption_runs
 failed=0; \
 for replica in $(EXIT_REPLICAS); do \
-  log=$(EXIT_DIR)/$(2)/corrupt_$$replica.log; \
-  $(call exit_run,$$log,$(3) $(EXIT_BENCH_TOP) +test=corrupt_$$replica); \
+  log=$(EXIT_DIR)/$(2)/resync_$$replica.log; \
+  $(call exit_run,$$log,$(3) $(EXIT_BENCH_TOP) +test=resync_$$replica); \
   grep -E '^(corruption of|chain [0-9]+ cycle .* reached|recovery of|compared|FIGURE|BENCH)' $$log || true; \
   name=$$(echo $$replica | tr a-c A-C); \
   reason=""; \
@@ -141,7 +141,8 @@ for replica in $(EXIT_REPLICAS); do \
     || reason="$$reason, no SRAM upsets of $$name read back before the recovery"; \
   grep -Eq "^chain [0-9]+ cycle [0-9]+ of replica $$name reached the bus$$" $$log \
     || reason="$$reason, no chain upset of $$name reached the bus"; \
-  recoveries=$$(grep -c "^recovery of replica $$name:" $$log); \
+  recoveries=$$(awk -v name=$$name '/read back upset in/ { counting = 1 } \
+    counting && $$1 == "recovery" && $$4 == name ":" { count++ } END { print count + 0 }' $$log); \
   if [ "$$recoveries" -ne 1 ]; then reason="$$reason, $$recoveries recoveries of $$name checked where one is due"; fi; \
   counts=$$(awk -v name=$$name '$$1 == "corruption" && $$4 == name && $$5 == "counted:" { own = "none"; others = 0; \
     for (i = 6; i < NF; i++) if ($$i ~ /^MISMATCH_[ABC]$$/) { rise = $$(i + 3) - $$(i + 1); \
@@ -162,11 +163,11 @@ for replica in $(EXIT_REPLICAS); do \
     || reason="$$reason, the upset words not read back repaired"; \
   accesses=$$(awk '/^compared [0-9]+ bus accesses/ { value = $$2 } END { print value + 0 }' $$log); \
   if [ -z "$$reason" ]; then \
-    echo "corrupt_$$replica: pass, one recovery repaired the chain flop and both SRAM words of $$name," \
+    echo "resync_$$replica: pass, one recovery repaired the chain flop and both SRAM words of $$name," \
       "resync_cycles $$figure, $$accesses bus accesses equal to the model ($$seconds s)"; \
   else \
     grep -m 5 -E '$(TOOL_ERRORS)' $$log || true; \
-    echo "corrupt_$$replica: FAIL$$reason, log $$log ($$seconds s)"; \
+    echo "resync_$$replica: FAIL$$reason, log $$log ($$seconds s)"; \
     failed=1; \
   fi; \
 done; \
