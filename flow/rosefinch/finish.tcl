@@ -20,7 +20,9 @@ filler_placement $fill_cells
 
 # The chip's Activ and GatPoly density needs fill shapes wherever no cell stands, and the strips are mostly empty
 # rows. Within every gap of 20 um or more between logic cells, the fill cells are taken out again but for 2 um at
-# each end, and the rails of the power grid still run through. The GDS fills those stretches.
+# each end, and the rails of the power grid still run through. The GDS fills those stretches. Each stretch starts and
+# ends on a grid of 20 sites (9.6 um) from the row's origin, so that the ends of the N-well in the two rows that share
+# it either line up or stand far apart. Ends that fell anywhere left 0.34 um notches in the N-well (rule NW.b).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_cells {}
@@ -33,9 +35,18 @@ foreach inst [$block getInsts] {
 }
 set long_gap [expr {round(20.0 * $dbu)}]
 set gap_end [expr {round(2.0 * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set span_grid [expr {20 * $site_width}]
+set fill_masters {}
+foreach name $fill_cells {
+  set master [[ord::get_db] findMaster $name]
+  lappend fill_masters [list [expr {[$master getWidth] / $site_width}] $master]
+}
 set emptied 0
+set refilled 0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set row_x [$box xMin]
   set row_y [$box yMin]
   if {![dict exists $row_cells $row_y]} {
     continue
@@ -57,21 +68,54 @@ foreach row [$block getRows] {
     set start [lindex $logic_edges [expr {$i - 1}] 1]
     set end [lindex $logic_edges $i 0]
     if {$end - $start >= $long_gap} {
-      lappend open_spans [list [expr {$start + $gap_end}] [expr {$end - $gap_end}]]
+      set span_start [expr {$row_x + (($start + $gap_end - $row_x + $span_grid - 1) / $span_grid) * $span_grid}]
+      set span_end [expr {$row_x + (($end - $gap_end - $row_x) / $span_grid) * $span_grid}]
+      if {$span_end > $span_start} {
+        lappend open_spans [list $span_start $span_end]
+      }
     }
   }
+
+  # Fillers that reach into a stretch go, and the parts of them outside it are filled again
+  set pieces {}
   foreach filler $fillers {
     set filler_box [$filler getBBox]
+    set low [$filler_box xMin]
+    set high [$filler_box xMax]
     foreach span $open_spans {
-      if {[$filler_box xMin] >= [lindex $span 0] && [$filler_box xMax] <= [lindex $span 1]} {
+      lassign $span span_start span_end
+      if {$high > $span_start && $low < $span_end} {
+        if {$low < $span_start} {
+          lappend pieces [list $low $span_start]
+        }
+        if {$high > $span_end} {
+          lappend pieces [list $span_end $high]
+        }
         odb::dbInst_destroy $filler
         incr emptied
         break
       }
     }
   }
+  foreach piece $pieces {
+    lassign $piece x piece_end
+    while {$x < $piece_end} {
+      set sites [expr {($piece_end - $x) / $site_width}]
+      foreach entry $fill_masters {
+        lassign $entry width master
+        if {$width <= $sites} {
+          break
+        }
+      }
+      set inst [odb::dbInst_create $block $master FILLER_GRID_[incr refilled]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + $width * $site_width}]
+    }
+  }
 }
-puts "fill cells taken out of long gaps: $emptied"
+puts "fill cells taken out of long gaps: $emptied, fill cells put back at the ends of the stretches: $refilled"
 global_connect
 check_placement -verbose
 
