@@ -263,11 +263,9 @@ a reset. With ``auto_resync`` set, an ``err`` that stays high for more than
 What is open
 ------------
 
-This section gives the state of the current run records, which are the chip's
-last whole sign-off run, its pending list and the project's own checks on the
-final layouts. The
-replica is signed off (``SIGNOFF PASS``). The chip is not: its whole run ends
-``SIGNOFF OPEN`` with 26 checks passing and four open.
+This section gives the state of the run records at release 1.0. The replica
+is signed off (``SIGNOFF PASS``). The chip's whole run ends ``SIGNOFF OPEN``
+with 29 checks passing and one item pending, a fault of the check:
 
 .. list-table::
    :header-rows: 1
@@ -276,31 +274,13 @@ replica is signed off (``SIGNOFF PASS``). The chip is not: its whole run ends
      - State
    * - electrical (board driver)
      - Sign-off holds the board's driving cell at each bidirectional port
-       (``bus_ad``, ``gpio``) to that cell's own capacitance limit against the
-       10 pF board load, and no kit cell drives 10 pF within its limits. The
-       chip's own pads meet the load, and input timing at 10 pF passes.
-   * - equivalence and rtl
-     - The 70 bond pads are placed by the layout's pad-ring step and have no
-       RTL. They carry no logic.
-   * - crossings, ``spi_cs_n``
-     - The first stage of the chip-select synchronizer has the mux of scan
-       chain 5 ahead of it, selected only in test mode, and the check reads
-       the mux as logic that can glitch.
-   * - crossings, ``rst_n``
-     - In the mission the raw reset reaches the BIST controller's state flops
-       through the test-mode reset bypass mux, whose select is held constant,
-       and the check counts them as first stages of a reset chain. Not yet
-       diagnosed further.
-   * - flat timing
-     - Both levels timed together miss by 0.485 ns in func at the slow corner
-       (76 ends, the sequencer's rotate register through the replicas' rotate
-       fan-out) and by 0.087 ns in resync (a replica's data SRAM read register
-       to another replica's A_BIST_MEN during the copy). 154 drivers have no
-       parasitics in the flat read. Sign-off's own slack, timed through the
-       replica's views, passes at both levels.
-   * - electromigration
-     - 59 TopMetal1 and TopMetal2 segments of sign-off's current file match no
-       shape of the chip's layout and are not judged. Every matched segment and
-       via is within its DC limit.
-   * - utilisation
-     - 53.4% of the chip core against the 52% target.
+       (``bus_ad``, ``gpio``), the kit's 30 mA pad, to that cell's own
+       capacitance limit against the 10 pF board load, and no kit cell
+       drives 10 pF within its limits. The chip's own pads meet the load,
+       input timing at 10 pF passes, and the project's board transition check
+       passes at every corner.
+
+Every own check of the project passes on the final layouts (chains, scan
+shift, four-state, floorplan, flat timing, TM2.bR, electromigration,
+separation and utilization, board transition, pad list), and so do the
+exit-criteria runs.

@@ -2,31 +2,31 @@ name,figure,value
 replica,bench_ipc_permille,974
 replica,bench_repair_cycles,4
 replica,bench_resync_cycles,1326
-replica,cell_area_um2,158051
+replica,cell_area_um2,157327
 replica,core_area_um2,623246
 replica,die_area_um2,628690
 replica,excepted_endpoints,0
 replica,exceptions,4
-replica,hold_slack_ns,0.143328
+replica,hold_slack_ns,0.13269
 replica,period_ns,10
-replica,power_mw,3.03538
-replica,setup_slack_ns,1.03937
-replica,synth_cells,9592
+replica,power_mw,3.02821
+replica,setup_slack_ns,0.842365
+replica,synth_cells,9482
 replica,timed_endpoints,8942
-replica,wire_length_um,751911
+replica,wire_length_um,743811
 rosefinch,bench_ipc_permille,974
 rosefinch,bench_repair_cycles,4
 rosefinch,bench_resync_cycles,1326
-rosefinch,cell_area_um2,99409.2
-rosefinch,core_area_um2,2.29428e+06
-rosefinch,die_area_um2,5.17408e+06
-rosefinch,excepted_endpoints,3422
+rosefinch,cell_area_um2,102276
+rosefinch,core_area_um2,2.35355e+06
+rosefinch,die_area_um2,5.25104e+06
+rosefinch,excepted_endpoints,1594
 rosefinch,exceptions,15
-rosefinch,hold_slack_ns,0.028544
+rosefinch,hold_slack_ns,0.07631
 rosefinch,max_delays_ns,100
 rosefinch,period_ns,10
-rosefinch,power_mw,13.8707
-rosefinch,setup_slack_ns,0.073622
-rosefinch,synth_cells,5678
-rosefinch,timed_endpoints,4096
-rosefinch,wire_length_um,1.20314e+06
+rosefinch,power_mw,13.7471
+rosefinch,setup_slack_ns,0.597696
+rosefinch,synth_cells,5638
+rosefinch,timed_endpoints,4106
+rosefinch,wire_length_um,1.19541e+06

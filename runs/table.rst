@@ -80,3 +80,21 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 92,191 (shared logic)
      - 006-chip-signoff
+   * - replica
+     - GDS, whole sign-off PASS (rotate and copy budgets, clock-pair margin)
+     - 0 (+0.842)
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 157,327
+     - 007, 008, 009
+   * - rosefinch
+     - GDS, whole sign-off OPEN (electrical, a fault of the check)
+     - 0 (+0.598)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 102,280 (shared logic)
+     - 010 to 015

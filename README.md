@@ -13,43 +13,78 @@ counts, BIST results and the resync command.
 ![Chip layout, routed, without fill](runs/rosefinch_final.png)
 
 The replica is hardened once (`replica`, 720 x 873 um) and placed three times
-in the chip top (`rosefinch`, 2,960 x 1,748 um die, seal ring included).
+in the chip top (`rosefinch`, 2,960 x 1,774 um die, seal ring included).
 
-**Status: not signed off.** Both levels are routed to GDS. The replica is
-signed off (`SIGNOFF PASS`, whole run on its routed layout). The chip's whole
-run ends `SIGNOFF OPEN`: 26 checks pass, and equivalence and rtl (bond pads),
-crossings (two items) and electrical (the board driver at the bidirectional
-ports) stand in `signoff/pending`. Of the project's own checks, flat timing
-across both levels (-0.485 ns in func at the slow corner) and the chip's
-electromigration check are open there too; chains, scan shift, four-state,
-floorplan, TM2.bR, separation and utilisation pass on the final layouts.
+**Status: not signed off.** The replica gives `SIGNOFF PASS`. The chip's whole
+run ends `SIGNOFF OPEN`: 29 checks pass, and one item stays in
+`signoff/pending`, a fault of the check (see below). Every own check of the
+project passes on the final layouts, and so do the exit-criteria runs.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures from the whole sign-off runs and own checks on the final layouts,
+listed in `runs/016-closing-run.rst` with the commit that made them.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock, setup | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns uncertainty, every mode | replica +0.842 ns, chip +0.598 ns (sign-off); flat across both levels +0.482 ns |
+| Hold | 0.05 ns uncertainty, slow and fast corners | replica +0.133 ns, chip +0.076 ns; flat +0.076 ns |
+| Throughput | 900 instructions per 1,000 cycles | 974 (`FIGURE ipc_permille`, run `workload`) |
+| Resync time | within 1,600 cycles of the flag | 1,326 cycles (1,036 + L, L = 290), every resync run and the combined corruption of A, B and C |
+| Size | 8,500 cells per replica, 4,000 shared | 9,482 per replica, 5,638 shared (synthesis) |
+| Utilization | 52% of the chip core, outline band 5,225,000 to 5,286,000 um2 | 52.09%, die 5,251,040 um2 |
+| Replica separation | at least 30 um | 39.84 um, all three R0 |
+| Static IR drop | 1.0% in the replica, 2.0% at the top | see the table below |
+| Electromigration | DC limits of the technology LEF | chip at most 14.77% (VSS, Metal1), replica at most 2.69% |
+| TM2.bR | 5 um beside TopMetal2 lines over 5 um wide for over 50 um | closest run 5.000 um |
+| DRC and LVS | no violation | both levels clean, density rules included at the chip |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels |
+| Mutants | 26 of 30, 14 of 20 in control | chip 30 and 20, replica 28 and 19 |
+| Power | none set | replica 3.03 mW, chip 13.75 mW on the workload |
+
+| Static IR drop | VDD | VSS | Limit |
 |---|---|---|---|
-| Clock | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | replica +1.039 ns, chip +0.074 ns setup slack in every mode (sign-off); flat -0.485 ns in func | `runs/005-replica-signoff.rst`, `runs/006-chip-signoff.rst` |
-| Hold | 0.05 ns uncertainty, fast corner | replica +0.143 ns, chip +0.029 ns | same |
-| Throughput | 900 instructions per 1,000 cycles | 974 (`FIGURE ipc_permille`) | bench run `workload` |
-| Resync time | within 1,600 cycles of the flag | 1,326 cycles (1,036 + L, L = 290) | bench runs `resync_a/b/c` |
-| Size | 8,500 cells per replica, 4,000 shared | 9,592 per replica, 5,678 shared (synthesis) | whole sign-off runs |
-| Utilisation | 52% of the chip core | 53.4% on the final layout | `runs/006-chip-signoff.rst` |
-| Replica separation | at least 30 um | 39.84 um, all three R0 | `make check-separation-utilisation` |
-| Static IR drop | 1.0% in the replica, 2.0% at the top | replica 0.009%; chip within its limit (sign-off ir passes) | whole sign-off runs |
-| Power | none set | replica 3.04 mW, chip 13.87 mW on the workload | whole sign-off runs |
-| DRC and LVS | no violation | replica and chip clean, density rules included at the chip | whole sign-off runs |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | chip 29 and 18; replica 28 and 16 | sign-off mutants |
+| replica | 0.0123% (0.147 mV) | 0.0107% (0.128 mV) | 1.0% |
+| chip top, pads to the replicas' pins and the top's cells | 0.0642% (0.770 mV) | 0.0656% (0.787 mV) | 2.0% |
+
+The I/O supplies feed no logic cell, and sign-off does not analyse them.
+
+## What is open
+
+- Sign-off's electrical check at the bidirectional ports (`bus_ad`,
+  `gpio`) holds the board's driving cell, the kit's 30 mA pad, to that
+  cell's own capacitance limit against the 10 pF board load of the
+  specification's limits. No kit cell meets 10 pF within its limit, so the
+  item stays pending as a fault of the check. The project's own board
+  transition check (`make check-board-transition`) stands in: at every corner
+  the board driver's edge at every bidirectional pin lies inside the input
+  pad's tables (2.54 ns at most, at the slow corner, against 3.5 ns).
+- The locked limits give 17,000 cells for the replica and 8,000 for the chip,
+  twice the specification's 8,500 and 4,000. Nothing fails on it.
+- Three replica mutants cannot be shown by any run of the sign-off
+  simulator; `tb/README.rst` gives the reasons, which rest on reasoning and
+  were not proved.
+
+## Exit criteria
+
+`make exit-criteria` runs each criterion and reads its verdict from the run's
+own log:
+
+| Criterion | Runs | Result |
+|---|---|---|
+| March test on all six SRAMs | `march` on the RTL and on the chip's final netlist with the replica's inside | all six pass |
+| March test fails on a stuck bit | `march` with bit 5 of replica B's data SRAM output stuck at 0 | fails naming that macro, on RTL and netlist |
+| One replica's flops and memory corrupted mid-program | `resync_a`, `resync_b`, `resync_c`, RTL and netlists | one recovery each, 1,326 cycles, traffic equal to the model |
+| One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 996, 999, 996, 999, 232 and 224 flops, replicas equal |
+| Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the item above |
 
 ## RTL freeze
 
-The RTL is frozen at commit c7ec4e4. From there on an RTL change needs a
-reason from a report, a review row or a failing test. At the freeze the die is
-2,960 x 1,748 um and the core 2,239.68 x 1,024.38 um; cells and SRAMs take
-53.4% of the core (each replica 377,556 um2 with its SRAMs, the top's cells
-92,191 um2), against the 52% that sized it at first synthesis. Coverage is
-100% of lines and branches, and mutants are caught at 29 of 30 and 18 of 20
-(chip draw) and 28 of 30 and 16 of 20 (replica draw).
+The RTL was frozen at commit c7ec4e4. Every change since names the report,
+review row or failing test that called for it (review rows 25 to 32 in
+`doc/design_review.rst`): the bond pads in the pad wrappers, a kit scan flop
+as each signal synchronizer's first stage, the reset bypass as one kit mux,
+and a blank of five `clk` edges in the recovery sequencer.
 
 ## Building
 
@@ -60,12 +95,14 @@ each:
 |---|---|
 | `make synth-replica`, `floorplan-`, `power_grid-`, `place-`, `cts-`, `route-`, `finish-`, `views-`, `gds-replica` | the replica's stages, in `build/replica/` |
 | the same with `-rosefinch` | the chip top's stages, in `build/rosefinch/` |
-| `make ci-flow` | the replica through placement, with its checks |
-| `make equivalence` | equivalence of the placed replica netlist with the RTL |
+| `make ci-flow`, `make equivalence` | the replica through placement, and its equivalence with the RTL |
+| `make bench RUN=name`, `make bench-all` | one run or all twelve runs of the chip testbench |
 | `make check-chains`, `check-scan-shift`, `check-four-state`, `check-floorplan` | the project's own checks, each with a `-fault` target that shows it failing on a damaged input |
-| `make check-flat-timing`, `check-tm2-spacing`, `check-electromigration`, `check-separation-utilisation`, `check-clock-slew` | the project's layout checks, each with a `-fault` target |
-| `make signoff-replica` | the replica's whole sign-off run |
-| `make signoff` | every level rebuilt to GDS, both whole sign-off runs and every own check |
+| `make check-layout` | flat timing, TM2.bR, electromigration, separation and utilization, clock slew, board transition and pad list, each with a `-fault` target (`make check-layout-faults`) |
+| `make exit-criteria` | the exit-criteria runs |
+| `make signoff-replica`, `make signoff-rosefinch` | a whole sign-off run of one level |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, timing reports per mode and corner, and a manifest, in `build/handoff/` |
+| `make signoff` | every level rebuilt to GDS, both whole sign-off runs, every own check, the exit criteria and the hand-off |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs.
