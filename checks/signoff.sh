@@ -51,7 +51,8 @@ signoff_level() {
     local verdict
     verdict=$(tail -n 1 "$build/$level/signoff.log")
     echo "$level: $verdict"
-    [ "$verdict" = "SIGNOFF PASS" ]
+    note="${verdict%%:*}"
+    [[ $verdict == "SIGNOFF PASS "* ]]
 }
 
 # BUILDS
@@ -77,6 +78,7 @@ if [ "$chip_built" -eq 1 ]; then
 else
     skip signoff-rosefinch "the chip did not build"
 fi
+note=""
 
 # PROJECT CHECKS
 # On the final netlists and layouts. A check whose input is missing fails, and one that runs on a level that did not

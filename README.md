@@ -22,8 +22,8 @@ project passes on the final layouts, and so do the exit-criteria runs.
 
 ## Targets and results
 
-Figures from the whole sign-off runs and own checks on the final layouts,
-listed in `runs/016-closing-run.rst` with the commit that made them.
+Figures from `make signoff` on a clean checkout of commit 86b6010, the
+closing run (`runs/016-closing-run.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
