@@ -78,4 +78,4 @@ check passed at both levels, within 2% of ``runs/signoff.csv``).
 
 Not run in this command: CI's steps (a clean clone of the same commit passed
 ``.ci/run`` with 10 of 10 steps in 18 min 17 s), and the stricter antenna
-deck that the kit's notes describe.
+deck (a copy of the kit's antenna rules that counts only diodes as protection).
