@@ -76,6 +76,23 @@ check passed at both levels, within 2% of ``runs/signoff.csv``).
      - 28 of 30, 19 of 20
      - 30 of 30, 20 of 20
 
+Release run
+-----------
+
+``make signoff`` ran again on a clean clone of commit 4a799bf, which holds
+that fix, with ``build/`` empty, in 32 min 56 s::
+
+    build-replica                pass       41 s
+    build-rosefinch              pass      434 s
+    signoff-replica              pass      431 s  SIGNOFF PASS replica
+    signoff-rosefinch            FAIL      734 s  SIGNOFF OPEN rosefinch (not signed off)
+    check-chains ... handoff     pass      (all 13 steps)
+    SIGN-OFF FAIL: 1 of 17 steps failed
+
+The chip's step stays failed because it is open, not signed off. Every figure
+in the table above came out the same, and the README declares release 1.0 at
+this commit.
+
 Not run in this command: CI's steps (a clean clone of the same commit passed
 ``.ci/run`` with 10 of 10 steps in 18 min 17 s), and the stricter antenna
 deck (a copy of the kit's antenna rules that counts only diodes as protection).

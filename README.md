@@ -22,8 +22,9 @@ project passes on the final layouts, and so do the exit-criteria runs.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of commit 86b6010, the
-closing run (`runs/016-closing-run.rst`).
+Figures from `make signoff` on a clean checkout of commit 4a799bf, the
+release run, which gave the same figures as the closing run on 86b6010
+(`runs/016-closing-run.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -77,6 +78,17 @@ own log:
 | One replica's flops and memory corrupted mid-program | `resync_a`, `resync_b`, `resync_c`, RTL and netlists | one recovery each, 1,326 cycles, traffic equal to the model |
 | One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 996, 999, 996, 999, 232 and 224 flops, replicas equal |
 | Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the item above |
+
+## Release 1.0
+
+Release 1.0 is commit 4a799bf. `make signoff` ran once on a clean checkout of
+it, with `build/` empty, in 32 min 56 s: every level rebuilt to GDS, the
+replica's whole sign-off `SIGNOFF PASS`, the chip's `SIGNOFF OPEN` with the
+electrical item alone pending, every own check, the exit criteria and the
+hand-off passing. Its verdicts and figures equal those in this README. Only
+`SIGNOFF PASS` counts as signed off, so the chip is released with that one
+item open, as listed above. Commits after it add run records and documents
+only.
 
 ## RTL freeze
 
