@@ -37,8 +37,10 @@ clock. An output with a budget of t ns is valid at the pin t ns before the next
 rising edge of the reference, and an input must be valid at the pin t ns after
 a rising edge. Minimum delays are 0 both ways. The bus clock is the internal
 one, whose rising edges are rising edges of ``clk`` (see Clocks). The 2 ns on
-``bus_clk_out`` holds the forwarded edge inside the ``clk`` cycle that launches
-it, where the bus budgets expect it, and asks nothing of the board. ``err`` is a
+``bus_clk_out`` asks nothing of the board and times no path. The pin is the
+source of the generated clock ``bus_clk_out``, so timing analysis finds no data
+arriving there, and the forwarded edge is timed through the bus pins' budgets
+against it instead. ``err`` is a
 level that the board reads without a clock, and ``rst_n`` is asynchronous. In
 test mode the tester drives and strobes the bus, GPIO, interrupt and SPI pins,
 ``bus_clk_out`` and ``scan_en`` against ``clk``, with a quarter of the shift
@@ -544,7 +546,8 @@ must stay high for at least 100 ns between frames.
      - 0
      - bits 2:0 sequencer state, bits 5:4 last faulty replica (1 A, 2 B, 3 C),
        bit 8 unrecoverable, bit 9 ready, bit 10 BIST busy, bit 11 replicas
-       running, bit 12 last write refused
+       running, bit 12 last write refused, bit 13 a scrub stopped at its
+       repair cap
    * - 0x03, 0x04, 0x05
      - MISMATCH_A, _B, _C
      - RO, write clears
@@ -612,6 +615,22 @@ must stay high for at least 100 ns between frames.
      - RO
      - L
      - length of each rotated chain segment
+   * - 0x16
+     - SCRUB_PERIOD
+     - RW
+     - 0
+     - bits 7:0 scrub interval in steps of 2^20 ``clk`` cycles; 0 turns the
+       scrub off
+   * - 0x17
+     - SCRUB_COUNT
+     - RO, write clears
+     - 0
+     - completed scrubs, 8 bits, saturating; a write also clears STATUS bit 13
+   * - 0x18
+     - REPAIR_COUNT
+     - RO, write clears
+     - 0
+     - SRAM words repaired by vote in any copy, 8 bits, saturating
 
 Macros are numbered 0 A instruction, 1 A data, 2 B instruction, 3 B data, 4 C
 instruction, 5 C data. Sequencer states are 0 idle, 1 stop, 2 copy, 3 rotate,
@@ -671,6 +690,78 @@ of INJECT_CTRL stops the replicas the same way and flips one SRAM bit,
 or one chain position during a rotation, in the named replica, then releases
 them; the processor sees nothing of it until the flipped bit is used.
 
+Scrub
+-----
+
+An upset in an SRAM word that the program does not read, or in a flip-flop
+whose value never reaches a pin, raises no flag and stays until a second upset
+at the same place in another replica makes it unrecoverable. The chip
+therefore scrubs on its own at the interval that SCRUB_PERIOD gives. A scrub
+is the RESYNC_CMD sequence with a target and source that the chip chooses:
+target A with source B, then target B with source C, then target C with
+source A, and again from A. The copy repairs by vote a latent word in any of
+the three SRAMs, and the rotation gives every replica the majority of the
+three chains, so one scrub clears latent upsets in all three replicas.
+
+Release 1.0 has no scrub. Its registers 0x16 to 0x18 read 0, and STATUS bit
+13 is 0.
+
+Timer. The scrub timer counts ``clk`` cycles in which CONFIG.run and
+``auto_resync`` are set, the replicas run and the sequencer is idle, that is
+STATUS bits 2:0 read 0 and bit 11 reads 1. With SCRUB_PERIOD = P, not 0, a
+scrub is due after P x 2^20 such cycles, 10.49 ms for each step of P at
+100 MHz. The count then stops, and the due scrub waits until the sequencer
+takes it. Cycles in which the timer does not count leave its count as it is.
+
+The timer restarts from zero and a due scrub is dropped:
+
+- at the release of every sequence that copies and rotates: a recovery after
+  a disagreement, a RESYNC_CMD sequence and a scrub;
+- on a write of SCRUB_PERIOD that changes its value (a write of 0 turns the
+  scrub off);
+- at reset.
+
+A write of SCRUB_PERIOD with its present value changes nothing, so software
+that rewrites its configuration does not delay the scrub. The release of an
+injection, a load word, a March test or a stop does not restart the timer.
+
+Start. The sequencer takes a due scrub at the first ``clk`` edge at which all
+of these hold in the cycle before it: the sequencer is idle with the replicas
+running, ``auto_resync`` is set, no replica disagrees, and no write of
+RESYNC_CMD, INJECT_CTRL or CONFIG.run is accepted at that edge. A scrub has
+the lowest priority of all requests. When nothing else intervenes, the scrub
+starts P x 2^20 + 6 ``clk`` cycles after the release edge of the sequence
+before it, since the first five cycles after a release belong to the blank
+time (state 6) and the timer sets the scrub due one cycle before the
+sequencer takes it.
+
+Sequence. From the pins a scrub looks exactly like a RESYNC_CMD sequence:
+``bus_clk_out`` stops at most two cycles after the start edge, the board sees
+one stretched bus cycle, and all three replicas are released together on a
+bus clock edge. ``err`` stays low. RESYNC_CYCLES gives the scrub's length from
+its start edge, 1,036 + L cycles (1,326 at L = 290) when no word is repaired.
+STATUS bits 5:4 keep the last faulty replica of the last recovery or
+RESYNC_CMD, and MISMATCH counters are not touched. A scrub in which all three
+replicas hold different values in one SRAM word ends unrecoverable, as a
+RESYNC_CMD sequence does.
+
+Repair cap. A scrub repairs at most C = floor((1,600 - 1,036 - L) / 8)
+words, 34 at L = 290, so that it ends within 1,600 cycles even where a stuck
+SRAM bit makes hundreds of words differ. The copy stops in the cycle whose
+repair write brings the scrub's count of repaired words to C. That word is
+written, and so is a word that the other SRAM's copy repairs in the same
+cycle, so a scrub repairs C + 1 words in that case. Words that the copy has
+not reached keep the target's own contents. The sequence then rotates and
+releases as usual, and STATUS bit 13 is set to ask the host for a March test.
+A recovery after a disagreement and a RESYNC_CMD sequence have no cap.
+
+Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
+included. REPAIR_COUNT adds one for each SRAM word that a copy repairs by
+vote, in a recovery, a RESYNC_CMD sequence or a scrub, and two when both SRAMs
+repair a word in the same cycle. Both stop at 255. A write to either clears
+it, and an increment at the edge of that write is lost. A write of
+SCRUB_COUNT also clears STATUS bit 13.
+
 Conflicts
 ---------
 
@@ -709,6 +800,42 @@ Conflicts
      - they stop at the next bus clock edge, as in recovery
    * - Setting ``run`` while the replicas are stopped and ready
      - they are released on a bus clock edge, as in recovery
+   * - Scrub due at the edge at which a disagreement starts a recovery, or
+       two disagree
+     - the disagreement wins; the recovery's release drops the due scrub
+       and restarts the timer, and a halt leaves it unused
+   * - Scrub due at the edge at which a RESYNC_CMD write is accepted
+     - the RESYNC_CMD sequence runs; its release drops the due scrub and
+       restarts the timer
+   * - Scrub due at the edge at which an INJECT_CTRL write is accepted
+     - the injection runs; the scrub stays due and starts at the first idle
+       edge after the injection's blank time
+   * - Scrub due at the edge of a BIST_CTRL start or a LOAD_DATA write
+     - the write is refused, as always while the replicas run, and the scrub
+       starts
+   * - Scrub due at the edge at which a write clears ``run``
+     - the replicas stop; the scrub stays due and starts once ``run`` is set
+       again and the replicas have been released
+   * - Scrub due at the edge at which a write of CONFIG changes only
+       ``auto_resync``
+     - the scrub starts if ``auto_resync`` was set before that edge; cleared
+       from then on, it keeps a due scrub waiting
+   * - Scrub due while a recovery, RESYNC_CMD sequence or scrub runs
+     - dropped at its release, and the timer restarts
+   * - Scrub due while an injection, load word, March test or stop runs, or
+       while the replicas are stopped
+     - waits, and starts at the first edge at which the conditions above
+       hold
+   * - Write of SCRUB_PERIOD during a scrub
+     - the running scrub completes; a new value restarts the timer, and the
+       scrub's release restarts it again
+   * - Write of SCRUB_PERIOD that changes it, at the edge at which a due scrub
+       starts
+     - the scrub starts and the timer restarts
+   * - Write of SCRUB_PERIOD with its present value
+     - no effect on the timer or on a due scrub
+   * - Reset during a scrub
+     - as any reset; SCRUB_PERIOD reads 0 and the scrub is off
 
 Test mode
 ---------

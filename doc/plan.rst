@@ -889,8 +889,8 @@ core was 1,024.38 um high and the cells and SRAMs took 53.4% of it (1,224,900 um
 at the RTL freeze). 52% asks for 1,224,900 / (0.52 × 2,239.68) = 1,051.8 um,
 278 rows, so the south strip takes the 7 rows left over and has 39 rows
 (147.42 um). The core is 2,239.68 × 1,050.84 um and the die
-2,960 × 1,774 um (5,251,040 um²). On the final layout the cells and SRAMs take
-51.97% of the core (utilisation check).
+2,960 × 1,774 um (5,251,040 um²). The utilisation that the check measures on
+the final layout is given in the README, with the run that measured it.
 
 Top-level signals stay on Metal1 to Metal5 and never cross a replica, so they
 run in the strips and the gaps. The busiest cut of the south strip is the one
@@ -1171,3 +1171,82 @@ is seen to fail once on a bad input.
    * - clock-tree slew
      - where the SDC limits clock slew, the slew at every clock-tree pin in
        every mode and corner on the final layout
+
+Release 1.1: autonomous scrub
+-----------------------------
+
+Release 1.0 corrects a replica only after the voters flag it or the host
+writes RESYNC_CMD. A latent upset in an SRAM word that the program never reads,
+or in a flop that never reaches a pin, stays until a second upset at the same
+place in another replica makes the event unrecoverable. Release 1.1 adds a
+scrub that the chip starts on its own. Its registers, timing and conflicts are
+specified in the interface note (sections Scrub and Conflicts). The replica is
+not touched.
+
+Function
+~~~~~~~~
+
+- ``scrub_timer`` is a module of its own on ``clk``. It holds SCRUB_PERIOD, a
+  20-bit prescaler and an 8-bit count, the due flag, the next target, the
+  scrub's repair count, SCRUB_COUNT, REPAIR_COUNT and the cap flag. It gives the
+  sequencer a request and a target, and takes back the sequencer's idle state
+  and the BIST lanes' repair strobes.
+- A scrub is the RESYNC_CMD sequence with target A, B, C in turn and source B,
+  C, A. Copy repair by vote corrects a latent word in any of the three SRAMs,
+  and the rotation gives every replica the majority of the three chains, so
+  one scrub clears latent upsets in all three replicas.
+- The scrub is the lowest request. The timer counts only while the replicas
+  run with ``auto_resync`` set and the sequencer idle, and every sequence that
+  copies and rotates restarts it, since it has just scrubbed.
+
+Repair cap
+~~~~~~~~~~
+
+A stuck SRAM bit makes about half the words of that macro differ in every
+scrub whose source or compare replica holds it. With bit 5 of replica B's data
+SRAM stuck at 0 that is about 256 words, 1,326 + 4 × 256 = 2,350 cycles at the
+measured 4 cycles a repair, far past 1,600. A scrub therefore repairs at most
+C = floor((1,600 − 1,036 − L) / 8) words, the count of the section on copy
+repair, 34 at L = 290. Counting 8 cycles a word keeps the bound at the
+specified worst case, not at the measured cost. The copy stops at the cap,
+the words after it keep the target's own contents, and the sequence rotates
+and releases as usual. STATUS bit 13 then asks the host for a March test,
+which names the macro. A flagged recovery and RESYNC_CMD keep release 1.0's
+behaviour, whose open case with many repaired words stays listed.
+
+ECO method
+~~~~~~~~~~
+
+Release 1.0's RTL, constraints and scripts stay as they are, so make rebuilds
+its database. The change is a patch in ``eco/`` that make applies to a copy of
+the RTL, the bench and the constraints.
+
+- The patched RTL keeps every register name of release 1.0. New fields of an
+  existing state vector go above its top bit, so no register is renumbered.
+- The new flops are on shared chain 4 in the RTL, as every flop is, so the
+  layout stitches nothing and the scan shift check measures the new length.
+- The top is synthesized flat, so gate and net names differ between two
+  syntheses, while register names match. The ECO netlist keeps release 1.0's
+  routed netlist and replaces, for every register and macro or pad pin whose
+  next-state function changed, its fan-in cone with the one of the new
+  synthesis. A net of the new cone whose function an existing net already has
+  is taken from the layout, and cells that then drive nothing are swept.
+- A scripted stage on release 1.0's routed chip database applies that netlist.
+  Release 1.0's cells stay locked. New cells go into free sites of the south
+  strip next to their fan-in and fan-out, new flops take the nearest leaf
+  buffer of the existing clock tree, and only touched nets are routed again.
+  Fill, seal ring and GDS follow as in release 1.0.
+- The ECO has its own sign-off configuration, a variant of the chip with the
+  same limits and a frozen table against release 1.0's routed chip. Its
+  equivalence checks prove the ECO netlist against the patched RTL.
+
+Budgets
+~~~~~~~
+
+The utilisation check holds the core to 52% within half a point, and release
+1.0 stands at 52.09%, so the ECO has about 0.41 points of the 2,239.68 ×
+1,050.84 um core, 9,600 um². About 50 flops at 63.5 um² and 200 gates come to
+about 5,200 um², or 6,200 um² with buffers and hold cells, 52.35%. The timer
+and its compare run at 100 MHz inside the ``clk`` domain, and the only new
+crossing is the SPI write of SCRUB_PERIOD through the existing write path. A
+scrub with no repaired word takes 1,036 + L = 1,326 cycles, like RESYNC_CMD.

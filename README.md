@@ -16,7 +16,7 @@ The replica is hardened once (`replica`, 720 x 873 um) and placed three times
 in the chip top (`rosefinch`, 2,960 x 1,774 um die, seal ring included).
 
 **Status: not signed off.** The replica gives `SIGNOFF PASS`. The chip's whole
-run ends `SIGNOFF OPEN`: 29 checks pass, and one item stays in
+run ends `SIGNOFF OPEN`: 30 checks pass, and one item stays in
 `signoff/pending`, a fault of the check (see below). Every own check of the
 project passes on the final layouts, and so do the exit-criteria runs.
 
