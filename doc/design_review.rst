@@ -6,7 +6,11 @@ review worked concrete cases through the plan and recomputed its budgets, and
 each row gives a fault with its failing case. Rows 1 to 11 come from the review
 of the first plan, rows 12 to 17 from the changes made since, rows 18 to 22
 are weaknesses found while the budgets were derived again, and rows 23 to 26
-came from the layouts and the scan-shift check. No requirement
+came from the layouts and the scan-shift check. Rows 33 to 37 come from the
+review of the release 1.1 plan for the scrub and its ECO method, and rows 38
+to 44 from the review of the scrub's specification by a reviewer who had no
+part in the change and was given only the requirements, the plan and the
+interface note. No requirement
 was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
@@ -309,3 +313,101 @@ a sign-off check, as the plan's Verification section lists them.
      - The blank lasts five ``clk`` edges, so its first idle cycle ends on a
        mid edge as after a new flag.
      - ``corrupt_c``
+   * - 33
+     - The top is synthesized flat, so the sequencer's combinational outputs
+       merge with gates of unchanged modules, and a field added low in a packed
+       state vector renumbers every register above it. Swapping whole modules
+       between two syntheses then cuts unchanged logic and places flops by
+       the wrong names.
+     - high
+     - The scrub is a module of its own, existing registers keep their names
+       and new fields go above the top bit. The ECO netlist replaces only the
+       fan-in cones of pins whose function changed, matched by register name,
+       and release 1.0's cells stay locked.
+     - ECO sign-off equiv and rtl, frozen
+   * - 34
+     - Stitching the new flops in the layout gives another shift order than
+       the chains written in the RTL, which the equivalence checks then fail.
+     - medium
+     - The patch puts the new flops on shared chain 4 in the RTL, and the ECO
+       stage stitches nothing.
+     - chains and scan shift scripts on the ECO netlist
+   * - 35
+     - With bit 5 of replica B's data SRAM output stuck at 0, two scrubs in
+       three read B as source or compare replica, and each runs past 1,600
+       cycles.
+     - medium
+     - A scrub repairs at most floor((1,600 - 1,036 - L) / 8) words, then
+       stops its copy, rotates, releases and sets STATUS bit 13.
+     - ``scrub_stuck_bit``
+   * - 36
+     - Restarting the timer on every write of SCRUB_PERIOD starves the scrub
+       when software rewrites its configuration, and a scrub due during a
+       recovery was both started after it and cancelled.
+     - medium
+     - Only a write that changes the value restarts the timer, and the
+       release of every sequence that copies and rotates drops a due scrub.
+     - ``scrub_conflicts``
+   * - 37
+     - The area budget was set against the south strip, while the
+       utilisation band of 52% within half a point leaves release 1.0 only
+       0.41 points.
+     - medium
+     - 8-bit count and counters, about 6,900 um2 with buffers, 52.38%.
+     - utilisation script on the ECO layout
+   * - 38
+     - A scrub taken at a bus edge finds the flag registers still clear, so
+       a disagreement that they load at that edge loses to the scrub, which
+       then copies from the faulty replica, and a double disagreement that
+       must halt is released instead.
+     - high
+     - A scrub starts only at a mid edge with the flag registers clear in the
+       cycle before, and that edge is its stop edge. A disagreement that
+       reaches the flags while a scrub holds the replicas stopped is neither
+       counted nor shown, as in a RESYNC_CMD sequence.
+     - ``scrub_conflicts``
+   * - 39
+     - RESYNC_CYCLES of a scrub was given as 1,036 + L, which a scrub counted
+       from its start edge can never read, and the start edge rested on two
+       readings of the blank time.
+     - medium
+     - The start edge is R + 6 + P x 2^20 after a release at R, and
+       RESYNC_CYCLES counts from the stop edge, 1,033 + L.
+     - ``scrub``
+   * - 40
+     - Writes of ``run`` or LOAD_DATA during a scrub matched no row of the
+       conflicts table, since the refusal row named only a recovery.
+     - medium
+     - The refusal row names the RESYNC_CMD sequence and the scrub, up to the
+       end of the blank time.
+     - ``scrub_conflicts``
+   * - 41
+     - The words that a capped scrub leaves unrepaired, and whether
+       REPAIR_COUNT reads 34 or 35, depended on a repair cost given only as
+       at most 8 cycles, and the edges of the stop and of STATUS bit 13 were
+       open.
+     - medium
+     - A repair pauses its own stream for 4 cycles. Every write of the cap
+       cycle is made, the rotation starts at the next edge, and bit 13 is set
+       at the edge that ends the cap cycle, winning over a SCRUB_COUNT write.
+     - ``scrub_stuck_bit``
+   * - 42
+     - The plan's check table gave the utilisation as 52% or less, while its
+       budget used 52% within half a point, and the timer held 62 flops, not
+       about 50.
+     - medium
+     - The table gives the check's band, and the budget counts 62 flops,
+       52.38%.
+     - utilisation script on the ECO layout
+   * - 43
+     - Every CONFIG write also writes ``run``, so a write that changes only
+       ``auto_resync`` at a scrub's start edge both blocked and allowed it.
+     - low
+     - A write of ``run`` is a CONFIG write that changes bit 0.
+     - ``scrub_conflicts``
+   * - 44
+     - The stuck-bit example gave 2,350 cycles, leaving out the 512 edges by
+       which the DSRAM stream ends first.
+     - low
+     - Corrected to 1,838 cycles, still past 1,600.
+     - none needed

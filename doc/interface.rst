@@ -632,6 +632,9 @@ must stay high for at least 100 ns between frames.
      - 0
      - SRAM words repaired by vote in any copy, 8 bits, saturating
 
+A write of ``run`` is a CONFIG write that changes bit 0. A CONFIG write that
+leaves bit 0 as it is only sets ``auto_resync`` and is never refused.
+
 Macros are numbered 0 A instruction, 1 A data, 2 B instruction, 3 B data, 4 C
 instruction, 5 C data. Sequencer states are 0 idle, 1 stop, 2 copy, 3 rotate,
 4 replay, 5 release, 6 blank and 7 halted. Reads of unused addresses return 0
@@ -725,42 +728,58 @@ A write of SCRUB_PERIOD with its present value changes nothing, so software
 that rewrites its configuration does not delay the scrub. The release of an
 injection, a load word, a March test or a stop does not restart the timer.
 
-Start. The sequencer takes a due scrub at the first ``clk`` edge at which all
-of these hold in the cycle before it: the sequencer is idle with the replicas
-running, ``auto_resync`` is set, no replica disagrees, and no write of
-RESYNC_CMD, INJECT_CTRL or CONFIG.run is accepted at that edge. A scrub has
-the lowest priority of all requests. When nothing else intervenes, the scrub
-starts P x 2^20 + 6 ``clk`` cycles after the release edge of the sequence
-before it, since the first five cycles after a release belong to the blank
-time (state 6) and the timer sets the scrub due one cycle before the
-sequencer takes it.
+Start. The sequencer takes a due scrub only at an edge between two bus clock
+edges (a mid edge), and only when all of these hold in the cycle that this
+edge ends: the sequencer is idle with the replicas running, ``auto_resync`` is
+set, the flag registers show no disagreement, and no write of RESYNC_CMD or
+INJECT_CTRL, and no CONFIG write that changes ``run``, is accepted at that
+edge. The flag registers load at bus edges, so a disagreement that they show
+one edge later still finds the sequencer idle and wins. A scrub has the lowest
+priority of all requests. The release edge R of the sequence before it is a
+mid edge, the blank time takes the edges R + 1 to R + 5, and the first cycle
+that the timer counts ends at R + 6. With nothing in between, the scrub is
+due at R + 5 + P x 2^20 and starts at R + 6 + P x 2^20, a mid edge.
 
-Sequence. From the pins a scrub looks exactly like a RESYNC_CMD sequence:
-``bus_clk_out`` stops at most two cycles after the start edge, the board sees
-one stretched bus cycle, and all three replicas are released together on a
-bus clock edge. ``err`` stays low. RESYNC_CYCLES gives the scrub's length from
-its start edge, 1,036 + L cycles (1,326 at L = 290) when no word is repaired.
-STATUS bits 5:4 keep the last faulty replica of the last recovery or
-RESYNC_CMD, and MISMATCH counters are not touched. A scrub in which all three
-replicas hold different values in one SRAM word ends unrecoverable, as a
-RESYNC_CMD sequence does.
+Sequence. The start edge is also the stop edge: ``bus_clk_out``, which rose at
+the bus edge before, falls there and stays low until release, and every bus
+and GPIO pin holds its value, as in a recovery. All three replicas are then
+released together on a mid edge and ``bus_clk_out`` restarts in phase. The
+board sees one stretched bus cycle. ``err`` stays low. RESYNC_CYCLES gives the
+``clk`` edges from the stop edge to the restart of ``bus_clk_out``, 1,033 + L
+(1,323 at L = 290) when no word is repaired, and each repaired word adds 4
+cycles while the copy of the instruction SRAM is the longer one. STATUS bits
+5:4 keep the last faulty replica of the last recovery or RESYNC_CMD, and
+MISMATCH counters are not touched. A scrub in which all three replicas hold
+different values in one SRAM word ends unrecoverable, as a RESYNC_CMD sequence
+does.
+
+The flag registers take the port stages' last values one bus edge after the
+stop edge, while the replicas are stopped. A disagreement that appears there,
+during a scrub as during a RESYNC_CMD sequence, is neither counted nor shown on
+``err``. The rotation gives the outvoted replica the majority state, the port
+stages reload one bus cycle after release, and a disagreement that outlasts
+the blank time starts a recovery as usual.
 
 Repair cap. A scrub repairs at most C = floor((1,600 - 1,036 - L) / 8)
 words, 34 at L = 290, so that it ends within 1,600 cycles even where a stuck
-SRAM bit makes hundreds of words differ. The copy stops in the cycle whose
-repair write brings the scrub's count of repaired words to C. That word is
-written, and so is a word that the other SRAM's copy repairs in the same
-cycle, so a scrub repairs C + 1 words in that case. Words that the copy has
-not reached keep the target's own contents. The sequence then rotates and
-releases as usual, and STATUS bit 13 is set to ask the host for a March test.
-A recovery after a disagreement and a RESYNC_CMD sequence have no cap.
+SRAM bit makes hundreds of words differ. A repair pauses the stream of its
+own SRAM for 4 cycles, and the two streams run on their own. The copy stops
+in the cycle of the repair write that brings the scrub's count of repaired
+words to C. Every write of that cycle is made, so a word that the other SRAM's
+copy repairs in the same cycle counts too and the scrub then repairs C + 1
+words. Words that the copy has not reached keep the target's own contents.
+The rotation starts at the next edge, as it does after the last word, and the
+sequence releases as usual. STATUS bit 13 is set at the edge that ends the
+cap cycle, to ask the host for a March test. A recovery after a disagreement
+and a RESYNC_CMD sequence have no cap.
 
 Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
 included. REPAIR_COUNT adds one for each SRAM word that a copy repairs by
 vote, in a recovery, a RESYNC_CMD sequence or a scrub, and two when both SRAMs
 repair a word in the same cycle. Both stop at 255. A write to either clears
 it, and an increment at the edge of that write is lost. A write of
-SCRUB_COUNT also clears STATUS bit 13.
+SCRUB_COUNT also clears STATUS bit 13, unless a scrub sets the bit at the
+same edge.
 
 Conflicts
 ---------
@@ -773,7 +792,8 @@ Conflicts
    * - SPI read during recovery, load or March test
      - served at once
    * - Write of ``run``, LOAD_DATA, BIST_CTRL, RESYNC_CMD or INJECT_CTRL while a
-       recovery, injection, load word or March test is in progress
+       recovery, RESYNC_CMD sequence, scrub, injection, load word or March test
+       is in progress, up to the end of its blank time
      - refused; STATUS bit 12 is set until the next accepted write
    * - LOAD_DATA, BIST_CTRL or a SRAM read back while the replicas run
      - refused; a refused read returns 0 and leaves STATUS bit 12 alone
@@ -800,10 +820,11 @@ Conflicts
      - they stop at the next bus clock edge, as in recovery
    * - Setting ``run`` while the replicas are stopped and ready
      - they are released on a bus clock edge, as in recovery
-   * - Scrub due at the edge at which a disagreement starts a recovery, or
-       two disagree
-     - the disagreement wins; the recovery's release drops the due scrub
-       and restarts the timer, and a halt leaves it unused
+   * - Scrub due when the flag registers show a disagreement in the cycle
+       before the mid edge at which it would start
+     - the disagreement wins and starts a recovery, or a halt when two
+       replicas disagree; the recovery's release drops the due scrub and
+       restarts the timer
    * - Scrub due at the edge at which a RESYNC_CMD write is accepted
      - the RESYNC_CMD sequence runs; its release drops the due scrub and
        restarts the timer
@@ -816,10 +837,9 @@ Conflicts
    * - Scrub due at the edge at which a write clears ``run``
      - the replicas stop; the scrub stays due and starts once ``run`` is set
        again and the replicas have been released
-   * - Scrub due at the edge at which a write of CONFIG changes only
-       ``auto_resync``
-     - the scrub starts if ``auto_resync`` was set before that edge; cleared
-       from then on, it keeps a due scrub waiting
+   * - Scrub due at the edge at which a CONFIG write leaves ``run`` as it is
+     - the scrub starts if ``auto_resync`` was set in the cycle before that
+       edge; cleared from then on, it keeps a due scrub waiting
    * - Scrub due while a recovery, RESYNC_CMD sequence or scrub runs
      - dropped at its release, and the timer restarts
    * - Scrub due while an injection, load word, March test or stop runs, or

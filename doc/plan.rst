@@ -1158,7 +1158,8 @@ is seen to fail once on a bad input.
      - both levels timed together with each replica's parasitics, every mode
        and corner, for bus, GPIO, rotation and copy paths
    * - utilization
-     - standard-cell and SRAM area over core area at 52% or less, and the
+     - standard-cell and SRAM area over core area at 52% within half a
+       point, and the
        floorplan targets (keep-outs, pin sides, macro orientation, routing
        layers)
    * - replica separation
@@ -1204,8 +1205,10 @@ Repair cap
 
 A stuck SRAM bit makes about half the words of that macro differ in every
 scrub whose source or compare replica holds it. With bit 5 of replica B's data
-SRAM stuck at 0 that is about 256 words, 1,326 + 4 × 256 = 2,350 cycles at the
-measured 4 cycles a repair, far past 1,600. A scrub therefore repairs at most
+SRAM stuck at 0 that is about 256 words. At the measured 4 cycles a repair
+they pause the DSRAM stream by 1,024 cycles, of which 512 fall inside the
+ISRAM stream's longer run, so the scrub takes 1,326 + 512 = 1,838 cycles, far
+past 1,600. A scrub therefore repairs at most
 C = floor((1,600 − 1,036 − L) / 8) words, the count of the section on copy
 repair, 34 at L = 290. Counting 8 cycles a word keeps the bound at the
 specified worst case, not at the measured cost. The copy stops at the cap,
@@ -1245,8 +1248,12 @@ Budgets
 
 The utilisation check holds the core to 52% within half a point, and release
 1.0 stands at 52.09%, so the ECO has about 0.41 points of the 2,239.68 ×
-1,050.84 um core, 9,600 um². About 50 flops at 63.5 um² and 200 gates come to
-about 5,200 um², or 6,200 um² with buffers and hold cells, 52.35%. The timer
+1,050.84 um core, 9,600 um². The timer holds 62 flops (8 for SCRUB_PERIOD, 20
+for the prescaler, 8 for the count, 16 for SCRUB_COUNT and REPAIR_COUNT, 6 for
+the scrub's repair count, 2 for the next target, and the due and cap flags).
+At 63.5 um² a flop and with about 200 gates they come to about 5,900 um², or
+6,900 um² with buffers and hold cells, 52.38%. The timer
 and its compare run at 100 MHz inside the ``clk`` domain, and the only new
 crossing is the SPI write of SCRUB_PERIOD through the existing write path. A
-scrub with no repaired word takes 1,036 + L = 1,326 cycles, like RESYNC_CMD.
+scrub with no repaired word stops the replicas for 1,033 + L = 1,323 cycles, since it starts
+on its own stop edge, three cycles after the point from which a flagged recovery counts.
