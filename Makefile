@@ -183,6 +183,91 @@ equivalence-synth: equivalence-synth-$(LEVEL)
 ci-flow: place-replica
 	@grep -h "mode .*: setup WNS" $(BUILD)/replica/place.log
 
+# RELEASE 1.1 ECO
+# The scrub is a functional ECO on release 1.0's routed chip. The patches in eco/ apply to a copy of the RTL, the
+# bench and the constraints. A synthesis of that copy gives the new cones, the ECO netlist script patches them into
+# release 1.0's routed netlist, and the ECO stage applies the result to release 1.0's routed database. Fill, final
+# timing and the GDS then follow with release 1.0's own scripts.
+ECO_DIR := $(BUILD)/rosefinch-eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests constraints design.json
+ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_BLOCK_LIBERTY := $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(REPLICA_VIEWS)/replica_slow.lib \
+  $(BUILD)/rosefinch/io_views/bondpad_70x70.lib
+.PHONY: eco-source eco-synth eco-netlist eco-route eco-finish eco-gds eco
+
+eco_source_inputs = $(ECO_PATCHES) eco/design.py $(sort $(shell find $(ECO_COPIED) -type f)) checks/bondpad_70x70.v
+$(ECO_DIR)/source.inputs: $(eco_source_inputs) FORCE
+	$(call record_inputs,patch)
+$(ECO_DIR)/source.done: $(ECO_DIR)/source.inputs
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/checks
+	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && cp checks/bondpad_70x70.v $(ECO_SOURCE)/checks/
+	@for patch_file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; \
+	done
+	@$(PYTHON_EXE) eco/design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $(ECO_DIR)/design.json
+	@echo "eco source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+	@touch $@
+eco-source: $(ECO_DIR)/source.done
+
+# The synthesis script runs unchanged in the patched copy, which holds every path that it reads.
+$(ECO_DIR)/synth.inputs: $(ECO_DIR)/source.done $(SYNTH_SCRIPT) FORCE
+	$(call record_inputs,$(SYNTH_RUN) $$(find $(ECO_SOURCE) -type f | sort | xargs sha256sum | sha256sum))
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
+	@mkdir -p $(@D)
+	@echo "rosefinch-eco synth: running, log in $(ECO_DIR)/synth.log"
+	@cd $(ECO_SOURCE) && LEVEL=rosefinch RESULTS=$(abspath $(@D)) THREADS=$(THREADS) \
+	  $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) > $(abspath $(ECO_DIR))/synth.log 2>&1 \
+	  || { tail -n 40 $(abspath $(ECO_DIR))/synth.log; exit 1; }
+eco-synth: $(ECO_DIR)/synth/synth.v
+
+# The routed netlist of release 1.0 is the one that its finish stage wrote from the same database as route.odb.
+$(ECO_DIR)/netlist.inputs: $(BUILD)/rosefinch/final.v $(BUILD)/rosefinch/route.odb $(ECO_DIR)/synth/synth.v \
+  flow/rosefinch/eco_netlist.py $(ECO_BLOCK_LIBERTY) FORCE
+	$(call record_inputs,netlist)
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/netlist.inputs
+	@$(PYTHON_EXE) flow/rosefinch/eco_netlist.py --old $(BUILD)/rosefinch/final.v --new $(ECO_DIR)/synth/synth.v \
+	  --liberty $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --blocks $(ECO_BLOCK_LIBERTY) \
+	  --output $@ --report $(ECO_DIR)/netlist.rpt
+eco-netlist: $(ECO_DIR)/edits.tcl
+
+# ECO stage, then release 1.0's finish stage on the ECO's database. The pad views come from release 1.0's floorplan.
+# The ECO stage ends routed, so the stage hook holds it to the finish stage's checks.
+$(ECO_DIR)/route.inputs: $(BUILD)/rosefinch/route.odb $(ECO_DIR)/edits.tcl flow/rosefinch/eco.tcl \
+  constraints/rosefinch.sdc $(common_files) flow/rosefinch/scenes.tcl $(PNR_HOOK) $(call block_views,rosefinch) FORCE
+	$(call record_inputs,$(PNR_RUN))
+$(ECO_DIR)/route.odb: $(ECO_DIR)/route.inputs
+	@rm -rf $(ECO_DIR)/io_views && cp -r $(BUILD)/rosefinch/io_views $(ECO_DIR)/io_views
+	@echo "rosefinch-eco eco: running, log in $(ECO_DIR)/eco.log"
+	@start=$$(date +%s); \
+	if STAGE=finish STAGE_SCRIPT=flow/rosefinch/eco.tcl RESULTS=$(ECO_DIR) ECO_START=$(BUILD)/rosefinch/route.odb \
+	  ECO_EDITS=$(ECO_DIR)/edits.tcl THREADS=$(THREADS) $(PNR_RUN) > $(ECO_DIR)/eco.log 2>&1; then \
+	  echo "rosefinch-eco eco: done in $$(( $$(date +%s) - start )) s"; \
+	else tail -n 40 $(ECO_DIR)/eco.log; echo "rosefinch-eco eco: failed"; exit 1; fi
+eco-route: $(ECO_DIR)/route.odb
+
+$(ECO_DIR)/finish.inputs: $(ECO_DIR)/route.odb constraints/rosefinch.sdc $(common_files) flow/rosefinch/scenes.tcl \
+  flow/rosefinch/finish.tcl $(PNR_HOOK) $(call block_views,rosefinch) FORCE
+	$(call record_inputs,$(PNR_RUN))
+$(ECO_DIR)/final.odb: $(ECO_DIR)/finish.inputs
+	@echo "rosefinch-eco finish: running, log in $(ECO_DIR)/finish.log"
+	@start=$$(date +%s); \
+	if STAGE=finish STAGE_SCRIPT=flow/rosefinch/finish.tcl RESULTS=$(ECO_DIR) THREADS=$(THREADS) \
+	  $(PNR_RUN) > $(ECO_DIR)/finish.log 2>&1; then \
+	  echo "rosefinch-eco finish: done in $$(( $$(date +%s) - start )) s"; \
+	else tail -n 40 $(ECO_DIR)/finish.log; echo "rosefinch-eco finish: failed"; exit 1; fi
+eco-finish: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/gds.inputs: $(ECO_DIR)/final.odb flow/rosefinch/stream.py $(BUILD)/replica/final.gds FORCE
+	$(call record_inputs,$(STREAM_RUN))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
+	@echo "rosefinch-eco gds: running, log in $(ECO_DIR)/gds.log"
+	@$(STREAM_RUN) flow/rosefinch/stream.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
+	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 40 $(ECO_DIR)/gds.log; exit 1; }
+eco-gds: $(ECO_DIR)/final.gds
+eco: eco-gds
+
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
 
@@ -197,7 +282,11 @@ ci:
 # Each target prints its check's lines and one verdict, and fails on a fault, a missing input or a tool error. Each
 # -fault target feeds its check a damaged copy of an input and passes only when the check fails with that fault's line.
 PYTHON_EXE ?= python3
-LAYOUT_CHECKS := $(BUILD)/checks
+# CHIP names the chip layout that the checks read: rosefinch, or rosefinch-eco for release 1.1 with CHIP_SDC set to
+# the ECO's constraints.
+CHIP ?= rosefinch
+CHIP_SDC ?= constraints/rosefinch.sdc
+LAYOUT_CHECKS := $(BUILD)/$(if $(filter rosefinch,$(CHIP)),checks,checks-$(CHIP))
 LAYOUT_CHECK_TIME := 3600
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -206,7 +295,7 @@ KIT_TECH_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 REPLICA_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef \
   $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 # The chip's pad LEFs are the run-time copies that its floorplan writes.
-CHIP_LEFS := $(REPLICA_LEFS) $(BUILD)/rosefinch/io_views/sg13g2_io.lef $(BUILD)/rosefinch/io_views/bondpad_70x70.lef \
+CHIP_LEFS := $(REPLICA_LEFS) $(BUILD)/$(CHIP)/io_views/sg13g2_io.lef $(BUILD)/$(CHIP)/io_views/bondpad_70x70.lef \
   $(REPLICA_VIEWS)/replica.lef
 LAYOUT_PYTHON = timeout $(LAYOUT_CHECK_TIME) $(OPENROAD) -python -exit -no_splash -threads $(THREADS)
 KLAYOUT_PYTHON = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE)
@@ -256,7 +345,7 @@ endef
 FLAT_CORNERS ?= slow fast
 FLAT_TOP_NETLIST ?=
 FLAT_TOP_PARASITICS ?=
-FLAT_TIMING = env FLAT_SDC=constraints/$(1).sdc FLAT_TOP=$(1) FLAT_TOP_DIR=$(BUILD)/$(1) FLAT_TOP_RUN=$(2) \
+FLAT_TIMING = env FLAT_SDC=$(or $(6),constraints/$(1).sdc) FLAT_TOP=$(1) FLAT_TOP_DIR=$(or $(7),$(BUILD)/$(1)) FLAT_TOP_RUN=$(2) \
   FLAT_MODES="$(or $(5),func resync shift)" FLAT_CORNERS="$(3)" FLAT_WORK=$(4) PDK_ROOT=$(PDK_ROOT) \
   timeout $(LAYOUT_CHECK_TIME) tclsh checks/flat_timing.tcl
 
@@ -264,9 +353,10 @@ check-flat-timing:
 	$(call layout_check,check-flat-timing,$(LAYOUT_CHECKS)/flat_timing/flat_timing.log,\
 	  FLAT_BLOCK=replica FLAT_BLOCK_DIR=$(BUILD)/replica FLAT_BLOCK_RUN=$(BUILD)/signoff/replica \
 	  FLAT_BLOCK_INSTANCES="u_replica_a u_replica_b u_replica_c" \
-	  FLAT_EXTRA_LIBERTY=$(BUILD)/rosefinch/io_views/bondpad_70x70.lib FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_EXTRA_LIBERTY=$(BUILD)/$(CHIP)/io_views/bondpad_70x70.lib FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
-	  $(call FLAT_TIMING,rosefinch,$(BUILD)/signoff/rosefinch,$(FLAT_CORNERS),$(LAYOUT_CHECKS)/flat_timing),FLAT TIMING PASS)
+	  $(call FLAT_TIMING,rosefinch,$(BUILD)/signoff/$(CHIP),$(FLAT_CORNERS),$(LAYOUT_CHECKS)/flat_timing,,$(CHIP_SDC),\
+	    $(BUILD)/$(CHIP)),FLAT TIMING PASS)
 
 # The replica alone in func, with the instruction SRAM's read net at 100 times its capacitance at the slow corner,
 # must fail on the paths through that pin, since other paths of the replica alone can miss too. Then the replica
@@ -296,8 +386,8 @@ check-flat-timing-fault:
 check-tm2-spacing:
 	$(call layout_check,check-tm2-spacing (replica),$(LAYOUT_CHECKS)/tm2_spacing/replica.log,\
 	  $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(BUILD)/replica/final.gds --allow-empty,TM2 SPACING PASS)
-	$(call layout_check,check-tm2-spacing (rosefinch),$(LAYOUT_CHECKS)/tm2_spacing/rosefinch.log,\
-	  $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(BUILD)/rosefinch/final.gds,TM2 SPACING PASS)
+	$(call layout_check,check-tm2-spacing ($(CHIP)),$(LAYOUT_CHECKS)/tm2_spacing/$(CHIP).log,\
+	  $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(BUILD)/$(CHIP)/final.gds,TM2 SPACING PASS)
 
 # An 8 um line with a 2 um line 3 um beside it over 70 um, added to the replica's GDS beside two pairs that keep
 # the rule.
@@ -318,8 +408,8 @@ ELECTROMIGRATION = $(LAYOUT_PYTHON) checks/electromigration.py --def $(BUILD)/$(
 check-electromigration:
 	$(call layout_check,check-electromigration (replica),$(LAYOUT_CHECKS)/electromigration/replica.log,\
 	  $(call ELECTROMIGRATION,replica,$(BUILD)/signoff/replica/ir,$(REPLICA_LEFS)),ELECTROMIGRATION PASS)
-	$(call layout_check,check-electromigration (rosefinch),$(LAYOUT_CHECKS)/electromigration/rosefinch.log,\
-	  $(call ELECTROMIGRATION,rosefinch,$(BUILD)/signoff/rosefinch/ir,$(CHIP_LEFS)),ELECTROMIGRATION PASS)
+	$(call layout_check,check-electromigration ($(CHIP)),$(LAYOUT_CHECKS)/electromigration/$(CHIP).log,\
+	  $(call ELECTROMIGRATION,$(CHIP),$(BUILD)/signoff/$(CHIP)/ir,$(CHIP_LEFS)),ELECTROMIGRATION PASS)
 
 # The replica's Metal5 segment with the most current carries 2,000 times as much. Then its Metal5 via segment with the
 # most current lies 5,000 um east, where no via is.
@@ -352,17 +442,17 @@ BOARD_VIEW_typ_1p20V_25C := typ
 BOARD_VIEW_fast_1p32V_m40C := fast
 
 # $(1) corner, $(2) pad Liberty
-BOARD_CORNER = --corner $(1) $(2) $(BUILD)/signoff/rosefinch/parasitics/$(1).spef \
+BOARD_CORNER = --corner $(1) $(2) $(BUILD)/signoff/$(CHIP)/parasitics/$(1).spef \
   $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(REPLICA_VIEWS)/replica_$(BOARD_VIEW_$(1)).lib \
-  $(BUILD)/rosefinch/io_views/bondpad_70x70.lib
+  $(BUILD)/$(CHIP)/io_views/bondpad_70x70.lib
 # $(1) SDC, $(2) corner options, $(3) work folder
 BOARD_TRANSITION = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/board_transition.py --top rosefinch \
-  --netlist $(BUILD)/rosefinch/final.v --layout $(BUILD)/rosefinch/final.def --sdc $(1) --mode func --work $(3) \
+  --netlist $(BUILD)/$(CHIP)/final.v --layout $(BUILD)/$(CHIP)/final.def --sdc $(1) --mode func --work $(3) \
   --threads $(THREADS) $(2)
 
 check-board-transition:
 	$(call layout_check,check-board-transition,$(LAYOUT_CHECKS)/board_transition/board_transition.log,\
-	  $(call BOARD_TRANSITION,constraints/rosefinch.sdc,\
+	  $(call BOARD_TRANSITION,$(CHIP_SDC),\
 	    $(foreach corner,$(BOARD_CORNERS),$(call BOARD_CORNER,$(corner),$(BOARD_PADS_$(corner)))),\
 	    $(LAYOUT_CHECKS)/board_transition),BOARD TRANSITION PASS)
 
@@ -385,7 +475,7 @@ check-board-transition-fault:
 	  ^FAIL board transition fast_1p32V_m40C .* outside 0.051 to 1.500 ns)
 
 # REPLICA SEPARATION AND UTILISATION
-SEPARATION_DEF ?= $(BUILD)/rosefinch/final.def
+SEPARATION_DEF ?= $(BUILD)/$(CHIP)/final.def
 SEPARATION = $(LAYOUT_PYTHON) checks/separation_utilisation.py --def $(1) --replica-def $(BUILD)/replica/final.def \
   --lef $(TECH_LEF) $(CHIP_LEFS)
 
@@ -468,7 +558,7 @@ check-clock-slew-fault:
 # The placed pad ring against the pad table of the Interface specification and the floorplan's pinout: edge, order,
 # cell, signal, direction, drive and position of every pad, within 1 um. The pad LEFs are the run-time copies beside
 # the layout.
-PAD_DEF ?= $(BUILD)/rosefinch/final.def
+PAD_DEF ?= $(BUILD)/$(CHIP)/final.def
 PAD_LEFS ?= $(dir $(PAD_DEF))io_views/sg13g2_io.lef $(dir $(PAD_DEF))io_views/bondpad_70x70.lef
 PAD_TABLE := doc/interface.rst
 PAD_LIST = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/pad_list.py check --table $(PAD_TABLE) \

@@ -1,0 +1,408 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+# Release 1.0's routed chip, before fill, with the edit list that the ECO netlist script wrote.
+set replica_views [file dirname $results]/replica/views
+if {[info exists ::env(REPLICA_VIEWS)]} {
+  set replica_views $::env(REPLICA_VIEWS)
+}
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+source $flow_dir/rosefinch/scenes.tcl
+source $flow_dir/common/rc.tcl
+source $::env(ECO_EDITS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LOCK RELEASE 1.0
+# Every cell of release 1.0 stays where it is, and the placer sees them as fixed.
+set release_status {}
+foreach inst [$block getInsts] {
+  dict set release_status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "release 1.0 cells locked: [dict size $release_status]"
+
+# ROUTING SESSION
+# The router keeps its guides for every net that the edits leave alone.
+set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal1-Metal5 0.3
+global_route -start_incremental
+
+# NEW CELLS
+set new_inst {}
+set pin_nets {}
+foreach entry $eco_cells {
+  lassign $entry name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "ECO: cannot create $name"
+  }
+  dict set new_inst $name $inst
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      set net_name [expr {[$master isSequential] ? [string map {$ _} [lindex [split $name $] 0]] : "${name}_net"}]
+      if {[$block findNet $net_name] ne "NULL"} {
+        set net_name "${name}_[$mterm getName]_net"
+      }
+      set net [odb::dbNet_create $block $net_name]
+      [$inst findITerm [$mterm getName]] connect $net
+      dict set pin_nets $name/[$mterm getName] $net
+    }
+  }
+}
+puts "cells added: [dict size $new_inst]"
+
+# CONNECTIONS
+# A pin of release 1.0 that moves to a new driver leaves its old net, whose wires are routed again. A clock pin is
+# connected to its first candidate here and to the nearest leaf of its tree once the cell is placed.
+proc find_inst {name} {
+  global block new_inst
+  if {[dict exists $new_inst $name]} {
+    return [dict get $new_inst $name]
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  return $inst
+}
+
+# Release 1.0 holds some cells and nets as do-not-touch (the voters' cones, the pads). An edit lifts the mark for
+# its own change and puts it back.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old_net [$iterm getNet]
+  set old_held 0
+  if {$old_net ne "NULL"} {
+    set old_held [$old_net isDoNotTouch]
+    $old_net setDoNotTouch 0
+    $iterm disconnect
+    $old_net setDoNotTouch $old_held
+  }
+  if {$net ne "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+  }
+  $inst setDoNotTouch $held
+}
+
+set touched_nets {}
+set clock_pins {}
+foreach entry $eco_connections {
+  lassign $entry inst_name pin_name kind target is_clock
+  set iterm [[find_inst $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "ECO: no pin $inst_name/$pin_name"
+  }
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    dict set touched_nets [$old_net getName] $old_net
+  }
+  if {$kind eq "new"} {
+    set net [dict get $pin_nets $target]
+  } else {
+    set net [$block findNet [lindex $target 0]]
+    if {$net eq "NULL"} {
+      error "ECO: no net [lindex $target 0]"
+    }
+    if {$is_clock || [llength $target] > 1} {
+      lappend clock_pins [list $iterm $target $is_clock]
+    }
+  }
+  reconnect $iterm $net
+  dict set touched_nets [$net getName] $net
+}
+
+# SWEEP
+# Cells of the replaced cones that now drive nothing go, and so do their diodes.
+set removed 0
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      reconnect $iterm NULL
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+puts "cells removed: $removed"
+set empty_nets 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    dict unset touched_nets $name
+    incr empty_nets
+  }
+}
+puts "nets left without pins and removed: $empty_nets"
+global_connect
+
+# PLACEMENT
+# Each new cell starts at the mean of the release 1.0 pins on its nets, found in a few passes so that cells fed only
+# by new cells follow them, and is then legalised into the nearest free sites. That is the south strip, where the
+# shared logic is, except for cells that lean towards the north strip, such as those of a north pad's scan output
+# mux, which stay beside their pad.
+set replica_bottom 1e12
+set replica_top -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set replica_bottom [expr {min($replica_bottom, [[$inst getBBox] yMin])}]
+    set replica_top [expr {max($replica_top, [[$inst getBBox] yMax])}]
+  }
+}
+set south_top [[$block getCoreArea] yMin]
+set north_bottom [[$block getCoreArea] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $replica_bottom} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+  if {[$box yMin] >= $replica_top} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set core [$block getCoreArea]
+set positions {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {name inst} $new_inst {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $new_inst $other_name]} {
+          if {![dict exists $positions $other_name]} {
+            continue
+          }
+          lassign [dict get $positions $other_name] x y
+        } else {
+          lassign [$other getAvgXY] found x y
+          if {!$found} {
+            lassign [$other_inst getLocation] x y
+          }
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set positions $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {name inst} $new_inst {
+  if {[dict exists $positions $name]} {
+    lassign [dict get $positions $name] x y
+  } else {
+    set x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set y [$core yMin]
+  }
+  set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]))}]
+  if {$y > ($replica_bottom + $replica_top) / 2} {
+    set y [expr {int(min(max($y, $north_bottom), [$core yMax] - $row_height))}]
+  } else {
+    set y [expr {int(min(max($y, [$core yMin]), $south_top - $row_height))}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
+# CLOCK SINKS
+# A new register takes the nearest buffer of its tree that drives registers and still has room under the fanout
+# limit of 8. Other pins with several candidate nets take the nearest driver among them.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set clock_moves 0
+foreach entry $clock_pins {
+  lassign $entry iterm candidates is_clock
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance 1e18
+  foreach name $candidates {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$is_clock} {
+      set registers 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          incr registers
+        }
+      }
+      if {$registers == 0 || $loads >= 8} {
+        continue
+      }
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "ECO: no tree leaf with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[[$iterm getNet] getName] ne [$best getName]} {
+    set old_net [$iterm getNet]
+    reconnect $iterm $best
+    dict set touched_nets [$old_net getName] $old_net
+    dict set touched_nets [$best getName] $best
+    incr clock_moves
+  }
+}
+puts "clock and shared sinks moved to their nearest driver: $clock_moves"
+
+# REPAIR
+# Only the new cells, the nets that the ECO touched and the buffers that repair adds may change. Hold keeps the margin
+# of release 1.0's flow.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set held_cells [$inst getName] 1
+  }
+  if {![dict exists $new_inst [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set free_nets $touched_nets
+dict for {name net} $pin_nets {
+  dict set free_nets [$net getName] $net
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set held_nets [$net getName] 1
+  }
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# ROUTE THE TOUCHED NETS
+# Every net with a new, moved or removed pin loses its wires and is routed again. Nets that repair created or split
+# are new to the router and have no wires.
+set rerouted 0
+dict for {name net} $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    dict set touched_nets [$net getName] $net
+  }
+}
+puts "nets whose wires were taken out: $rerouted, nets to route: [dict size $touched_nets]"
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
+detailed_placement
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# As in release 1.0's route stage: setup and hold once more on the extracted wires, keeping 0.3 ns of setup in hand,
+# and the nets that this touches are routed again.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/eco_route.spef
+read_extracted $results/eco_route.spef
+report_scenes eco_detailed_route
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+check_placement -verbose
+set antenna_count [check_antennas -report_file $results/route_antennas.rpt]
+puts "eco: antenna violations $antenna_count"
+
+# Release 1.0's cells and nets return to their own placement status and do-not-touch marks.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [dict exists $held_cells [$inst getName]]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [dict exists $held_nets [$net getName]]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $release_status $name]} {
+    $inst setPlacementStatus [dict get $release_status $name]
+  }
+}
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $results/route.odb
+write_def $results/route.def
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/route.spef
+read_extracted $results/route.spef
+report_scenes eco
+check_untimed_ends eco
+report_design_area
