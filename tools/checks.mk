@@ -35,15 +35,18 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 KIT_MODELS := $(CELL_MODELS) $(PAD_MODELS) $(SRAM_MODELS)
-RTL_SOURCES := $(sort $(wildcard rtl/*.v))
+# RTL_DIR and TB_FILES name the sources of the chip's runs: release 1.1 takes its patched copy.
+RTL_DIR ?= rtl
+TB_FILES ?= tb/files.f
+RTL_SOURCES := $(sort $(wildcard $(RTL_DIR)/*.v))
 
 # SIMULATOR
 # The simulator is four-state, and registers start unknown. FUNCTIONAL selects the SRAM models' behaviour without
 # timing, and netlists run without specify blocks. The chip's pad wrappers hold bond pads, which the kit models
 # nowhere, so every run takes an empty model of them.
 SIMULATE = timeout $(CHECK_TIME_LIMIT) poppy sim --threads $(THREADS) --build-threads $(THREADS) +define+FUNCTIONAL
-SIMULATE_RTL = $(SIMULATE) -I rtl checks/bondpad_70x70.v
-SIMULATE_NETLIST = $(SIMULATE) -nospecify -I rtl checks/bondpad_70x70.v
+SIMULATE_RTL = $(SIMULATE) -I $(RTL_DIR) checks/bondpad_70x70.v
+SIMULATE_NETLIST = $(SIMULATE) -nospecify -I $(RTL_DIR) checks/bondpad_70x70.v
 
 # Lines of the checks themselves, and the simulator's own errors, are copied to the terminal. When a check fails, the
 # first lines of the tools' errors follow.
@@ -145,7 +148,7 @@ endef
 
 check-scan-shift:
 	$(call require_files,$(NETLIST) $(if $(NETLIST),$(REPLICA_NETLIST)) $(KIT_MODELS))
-	$(call scan_shift,$(CHECKS_DIR)/scan_shift,$(if $(NETLIST),$(REPLICA_NETLIST)),rtl,$(if $(NETLIST),$(NETLIST) $(REPLICA_NETLIST)),)
+	$(call scan_shift,$(CHECKS_DIR)/scan_shift,$(if $(NETLIST),$(REPLICA_NETLIST)),$(RTL_DIR),$(if $(NETLIST),$(NETLIST) $(REPLICA_NETLIST)),)
 
 # Replica B gets a copy of the replica in which two blocks of chain 2's rotated segment trade places.
 check-scan-shift-fault:
@@ -161,7 +164,7 @@ FOUR_STATE_RUN = $(if $(2),$(SIMULATE_NETLIST),$(SIMULATE_RTL) -I $(1)) --top fo
 check-four-state:
 	$(call require_files,$(NETLIST) $(if $(NETLIST),$(REPLICA_NETLIST)) $(KIT_MODELS))
 	$(call run_check,check-four-state,$(CHECKS_DIR)/four_state/four_state.log,\
-	  $(call FOUR_STATE_RUN,rtl,$(if $(NETLIST),$(NETLIST) $(REPLICA_NETLIST))),FOUR STATE PASS)
+	  $(call FOUR_STATE_RUN,$(RTL_DIR),$(if $(NETLIST),$(NETLIST) $(REPLICA_NETLIST))),FOUR STATE PASS)
 
 # The port stage's bus_ale flop loses its reset value.
 FOUR_STATE_FAULT_DIR := $(CHECKS_DIR)/four_state_fault
@@ -222,7 +225,7 @@ RUN ?= isa
 .PHONY: bench bench-all
 bench:
 	@mkdir -p $(CHECKS_DIR)
-	@timeout $(CHECK_TIME_LIMIT) poppy sim --threads 1 -f tb/files.f $(RTL_SOURCES) --top rosefinch_tb +test=$(RUN) \
+	@timeout $(CHECK_TIME_LIMIT) poppy sim --threads 1 -f $(TB_FILES) $(RTL_SOURCES) --top rosefinch_tb +test=$(RUN) \
 	  +period_ns=10 > $(CHECKS_DIR)/bench_$(RUN).log 2>&1 || true; \
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log; \
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log | grep -q '^BENCH PASS'

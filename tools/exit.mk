@@ -4,7 +4,7 @@
 # fails. make exit-criteria runs them all and fails if any fails.
 
 EXIT_DEFAULT_GOAL := $(.DEFAULT_GOAL)
-EXIT_DIR := $(BUILD)/exit
+EXIT_DIR ?= $(BUILD)/exit
 EXIT_RESYNC_LIMIT := 1600
 
 # The checks' own default of REPLICA_NETLIST is the synthesized replica. These targets take the final one unless
@@ -15,8 +15,9 @@ EXIT_REPLICA_NETLIST = $(if $(filter file undefined,$(origin REPLICA_NETLIST)),$
 .PHONY: exit-criteria exit-march-rtl exit-march-netlist exit-march-fault exit-corruption-rtl exit-corruption-netlist \
         exit-scan-shift
 
+EXIT_EXTRA ?=
 EXIT_TARGETS := exit-march-rtl exit-march-netlist exit-march-fault exit-corruption-rtl exit-corruption-netlist \
-                exit-scan-shift
+                exit-scan-shift $(EXIT_EXTRA)
 
 exit-criteria:
 	@failed=""; for target in $(EXIT_TARGETS); do \
@@ -27,8 +28,8 @@ exit-criteria:
 
 # BENCH COMMANDS
 # The monitor decodes the bench's SPI reads of the BIST result registers at the pins, for the March runs.
-EXIT_BENCH_RTL = $(SIMULATE_RTL) -f tb/files.f $(RTL_SOURCES)
-EXIT_BENCH_NETLIST = $(SIMULATE_NETLIST) -f tb/files.f $(EXIT_NETLIST) $(EXIT_REPLICA_NETLIST)
+EXIT_BENCH_RTL = $(SIMULATE_RTL) -f $(TB_FILES) $(RTL_SOURCES)
+EXIT_BENCH_NETLIST = $(SIMULATE_NETLIST) -f $(TB_FILES) $(EXIT_NETLIST) $(EXIT_REPLICA_NETLIST)
 EXIT_BENCH_TOP = --top rosefinch_tb +period_ns=10
 EXIT_MONITOR := checks/exit_bist_monitor.sv
 
@@ -115,6 +116,38 @@ exit-march-fault:
 	  echo "$@: PASS, the stuck bit in macro $(EXIT_STUCK_MACRO) failed the March run on the RTL and the netlist"; \
 	else \
 	  echo "$@: FAIL, the stuck bit was caught in $$caught of two runs, logs $(EXIT_DIR)/march_fault_*.log"; exit 1; \
+	fi
+
+# SCRUB WITH A STUCK BIT
+# Release 1.1 only: the bench's scrub_stuck_bit run with the stuck bit of the March fault run built in, on the RTL and
+# on the final netlists. The run checks every scrub's length and the cap bit itself, and must end with BENCH PASS.
+.PHONY: exit-scrub-stuck-bit
+define scrub_stuck_verdict
+grep -E '^(scrub|SCRUB|BENCH|model fault|FIGURE)' $(2) || true; \
+reason=""; \
+grep -q '^model fault:' $(2) || reason="$$reason, the stuck bit was not built in"; \
+$(call bench_verdict,$(2)); \
+if [ -z "$$reason" ]; then \
+  echo "$(1): pass, every scrub within $(EXIT_RESYNC_LIMIT) cycles with the cap bit set, log $(2) ($$seconds s)"; \
+else \
+  grep -m 5 -E '$(TOOL_ERRORS)' $(2) || true; \
+  echo "$(1): FAIL$$reason, log $(2) ($$seconds s)"; false; \
+fi
+endef
+
+exit-scrub-stuck-bit:
+	$(call require_files,$(RTL_SOURCES) $(EXIT_STUCK_BIT) $(EXIT_NETLIST) $(EXIT_REPLICA_NETLIST))
+	@passed=0; \
+	$(call exit_run,$(EXIT_DIR)/scrub_stuck_rtl.log,\
+	  $(EXIT_BENCH_RTL) $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit); \
+	{ $(call scrub_stuck_verdict,RTL,$(EXIT_DIR)/scrub_stuck_rtl.log); } && passed=$$((passed + 1)); \
+	$(call exit_run,$(EXIT_DIR)/scrub_stuck_netlist.log,\
+	  $(EXIT_BENCH_NETLIST) +define+STUCK_BIT_NETLIST $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit); \
+	{ $(call scrub_stuck_verdict,netlist,$(EXIT_DIR)/scrub_stuck_netlist.log); } && passed=$$((passed + 1)); \
+	if [ $$passed -eq 2 ]; then \
+	  echo "$@: PASS, scrubs with the stuck bit stayed within $(EXIT_RESYNC_LIMIT) cycles on the RTL and the netlist"; \
+	else \
+	  echo "$@: FAIL, $$passed of two runs passed, logs $(EXIT_DIR)/scrub_stuck_*.log"; exit 1; \
 	fi
 
 # CORRUPTION AND RESYNC
