@@ -62,7 +62,10 @@ route_inputs = $(BUILD)/$(1)/cts.odb constraints/$(1).sdc $(common_files) $(call
 finish_inputs = $(BUILD)/$(1)/route.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) \
   flow/$(1)/finish.tcl $(PNR_HOOK) \
   $(call block_views,$(1))
-views_inputs = $(BUILD)/$(1)/final.odb constraints/$(1).sdc flow/$(1)/views.tcl $(PNR_HOOK)
+# Release 1.1's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints.
+level_flow = $(if $(filter rosefinch-eco,$(1)),rosefinch,$(1))
+level_sdc = $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,constraints/$(1).sdc)
+views_inputs = $(BUILD)/$(1)/final.odb $(call level_sdc,$(1)) flow/$(call level_flow,$(1))/views.tcl $(PNR_HOOK)
 gds_inputs = $(BUILD)/$(1)/final.odb flow/$(1)/stream.py
 # A level may bring its own picture script, for instance to read the pad cells.
 image_script = $(firstword $(wildcard flow/$(1)/image.tcl) flow/common/image.tcl)
@@ -118,7 +121,8 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # HAND-OFF VIEWS
 # The abstract and the timing view of each corner, each corner in a session of its own.
-view_run = VIEW_CORNER=$(1) STAGE=views STAGE_SCRIPT=flow/$*/views.tcl RESULTS=$(BUILD)/$* THREADS=$(THREADS) $(PNR_RUN)
+view_run = VIEW_CORNER=$(1) STAGE=views STAGE_SCRIPT=flow/$(call level_flow,$*)/views.tcl RESULTS=$(BUILD)/$* \
+  THREADS=$(THREADS) $(PNR_RUN)
 
 $(BUILD)/%/views/done: $(BUILD)/%/views.inputs
 	@mkdir -p $(@D)
@@ -207,6 +211,7 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.inputs
 	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; \
 	done
 	@$(PYTHON_EXE) eco/design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $(ECO_DIR)/design.json
+	@sed -e 's#^-Irtl#-I$(ECO_SOURCE)/rtl#' -e 's#^tb/#$(ECO_SOURCE)/tb/#' $(ECO_SOURCE)/tb/files.f > $(ECO_DIR)/files.f
 	@echo "eco source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 	@touch $@
 eco-source: $(ECO_DIR)/source.done
@@ -267,6 +272,30 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 40 $(ECO_DIR)/gds.log; exit 1; }
 eco-gds: $(ECO_DIR)/final.gds
 eco: eco-gds
+
+# The ECO's whole sign-off run, its project checks on the ECO's netlist and layout, and its exit criteria, which add
+# the scrub's run with the stuck SRAM bit.
+ECO_CHECKS := RTL_DIR=$(ECO_SOURCE)/rtl TB_FILES=$(ECO_DIR)/files.f CHECKS_DIR=$(BUILD)/checks-eco
+.PHONY: signoff-rosefinch-eco eco-checks eco-exit-criteria
+signoff-rosefinch-eco: $(ECO_DIR)/final.gds
+	@echo "rosefinch-eco signoff: running, log in $(ECO_DIR)/signoff.log"
+	@start=$$(date +%s); status=0; signoff run signoff/rosefinch-eco.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	  > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
+	tail -n 1 $(ECO_DIR)/signoff.log; echo "rosefinch-eco signoff: ended in $$(( $$(date +%s) - start )) s"; exit $$status
+
+eco-checks:
+	@failed=""; \
+	for target in check-scan-shift check-four-state; do \
+	  $(MAKE) --no-print-directory -s $$target $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v \
+	    REPLICA_NETLIST=$(BUILD)/replica/final.v || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory -s check-layout CHIP=rosefinch-eco CHIP_SDC=$(ECO_SOURCE)/constraints/rosefinch.sdc \
+	  || failed="$$failed check-layout"; \
+	if [ -z "$$failed" ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL in$$failed"; exit 1; fi
+
+eco-exit-criteria:
+	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco \
+	  EXIT_EXTRA=exit-scrub-stuck-bit
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
@@ -580,13 +609,34 @@ check-pad-list-fault:
 	$(call layout_fault,check-pad-list-fault (moved pad),$(PAD_FAULT_DIR)/moved.log,\
 	  $(call PAD_LIST,$(PAD_FAULT_DIR)/moved.def),^FAIL spi_miso: position 721.00 um .* 723.00 um)
 
+# STRICT ANTENNA DECK
+# The kit's antenna deck with only diodes counted as protection, on a level's GDS, with the worst ratios. A metal
+# ratio up to 220 against the limit of 200 may stand; one over 220, or any via ratio over 20, fails. It takes about
+# 3 minutes on the replica and 14 on the chip, so it runs outside sign-off.
+.PHONY: check-antenna-strict check-antenna-strict-fault
+ANTENNA_STRICT = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/antenna_strict.py --gds $(1) --top $(2) --work $(3)
+
+check-antenna-strict:
+	$(call layout_check,check-antenna-strict (replica),$(BUILD)/checks/antenna_strict/replica.log,\
+	  $(call ANTENNA_STRICT,$(BUILD)/replica/final.gds,replica,$(BUILD)/checks/antenna_strict/replica),\
+	  ANTENNA STRICT PASS)
+	$(call layout_check,check-antenna-strict ($(CHIP)),$(LAYOUT_CHECKS)/antenna_strict/$(CHIP).log,\
+	  $(call ANTENNA_STRICT,$(BUILD)/$(CHIP)/final.gds,rosefinch,$(LAYOUT_CHECKS)/antenna_strict/$(CHIP)),\
+	  ANTENNA STRICT PASS)
+
+# The replica's GDS held to a metal ratio of 150, which its worst gates exceed.
+check-antenna-strict-fault:
+	$(call layout_fault,check-antenna-strict-fault,$(BUILD)/checks/antenna_strict_fault/replica.log,\
+	  $(call ANTENNA_STRICT,$(BUILD)/replica/final.gds,replica,$(BUILD)/checks/antenna_strict_fault) --allowed 150,\
+	  ^FAIL [0-9]+ gates over 150 on metal)
+
 # HAND-OFF
 # Each level's GDS, abstract, timing views, netlist, parasitics and one resolved SDC per mode, with timing reports of
 # every mode and corner, in build/handoff/LEVEL, and a manifest of it all. The parasitics are those of the level's
 # last whole sign-off run, which must have read the level's final layout. The chip is timed with the replica's
 # timing views as they are handed off.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := replica rosefinch
+HANDOFF_LEVELS := replica rosefinch rosefinch-eco
 HANDOFF_MODES := func resync shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -611,9 +661,11 @@ handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
 # In shift, test_mode turns off the output drivers of gpio[5:0], which carry the scan inputs, so their output delays
 # time nothing there. As in the chip's layout flow, these six ends may stay untimed in shift and no other end may.
 handoff_untimed_rosefinch_shift := gpio[0] gpio[1] gpio[2] gpio[3] gpio[4] gpio[5]
+handoff_untimed_rosefinch-eco_shift := $(handoff_untimed_rosefinch_shift)
+handoff_liberty_rosefinch-eco = $(call handoff_liberty_rosefinch,$(1))
 
 # The chip's views are timed through the replica's, so they are written again when those change.
-$(BUILD)/rosefinch/views.inputs: $(REPLICA_VIEWS)/replica.lef \
+$(BUILD)/rosefinch/views.inputs $(BUILD)/rosefinch-eco/views.inputs: $(REPLICA_VIEWS)/replica.lef \
   $(foreach corner,slow typ fast,$(REPLICA_VIEWS)/replica_$(corner).lib)
 $(REPLICA_VIEWS)/replica.lef: $(REPLICA_VIEWS)/done ;
 $(REPLICA_VIEWS)/replica_%.lib: $(REPLICA_VIEWS)/done ;
@@ -662,11 +714,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # One session for each mode, with every corner loaded, writes the mode's SDC. $(1) level, $(2) mode
 define handoff_constraints
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v constraints/$(1).sdc flow/handoff/constraints.tcl \
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(call level_sdc,$(1)) flow/handoff/constraints.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_liberty_$(1),$(corner)))
 	@mkdir -p $(HANDOFF)/logs/$(1)
 	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUTPUT=$$@ \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC=$(call level_sdc,$(1)) HANDOFF_OUTPUT=$$@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty_$(1),$(corner))" \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 	  $(HANDOFF_STA) flow/handoff/constraints.tcl > $(HANDOFF)/logs/$(1)/$(2).sdc.log 2>&1 \
@@ -677,11 +729,11 @@ endef
 # One session for each mode and corner, from the final netlist, the corner's parasitics and the level's SDC.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_timing
-$(HANDOFF)/$(1)/timing/$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
+$(HANDOFF)/$(1)/timing/$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef $(call level_sdc,$(1)) \
   flow/handoff/timing.tcl $(call handoff_liberty_$(1),$(3))
 	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
 	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1).sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(call level_sdc,$(1)) \
 	  HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(3))" HANDOFF_UNTIMED="$(handoff_untimed_$(1)_$(2))" \
 	  HANDOFF_WORK=$(HANDOFF)/logs/$(1) \
 	  $(HANDOFF_STA) flow/handoff/timing.tcl > $(HANDOFF)/logs/$(1)/$(2)_$(3).log 2>&1 \
