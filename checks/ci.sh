@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: sources, bench, coverage and mutants, the
-# replica flow through placement, equivalence, early sign-off of both levels
-# and floorplan targets.
+# release 1.1 copy's sources and bench, the replica flow through placement,
+# equivalence, early sign-off of both levels and floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,6 +38,9 @@ signoff_step() {
 
 step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants
 step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
+# Release 1.1: the patched copy of the RTL and bench, then its lock, design and bench with the scrub's runs.
+step eco-source make eco-source
+step signoff-rosefinch-eco signoff_step rosefinch-eco run signoff/rosefinch-eco.toml --only lock,design,bench
 step replica-flow make ci-flow
 step equivalence make equivalence
 step chains make check-chains NETLIST=build/replica/place.v

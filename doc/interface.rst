@@ -763,21 +763,23 @@ the blank time starts a recovery as usual.
 Repair cap. A scrub repairs at most C = floor((1,600 - 1,036 - L) / 8)
 words, 34 at L = 290, so that it ends within 1,600 cycles even where a stuck
 SRAM bit makes hundreds of words differ. A repair pauses the stream of its
-own SRAM for 4 cycles, and the two streams run on their own. The copy stops
-in the cycle of the repair write that brings the scrub's count of repaired
-words to C. Every write of that cycle is made, so a word that the other SRAM's
-copy repairs in the same cycle counts too and the scrub then repairs C + 1
-words. Words that the copy has not reached keep the target's own contents.
-The rotation starts at the next edge, as it does after the last word, and the
-sequence releases as usual. STATUS bit 13 is set at the edge that ends the
-cap cycle, to ask the host for a March test. A recovery after a disagreement
+own SRAM for 4 cycles, and the two streams run on their own. The repair write
+that brings the scrub's count of repaired words to C ends the cap cycle, and
+the copy stops one cycle later: every write of those two cycles is made, and
+the rotation starts at the edge after them, as it does after the last word. A
+stream writes a repaired word at most every third cycle, so a word that the
+other SRAM's copy repairs in the cap cycle or the one after counts too, and
+the scrub then repairs C + 1 words. Words that the copy has not reached keep
+the target's own contents. The sequence releases as usual. STATUS bit 13 is
+set at the edge that ends the cap cycle, to ask the host for a March test. A recovery after a disagreement
 and a RESYNC_CMD sequence have no cap.
 
 Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
 included. REPAIR_COUNT adds one for each SRAM word that a copy repairs by
 vote, in a recovery, a RESYNC_CMD sequence or a scrub, and two when both SRAMs
-repair a word in the same cycle. Both stop at 255. A write to either clears
-it, and an increment at the edge of that write is lost. A write of
+repair a word in the same cycle, at the edge one cycle after the repair
+write. Both stop at 255. A write to either clears it, and an increment at the
+edge of that write is lost. A write of
 SCRUB_COUNT also clears STATUS bit 13, unless a scrub sets the bit at the
 same edge.
 

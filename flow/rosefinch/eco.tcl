@@ -250,7 +250,9 @@ check_placement -verbose
 
 # CLOCK SINKS
 # A new register takes the nearest buffer of its tree that drives registers and still has room under the fanout
-# limit of 8. Other pins with several candidate nets take the nearest driver among them.
+# limit of 8. Release 1.0's leaves are mostly full, so where none has room within 100 um, a new leaf buffer of the
+# tree's own kind is put beside the register, on the nearest net that feeds the tree's leaves and has room, at the
+# same depth as the other leaves.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -260,13 +262,42 @@ proc driver_of {net} {
   return NULL
 }
 
+proc register_loads {net} {
+  set registers 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  return $registers
+}
+
+proc signal_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc distance_to {iterm x y} {
+  lassign [$iterm getAvgXY] found other_x other_y
+  return [expr {abs($other_x - $x) + abs($other_y - $y)}]
+}
+
+set leaf_reach [expr {100 * $dbu}]
 set clock_moves 0
+set new_leaves 0
+set new_leaf_nets {}
 foreach entry $clock_pins {
   lassign $entry iterm candidates is_clock
   lassign [$iterm getAvgXY] found x y
   set best NULL
   set best_distance 1e18
-  foreach name $candidates {
+  set parents {}
+  foreach name [concat $candidates [dict keys $new_leaf_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       continue
@@ -275,23 +306,62 @@ foreach entry $clock_pins {
     if {$driver eq "NULL"} {
       continue
     }
-    set loads [expr {[llength [$net getITerms]] - 1}]
     if {$is_clock} {
-      set registers 0
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-          incr registers
-        }
+      if {[register_loads $net] == 0 && ![dict exists $new_leaf_nets $name]} {
+        continue
       }
-      if {$registers == 0 || $loads >= 8} {
+      set driver_input [lindex [lmap input [[$driver getInst] getITerms] {
+        expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? [$input getNet] : [continue]}
+      }] 0]
+      if {$driver_input ne "" && ![dict exists $new_leaf_nets $name]} {
+        dict set parents [$driver_input getName] [list $driver_input [$driver getInst]]
+      }
+      if {[signal_loads $net] >= 8} {
         continue
       }
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set distance [distance_to $driver $x $y]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
+    }
+  }
+  if {$is_clock && ($best eq "NULL" || $best_distance > $leaf_reach)} {
+    set parent NULL
+    set parent_distance 1e18
+    dict for {name entry} $parents {
+      lassign $entry parent_net leaf_inst
+      if {[signal_loads $parent_net] >= 8} {
+        continue
+      }
+      set distance [distance_to [driver_of $parent_net] $x $y]
+      if {$distance < $parent_distance} {
+        set parent $parent_net
+        set parent_distance $distance
+        set leaf_master [$leaf_inst getMaster]
+      }
+    }
+    if {$parent ne "NULL"} {
+      set leaf [odb::dbInst_create $block $leaf_master eco_clock_leaf_[incr new_leaves]]
+      set leaf_net [odb::dbNet_create $block eco_clock_leaf_${new_leaves}_net]
+      $leaf_net setSigType CLOCK
+      foreach mterm [$leaf_master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          reconnect [$leaf findITerm [$mterm getName]] $parent
+        } else {
+          reconnect [$leaf findITerm [$mterm getName]] $leaf_net
+        }
+      }
+      $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+      $leaf setPlacementStatus PLACED
+      dict set new_inst [$leaf getName] $leaf
+      dict set pin_nets [$leaf getName]/X $leaf_net
+      dict set new_leaf_nets [$leaf_net getName] 1
+      dict set touched_nets [$parent getName] $parent
+      set best $leaf_net
     }
   }
   if {$best eq "NULL"} {
@@ -305,6 +375,9 @@ foreach entry $clock_pins {
     incr clock_moves
   }
 }
+global_connect
+detailed_placement
+puts "new leaf buffers of the clock tree: $new_leaves"
 puts "clock and shared sinks moved to their nearest driver: $clock_moves"
 
 # REPAIR
@@ -332,9 +405,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+# Setup keeps 0.1 ns in hand, less than release 1.0's flow, since every buffer counts against the half point of
+# utilisation that the ECO has, and the extracted wires are repaired once more below.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 
@@ -360,20 +435,21 @@ foreach net [$block getNets] {
 }
 puts "nets whose wires were taken out: $rerouted, nets to route: [dict size $touched_nets]"
 global_route -end_incremental
+
 repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
 detailed_placement
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# As in release 1.0's route stage: setup and hold once more on the extracted wires, keeping 0.3 ns of setup in hand,
-# and the nets that this touches are routed again.
+# As in release 1.0's route stage: setup and hold once more on the extracted wires, and the nets that this touches
+# are routed again.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/eco_route.spef
 read_extracted $results/eco_route.spef
 report_scenes eco_detailed_route
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
