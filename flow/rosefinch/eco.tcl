@@ -449,8 +449,30 @@ write_spef $results/eco_route.spef
 read_extracted $results/eco_route.spef
 report_scenes eco_detailed_route
 global_route -start_incremental
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05
 detailed_placement
+
+# Legalising the repair moves new cells on wires that are already routed. Their nets lose those wires and are
+# routed again with the nets that repair changed.
+set moved_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] || [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr moved_nets
+    }
+  }
+}
+puts "nets of cells moved by the repair, routed again: $moved_nets"
 global_route -end_incremental
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 check_placement -verbose
@@ -470,6 +492,29 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $release_status $name]
   }
 }
+
+# NAMES
+# The database keeps brackets that are part of a name escaped, as release 1.0's register names are, so that the DEF
+# and the parasitics name the new registers and their nets as one. Timing is done with by then, since the timer reads
+# such names made here as bus bits.
+proc escaped {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+set renamed 0
+dict for {name inst} $new_inst {
+  if {[string first "\[" $name] >= 0 && [string first "\\" $name] < 0} {
+    $inst rename [escaped $name]
+    incr renamed
+  }
+}
+dict for {pin net} $pin_nets {
+  set net_name [$net getName]
+  if {[string first "\[" $net_name] >= 0 && [string first "\\" $net_name] < 0} {
+    $net rename [escaped $net_name]
+    incr renamed
+  }
+}
+puts "names with brackets escaped: $renamed"
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $results/route.odb
