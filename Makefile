@@ -273,6 +273,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
 eco-gds: $(ECO_DIR)/final.gds
 eco: eco-gds
 
+# The frozen table lists the cells of release 1.0 that the ECO netlist removed. This rewrites that list in the ECO's
+# sign-off configuration from the report of the last ECO netlist.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_DIR)/edits.tcl
+	@$(PYTHON_EXE) eco/frozen_except.py $(ECO_DIR)/netlist.rpt signoff/rosefinch-eco.toml
+
 # The ECO's whole sign-off run, its project checks on the ECO's netlist and layout, and its exit criteria, which add
 # the scrub's run with the stuck SRAM bit.
 ECO_CHECKS := RTL_DIR=$(ECO_SOURCE)/rtl TB_FILES=$(ECO_DIR)/files.f CHECKS_DIR=$(BUILD)/checks-eco
