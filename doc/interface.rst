@@ -686,9 +686,11 @@ ERR_CLEAR drops ``err`` and clears STATUS bit 8. The sequencer stays halted,
 and the replicas run again only after a reset.
 
 A write of RESYNC_CMD runs the same sequence with the given source and target.
-RESYNC_CYCLES of a RESYNC_CMD recovery counts from the ``clk`` edge at which
-the write is accepted, which comes at most two cycles before ``bus_clk_out``
-stops. A write
+RESYNC_CYCLES of a RESYNC_CMD recovery counts from two ``clk`` edges before
+the edge at which the write is accepted, and that edge comes at most two
+cycles before ``bus_clk_out`` stops. With the write accepted on a mid edge,
+which is then the stop edge, a RESYNC_CMD recovery with no repaired word reads
+1,325 at L = 290, and ``bus_clk_out`` stays low for 1,323 cycles. A write
 of INJECT_CTRL stops the replicas the same way and flips one SRAM bit,
 or one chain position during a rotation, in the named replica, then releases
 them; the processor sees nothing of it until the flipped bit is used.
@@ -746,8 +748,10 @@ and GPIO pin holds its value, as in a recovery. All three replicas are then
 released together on a mid edge and ``bus_clk_out`` restarts in phase. The
 board sees one stretched bus cycle. ``err`` stays low. RESYNC_CYCLES gives the
 ``clk`` edges from the stop edge to the restart of ``bus_clk_out``, 1,033 + L
-(1,323 at L = 290) when no word is repaired, and each repaired word adds 4
-cycles while the copy of the instruction SRAM is the longer one. STATUS bits
+(1,323 at L = 290) when no word is repaired. Repaired words lengthen it while
+the copy of the instruction SRAM is the longer one: one repaired instruction
+word adds 4 cycles, two add 10 and three add 14, and a repair in the data
+SRAM adds nothing unless its stream becomes the longer one. STATUS bits
 5:4 keep the last faulty replica of the last recovery or RESYNC_CMD, and
 MISMATCH counters are not touched. A scrub in which all three replicas hold
 different values in one SRAM word ends unrecoverable, as a RESYNC_CMD sequence
@@ -775,10 +779,12 @@ set at the edge that ends the cap cycle, to ask the host for a March test. A rec
 and a RESYNC_CMD sequence have no cap.
 
 Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
-included. REPAIR_COUNT adds one for each SRAM word that a copy repairs by
+included. REPAIR_COUNT adds one for each SRAM word that a copy writes by
 vote, in a recovery, a RESYNC_CMD sequence or a scrub, and two when both SRAMs
-repair a word in the same cycle, at the edge one cycle after the repair
-write. Both stop at 255. A write to either clears it, and an increment at the
+write such a word in the same cycle, at the edge one cycle after the write.
+A word that all three replicas hold differently is written by the same step
+before the sequence ends unrecoverable, so it is counted too, and it counts
+toward a scrub's cap. Both stop at 255. A write to either clears it, and an increment at the
 edge of that write is lost. A write of
 SCRUB_COUNT also clears STATUS bit 13, unless a scrub sets the bit at the
 same edge.
