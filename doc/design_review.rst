@@ -10,7 +10,9 @@ came from the layouts and the scan-shift check. Rows 33 to 37 come from the
 review of the release 1.1 plan for the scrub and its ECO method, and rows 38
 to 44 from the review of the scrub's specification by a reviewer who had no
 part in the change and was given only the requirements, the plan and the
-interface note. No requirement
+interface note. Rows 45 to 48 are faults of the specification that the
+scrub's bench, written from it by an engineer who did not write the RTL, and
+the layout of the ECO showed. No requirement
 was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
@@ -411,3 +413,36 @@ a sign-off check, as the plan's Verification section lists them.
      - low
      - Corrected to 1,838 cycles, still past 1,600.
      - none needed
+   * - 45
+     - The interface note said that RESYNC_CYCLES of a RESYNC_CMD counts from
+       the accepting edge, while the sequencer, unchanged since release 1.0,
+       loads its count with 2 there: 1,325 with ``bus_clk_out`` low for
+       1,323 cycles.
+     - low
+     - The note gives release 1.0's behaviour, which the ECO keeps.
+     - ``scrub_conflicts``
+   * - 46
+     - REPAIR_COUNT was specified as words repaired by vote, but the word
+       whose three copies all differ is written by the same step and counted.
+     - low
+     - The note says that this word is written and counted, and that it
+       counts toward a scrub's cap, which it reaches only in a sequence that
+       ends unrecoverable.
+     - ``scrub_conflicts``
+   * - 47
+     - The note gave 4 cycles a repaired word. Two repaired instruction words
+       lengthen the copy by 10 cycles and three by 14.
+     - low
+     - The note gives the measured lengths. The cap still counts 8 a word, so
+       a capped scrub ends within 1,600 cycles.
+     - ``scrub``, ``scrub_stuck_bit``
+   * - 48
+     - On the routed layout, the repair strobes of the BIST lanes arrive late
+       in the cycle, and the paths from them through the scrub's counters and
+       through the cap decision into the sequencer's next state missed setup
+       by up to 1.3 ns.
+     - medium
+     - The timer counts the strobes one cycle after the write, and the
+       capped copy stops one cycle after the cap, so a scrub repairs at most
+       C + 1 words.
+     - sign-off slack on the ECO layout, ``scrub_stuck_bit``

@@ -1213,7 +1213,10 @@ C = floor((1,600 − 1,036 − L) / 8) words, the count of the section on copy
 repair, 34 at L = 290. Counting 8 cycles a word keeps the bound at the
 specified worst case, not at the measured cost. The copy stops at the cap,
 the words after it keep the target's own contents, and the sequence rotates
-and releases as usual. STATUS bit 13 then asks the host for a March test,
+and releases as usual. The stop takes effect one cycle after the repair write
+that reaches the cap, so that the late repair strobes of the BIST lanes stay
+out of the sequencer's next state, and a scrub repairs at most C + 1 words.
+STATUS bit 13 then asks the host for a March test,
 which names the macro. A flagged recovery and RESYNC_CMD keep release 1.0's
 behaviour, whose open case with many repaired words stays listed.
 
@@ -1242,6 +1245,19 @@ the RTL, the bench and the constraints.
 - The ECO has its own sign-off configuration, a variant of the chip with the
   same limits and a frozen table against release 1.0's routed chip. Its
   equivalence checks prove the ECO netlist against the patched RTL.
+- Its targets are no release 1.0 cell moved, at most 1,200 cells added and
+  500 removed, and at most 3,500 nets rerouted. The added cells are the
+  scrub's own 58 flops and about 300 gates, the replaced cones (about 400
+  cells, against about 400 swept), and the buffers of repair and hold fixing
+  on the new paths. The router also reroutes neighbours of the touched nets.
+
+The names of the synthesized gates and nets carry no meaning across two
+syntheses, so the ECO netlist matches nets by function. Every net is given
+4,096 random patterns of the registers, ports and block outputs that it
+depends on, drawn at several biases so that wide decodes also toggle. Equal
+patterns only propose a match: an SMT solver then proves each match, and each
+pin that is taken as unchanged, before it is used. A proposal that fails
+falls back to the next candidate or to a new cell.
 
 Budgets
 ~~~~~~~
