@@ -440,7 +440,7 @@ a sign-off check, as the plan's Verification section lists them.
      - On the routed layout, the repair strobes of the BIST lanes arrive late
        in the cycle, and the paths from them through the scrub's counters and
        through the cap decision into the sequencer's next state missed setup
-       by up to 1.3 ns.
+       by 0.58 ns after repair in the first ECO layout.
      - medium
      - The timer counts the strobes one cycle after the write, and the
        capped copy stops one cycle after the cap, so a scrub repairs at most
