@@ -199,7 +199,7 @@ ECO_COPIED := rtl tb tests constraints design.json
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_BLOCK_LIBERTY := $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(REPLICA_VIEWS)/replica_slow.lib \
   $(BUILD)/rosefinch/io_views/bondpad_70x70.lib
-.PHONY: eco-source eco-synth eco-netlist eco-route eco-finish eco-gds eco
+.PHONY: eco-source eco-synth eco-netlist eco-route eco-finish eco-gds eco eco-picture
 
 eco_source_inputs = $(ECO_PATCHES) eco/design.py $(sort $(shell find $(ECO_COPIED) -type f)) checks/bondpad_70x70.v
 $(ECO_DIR)/source.inputs: $(eco_source_inputs) FORCE
@@ -272,6 +272,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 40 $(ECO_DIR)/gds.log; exit 1; }
 eco-gds: $(ECO_DIR)/final.gds
 eco: eco-gds
+
+# The changed area of the south strip: release 1.0's cells in grey, the ECO's new cells in red.
+$(ECO_DIR)/eco_area.png: $(ECO_DIR)/final.odb flow/rosefinch/eco_picture.py
+	@$(PYTHON_EXE) flow/rosefinch/eco_picture.py --start $(BUILD)/rosefinch/final.def --def $(ECO_DIR)/final.def \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --png $@ --top-limit 600
+eco-picture: $(ECO_DIR)/eco_area.png
 
 # The frozen table lists the cells of release 1.0 that the ECO netlist removed. This rewrites that list in the ECO's
 # sign-off configuration from the report of the last ECO netlist.
