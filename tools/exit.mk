@@ -122,6 +122,8 @@ exit-march-fault:
 # Release 1.1 only: the bench's scrub_stuck_bit run with the stuck bit of the March fault run built in, on the RTL and
 # on the final netlists. The run checks every scrub's length and the cap bit itself, and must end with BENCH PASS.
 .PHONY: exit-scrub-stuck-bit
+# The bench reads its program images from the tests/cases folder beside the RTL folder that it runs.
+EXIT_CASES = +cases=$(dir $(patsubst %/,%,$(RTL_DIR)))tests/cases/
 define scrub_stuck_verdict
 grep -E '^(scrub|SCRUB|BENCH|model fault|FIGURE)' $(2) || true; \
 reason=""; \
@@ -139,10 +141,11 @@ exit-scrub-stuck-bit:
 	$(call require_files,$(RTL_SOURCES) $(EXIT_STUCK_BIT) $(EXIT_NETLIST) $(EXIT_REPLICA_NETLIST))
 	@passed=0; \
 	$(call exit_run,$(EXIT_DIR)/scrub_stuck_rtl.log,\
-	  $(EXIT_BENCH_RTL) $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit); \
+	  $(EXIT_BENCH_RTL) $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit $(EXIT_CASES)); \
 	{ $(call scrub_stuck_verdict,RTL,$(EXIT_DIR)/scrub_stuck_rtl.log); } && passed=$$((passed + 1)); \
 	$(call exit_run,$(EXIT_DIR)/scrub_stuck_netlist.log,\
-	  $(EXIT_BENCH_NETLIST) +define+STUCK_BIT_NETLIST $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit); \
+	  $(EXIT_BENCH_NETLIST) +define+STUCK_BIT_NETLIST $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit \
+	  $(EXIT_CASES)); \
 	{ $(call scrub_stuck_verdict,netlist,$(EXIT_DIR)/scrub_stuck_netlist.log); } && passed=$$((passed + 1)); \
 	if [ $$passed -eq 2 ]; then \
 	  echo "$@: PASS, scrubs with the stuck bit stayed within $(EXIT_RESYNC_LIMIT) cycles on the RTL and the netlist"; \
