@@ -218,7 +218,8 @@ eco-source: $(ECO_DIR)/source.done
 
 # The synthesis script runs unchanged in the patched copy, which holds every path that it reads.
 $(ECO_DIR)/synth.inputs: $(ECO_DIR)/source.done $(SYNTH_SCRIPT) FORCE
-	$(call record_inputs,$(SYNTH_RUN) $$(find $(ECO_SOURCE) -type f | sort | xargs sha256sum | sha256sum))
+	$(call record_inputs,$(SYNTH_RUN) $$(find $(addprefix $(ECO_SOURCE)/,rtl constraints checks) -type f | sort \
+	  | xargs sha256sum | sha256sum))
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
 	@mkdir -p $(@D)
 	@echo "rosefinch-eco synth: running, log in $(ECO_DIR)/synth.log"

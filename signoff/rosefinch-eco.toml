@@ -29,7 +29,11 @@ files = [
   "build/rosefinch-eco/src/tb/spi_master.sv",
   "build/rosefinch-eco/src/tb/rosefinch_tb.sv",
 ]
-plusargs = ["+test=scrub", "+test=scrub_conflicts"]
+# The scrub's program image is in the patched copy, which the bench reads from the project's root.
+plusargs = [
+  "+test=scrub +cases=build/rosefinch-eco/src/tests/cases/",
+  "+test=scrub_conflicts +cases=build/rosefinch-eco/src/tests/cases/",
+]
 timescale = "1ns/1ps"
 
 # RELEASE 1.0
