@@ -100,8 +100,28 @@ step check-clock-slew "$make_command" check-clock-slew
 step check-board-transition "$make_command" check-board-transition
 step check-pad-list "$make_command" check-pad-list
 
+note=""
+
+# RELEASE 1.1
+# The scrub as an ECO on release 1.0's routed chip: the patched copy, its synthesis and ECO netlist, the ECO stage,
+# fill and GDS, then its whole sign-off run and the same project checks on its netlist and layout.
+eco_built=0
+if [ "$chip_built" -eq 1 ]; then
+    step build-rosefinch-eco "$make_command" eco-gds eco-picture && eco_built=1
+else
+    skip build-rosefinch-eco "release 1.0's chip did not build"
+fi
+if [ "$eco_built" -eq 1 ]; then
+    step signoff-rosefinch-eco signoff_level rosefinch-eco
+else
+    skip signoff-rosefinch-eco "the ECO did not build"
+fi
+note=""
+step eco-checks "$make_command" eco-checks
+
 # EXIT CRITERIA AND HAND-OFF
 step exit-criteria "$make_command" exit-criteria
+step eco-exit-criteria "$make_command" eco-exit-criteria
 step handoff "$make_command" handoff
 
 # SUMMARY
