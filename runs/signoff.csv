@@ -30,3 +30,16 @@ rosefinch,setup_slack_ns,0.597696
 rosefinch,synth_cells,5638
 rosefinch,timed_endpoints,4106
 rosefinch,wire_length_um,1.19541e+06
+rosefinch-eco,cell_area_um2,111355
+rosefinch-eco,core_area_um2,2.35355e+06
+rosefinch-eco,die_area_um2,5.25104e+06
+rosefinch-eco,excepted_endpoints,1712
+rosefinch-eco,exceptions,15
+rosefinch-eco,hold_slack_ns,0.07631
+rosefinch-eco,max_delays_ns,100
+rosefinch-eco,period_ns,10
+rosefinch-eco,power_mw,14.272
+rosefinch-eco,setup_slack_ns,0.38568
+rosefinch-eco,synth_cells,6055
+rosefinch-eco,timed_endpoints,4460
+rosefinch-eco,wire_length_um,1.28805e+06
