@@ -223,10 +223,11 @@ check-floorplan-fault:
 # One run of the chip bench in the team's simulator, from the repository root: make bench RUN=workload.
 RUN ?= isa
 .PHONY: bench bench-all
+BENCH_PLUSARGS ?=
 bench:
 	@mkdir -p $(CHECKS_DIR)
 	@timeout $(CHECK_TIME_LIMIT) poppy sim --threads 1 -f $(TB_FILES) $(RTL_SOURCES) --top rosefinch_tb +test=$(RUN) \
-	  +period_ns=10 > $(CHECKS_DIR)/bench_$(RUN).log 2>&1 || true; \
+	  $(BENCH_PLUSARGS) +period_ns=10 > $(CHECKS_DIR)/bench_$(RUN).log 2>&1 || true; \
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log; \
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log | grep -q '^BENCH PASS'
 
