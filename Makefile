@@ -306,6 +306,21 @@ eco-checks:
 	  || failed="$$failed check-layout"; \
 	if [ -z "$$failed" ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL in$$failed"; exit 1; fi
 
+# The scrub's two runs of the sign-off's second bench, which its bench check does not run (its coverage and mutant
+# checks do), each in the simulator on the patched copy.
+.PHONY: eco-bench
+eco-bench:
+	@failed=""; \
+	for run in scrub scrub_conflicts; do \
+	  $(MAKE) --no-print-directory -s bench RUN=$$run $(ECO_CHECKS) \
+	    BENCH_PLUSARGS=+cases=$(ECO_SOURCE)/tests/cases/ > $(BUILD)/checks-eco-$$run.log 2>&1 & \
+	done; wait; \
+	for run in scrub scrub_conflicts; do \
+	  if tail -n 1 $(BUILD)/checks-eco/bench_$$run.log | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL, log $(BUILD)/checks-eco/bench_$$run.log"; failed="$$failed $$run"; fi; \
+	done; \
+	[ -z "$$failed" ]
+
 eco-exit-criteria:
 	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco \
 	  EXIT_EXTRA=exit-scrub-stuck-bit

@@ -41,6 +41,7 @@ step signoff-replica signoff_step replica run signoff/replica.toml --only lock,d
 # Release 1.1: the patched copy of the RTL and bench, then its lock, design and bench with the scrub's runs.
 step eco-source make eco-source
 step signoff-rosefinch-eco signoff_step rosefinch-eco run signoff/rosefinch-eco.toml --only lock,design,bench
+step eco-bench make eco-bench
 step replica-flow make ci-flow
 step equivalence make equivalence
 step chains make check-chains NETLIST=build/replica/place.v

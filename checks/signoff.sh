@@ -118,6 +118,7 @@ else
 fi
 note=""
 step eco-checks "$make_command" eco-checks
+step eco-bench "$make_command" eco-bench
 
 # EXIT CRITERIA AND HAND-OFF
 step exit-criteria "$make_command" exit-criteria
