@@ -30,6 +30,9 @@ rosefinch,setup_slack_ns,0.597696
 rosefinch,synth_cells,5638
 rosefinch,timed_endpoints,4106
 rosefinch,wire_length_um,1.19541e+06
+rosefinch-eco,bench_ipc_permille,974
+rosefinch-eco,bench_repair_cycles,4
+rosefinch-eco,bench_resync_cycles,1326
 rosefinch-eco,cell_area_um2,111355
 rosefinch-eco,core_area_um2,2.35355e+06
 rosefinch-eco,die_area_um2,5.25104e+06
