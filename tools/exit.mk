@@ -122,8 +122,12 @@ exit-march-fault:
 # Release 1.1 only: the bench's scrub_stuck_bit run with the stuck bit of the March fault run built in, on the RTL and
 # on the final netlists. The run checks every scrub's length and the cap bit itself, and must end with BENCH PASS.
 .PHONY: exit-scrub-stuck-bit
-# The bench reads its program images from the tests/cases folder beside the RTL folder that it runs.
+# The bench reads its program images from the tests/cases folder beside the RTL folder that it runs. The run
+# simulates three scrub intervals of 2^20 cycles, which takes the netlist about half an hour in the simulator, so that
+# run alone has an hour.
 EXIT_CASES = +cases=$(dir $(patsubst %/,%,$(RTL_DIR)))tests/cases/
+EXIT_SCRUB_LIMIT := 3600
+EXIT_SCRUB_NETLIST = $(subst timeout $(CHECK_TIME_LIMIT),timeout $(EXIT_SCRUB_LIMIT),$(EXIT_BENCH_NETLIST))
 define scrub_stuck_verdict
 grep -E '^(scrub|SCRUB|BENCH|model fault|FIGURE)' $(2) || true; \
 reason=""; \
@@ -144,7 +148,7 @@ exit-scrub-stuck-bit:
 	  $(EXIT_BENCH_RTL) $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit $(EXIT_CASES)); \
 	{ $(call scrub_stuck_verdict,RTL,$(EXIT_DIR)/scrub_stuck_rtl.log); } && passed=$$((passed + 1)); \
 	$(call exit_run,$(EXIT_DIR)/scrub_stuck_netlist.log,\
-	  $(EXIT_BENCH_NETLIST) +define+STUCK_BIT_NETLIST $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit \
+	  $(EXIT_SCRUB_NETLIST) +define+STUCK_BIT_NETLIST $(EXIT_STUCK_BIT) $(EXIT_BENCH_TOP) +test=scrub_stuck_bit \
 	  $(EXIT_CASES)); \
 	{ $(call scrub_stuck_verdict,netlist,$(EXIT_DIR)/scrub_stuck_netlist.log); } && passed=$$((passed + 1)); \
 	if [ $$passed -eq 2 ]; then \
