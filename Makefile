@@ -402,7 +402,8 @@ endef
 FLAT_CORNERS ?= slow fast
 FLAT_TOP_NETLIST ?=
 FLAT_TOP_PARASITICS ?=
-FLAT_TIMING = env FLAT_SDC=$(or $(6),constraints/$(1).sdc) FLAT_TOP=$(1) FLAT_TOP_DIR=$(or $(7),$(BUILD)/$(1)) FLAT_TOP_RUN=$(2) \
+FLAT_TIMING = env FLAT_SDC=$(or $(strip $(6)),constraints/$(1).sdc) FLAT_TOP=$(1) \
+  FLAT_TOP_DIR=$(or $(strip $(7)),$(BUILD)/$(1)) FLAT_TOP_RUN=$(2) \
   FLAT_MODES="$(or $(5),func resync shift)" FLAT_CORNERS="$(3)" FLAT_WORK=$(4) PDK_ROOT=$(PDK_ROOT) \
   timeout $(LAYOUT_CHECK_TIME) tclsh checks/flat_timing.tcl
 
