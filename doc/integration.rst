@@ -260,12 +260,37 @@ bit 0 to ERR_CLEAR (0x14) drops ``err``, and the replicas run again only after
 a reset. With ``auto_resync`` set, an ``err`` that stays high for more than
 1,600 ``clk`` cycles therefore means this halted state.
 
+Scrub (release 1.1)
+-------------------
+
+Release 1.1 scrubs the three replicas on its own. The host turns the scrub on
+by writing SCRUB_PERIOD (0x16) with the interval in steps of 2^20 ``clk``
+cycles (10.49 ms at 100 MHz, up to 2.67 s at 255). The timer counts only
+while ``run`` and ``auto_resync`` are set and the sequencer is idle, and it
+restarts after every recovery, RESYNC_CMD sequence and scrub. Software may
+rewrite its configuration freely: a write of the value already in
+SCRUB_PERIOD does not restart the timer.
+
+At the pins a scrub looks like a RESYNC_CMD recovery: ``bus_clk_out`` stops
+low for 1,033 + L cycles (1,323 at L = 290) plus a few cycles for each word
+that the copy repairs, ``err`` stays low, and the board sees one stretched bus
+cycle. A scrub never runs past 1,600 cycles, since its copy stops at a cap of
+repaired words, so the board's allowance for a recovery covers it.
+
+SCRUB_COUNT (0x17) counts completed scrubs and REPAIR_COUNT (0x18) the SRAM
+words repaired by vote in any sequence. A rising REPAIR_COUNT with no flagged
+event shows latent upsets that the scrub has cleared. STATUS bit 13 set means
+that a scrub reached its cap, which a stuck SRAM bit causes: the host should
+then stop the replicas and run a March test (BIST_CTRL), which names the
+macro. A write of SCRUB_COUNT clears the bit.
+
 What is open
 ------------
 
 This section gives the state of the run records at release 1.0. The replica
 is signed off (``SIGNOFF PASS``). The chip's whole run ends ``SIGNOFF OPEN``
-with 29 checks passing and one item pending, a fault of the check:
+with 30 checks passing and one item pending, a fault of the check. Release
+1.1's chip ends ``SIGNOFF OPEN`` on the same item:
 
 .. list-table::
    :header-rows: 1

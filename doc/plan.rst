@@ -1247,7 +1247,7 @@ the RTL, the bench and the constraints.
   equivalence checks prove the ECO netlist against the patched RTL.
 - Its targets are no release 1.0 cell moved, at most 1,200 cells added and
   500 removed, and at most 3,500 nets rerouted. The added cells are the
-  scrub's own 58 flops and about 300 gates, the replaced cones (about 400
+  scrub's own 59 flops and about 300 gates, the replaced cones (about 400
   cells, against about 400 swept), and the buffers of repair and hold fixing
   on the new paths. The router also reroutes neighbours of the touched nets.
 
@@ -1268,7 +1268,10 @@ The utilisation check holds the core to 52% within half a point, and release
 for the prescaler, 8 for the count, 16 for SCRUB_COUNT and REPAIR_COUNT, 6 for
 the scrub's repair count, 2 for the next target, and the due and cap flags).
 At 63.5 um² a flop and with about 200 gates they come to about 5,900 um², or
-6,900 um² with buffers and hold cells, 52.38%. The timer
+6,900 um² with buffers and hold cells, 52.38%. As built the timer holds 59
+flops: the due flag is a compare, the step count also counts the scrub's
+repaired words, and the repair strobes and the cap's stop take three flops.
+Shared chain 4 grows from 232 to 291 flops. The timer
 and its compare run at 100 MHz inside the ``clk`` domain, and the only new
 crossing is the SPI write of SCRUB_PERIOD through the existing write path. A
 scrub with no repaired word stops the replicas for 1,033 + L = 1,323 cycles, since it starts
