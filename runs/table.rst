@@ -98,3 +98,39 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 102,280 (shared logic)
      - 010 to 015
+   * - rosefinch-eco
+     - ECO stage, first RTL of the scrub, repair at 0.3 ns of setup in hand
+     - -0.579
+     - -3.505
+     - 0
+     - 0
+     - 0
+     - 109,407 (top cells, utilisation 52.7%)
+     - 018-eco-scrub
+   * - rosefinch-eco
+     - ECO stage, strobes counted a cycle late, stop a cycle after the cap
+     - 0 (-0.929 before repair on extracted wires)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 104,404 (top cells)
+     - 018-eco-scrub
+   * - rosefinch-eco
+     - GDS, whole sign-off (electrical, a fault of the check)
+     - 0 (+0.386)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 111,355 (shared logic)
+     - 018, 020
+   * - rosefinch, rosefinch-eco, replica
+     - GDS, strict antenna deck
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 gates over 200
+     - unchanged
+     - 019-antenna-strict
