@@ -711,10 +711,10 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
 	cp $$< $$@
 $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/done
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(1).lef $$@
+	cp $(BUILD)/$(1)/views/$(call level_flow,$(1)).lef $$@
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/done
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(1)_$$(call handoff_view,$$*).lib $$@
+	cp $(BUILD)/$(1)/views/$(call level_flow,$(1))_$$(call handoff_view,$$*).lib $$@
 $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef $(BUILD)/signoff/$(1)/report.json \
   $(BUILD)/$(1)/final.def
 	@mkdir -p $$(@D)
