@@ -746,7 +746,7 @@ define handoff_constraints
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(call level_sdc,$(1)) flow/handoff/constraints.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_liberty_$(1),$(corner)))
 	@mkdir -p $(HANDOFF)/logs/$(1)
-	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	@env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(call level_flow,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC=$(call level_sdc,$(1)) HANDOFF_OUTPUT=$$@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty_$(1),$(corner))" \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
@@ -761,7 +761,7 @@ define handoff_timing
 $(HANDOFF)/$(1)/timing/$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef $(call level_sdc,$(1)) \
   flow/handoff/timing.tcl $(call handoff_liberty_$(1),$(3))
 	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
-	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	@env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(call level_flow,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(call level_sdc,$(1)) \
 	  HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(3))" HANDOFF_UNTIMED="$(handoff_untimed_$(1)_$(2))" \
 	  HANDOFF_WORK=$(HANDOFF)/logs/$(1) \

@@ -9,6 +9,11 @@ foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_CORNERS HANDOFF_NETLIST HANDOFF
   }
 }
 set level $::env(HANDOFF_LEVEL)
+# Release 1.1's chip is a level of its own whose design is still rosefinch.
+set top $level
+if {[info exists ::env(HANDOFF_TOP)]} {
+  set top $::env(HANDOFF_TOP)
+}
 set mode $::env(HANDOFF_MODE)
 set corners $::env(HANDOFF_CORNERS)
 set inputs [list $::env(HANDOFF_NETLIST) $::env(HANDOFF_SDC)]
@@ -37,7 +42,7 @@ if {[catch {
     }
   }
   read_verilog $::env(HANDOFF_NETLIST)
-  link_design $level
+  link_design $top
   foreach corner $corners {
     read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
   }

@@ -13,6 +13,11 @@ if {![info exists ::env(HANDOFF_UNTIMED)]} {
   set ::env(HANDOFF_UNTIMED) ""
 }
 set level $::env(HANDOFF_LEVEL)
+# Release 1.1's chip is a level of its own whose design is still rosefinch.
+set top $level
+if {[info exists ::env(HANDOFF_TOP)]} {
+  set top $::env(HANDOFF_TOP)
+}
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set scene "$level $mode $corner"
@@ -31,7 +36,7 @@ if {[catch {
     read_liberty $liberty_file
   }
   read_verilog $::env(HANDOFF_NETLIST)
-  link_design $level
+  link_design $top
 } message]} {
   fail "$scene: the netlist could not be read and linked: $message"
 }
