@@ -119,6 +119,10 @@ commit cd17320 (`runs/020-release-1.1-run.rst`).
   interface specification says so. The constraint itself is release 1.0's and
   stays, because release 1.0's constraints are not changed and the locked
   limits give every bus port a budget.
+- The hand-off timing reports read the kit's cell Liberty, which the flow
+  reads, and sign-off the flow platform's older copy. Release 1.0's reports
+  differ from sign-off by 10 to 70 ps, and release 1.1's chip reads +0.184 ns
+  of setup there against +0.386 ns at sign-off.
 - Utilization stands at 52.47%, 0.03 points under the top of its band,
   after the ECO. A further change of this kind would need room that the
   band does not leave.
