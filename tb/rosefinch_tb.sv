@@ -672,6 +672,10 @@ module rosefinch_tb;
     ipc = (longint'(instructions) * 1000) / elapsed;
     $display("workload: %0d instructions in %0d cycles", instructions, elapsed);
     $display("FIGURE ipc_permille %0d", ipc);
+
+    // Power window: the sustained section between the two marker writes
+    $display("FIGURE workload_start_ns %0d", longint'(marker_time[0]));
+    $display("FIGURE workload_end_ns %0d", longint'(marker_time[1]));
     if (ipc < 900)
       $display("ipc_permille %0d is below the goal of 900", ipc);
   endtask
