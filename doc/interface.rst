@@ -740,7 +740,10 @@ one edge later still finds the sequencer idle and wins. A scrub has the lowest
 priority of all requests. The release edge R of the sequence before it is a
 mid edge, the blank time takes the edges R + 1 to R + 5, and the first cycle
 that the timer counts ends at R + 6. With nothing in between, the scrub is
-due at R + 5 + P x 2^20 and starts at R + 6 + P x 2^20, a mid edge.
+due at R + 5 + P x 2^20 and starts at R + 6 + P x 2^20, a mid edge. The
+release that a write of ``run`` causes has no blank time, so a scrub that
+waited for ``run`` starts at the first mid edge after that release, R + 2,
+when the conditions above hold there.
 
 Sequence. The start edge is also the stop edge: ``bus_clk_out``, which rose at
 the bus edge before, falls there and stays low until release, and every bus
@@ -862,7 +865,7 @@ Conflicts
      - the scrub starts and the timer restarts
    * - Write of SCRUB_PERIOD with its present value
      - no effect on the timer or on a due scrub
-   * - Reset during a scrub
+   * - Reset during a scrub, from its start edge on
      - as any reset; SCRUB_PERIOD reads 0 and the scrub is off
 
 Test mode
