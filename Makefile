@@ -306,20 +306,33 @@ eco-checks:
 	  || failed="$$failed check-layout"; \
 	if [ -z "$$failed" ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL in$$failed"; exit 1; fi
 
-# The scrub's two runs of the sign-off's second bench, which its bench check does not run (its coverage and mutant
+# The scrub's runs of the sign-off's second bench, which its bench check does not run (its coverage and mutant
 # checks do), each in the simulator on the patched copy.
+ECO_BENCH_RUNS := scrub scrub_conflicts
 .PHONY: eco-bench
 eco-bench:
 	@failed=""; \
-	for run in scrub scrub_conflicts; do \
+	for run in $(ECO_BENCH_RUNS); do \
 	  $(MAKE) --no-print-directory -s bench RUN=$$run $(ECO_CHECKS) \
 	    BENCH_PLUSARGS=+cases=$(ECO_SOURCE)/tests/cases/ > $(BUILD)/checks-eco-$$run.log 2>&1 & \
 	done; wait; \
-	for run in scrub scrub_conflicts; do \
+	for run in $(ECO_BENCH_RUNS); do \
 	  if tail -n 1 $(BUILD)/checks-eco/bench_$$run.log | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
 	  else echo "$$run: FAIL, log $(BUILD)/checks-eco/bench_$$run.log"; failed="$$failed $$run"; fi; \
 	done; \
 	[ -z "$$failed" ]
+
+# The same runs on release 1.1's netlists, since sign-off's gate-level check runs only the first bench: the final
+# netlist from a random start and from all ones, and the synthesized one from a random start. An interval of 2^20
+# cycles takes the simulator minutes on a netlist, so the runs go side by side on one core each.
+NETLIST_JOBS ?= 12
+.PHONY: eco-netlist-bench
+eco-netlist-bench: $(ECO_DIR)/source.done
+	@TB_FILES=$(ECO_DIR)/files.f RTL_DIR=$(ECO_SOURCE)/rtl BENCH_PLUSARGS=+cases=$(ECO_SOURCE)/tests/cases/ \
+	  bash tools/netlist_bench.sh $(BUILD)/eco-netlist-bench $(NETLIST_JOBS) "$(ECO_BENCH_RUNS)" \
+	  final-random,random:1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
+	  final-ones,1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
+	  synth-random,random:2,$(ECO_DIR)/synth/synth.v,$(BUILD)/replica/synth.v
 
 eco-exit-criteria:
 	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco \

@@ -5,23 +5,24 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
 mkdir -p build/ci
+results=build/ci/results
+rm -f "$results" build/ci/group-*.log
 
+# Each step appends its verdict to the results file, since the groups below
+# run in subshells of their own.
 step() {
     local name="$1"
     shift
     local started=$SECONDS
     echo "=== $name"
     if "$@"; then
-        passed=$((passed + 1))
         echo "=== $name: pass ($((SECONDS - started)) s)"
+        echo "pass $name" >> "$results"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
         echo "=== $name: FAIL ($((SECONDS - started)) s)"
+        echo "FAIL $name" >> "$results"
+        return 1
     fi
 }
 
@@ -36,24 +37,54 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants
-step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
+# GROUPS
+# The four groups share no build folder, so they run side by side, each on
+# about four cores. Within a group the steps run in order, and every step runs
+# even when one before it failed.
+group_rosefinch() {
+    step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants
+}
+
+group_replica() {
+    step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
+}
+
 # Release 1.1: the patched copy of the RTL and bench, then its lock, design and bench with the scrub's runs.
-step eco-source make eco-source
-step signoff-rosefinch-eco signoff_step rosefinch-eco run signoff/rosefinch-eco.toml --only lock,design,bench
-step eco-bench make eco-bench
-step replica-flow make ci-flow
-step equivalence make equivalence
-step chains make check-chains NETLIST=build/replica/place.v
-step floorplan-targets make check-floorplan DEF=build/replica/place.def
-step top-synthesis make synth-rosefinch
+group_eco() {
+    step eco-source make eco-source
+    step signoff-rosefinch-eco signoff_step rosefinch-eco run signoff/rosefinch-eco.toml --only lock,design,bench
+    step eco-bench make eco-bench
+}
+
 # The chip's sign-off configuration reads the pad and bond pad views that its
 # floorplan writes, and the floorplan reads the replica's views.
-step top-floorplan make views-replica floorplan-rosefinch
-step early-replica signoff_step early-replica run signoff/replica.toml --early build/replica/place.def
-step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
+group_flow() {
+    step replica-flow make ci-flow
+    step equivalence make equivalence
+    step chains make check-chains NETLIST=build/replica/place.v
+    step floorplan-targets make check-floorplan DEF=build/replica/place.def
+    step top-synthesis make synth-rosefinch
+    step top-floorplan make views-replica floorplan-rosefinch
+    step early-replica signoff_step early-replica run signoff/replica.toml --early build/replica/place.def
+    step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
+}
 
+groups="rosefinch replica eco flow"
+started=$SECONDS
+for group in $groups; do
+    "group_$group" > "build/ci/group-$group.log" 2>&1 &
+done
+wait
+
+for group in $groups; do
+    cat "build/ci/group-$group.log"
+done
+
+expected=13
+passed=$(grep -c '^pass ' "$results" 2>/dev/null)
+failures=$(awk '$1 == "FAIL" { printf " %s", $2 }' "$results" 2>/dev/null)
 echo
+echo "groups ended after $((SECONDS - started)) s"
 [ -z "$failures" ] || echo "failed:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed of $expected steps passed"
+[ -z "$failures" ] && [ "$passed" -eq "$expected" ]
