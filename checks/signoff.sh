@@ -117,12 +117,22 @@ else
     skip signoff-rosefinch-eco "the ECO did not build"
 fi
 note=""
+
+# The long netlist runs go side by side: the scrub's runs on release 1.1's netlists, one core each, beside release
+# 1.1's exit criteria, whose netlist run with the stuck SRAM bit takes most of their time. Each step logs on its own.
+background_step() {
+    local name="$1"
+    step "$@" > "$build/checks/signoff/$name.log" 2>&1
+}
+background_step eco-netlist-bench "$make_command" eco-netlist-bench NETLIST_JOBS=10 &
+background_step eco-exit-criteria "$make_command" eco-exit-criteria &
+wait
+cat "$build/checks/signoff/eco-netlist-bench.log" "$build/checks/signoff/eco-exit-criteria.log"
 step eco-checks "$make_command" eco-checks
 step eco-bench "$make_command" eco-bench
 
 # EXIT CRITERIA AND HAND-OFF
 step exit-criteria "$make_command" exit-criteria
-step eco-exit-criteria "$make_command" eco-exit-criteria
 step handoff "$make_command" handoff
 
 # SUMMARY
@@ -134,6 +144,7 @@ if [ "$dry_run" -eq 1 ]; then
     exit 0
 fi
 steps=$(wc -l < "$summary")
+failed=$(awk '$2 == "FAIL"' "$summary" | wc -l)
 if [ "$failed" -gt 0 ]; then
     echo "SIGN-OFF FAIL: $failed of $steps steps failed"
     exit 1
