@@ -1080,7 +1080,8 @@ in every run. Every run passes on RTL and on the netlists.
        the model
    * - ``workload``
      - a sustained loop in local memory, ``FIGURE ipc_permille`` between two bus
-       marker writes, and the activity for power
+       marker writes, and the activity for power between the same two writes,
+       whose times it prints as figures
    * - ``bus``
      - reads and writes on both chip selects, sub-word loads, refused sub-word
        stores, wait states before and in each data phase
