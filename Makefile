@@ -216,6 +216,9 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.inputs
 	@touch $@
 eco-source: $(ECO_DIR)/source.done
 
+# Formal proofs of the scrub's edge rules, cap and counters on the patched copy
+include eco/formal/formal.mk
+
 # The synthesis script runs unchanged in the patched copy, which holds every path that it reads.
 $(ECO_DIR)/synth.inputs: $(ECO_DIR)/source.done $(SYNTH_SCRIPT) FORCE
 	$(call record_inputs,$(SYNTH_RUN) $$(find $(addprefix $(ECO_SOURCE)/,rtl constraints checks) -type f | sort \
