@@ -49,11 +49,13 @@ group_replica() {
     step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
 }
 
-# Release 1.1: the patched copy of the RTL and bench, then its lock, design and bench with the scrub's runs.
+# Release 1.1: the patched copy of the RTL and bench, then its lock, design and bench with the scrub's runs, and the
+# proofs of the scrub's edge rules.
 group_eco() {
     step eco-source make eco-source
     step signoff-rosefinch-eco signoff_step rosefinch-eco run signoff/rosefinch-eco.toml --only lock,design,bench
     step eco-bench make eco-bench
+    step eco-proofs make eco-proofs
 }
 
 # The chip's sign-off configuration reads the pad and bond pad views that its
@@ -80,7 +82,7 @@ for group in $groups; do
     cat "build/ci/group-$group.log"
 done
 
-expected=13
+expected=14
 passed=$(grep -c '^pass ' "$results" 2>/dev/null)
 failures=$(awk '$1 == "FAIL" { printf " %s", $2 }' "$results" 2>/dev/null)
 echo

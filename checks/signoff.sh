@@ -130,6 +130,8 @@ wait
 cat "$build/checks/signoff/eco-netlist-bench.log" "$build/checks/signoff/eco-exit-criteria.log"
 step eco-checks "$make_command" eco-checks
 step eco-bench "$make_command" eco-bench
+step eco-proofs "$make_command" eco-proofs
+step eco-proofs-fault "$make_command" eco-proofs-fault
 
 # EXIT CRITERIA AND HAND-OFF
 step exit-criteria "$make_command" exit-criteria
