@@ -569,7 +569,8 @@ must stay high for at least 100 ns between frames.
      - RW
      - 0
      - write bit 0 to start a March test, bit 1 to zero all SRAMs; reads bit 0
-       busy, bit 1 done
+       busy, bit 1 done, which the zeroing after every reset also sets, so the
+       register reads 2 from STATUS.ready on
    * - 0x09
      - BIST_RESULT
      - RO
