@@ -311,7 +311,8 @@ eco-checks:
 
 # The scrub's runs of the sign-off's second bench, which its bench check does not run (its coverage and mutant
 # checks do), each in the simulator on the patched copy.
-ECO_BENCH_RUNS := scrub scrub_conflicts
+# Longest first, so that the netlist runs, which go side by side, end close together
+ECO_BENCH_RUNS := scrub_conflicts scrub scrub_reset scrub_cap_three_way scrub_auto_resync
 .PHONY: eco-bench
 eco-bench:
 	@failed=""; \

@@ -124,7 +124,7 @@ background_step() {
     local name="$1"
     step "$@" > "$build/checks/signoff/$name.log" 2>&1
 }
-background_step eco-netlist-bench "$make_command" eco-netlist-bench NETLIST_JOBS=10 &
+background_step eco-netlist-bench "$make_command" eco-netlist-bench NETLIST_JOBS=11 &
 background_step eco-exit-criteria "$make_command" eco-exit-criteria &
 wait
 cat "$build/checks/signoff/eco-netlist-bench.log" "$build/checks/signoff/eco-exit-criteria.log"

@@ -33,6 +33,9 @@ files = [
 plusargs = [
   "+test=scrub +cases=build/rosefinch-eco/src/tests/cases/",
   "+test=scrub_conflicts +cases=build/rosefinch-eco/src/tests/cases/",
+  "+test=scrub_reset +cases=build/rosefinch-eco/src/tests/cases/",
+  "+test=scrub_auto_resync +cases=build/rosefinch-eco/src/tests/cases/",
+  "+test=scrub_cap_three_way +cases=build/rosefinch-eco/src/tests/cases/",
 ]
 timescale = "1ns/1ps"
 
