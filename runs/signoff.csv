@@ -2,6 +2,8 @@ name,figure,value
 replica,bench_ipc_permille,974
 replica,bench_repair_cycles,4
 replica,bench_resync_cycles,1326
+replica,bench_workload_end_ns,877175
+replica,bench_workload_start_ns,710575
 replica,cell_area_um2,157327
 replica,core_area_um2,623246
 replica,die_area_um2,628690
@@ -9,7 +11,7 @@ replica,excepted_endpoints,0
 replica,exceptions,4
 replica,hold_slack_ns,0.13269
 replica,period_ns,10
-replica,power_mw,3.02821
+replica,power_mw,17.2474
 replica,setup_slack_ns,0.842365
 replica,synth_cells,9482
 replica,timed_endpoints,8942
@@ -17,6 +19,8 @@ replica,wire_length_um,743811
 rosefinch,bench_ipc_permille,974
 rosefinch,bench_repair_cycles,4
 rosefinch,bench_resync_cycles,1326
+rosefinch,bench_workload_end_ns,877175
+rosefinch,bench_workload_start_ns,710575
 rosefinch,cell_area_um2,102276
 rosefinch,core_area_um2,2.35355e+06
 rosefinch,die_area_um2,5.25104e+06
@@ -25,7 +29,7 @@ rosefinch,exceptions,15
 rosefinch,hold_slack_ns,0.07631
 rosefinch,max_delays_ns,100
 rosefinch,period_ns,10
-rosefinch,power_mw,13.7471
+rosefinch,power_mw,61.3908
 rosefinch,setup_slack_ns,0.597696
 rosefinch,synth_cells,5638
 rosefinch,timed_endpoints,4106
@@ -33,6 +37,8 @@ rosefinch,wire_length_um,1.19541e+06
 rosefinch-eco,bench_ipc_permille,974
 rosefinch-eco,bench_repair_cycles,4
 rosefinch-eco,bench_resync_cycles,1326
+rosefinch-eco,bench_workload_end_ns,877175
+rosefinch-eco,bench_workload_start_ns,710575
 rosefinch-eco,cell_area_um2,111355
 rosefinch-eco,core_area_um2,2.35355e+06
 rosefinch-eco,die_area_um2,5.25104e+06
@@ -41,7 +47,7 @@ rosefinch-eco,exceptions,15
 rosefinch-eco,hold_slack_ns,0.07631
 rosefinch-eco,max_delays_ns,100
 rosefinch-eco,period_ns,10
-rosefinch-eco,power_mw,14.272
+rosefinch-eco,power_mw,61.9258
 rosefinch-eco,setup_slack_ns,0.38568
 rosefinch-eco,synth_cells,6055
 rosefinch-eco,timed_endpoints,4460
