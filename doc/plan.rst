@@ -1277,3 +1277,18 @@ and its compare run at 100 MHz inside the ``clk`` domain, and the only new
 crossing is the SPI write of SCRUB_PERIOD through the existing write path. A
 scrub with no repaired word stops the replicas for 1,033 + L = 1,323 cycles, since it starts
 on its own stop edge, three cycles after the point from which a flagged recovery counts.
+
+Verification
+~~~~~~~~~~~~
+
+The scrub's five bench runs (``scrub``, ``scrub_conflicts``, ``scrub_reset``,
+``scrub_auto_resync`` and ``scrub_cap_three_way``) are written from the
+interface note and run at the real interval of 2^20 cycles. They run on the
+patched RTL, and on the final netlist from a random start and from all ones
+and on the synthesized netlist from a random start, since sign-off's
+gate-level check runs only the first bench. Cases that a run cannot time to
+their edge, or that need more time than a run has (the counters reach 255
+after 255 intervals), are proved with SymbiYosys by k-induction on
+``scrub_timer``, ``recovery_sequencer`` and the units around them, and each
+proof is seen to fail on mutated copies of the RTL. ``scrub_stuck_bit`` in
+the exit criteria holds every scrub with a stuck SRAM bit to 1,600 cycles.
