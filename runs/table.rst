@@ -134,3 +134,13 @@ before the clock tree. The record named in the last column gives the reports.
      - 0 gates over 200
      - unchanged
      - 019-antenna-strict
+   * - replica, rosefinch, rosefinch-eco
+     - GDS, release run with the power window and the scrub's netlist runs
+       and proofs (chips OPEN on electrical, a fault of the check)
+     - 0 (+0.842, +0.598, +0.386)
+     - 0
+     - +0.133, +0.076, +0.076
+     - 0
+     - 0
+     - 157,327, 102,276, 111,355
+     - 021-scrub-verification-power-window

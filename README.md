@@ -40,20 +40,22 @@ release run, which gave the same figures as the closing run on 86b6010
 | Size | 8,500 cells per replica, 4,000 shared | 9,482 per replica, 5,638 shared (synthesis) |
 | Utilization | 52% of the chip core, outline band 5,225,000 to 5,286,000 um2 | 52.09%, die 5,251,040 um2 |
 | Replica separation | at least 30 um | 39.84 um, all three R0 |
-| Static IR drop | 1.0% in the replica, 2.0% at the top | see the table below |
-| Electromigration | DC limits of the technology LEF | chip at most 14.77% (VSS, Metal1), replica at most 2.69% |
+| Static IR drop | 1.0% in the replica, 2.0% at the top | see the table below (release run of 5fec29d, with the power window) |
+| Electromigration | DC limits of the technology LEF | chip at most 13.43% (VSS, Metal1), replica at most 9.52% (VDD, Metal1), with the power window (5fec29d); 14.77% and 2.69% over the whole run |
 | TM2.bR | 5 um beside TopMetal2 lines over 5 um wide for over 50 um | closest run 5.000 um |
 | DRC and LVS | no violation | both levels clean, density rules included at the chip |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels |
 | Mutants | 26 of 30, 14 of 20 in control | chip 30 and 20, replica 28 and 19 |
-| Power | none set | replica 3.03 mW, chip 13.75 mW on the workload |
+| Power, typical corner | none set | between the workload's marker writes: replica 17.25 mW, chip 61.39 mW (release run of 5fec29d); whole workload run: 3.03 and 13.75 mW (see Power below) |
 
 | Static IR drop | VDD | VSS | Limit |
 |---|---|---|---|
-| replica | 0.0123% (0.147 mV) | 0.0107% (0.128 mV) | 1.0% |
-| chip top, pads to the replicas' pins and the top's cells | 0.0642% (0.770 mV) | 0.0656% (0.787 mV) | 2.0% |
+| replica | 0.0329% (0.395 mV) | 0.0270% (0.324 mV) | 1.0% |
+| chip top, pads to the replicas' pins and the top's cells | 0.277% (3.33 mV) | 0.270% (3.24 mV) | 2.0% |
 
-The I/O supplies feed no logic cell, and sign-off does not analyse them.
+The drop follows the power of the window, which is higher than the whole
+run's (0.0123% and 0.0642% on VDD over the whole run at 4a799bf). The I/O
+supplies feed no logic cell, and sign-off does not analyse them.
 
 ## Release 1.1 targets and results
 
@@ -62,7 +64,9 @@ SCRUB_PERIOD, SCRUB_COUNT, REPAIR_COUNT and STATUS bit 13. It is a functional
 ECO on release 1.0's routed chip. Release 1.0's RTL, constraints and scripts
 are unchanged, and the RTL and bench change is the pair of patches in `eco/`
 (`runs/018-eco-scrub.rst`). Figures from `make signoff` on a clean checkout of
-commit cd17320 (`runs/020-release-1.1-run.rst`).
+commit 5fec29d (`runs/021-scrub-verification-power-window.rst`), which gave
+the layout figures of the first release run of cd17320
+(`runs/020-release-1.1-run.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -73,14 +77,16 @@ commit cd17320 (`runs/020-release-1.1-run.rst`).
 | ECO | release 1.0's cells unmoved; at most 1,200 cells added, 500 removed, 3,500 nets rerouted | 0 moved, 1,054 added, 388 removed, 2,957 nets rerouted |
 | Equivalence | ECO netlist against the patched RTL | equiv and rtl pass |
 | Utilization | 52% within half a point | 52.47%, die 5,251,040 um2 unchanged |
-| Static IR drop | 2.0% at the top | VDD 0.0755% (0.906 mV), VSS 0.0842% (1.01 mV) |
-| Electromigration | DC limits of the technology LEF | at most 14.71% (VSS, Metal1) |
+| Static IR drop | 2.0% at the top | VDD 0.278% (3.33 mV), VSS 0.271% (3.25 mV), with the power window |
+| Electromigration | DC limits of the technology LEF | at most 15.64% (VSS, Metal1), with the power window |
 | Separation, TM2.bR, board transition, pad list | as release 1.0 | 39.84 um; closest run 5.000 um; 2.538 ns against 3.5 ns; 70 pads in place |
 | DRC and LVS | no violation | clean, density rules included |
 | Strict antenna deck | metal ratio at most 220 | worst 198.8, none over 200 (`runs/019-antenna-strict.rst`) |
 | Coverage | 90% of lines and branches | 100% (1,040 lines) and 100% (624 branches) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 and 20 |
-| Power | none set | 14.27 mW on the workload |
+| Scrub cases | every case of the specification's Scrub and Conflicts sections made by a run or proved | eight scrub runs, three complete proofs (see Release 1.1) |
+| Scrub runs on netlists | as on the RTL | `scrub`, `scrub_conflicts`, `scrub_reset`, `scrub_auto_resync`, `scrub_cap_three_way` pass on the final netlist from a random start and from all ones, and on the synthesized netlist from a random start |
+| Power, typical corner | none set | 61.93 mW between the workload's marker writes; 14.27 mW over the whole run (see Power below) |
 
 ## What is open
 
@@ -98,22 +104,23 @@ commit cd17320 (`runs/020-release-1.1-run.rst`).
   simulator; `tb/README.rst` gives the reasons, which rest on reasoning and
   were not proved.
 - Release 1.1's chip has the same electrical item open, on the same 'tool:'
-  row of `signoff/pending`.
+  row of `signoff/pending`. Both rows were tried again with the sign-off
+  command's version 1.6d, which fails them the same way.
 - The sign-off bench allows twelve runs, which release 1.0's bench fills, so
-  the scrub's `scrub` and `scrub_conflicts` runs stand in a second bench of
-  the ECO's sign-off configuration. Its bench check does not run a second
-  bench, and gate-level simulation does not either: its coverage and mutant
-  checks do. `make eco-bench` runs both in the simulator on the patched RTL,
-  in CI too, and `make eco-exit-criteria` runs `scrub_stuck_bit` on the RTL
-  and the final netlists. `scrub` and `scrub_conflicts` were not run on
-  netlists.
-- Each scrub run simulates several real intervals of 2^20 cycles and takes
-  20 to 30 s, over the 20 s aimed at.
-- Cases of the scrub that no run makes are listed in the patched bench's
-  README: a disagreement reaching the flags one bus edge after a scrub's stop
-  edge, a SCRUB_COUNT write on the edge that sets STATUS bit 13, counter
-  saturation, and a word that differs in all three replicas bringing a scrub
-  to its cap.
+  the scrub's five runs stand in a second bench of the ECO's sign-off
+  configuration. Its bench and gate-level checks do not run a second bench;
+  its coverage and mutant checks do. The project runs them itself: `make
+  eco-bench` on the patched RTL (CI too), and `make eco-netlist-bench` on the
+  final and synthesized netlists, inside `make signoff`.
+- `scrub` and `scrub_conflicts` simulate four and five real intervals of
+  2^20 cycles and take 21 and 27 s in Verilator, over the 20 s aimed at.
+- Two rules of the scrub are neither proved nor made exactly by a run: the
+  interval of exactly P x 2^20 counted cycles, which the runs measure at the
+  pins (1,048,581 cycles from one scrub's release to the next one's stop, as
+  specified for P = 1) but no proof covers, and that a stale disagreement has left the flag registers by the
+  end of a blank time. The proofs assume how the BIST lanes strobe repairs
+  (at most one every third cycle, only during a copy). The patched bench's
+  README lists these and the runs' own limits.
 - The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
   times no path, since the port is the source of the generated clock. The
   interface specification says so. The constraint itself is release 1.0's and
@@ -155,24 +162,72 @@ Release 1.0 is commit 4a799bf. `make signoff` ran once on a clean checkout of
 it, with `build/` empty, in 32 min 56 s: every level rebuilt to GDS, the
 replica's whole sign-off `SIGNOFF PASS`, the chip's `SIGNOFF OPEN` with the
 electrical item alone pending, every own check, the exit criteria and the
-hand-off passing. Its verdicts and figures equal those in this README. Only
-`SIGNOFF PASS` counts as signed off, so the chip is released with that one
-item open, as listed above. Commits after it add run records and documents
-only.
+hand-off passing. Its verdicts and figures equal those in this README,
+except power, static IR drop and electromigration, which now read the power
+window (release run of 5fec29d). Only `SIGNOFF PASS` counts as signed off,
+so the chip is released with that one item open, as listed above. Release
+1.0's RTL, constraints and layout scripts on main are still those of
+4a799bf; its bench has since gained the power window's two figures.
 
 ## Release 1.1
 
-Release 1.1 is commit 79e743a. `make signoff` ran once on a clean checkout of
-cd17320, with `build/` empty, in 88 min 51 s (`runs/020-release-1.1-run.rst`):
-release 1.0 rebuilt with the figures of its own release, then the ECO built
-on its routed chip, the ECO's whole sign-off `SIGNOFF OPEN` with the
-electrical item alone pending, and every own check and both sets of exit
-criteria passing. Its hand-off step failed on release 1.1's level, on two
-faults of the hand-off rules; 79e743a fixes only those, and `make handoff` on
-that run's build then passed for all three levels. The run's verdicts and
-figures equal those in this README. Only `SIGNOFF PASS` counts as signed
-off, so release 1.1 too is released with that one item open. Commits after
-79e743a add run records and documents only.
+Release 1.1 is commit 5fec29d. It has release 1.1's RTL, layout and scripts of
+79e743a, where it was first declared, and adds the verification of the scrub
+below, the power window and their records. `make signoff` ran once on a
+clean checkout of 5fec29d, with `build/` empty, in 104 min 42 s
+(`runs/021-scrub-verification-power-window.rst`): every level rebuilt to GDS,
+the replica's whole sign-off `SIGNOFF PASS`, the chip's and release 1.1's
+chip's `SIGNOFF OPEN` with the electrical item alone pending, and every own
+check, the scrub's netlist runs (15 of 15) and proofs, both sets of exit
+criteria and the hand-off passing (23 of 25 steps; the other two are the
+two `SIGNOFF OPEN` verdicts). Its verdicts and figures equal those in this
+README. Commits after 5fec29d add run records and documents only.
+
+The scrub's cases, each made by a run or proved (the patched bench's README
+gives every check):
+
+| Case | Covered by |
+|---|---|
+| interval, order of targets, latent upsets in SRAM words and flops cleared, counters | run `scrub` |
+| every conflict row that names a scrub | run `scrub_conflicts`; proof `eco-proof-sequencer` on the exact edges |
+| reset on a scrub's start edge, timer and `run`-waiting scrubs | run `scrub_reset`; proof `eco-proof-scrub-timer` (reset at any edge) |
+| start of a scrub that waited for `run`, R + 2 | runs `scrub`, `scrub_reset`; proof `eco-proof-sequencer` |
+| SCRUB_PERIOD at 0 for a whole interval after a reset | run `scrub_cap_three_way`; proof `eco-proof-scrub-timer` |
+| the word that differs in all three replicas reaching the cap, STATUS bit 13 | run `scrub_cap_three_way`; proof `eco-proof-scrub-timer` (cap edges) |
+| `auto_resync` written while a scrub waits, two replicas meeting a waiting scrub | run `scrub_auto_resync`; proof `eco-proof-sequencer` |
+| a counter write on the edge of an increment or of the cap | runs `scrub_auto_resync`, `scrub_reset` (SCRUB_COUNT at the release edge); proof `eco-proof-scrub-timer` |
+| saturation of SCRUB_COUNT and REPAIR_COUNT at 255 | proof `eco-proof-scrub-timer` |
+| the source that the chip chooses | proofs `eco-proof-scrub-timer`, `eco-proof-sequencer` |
+| a disagreement on the flags one bus edge after the stop edge | proof `eco-proof-monitor` |
+| a stuck SRAM bit | run `scrub_stuck_bit` (exit criteria) |
+
+Every proof is complete (k-induction), and `make eco-proofs-fault` shows each
+failing on mutated copies of the RTL (23 in all).
+
+The earlier declaration at 79e743a rested on `make signoff` on a clean
+checkout of cd17320, in 88 min 51 s (`runs/020-release-1.1-run.rst`), whose
+hand-off step failed on two faults of the hand-off rules that 79e743a fixed.
+Only `SIGNOFF PASS` counts as signed off, so release 1.1 is released with
+the electrical item open, as release 1.0 is.
+
+## Power
+
+Power is taken at the typical corner between the `workload` run's two marker
+writes (710,575 to 877,175 ns of the run), where the program runs its
+sustained loop. Sign-off's power check read the whole run before, about 80%
+of which is the program load over SPI with the replicas stopped. The chip's
+figure counts each replica with the replica's own figure. The split is in
+mW.
+
+| Level | Window | Sequential | Clock | Combinational | Macros | Pads | Whole run |
+|---|---|---|---|---|---|---|---|
+| replica | 17.25 mW | 7.86 | 2.15 | 2.04 | 5.20 | 0 | 3.03 mW |
+| chip, release 1.0 | 61.39 mW | 2.02 | 1.03 | 0.38 | 51.74 | 6.22 | 13.75 mW |
+| chip, release 1.1 | 61.93 mW | 2.33 | 1.23 | 0.40 | 51.74 | 6.22 | 14.27 mW |
+
+Window figures from the release run of 5fec29d; whole-run figures from the
+release run of cd17320, the last one with the whole run as its window. The
+replica's macros are its two SRAMs, and the chip's are the three replicas.
 
 ## RTL freeze
 
@@ -200,11 +255,16 @@ each:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, timing reports per mode and corner, and a manifest, in `build/handoff/` |
 | `make eco`, `eco-source`, `eco-synth`, `eco-netlist`, `eco-route`, `eco-finish`, `eco-gds` | release 1.1: the patched copy, its synthesis, the ECO netlist, the ECO stage on release 1.0's routed chip, fill and GDS, in `build/rosefinch-eco/` |
 | `make signoff-rosefinch-eco`, `eco-checks`, `eco-bench`, `eco-exit-criteria`, `eco-picture` | release 1.1's whole sign-off run, its own checks, its scrub runs, its exit criteria and the picture of the changed area |
+| `make eco-netlist-bench` | the scrub runs on release 1.1's final netlist (random and all-ones starts) and synthesized netlist (random start), side by side |
+| `make eco-proofs`, `eco-proof-scrub-timer`, `eco-proof-sequencer`, `eco-proof-monitor`, `eco-proofs-fault` | the scrub's formal proofs on the patched RTL, and each proof failing on mutated copies |
 | `make check-antenna-strict` | the kit's antenna deck with only diodes as protection, on the replica and the chip (`CHIP=rosefinch-eco` for release 1.1) |
-| `make signoff` | every level and release 1.1's ECO rebuilt to GDS, the three whole sign-off runs, every own check, the exit criteria and the hand-off of all three |
+| `make signoff` | every level and release 1.1's ECO rebuilt to GDS, the three whole sign-off runs, every own check, the scrub's netlist runs and proofs, the exit criteria and the hand-off of all three |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs.
+it needs. It runs four groups of steps side by side (the chip's and the
+replica's bench, coverage and mutants; release 1.1's sources, bench and
+proofs; the flow with equivalence and early sign-off); a clean clone of
+4c97b5e passed its 14 steps in 9 min 55 s.
 
 `build/` should be a link to a folder outside the checkout; every result
 is rebuilt from the committed files.
@@ -216,8 +276,9 @@ only `SIGNOFF PASS` counts as signed off. Synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose README gives their
 versions and the step each one runs. OpenROAD draws the pictures and runs the
 floorplan check, and KLayout merges the GDS and draws the ECO's picture. The
-ECO netlist script proves its matches with the Z3 SMT solver (`z3`), and
-`patch` applies the ECO's patches.
+ECO netlist script proves its matches with the Z3 SMT solver (`z3`), the
+scrub's proofs run in SymbiYosys (`sby`) with Yosys and Z3, and `patch`
+applies the ECO's patches.
 
 ## Documents
 
