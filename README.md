@@ -84,7 +84,7 @@ the layout figures of the first release run of cd17320
 | Strict antenna deck | metal ratio at most 220 | worst 198.8, none over 200 (`runs/019-antenna-strict.rst`) |
 | Coverage | 90% of lines and branches | 100% (1,040 lines) and 100% (624 branches) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 and 20 |
-| Scrub cases | every case of the specification's Scrub and Conflicts sections made by a run or proved | eight scrub runs, three complete proofs (see Release 1.1) |
+| Scrub cases | every case of the specification's Scrub and Conflicts sections made by a run or proved | six scrub runs, three complete proofs (see Release 1.1) |
 | Scrub runs on netlists | as on the RTL | `scrub`, `scrub_conflicts`, `scrub_reset`, `scrub_auto_resync`, `scrub_cap_three_way` pass on the final netlist from a random start and from all ones, and on the synthesized netlist from a random start |
 | Power, typical corner | none set | 61.93 mW between the workload's marker writes; 14.27 mW over the whole run (see Power below) |
 
@@ -117,8 +117,8 @@ the layout figures of the first release run of cd17320
 - Two rules of the scrub are neither proved nor made exactly by a run: the
   interval of exactly P x 2^20 counted cycles, which the runs measure at the
   pins (1,048,581 cycles from one scrub's release to the next one's stop, as
-  specified for P = 1) but no proof covers, and that a stale disagreement has left the flag registers by the
-  end of a blank time. The proofs assume how the BIST lanes strobe repairs
+  specified for P = 1) but no proof covers, and that a stale disagreement
+  has left the flag registers by the end of a blank time. The proofs assume how the BIST lanes strobe repairs
   (at most one every third cycle, only during a copy). The patched bench's
   README lists these and the runs' own limits.
 - The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
