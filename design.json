@@ -41,6 +41,7 @@
     "rtl/sync_cell.v",
     "rtl/test_control.v",
     "rtl/voter.v",
+    "rtl/scrub_timer.v",
     "rtl/rosefinch.v"
   ],
   "inc": [

@@ -18,6 +18,7 @@ module bist_controller (
   input  wire [1:0]  read_replica,     // 0 A, 1 B, 2 C
   output wire        done,
   output wire        copy_fault,
+  output wire [1:0]  repair,           // repair write in the instruction lane (bit 0) and the data lane (bit 1)
 
   // Results
   output wire [5:0]  fail,
@@ -105,6 +106,7 @@ module bist_controller (
     .busy        (busy_i),
     .finishing   (finishing_i),
     .copy_fault  (copy_fault_i),
+    .repair      (repair[0]),
     .fail        (fail_i),
     .fail_addr_a (fail_addr_0),
     .fail_addr_b (fail_addr_2),
@@ -144,6 +146,7 @@ module bist_controller (
     .busy        (busy_d),
     .finishing   (finishing_d),
     .copy_fault  (copy_fault_d),
+    .repair      (repair[1]),
     .fail        (fail_d),
     .fail_addr_a (fail_addr_1_short),
     .fail_addr_b (fail_addr_3_short),

@@ -26,6 +26,7 @@ module bist_lane #(
   output wire                 busy,
   output wire                 finishing,
   output wire                 copy_fault,
+  output wire                 repair,          // a word written by vote
   output wire [2:0]           fail,
   output wire [ADDR_BITS-1:0] fail_addr_a,
   output wire [ADDR_BITS-1:0] fail_addr_b,
@@ -306,6 +307,7 @@ module bist_lane #(
   assign busy       = (phase_q != P_IDLE);
   assign finishing  = busy & (phase_d == P_IDLE) & ~abort;
   assign copy_fault = in_repair_write & ~words_agree;
+  assign repair     = in_repair_write;
   assign fail        = fail_q;
   assign fail_addr_a = fail_addr_a_q;
   assign fail_addr_b = fail_addr_b_q;

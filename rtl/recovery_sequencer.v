@@ -22,6 +22,14 @@ module recovery_sequencer (
   input  wire        err_clear,
   output wire        accept,
 
+  // Scrub timer
+  input  wire        scrub_request,
+  input  wire [2:0]  scrub_source,       // one-hot
+  input  wire [2:0]  scrub_target,       // one-hot
+  input  wire        copy_stop,
+  output wire        scrub_start,
+  output wire        copy_release,
+
   // BIST controller
   output wire        bist_start,
   output wire [2:0]  bist_operation,
@@ -181,6 +189,9 @@ module recovery_sequencer (
   // NEXT STATE
   wire mid_edge = ~bus_phase;
 
+  // A due scrub comes after flags and every accepted request, and starts only on a mid edge, which is its stop edge
+  wire scrub_ready = scrub_request & auto_resync & ~any_live & mid_edge;
+
   reg [3:0]  step_d;
   reg [2:0]  job_d;
   reg [2:0]  operation_d;
@@ -279,6 +290,13 @@ module recovery_sequencer (
                 select_d   = inject_select;
               end
             endcase
+          end else if (scrub_ready) begin
+            job_d          = J_RECOVER;
+            source_d       = scrub_source;
+            target_d       = scrub_target;
+            step_d         = S_STOP_WAIT;
+            // A scrub counts from its own stop edge, three edges after the point a flagged recovery counts from
+            resync_count_d = 11'd0;
           end
 
           // Stop at once when this cycle already ends on a mid edge
@@ -364,6 +382,14 @@ module recovery_sequencer (
           run_enable_d    = 1'b0;
           job_d           = J_HALT;
           step_d          = S_CLOSE_HIGH;
+        end else if (copy_stop && job_q == J_RECOVER) begin
+          // A scrub at its repair cap, reached in the last cycle, leaves the rest of the copy and rotates. The
+          // abort must not wait for bist_done, which the abort itself holds low.
+          abort_bist    = 1'b1;
+          rotate_d      = 1'b1;
+          bist_clk_en_d = 1'b0;
+          counter_d     = 10'd0;
+          step_d        = S_ROTATE;
         end else if (bist_done) begin
           case (job_q)
             J_RECOVER: begin
@@ -506,6 +532,10 @@ module recovery_sequencer (
   assign bist_flip_bit      = select_q;
   assign complete           = complete_now;
   assign complete_operation = operation_q;
+
+  // SCRUB TIMER
+  assign scrub_start  = scrub_ready & idle_running & ~accept;
+  assign copy_release = release_now & (job_q == J_RECOVER);
 
   // CHAIN FAULT INJECTION
   wire       inject_now = rotate_q & (job_q == J_INJECT_CHAIN) & (counter_q == position_q);

@@ -540,6 +540,14 @@ module rosefinch (
   wire [1:0]  load_replica;
   wire [9:0]  inject_position;
   wire [4:0]  inject_select;
+  wire        period_write;
+  wire [7:0]  period_value;
+  wire        scrub_count_clear;
+  wire        repair_count_clear;
+  wire [7:0]  scrub_period;
+  wire [7:0]  scrub_count;
+  wire [7:0]  repair_count;
+  wire        scrub_capped;
 
   spi_registers u_spi_registers (
     .clk               (clk_in),
@@ -588,6 +596,14 @@ module rosefinch (
     .load_replica      (load_replica),
     .inject_position   (inject_position),
     .inject_select     (inject_select),
+    .period_write      (period_write),
+    .period_value      (period_value),
+    .scrub_count_clear (scrub_count_clear),
+    .repair_count_clear(repair_count_clear),
+    .scrub_period      (scrub_period),
+    .scrub_count       (scrub_count),
+    .repair_count      (repair_count),
+    .scrub_capped      (scrub_capped),
     .scan_shift        (shared_shift),
     .scan_in           (chain_spi_port),
     .scan_out          (shared_scan_out[1])
@@ -604,6 +620,7 @@ module rosefinch (
   wire [4:0]  bist_flip_bit;
   wire        bist_done;
   wire        copy_fault;
+  wire [1:0]  repair;
   wire        chain_bist;
 
   // Load and read back take the LOAD_ADDR word, a flip takes the injection address
@@ -625,6 +642,7 @@ module rosefinch (
     .read_replica  (load_replica),
     .done          (bist_done),
     .copy_fault    (copy_fault),
+    .repair        (repair),
     .fail          (bist_fail),
     .fail_addr_0   (fail_addr_0),
     .fail_addr_1   (fail_addr_1),
@@ -660,6 +678,14 @@ module rosefinch (
   );
 
   // RECOVERY SEQUENCER
+  wire        scrub_request;
+  wire [2:0]  scrub_source;
+  wire [2:0]  scrub_target;
+  wire        copy_stop;
+  wire        scrub_start;
+  wire        copy_release;
+  wire        chain_sequencer;
+
   recovery_sequencer u_recovery_sequencer (
     .clk               (clk_in),
     .rst_n             (rst_n_core),
@@ -677,6 +703,12 @@ module rosefinch (
     .auto_resync       (auto_resync),
     .err_clear         (err_clear),
     .accept            (accept),
+    .scrub_request     (scrub_request),
+    .scrub_source      (scrub_source),
+    .scrub_target      (scrub_target),
+    .copy_stop         (copy_stop),
+    .scrub_start       (scrub_start),
+    .copy_release      (copy_release),
     .bist_start        (bist_start),
     .bist_operation    (bist_operation),
     .bist_macro        (bist_macro),
@@ -709,6 +741,34 @@ module rosefinch (
     .resync_cycles     (resync_cycles),
     .scan_shift        (shared_shift),
     .scan_in           (chain_bist),
+    .scan_out          (chain_sequencer)
+  );
+
+  // SCRUB TIMER
+  // Its flops close chain 4, behind the sequencer.
+  scrub_timer u_scrub_timer (
+    .clk               (clk_in),
+    .rst_n             (rst_n_core),
+    .sequencer_idle    (watch),
+    .run_enable        (run_enable),
+    .auto_resync       (auto_resync),
+    .scrub_request     (scrub_request),
+    .scrub_source      (scrub_source),
+    .scrub_target      (scrub_target),
+    .scrub_start       (scrub_start),
+    .copy_release      (copy_release),
+    .repair            (repair),
+    .copy_stop         (copy_stop),
+    .period_write      (period_write),
+    .period_value      (period_value),
+    .scrub_count_clear (scrub_count_clear),
+    .repair_count_clear(repair_count_clear),
+    .scrub_period      (scrub_period),
+    .scrub_count       (scrub_count),
+    .repair_count      (repair_count),
+    .scrub_capped      (scrub_capped),
+    .scan_shift        (shared_shift),
+    .scan_in           (chain_sequencer),
     .scan_out          (shared_scan_out[0])
   );
 

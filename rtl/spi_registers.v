@@ -56,6 +56,16 @@ module spi_registers (
   output wire [9:0]  inject_position,
   output wire [4:0]  inject_select,
 
+  // Scrub timer
+  output wire        period_write,
+  output wire [7:0]  period_value,
+  output wire        scrub_count_clear,
+  output wire        repair_count_clear,
+  input  wire [7:0]  scrub_period,
+  input  wire [7:0]  scrub_count,
+  input  wire [7:0]  repair_count,
+  input  wire        scrub_capped,
+
   input  wire        scan_shift,
   input  wire        scan_in,
   output wire        scan_out
@@ -86,6 +96,9 @@ module spi_registers (
   localparam [6:0] A_INJECT_CTRL   = 7'h13;
   localparam [6:0] A_ERR_CLEAR     = 7'h14;
   localparam [6:0] A_CHAIN_LENGTH  = 7'h15;
+  localparam [6:0] A_SCRUB_PERIOD  = 7'h16;
+  localparam [6:0] A_SCRUB_COUNT   = 7'h17;
+  localparam [6:0] A_REPAIR_COUNT  = 7'h18;
 
   localparam [31:0] ID_VALUE = 32'h5246_5431;
 
@@ -218,6 +231,7 @@ module spi_registers (
         request_code     = REQ_INJECT;
       end
       A_MISMATCH_A, A_MISMATCH_B, A_MISMATCH_C, A_LOAD_ADDR, A_INJECT_ADDR, A_ERR_CLEAR: ;
+      A_SCRUB_PERIOD, A_SCRUB_COUNT, A_REPAIR_COUNT: ;
       default: write_known = 1'b0;
     endcase
 
@@ -240,13 +254,19 @@ module spi_registers (
   assign err_clear   = write_accepted & (address == A_ERR_CLEAR) & data[0];
   assign count_clear = {3{write_accepted}} & {address == A_MISMATCH_C, address == A_MISMATCH_B, address == A_MISMATCH_A};
 
+  // The scrub registers take every write, so their strobes need not wait for the sequencer's accept
+  assign period_write       = apply_write & (address == A_SCRUB_PERIOD);
+  assign period_value       = data[7:0];
+  assign scrub_count_clear  = apply_write & (address == A_SCRUB_COUNT);
+  assign repair_count_clear = apply_write & (address == A_REPAIR_COUNT);
+
   // REGISTER READ
   reg [31:0] register_value;
   always @(*) begin
     case (address)
       A_ID:            register_value = ID_VALUE;
       A_CONFIG:        register_value = {30'd0, auto_resync_q, run_enable};
-      A_STATUS:        register_value = {19'd0, refused_q, running, bist_busy, ready, unrecoverable,
+      A_STATUS:        register_value = {18'd0, scrub_capped, refused_q, running, bist_busy, ready, unrecoverable,
                                          2'd0, last_faulty, 1'b0, state_code};
       A_MISMATCH_A:    register_value = {16'd0, count_a};
       A_MISMATCH_B:    register_value = {16'd0, count_b};
@@ -263,6 +283,9 @@ module spi_registers (
       A_LOAD_ADDR:     register_value = {10'd0, load_replica_q, 3'd0, load_macro_q, 6'd0, load_word_q};
       A_INJECT_ADDR:   register_value = {11'd0, inject_select_q, 6'd0, inject_position_q};
       A_CHAIN_LENGTH:  register_value = ROTATE_LENGTH;
+      A_SCRUB_PERIOD:  register_value = {24'd0, scrub_period};
+      A_SCRUB_COUNT:   register_value = {24'd0, scrub_count};
+      A_REPAIR_COUNT:  register_value = {24'd0, repair_count};
       default:         register_value = 32'd0;
     endcase
   end

@@ -41,3 +41,17 @@ period_ns = 20
 name = "*"
 period_ns = 10
 uncertainty_ns = [0.05, 0.3]
+
+# Power of the running program: the workload run's sustained section between
+# its two marker writes, at the typical corner in functional mode
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# Low-power revision: 80% of release 1.1's 17.25 mW in that window
+[[goal]]
+figure = "power_mw"
+max = 13.80

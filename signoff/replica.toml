@@ -88,10 +88,3 @@ input_ns = [0.0, 16.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 30
-
-# POWER
-# Activity of the sustained program between the workload run's two marker writes, not of its program load over SPI.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -250,10 +250,3 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives the reset directly"
-
-# POWER
-# Activity of the sustained program between the workload run's two marker writes, not of its program load over SPI.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

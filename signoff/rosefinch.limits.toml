@@ -90,3 +90,18 @@ max = 1600
 figure = "die_area_um2"
 min = 5225000
 max = 5286000
+
+# Power of the running program: the workload run's sustained section between
+# its two marker writes, at the typical corner in functional mode
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# Low-power revision: 80% of release 1.1's 61.93 mW in that window, the three
+# replicas' own figures included
+[[goal]]
+figure = "power_mw"
+max = 49.5

@@ -85,9 +85,11 @@ module rosefinch_tb;
   bit verbose;
 
   task automatic read_image(string name);
+    string cases = "tests/cases/";
     string path;
+    void'($value$plusargs("cases=%s", cases));
     foreach (image[i]) image[i] = 0;
-    path = {"tests/cases/", name, ".hex"};
+    path = {cases, name, ".hex"};
     $readmemh(path, image);
     image_instructions = image[1536][15:0];
     image_data = image[1536][31:16];
@@ -932,7 +934,9 @@ module rosefinch_tb;
 
   // A RESYNC_CMD from A into B, used as a scrub, overwrites latent upsets in
   // B. It counts no mismatch and leaves err low. The accepting edge is not
-  // seen at the pins, only that it comes at most two cycles before the stop.
+  // seen at the pins. RESYNC_CYCLES counts from two edges before it, and it
+  // is the stop edge or the bus edge before, so the count lies 2 or 3 above
+  // the time that bus_clk_out stays low.
   task automatic scrub_by_command();
     snapshot_t earlier, later;
     bit [31:0] words[3];
@@ -958,7 +962,7 @@ module rosefinch_tb;
     if (stretch_end.size() != 0)
       low = cycles(stretch_end[$] - stretch_start[$]);
     $display("RESYNC_CMD scrub of B: RESYNC_CYCLES %0d, bus_clk_out low %0d cycles", later.resync_cycles, low);
-    if (low < 0 || later.resync_cycles < low || later.resync_cycles > low + 3
+    if (low < 0 || later.resync_cycles < low + 2 || later.resync_cycles > low + 3
         || later.resync_cycles > RESYNC_BASE + chain_length)
       check_fail($sformatf("RESYNC_CYCLES %0d after a resync command that stopped bus_clk_out for %0d cycles",
                            later.resync_cycles, low));
@@ -1839,9 +1843,1302 @@ module rosefinch_tb;
     $display("auto_resync set while B and C disagree: unrecoverable, ERR_CLEAR drops err");
   endtask
 
+  // SCRUB REGISTERS AND EDGES
+  localparam bit [6:0] REG_SCRUB_PERIOD = 7'h16;
+  localparam bit [6:0] REG_SCRUB_COUNT = 7'h17;
+  localparam bit [6:0] REG_REPAIR_COUNT = 7'h18;
+  localparam int STATUS_CAPPED = 13;
+  localparam int SCRUB_DATA_WORD = 300;           // words that no program reads
+  localparam int SCRUB_CODE_WORD = 800;
+  localparam int SCRUB_LOAD_WORD = 400;
+  localparam int SCRUB_PAIR_WORD = 200;           // repaired in both SRAMs in one cycle
+  localparam bit [31:0] SCRUB_LOAD_VALUE = 32'h3C5A_0F96;
+
+  // Rising edges of clk are numbered from 0, which comes half a period into
+  // the run. A bus edge is one at which bus_clk_out rises, a mid edge one
+  // between two.
+  longint bus_edge = -1;
+
+  function automatic longint edge_at(realtime moment);
+    return longint'($floor(moment / period));
+  endfunction
+
+  function automatic realtime edge_time(longint edge_number);
+    return (edge_number + 0.5) * period;
+  endfunction
+
+  function automatic bit is_mid(longint edge_number);
+    return ((edge_number - bus_edge) % 2 + 2) % 2 == 1;
+  endfunction
+
+  task automatic wait_edge(longint edge_number);
+    if (edge_time(edge_number) > $realtime)
+      #(edge_time(edge_number) + 2.0 - $realtime);
+  endtask
+
+  // STOPS OF BUS_CLK_OUT
+  // Every stop is logged when bus_clk_out restarts. The scrub runs take them
+  // in order, so a stop that no step expects fails the step that meets it.
+  typedef struct {
+    longint fall;                        // edge at which bus_clk_out fell and stayed low
+    longint restart;                     // edge at which it rose again
+    string phase;                        // bus cycle that the stop stretched
+  } stop_t;
+
+  stop_t stops[$];
+  int unsigned stops_taken;
+  event clock_restarted;
+  realtime forward_rise = -1;
+  realtime forward_fall = -1;
+  string forward_phase;
+
+  always @(posedge bus_clk_out) begin
+    stop_t stop;
+    if (forward_rise >= 0 && $realtime - forward_rise > 2.5 * period) begin
+      stop.fall = edge_at(forward_fall);
+      stop.restart = edge_at($realtime);
+      stop.phase = forward_phase;
+      stops.push_back(stop);
+      -> clock_restarted;
+    end
+    forward_rise = $realtime;
+    bus_edge = edge_at($realtime);
+  end
+
+  always @(negedge bus_clk_out) begin
+    forward_fall = $realtime;
+    forward_phase = board.phase_at($realtime);
+  end
+
+  function automatic void forget_stops();
+    stops.delete();
+    stops_taken = 0;
+    forward_rise = -1;
+    forward_fall = -1;
+  endfunction
+
+  task automatic take_stop(string what, output stop_t stop, input realtime timeout = 200_000);
+    realtime limit;
+    limit = $realtime + timeout;
+    while (stops.size() <= stops_taken && $realtime < limit)
+      #(10 * period);
+    if (stops.size() <= stops_taken)
+      bench_fail($sformatf("%s: no stop of bus_clk_out ended within %t", what, timeout));
+    stop = stops[stops_taken];
+    stops_taken++;
+  endtask
+
+  function automatic bit clock_stopped();
+    return forward_rise >= 0 && forward_fall > forward_rise && $realtime - forward_rise > 3 * period;
+  endfunction
+
+  function automatic void expect_no_stop(string what);
+    if (stops.size() > stops_taken)
+      bench_fail($sformatf("%s: bus_clk_out stopped at edge %0d and restarted at edge %0d, where no stop was due",
+                           what, stops[stops_taken].fall, stops[stops_taken].restart));
+    if (clock_stopped())
+      bench_fail($sformatf("%s: bus_clk_out stopped at edge %0d, where no stop was due", what, edge_at(forward_fall)));
+  endfunction
+
+  task automatic wait_stopped(string what, output longint fall);
+    for (int step = 0; step < 400; step++) begin
+      if (clock_stopped()) begin
+        fall = edge_at(forward_fall);
+        return;
+      end
+      #(period);
+    end
+    bench_fail({what, ": bus_clk_out did not stop"});
+  endtask
+
+  // A request accepted at a mid edge stops bus_clk_out at that edge, and one
+  // accepted at a bus edge at the mid edge after it.
+  function automatic longint stop_edge_for(longint accept_edge);
+    return is_mid(accept_edge) ? accept_edge : accept_edge + 1;
+  endfunction
+
+  // WRITES ON A CHOSEN EDGE
+  // The clk side takes a write frame a fixed number of edges after the edge
+  // that the frame starts behind. A frame started 1 ns after edge E - latency
+  // is accepted at edge E.
+  int spi_latency = -1;
+
+  task automatic write_at(longint accept_edge, bit [6:0] register, bit [31:0] value);
+    realtime start;
+    start = edge_time(accept_edge - spi_latency) + 1.0;
+    if (spi_latency < 0 || start < $realtime)
+      bench_fail($sformatf("a write of register %02h cannot be accepted at edge %0d any more (edge %0d now)", register,
+                           accept_edge, edge_at($realtime)));
+    #(start - $realtime);
+    spi_write(register, value);
+  endtask
+
+  task automatic write_soon(bit [6:0] register, bit [31:0] value, output longint accept_edge);
+    accept_edge = edge_at($realtime) + 2 + spi_latency;
+    write_at(accept_edge, register, value);
+  endtask
+
+  // Clearing run shows the edge that accepts a write: the replicas stop at
+  // the next bus edge, so bus_clk_out falls at the accepting edge when that
+  // is a mid edge and one edge later when it is a bus edge. One frame started
+  // behind a bus edge and one behind a mid edge tell the two apart.
+  task automatic measure_spi_latency();
+    longint start, fall;
+    int offset[2];
+    stop_t stop;
+    expect_no_stop("before the SPI latency measurement");
+    for (int trial = 0; trial < 2; trial++) begin
+      start = edge_at($realtime) + 3;
+      if (is_mid(start) != trial)
+        start++;
+      #(edge_time(start) + 1.0 - $realtime);
+      spi_write(REG_CONFIG, 2);
+      wait_stopped("run cleared", fall);
+      offset[trial] = fall - start;
+      spi_write(REG_CONFIG, 3);
+      take_stop("run set", stop);
+    end
+    spi_latency = offset[0] < offset[1] ? offset[0] : offset[1];
+    if (offset[0] - offset[1] != (spi_latency % 2 == 0 ? 1 : -1))
+      bench_fail($sformatf("run cleared by frames behind a bus edge and a mid edge stopped %0d and %0d edges later, which no accepting edge explains",
+                           offset[0], offset[1]));
+    $display("SPI writes are accepted %0d clk edges after the edge that their frame starts behind", spi_latency);
+  endtask
+
+  // PROGRAM PACING
+  // A process of its own gives the program its commands, so that the bus
+  // carries traffic while the scrub timer runs. At checkpoint 1 it waits
+  // pace_gap and commands a burst (1), the dump when one is asked for (2) or
+  // the end (0). In the fault program checkpoint 2 always goes on to table A.
+  // Paused, it leaves the program at checkpoint 1, and gives one command at
+  // burst_edge when that is set, so that traffic runs across a chosen edge.
+  bit pacer_on;
+  bit pacer_stopped = 1;
+  bit pacer_waiting;
+  bit pacing;
+  bit pacer_fault_program;
+  bit end_asked;
+  realtime pace_gap = 20_000;
+  int unsigned pace_requests;
+  int unsigned pacer_cycles;
+  int unsigned dumps_asked;
+  int unsigned dumps_done;
+  longint burst_edge = -1;
+
+  function automatic bit pacer_idle();
+    return pacer_on && !end_asked && dumps_done == dumps_asked && !pacing && pace_requests == 0
+           && !(burst_edge >= 0 && edge_at($realtime) >= burst_edge);
+  endfunction
+
+  task automatic pacer();
+    bit [31:0] marker;
+    int last_command;
+    last_command = -1;
+    while (pacer_on) begin
+      if (marker_value.size() <= markers_taken) begin
+        #1000;
+        continue;
+      end
+      marker = marker_value[markers_taken];
+      markers_taken++;
+      if (marker == 2) begin
+        #(pace_gap / 4);
+        go(1);
+        continue;
+      end
+      pacer_cycles++;
+      if (last_command == 2)
+        dumps_done++;
+      pacer_waiting = 1;
+      do begin
+        while (pacer_idle())
+          #1000;
+        if (pacing && !end_asked && dumps_done == dumps_asked && pace_requests == 0)
+          #(pace_gap);
+      end while (pacer_idle());
+      if (!pacer_on)
+        break;
+      pacer_waiting = 0;
+      if (end_asked) begin
+        go(0);
+        break;
+      end
+      if (dumps_done != dumps_asked && !pacer_fault_program) begin
+        go(2);
+        last_command = 2;
+      end
+      else begin
+        if (pace_requests != 0)
+          pace_requests--;
+        else if (!pacing)
+          burst_edge = -1;
+        go(1);
+        last_command = 1;
+      end
+    end
+    pacer_waiting = 0;
+    pacer_stopped = 1;
+  endtask
+
+  task automatic start_pacer(bit fault_program);
+    pacer_fault_program = fault_program;
+    pacer_on = 1;
+    pacer_stopped = 0;
+    pacing = 1;
+    end_asked = 0;
+    pace_requests = 0;
+    dumps_asked = 0;
+    dumps_done = 0;
+    burst_edge = -1;
+    fork
+      pacer();
+    join_none
+  endtask
+
+  task automatic stop_pacer();
+    pacer_on = 0;
+    for (int step = 0; step < 100 && !pacer_stopped; step++)
+      #1000;
+    if (!pacer_stopped)
+      bench_fail("the pacer did not stop");
+  endtask
+
+  task automatic pause_pacer();
+    pacing = 0;
+    for (int step = 0; step < 2000 && !pacer_waiting; step++)
+      #1000;
+    if (!pacer_waiting)
+      bench_fail("the program did not come back to checkpoint 1");
+  endtask
+
+  // One more pass of the program while the pacer is paused.
+  task automatic pace_once();
+    int unsigned cycles_before;
+    cycles_before = pacer_cycles;
+    pace_requests++;
+    for (int step = 0; step < 2000 && pacer_cycles == cycles_before; step++)
+      #1000;
+    if (pacer_cycles == cycles_before)
+      bench_fail("the program did not finish a pass");
+  endtask
+
+  task automatic request_dump();
+    dumps_asked++;
+    for (int step = 0; step < 2000 && dumps_done != dumps_asked; step++)
+      #1000;
+    if (dumps_done != dumps_asked)
+      bench_fail("the program did not finish the dump");
+  endtask
+
+  task automatic end_paced_program();
+    end_asked = 1;
+    wait_end(2_000_000);
+    final_checks();
+    stop_pacer();
+  endtask
+
+  // EXPECTED STATE BETWEEN SEQUENCES
+  scrub_model scrub_state;
+  snapshot_t expected;                   // MISMATCH, err pulses and STATUS bits 5:4 due now
+
+  task automatic take_expected();
+    take_snapshot(expected);
+  endtask
+
+  task automatic check_expected(string what);
+    snapshot_t now;
+    take_snapshot(now);
+    for (int replica = 0; replica < 3; replica++)
+      if (now.mismatch[replica] != expected.mismatch[replica])
+        check_fail($sformatf("%s: MISMATCH_%s is %0d, %0d expected", what, replica_name(replica + 1),
+                             now.mismatch[replica], expected.mismatch[replica]));
+    if (now.err_count != expected.err_count)
+      check_fail($sformatf("%s: err rose %0d times, %0d expected", what, now.err_count, expected.err_count));
+    if (now.status[5:4] != expected.status[5:4])
+      check_fail($sformatf("%s: STATUS bits 5:4 are %0d, %0d expected", what, now.status[5:4], expected.status[5:4]));
+  endtask
+
+  // Like expect_register, but the run goes on, so that the later cases are
+  // still made.
+  task automatic check_register(bit [6:0] register, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] seen;
+    spi_read(register, seen);
+    if ((seen & mask) != (value & mask))
+      check_fail($sformatf("%s: register %02h reads %h, %h expected under mask %h", what, register, seen, value, mask));
+  endtask
+
+  task automatic check_counters(string what);
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, scrub_state.scrub_count, {what, ": SCRUB_COUNT"});
+    check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, scrub_state.repair_count, {what, ": REPAIR_COUNT"});
+    check_register(REG_STATUS, 1 << STATUS_CAPPED, scrub_state.capped << STATUS_CAPPED, {what, ": STATUS bit 13"});
+  endtask
+
+  // INJECTIONS
+  // INJECT_CTRL accepted at accept_edge, or soon when it is negative. The
+  // injection stops bus_clk_out as a request does and releases the replicas
+  // on a mid edge, whose number it returns.
+  task automatic inject_at(longint accept_edge, int replica, bit chain, int macro, int location, int select,
+                           output longint release_edge);
+    stop_t stop;
+    spi_write(REG_INJECT_ADDR, (select << 16) | location);
+    if (accept_edge < 0)
+      accept_edge = edge_at($realtime) + 2 + spi_latency;
+    write_at(accept_edge, REG_INJECT_CTRL, chain ? (1 << 9) | replica : (1 << 8) | (macro << 4) | replica);
+    take_stop("injection", stop);
+    if (stop.fall != stop_edge_for(accept_edge))
+      check_fail($sformatf("an injection accepted at edge %0d stopped bus_clk_out at edge %0d, at %0d expected",
+                           accept_edge, stop.fall, stop_edge_for(accept_edge)));
+    release_edge = stop.restart - 1;
+    if (scrub_state != null) begin
+      scrub_state.sequence_between(accept_edge, release_edge);
+      if (!chain)
+        scrub_state.upset(replica, macro, location, select);
+    end
+  endtask
+
+  // SCRUB AGAINST THE MODEL
+  longint last_scrub_restart = -1;
+  int scrub_resync_maximum;
+  longint count_write_edge = -1;         // SCRUB_COUNT write accepted during the scrub under check
+
+  // Takes the next stop as the scrub that the model expects, starting at a
+  // mid edge from earliest to latest. Its length at the pins must equal
+  // RESYNC_CYCLES and the model's length; err, MISMATCH and STATUS bits 5:4
+  // stay as they were; SCRUB_COUNT, REPAIR_COUNT and STATUS bit 13 follow the
+  // model. With capped_repairs set, the copy is expected to stop at the cap
+  // after that many repairs, before the words that the model tracks, and the
+  // length is held to 1,600 cycles only.
+  task automatic check_scrub(string what, longint earliest, longint latest, output stop_t stop,
+                             input int capped_repairs = -1);
+    int target, source, length, expected_length;
+    int repairs[2];
+    bit [31:0] resync;
+    longint counted_from, not_counted, last_restart_before;
+    string since;
+    target = scrub_state.next_target;
+    counted_from = scrub_state.timer_start;
+    not_counted = scrub_state.lost_cycles;
+    source = scrub_state.source_of(target);
+    take_stop(what, stop, edge_time(latest + 3000) - $realtime);
+    length = stop.restart - stop.fall;
+    if (stop.fall < earliest || stop.fall > latest || !is_mid(stop.fall))
+      check_fail($sformatf("%s: bus_clk_out stopped at edge %0d (%s edge), at the mid edge %0d%s expected", what,
+                           stop.fall, is_mid(stop.fall) ? "a mid" : "a bus", earliest,
+                           latest == earliest ? "" : $sformatf(" to %0d", latest)));
+    if (capped_repairs >= 0) begin
+      repairs = '{0, capped_repairs};
+      expected_length = -1;
+    end
+    else begin
+      if (scrub_state.copy(target, source, repairs) != 1)
+        bench_fail({what, ": the model finds a word that differs in all three replicas"});
+      expected_length = scrub_state.scrub_length(repairs);
+    end
+    spi_read(REG_RESYNC_CYCLES, resync);
+    since = "";
+    if (last_scrub_restart >= 0 && counted_from == last_scrub_restart + 4)
+      since = $sformatf(", %0d edges after the restart before it", stop.fall - last_scrub_restart);
+    $display("scrub of %s from %s: stopped at edge %0d in the %s cycle%s (timer counting from edge %0d, %0d cycles not counted), restarted after %0d cycles, RESYNC_CYCLES %0d, %0d words repaired",
+             replica_name(target), replica_name(source), stop.fall, stop.phase, since,
+             counted_from, not_counted, length, resync, repairs[0] + repairs[1]);
+    if (resync != length)
+      check_fail($sformatf("%s: RESYNC_CYCLES %0d, but %0d edges from the stop to the restart of bus_clk_out", what,
+                           resync, length));
+    if (capped_repairs < 0 && expected_length < 0)
+      check_fail($sformatf("%s: no length is given for %0d instruction and %0d data words repaired", what, repairs[0],
+                           repairs[1]));
+    else if (expected_length >= 0 && length != expected_length)
+      check_fail($sformatf("%s: %0d cycles from the stop to the restart, %0d expected with %0d instruction and %0d data words repaired",
+                           what, length, expected_length, repairs[0], repairs[1]));
+    if (length > RESYNC_LIMIT)
+      check_fail($sformatf("%s: %0d cycles, over %0d", what, length, RESYNC_LIMIT));
+    scrub_state.count_repairs(repairs[0] + repairs[1]);
+    if (capped_repairs >= 0)
+      scrub_state.capped = 1;
+    scrub_state.scrub_released(stop.restart - 1);
+
+    // A write at the release edge loses that edge's increment.
+    if (count_write_edge >= 0) begin
+      scrub_state.scrub_count = count_write_edge >= stop.restart - 1 ? 0 : 1;
+      scrub_state.capped = 0;
+      $display("%s: SCRUB_COUNT written at edge %0d, %0d edges before the release edge", what, count_write_edge,
+               stop.restart - 1 - count_write_edge);
+      count_write_edge = -1;
+    end
+    last_restart_before = last_scrub_restart;
+    last_scrub_restart = stop.restart;
+    check_expected(what);
+    check_register(REG_STATUS, 32'h0000_0907, 32'h0000_0800, {what, ": STATUS after the release"});
+    check_counters(what);
+    if (resync > scrub_resync_maximum)
+      scrub_resync_maximum = resync;
+    if (since != "" && stop.fall == earliest && earliest == latest)
+      $display("FIGURE scrub_interval_cycles %0d", stop.fall - last_restart_before - not_counted);
+  endtask
+
+  // Waits until shortly before the mid edge at which the model starts the
+  // next scrub, with no stop on the way. With rest set, the program is left
+  // at checkpoint 1 first. With traffic set as well, it is commanded 300
+  // edges before that edge, so that bus accesses run across it.
+  task automatic approach_scrub(string what, output longint start, input bit rest = 0, input bit traffic = 0);
+    start = scrub_state.start_edge(bus_edge);
+    if (rest || traffic) begin
+      wait_edge(start - 60_000);
+      pause_pacer();
+    end
+    wait_edge(start - 5000);
+    expect_no_stop({"before ", what});
+    if (traffic)
+      burst_edge = start - 300;
+  endtask
+
+  // Boots a program for a scrub run and measures the SPI latency once.
+  task automatic scrub_boot(string name);
+    if (!pacer_stopped)
+      stop_pacer();
+    chip_reset(100);
+    wait_ready();
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 0, "SCRUB_PERIOD after reset");
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 0, "SCRUB_COUNT after reset");
+    check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, 0, "REPAIR_COUNT after reset");
+    check_register(REG_STATUS, 1 << STATUS_CAPPED, 0, "STATUS bit 13 after reset");
+    forget_stops();
+    start_program(name);
+    while (forward_rise < 0)
+      #(period);
+    read_chain_length();
+    if (scrub_state == null)
+      scrub_state = new(chain_length);
+    else
+      scrub_state.reset();
+    if (spi_latency < 0)
+      measure_spi_latency();
+  endtask
+
+  // LATENT FLOP UPSETS
+  // Chain positions of a replica are inverted, the four chains in turn from
+  // the last rotation cycle down in steps of 7, until one holds a flop that no
+  // burst brings to a pin and the dump does. Positions that reach a pin
+  // earlier start a recovery, and those that leave no trace are cleared by
+  // the rotation of the next.
+  task automatic find_dormant_flop(int replica, output int chain, output int position);
+    snapshot_t earlier, later;
+    longint release_edge;
+    stop_t stop;
+    string phase;
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      chain = 3 - attempt % 4;
+      position = chain_length - 1 - 7 * (attempt / 4);
+      take_snapshot(earlier);
+      inject_at(-1, replica, 1, 0, position, chain, release_edge);
+      #(3 * pace_gap);
+      if (err_rises.size() != earlier.err_count) begin
+        take_stop("recovery from a flop that reached a pin", stop);
+        $display("chain %0d cycle %0d of replica %s reached a pin in traffic", chain, position, replica_name(replica));
+        continue;
+      end
+      request_dump();
+      #2000;
+      if (err_rises.size() != earlier.err_count) begin
+        take_stop("recovery at the dump", stop);
+        take_snapshot(later);
+        check_recovery(replica, earlier, later, 0, phase);
+        $display("chain %0d cycle %0d of replica %s holds a flop that only the dump brings to a pin", chain, position,
+                 replica_name(replica));
+        return;
+      end
+      $display("chain %0d cycle %0d of replica %s left no trace at the dump", chain, position, replica_name(replica));
+    end
+    bench_fail("no chain position held a flop that only the dump shows, in 48 attempts");
+  endtask
+
+  // The dump must show no disagreement once a scrub has cleared the flop.
+  task automatic expect_flop_cleared(string what);
+    stop_t stop;
+    int pulses;
+    pulses = err_rises.size();
+    request_dump();
+    #2000;
+    if (err_rises.size() != pulses) begin
+      check_fail($sformatf("%s: the dump made err rise, so the latent flop upset survived the scrub", what));
+      take_stop("recovery at the dump", stop);
+      scrub_state.restart_at_release(stop.restart - 1);
+      take_expected();
+    end
+    else
+      $display("%s: the dump matched the model with no disagreement", what);
+  endtask
+
+  // A chain position of a replica whose flop drives a pin from the release
+  // of its injection, found in the same order. The disagreement outlasts the
+  // blank, and the recovery starts at the first mid edge after it, R + 6.
+  task automatic find_visible_flop(int replica, output int chain, output int position);
+    snapshot_t earlier, later;
+    longint release_edge, rise;
+    stop_t stop;
+    string phase;
+    pause_pacer();
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      chain = 3 - attempt % 4;
+      position = chain_length - 1 - 7 * (attempt / 4);
+      take_snapshot(earlier);
+      inject_at(-1, replica, 1, 0, position, chain, release_edge);
+      #(20_000);
+      if (err_rises.size() == earlier.err_count) begin
+        $display("chain %0d cycle %0d of replica %s reached no pin", chain, position, replica_name(replica));
+        continue;
+      end
+      rise = edge_at(err_rises[$]);
+      take_stop("recovery from an injected flop", stop);
+      take_snapshot(later);
+      check_recovery(replica, earlier, later, 0, phase);
+      if (rise == release_edge + 6) begin
+        $display("chain %0d cycle %0d of replica %s drives a pin from the release; err rose at R + 6", chain, position,
+                 replica_name(replica));
+        pacing = 1;
+        return;
+      end
+      $display("chain %0d cycle %0d of replica %s reached a pin %0d edges after the release", chain, position,
+               replica_name(replica), rise - release_edge);
+    end
+    bench_fail("no chain position drove a pin from the release in 64 attempts");
+  endtask
+
+  task automatic read_back_words(string what, int macro, int word, bit [31:0] value);
+    bit [31:0] seen;
+    for (int replica = 1; replica <= 3; replica++) begin
+      read_back(replica, macro, word, seen);
+      if (seen != value)
+        check_fail($sformatf("%s: %s word %0d reads %h in replica %s, %h expected", what,
+                             macro == 0 ? "instruction" : "data", word, seen, replica_name(replica), value));
+    end
+  endtask
+
+  // SCRUB RUN
+  // Four scrubs at the real interval, with latent upsets for each in the two
+  // replicas that it does not target. A word repaired by vote counts in
+  // REPAIR_COUNT, and a word of the target is only copied over, so two
+  // repairs show the target. Each word is upset again at the same place in
+  // another replica, with another bit, before the next scrub. Had a scrub
+  // left the first upset, the word would differ in all three replicas.
+  task automatic run_scrub();
+    int chain, position;
+    longint edge_number, release_edge, start, rewrite;
+    stop_t stop;
+    board.wait_mode = 1;
+    scrub_boot("scrub");
+    start_pacer(0);
+    find_dormant_flop(2, chain, position);
+    take_expected();
+
+    // latent upsets of B for the first scrub, then the timer
+    inject_at(-1, 2, 1, 0, position, chain, release_edge);
+    inject_at(-1, 2, 0, 1, SCRUB_DATA_WORD, 3, release_edge);
+    write_soon(REG_SCRUB_PERIOD, 1, rewrite);
+    scrub_state.write_period(1, rewrite);
+    #(200_000);
+    write_soon(REG_SCRUB_PERIOD, 2, edge_number);
+    scrub_state.write_period(2, edge_number);
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    $display("SCRUB_PERIOD 1 written at edge %0d, then 2, and 1 again at edge %0d", rewrite, edge_number);
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 1, "SCRUB_PERIOD");
+    wait_edge(edge_number + scrub_state.interval() / 2);
+    write_soon(REG_SCRUB_PERIOD, 1, rewrite);
+    scrub_state.write_period(1, rewrite);
+    check_counters("before the first scrub");
+
+    // scrub of A, due at the edge of an injection into C
+    approach_scrub("the first scrub", start, 1, 1);
+    last_scrub_restart = edge_number;
+    inject_at(start, 3, 0, 0, SCRUB_CODE_WORD, 12, release_edge);
+    expect_accepted("INJECT_CTRL at the start edge of a scrub");
+    check_scrub("scrub after an injection at its start edge", release_edge + 6, release_edge + 6, stop);
+    pacing = 1;
+    expect_flop_cleared("after the scrub of A");
+
+    // same places, other replicas
+    inject_at(-1, 3, 0, 1, SCRUB_DATA_WORD, 7, release_edge);
+    inject_at(-1, 1, 0, 0, SCRUB_CODE_WORD, 14, release_edge);
+
+    // scrub of B, started by a write that changes SCRUB_PERIOD, which is set
+    // back while it runs
+    approach_scrub("the second scrub", start, 1, 1);
+    write_at(start, REG_SCRUB_PERIOD, 2);
+    scrub_state.write_period(2, start);
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    if (edge_number > start + 1000)
+      bench_fail("SCRUB_PERIOD was not written back during the scrub");
+    check_scrub("scrub at the edge of a write that changes SCRUB_PERIOD", start, start, stop);
+    pacing = 1;
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 1, "SCRUB_PERIOD written during a scrub");
+
+    inject_at(-1, 1, 1, 0, position, chain, release_edge);
+    inject_at(-1, 1, 0, 1, SCRUB_DATA_WORD, 11, release_edge);
+    inject_at(-1, 2, 0, 0, SCRUB_CODE_WORD, 20, release_edge);
+    inject_at(-1, 1, 0, 1, SCRUB_PAIR_WORD, 9, release_edge);
+    inject_at(-1, 2, 0, 0, SCRUB_PAIR_WORD, 30, release_edge);
+
+    // scrub of C, due at the edge of a write that clears run; it waits
+    // through a load word and starts once the replicas run again
+    approach_scrub("the third scrub", start, 1, 1);
+    write_at(start, REG_CONFIG, 2);
+    wait_stopped("run cleared at the start edge", edge_number);
+    if (edge_number != start)
+      check_fail($sformatf("run cleared at mid edge %0d stopped bus_clk_out at edge %0d", start, edge_number));
+    spi_write(REG_LOAD_ADDR, (1 << 16) | SCRUB_LOAD_WORD);
+    spi_write(REG_LOAD_DATA, SCRUB_LOAD_VALUE);
+    expect_accepted("load word while a scrub is due");
+    write_soon(REG_SCRUB_PERIOD, 1, rewrite);
+    check_register(REG_STATUS, 32'h0000_0807, 0, "STATUS while a scrub waits for run");
+    #(20_000);
+    if (stops.size() != stops_taken || !clock_stopped())
+      check_fail("bus_clk_out restarted while run was clear");
+    write_soon(REG_CONFIG, 3, edge_number);
+    take_stop("run set again", stop);
+    release_edge = stop.restart - 1;
+    $display("run set again: accepted at edge %0d, replicas released at mid edge %0d", edge_number, release_edge);
+    check_scrub("scrub due when run was cleared", release_edge + 2, release_edge + 2, stop);
+    pacing = 1;
+    $display("FIGURE scrub_start_after_run_edges %0d", stop.fall - release_edge);
+    expect_flop_cleared("after the scrub of C");
+
+    inject_at(-1, 2, 0, 1, SCRUB_DATA_WORD, 15, release_edge);
+    inject_at(-1, 3, 0, 0, SCRUB_CODE_WORD, 25, release_edge);
+
+    // scrub of A again, at the edge of a BIST_CTRL start that is refused
+    approach_scrub("the fourth scrub", start, 1, 1);
+    write_at(start, REG_BIST_CTRL, 1);
+    check_scrub("scrub at the edge of a BIST_CTRL start", start, start, stop);
+    pacing = 1;
+    expect_refused("BIST_CTRL at the start edge of a scrub");
+    $display("FIGURE scrub_resync_cycles %0d", scrub_resync_maximum);
+
+    // words read back after stopping the replicas, counters cleared
+    spi_write(REG_SCRUB_PERIOD, 0);
+    spi_write(REG_CONFIG, 2);
+    wait_stopped("run cleared for the read back", edge_number);
+    read_back_words("latent data word after four scrubs", 1, SCRUB_DATA_WORD, 0);
+    read_back_words("latent instruction word after four scrubs", 0, SCRUB_CODE_WORD, 0);
+    read_back_words("data word repaired with an instruction word", 1, SCRUB_PAIR_WORD, 0);
+    read_back_words("instruction word repaired with a data word", 0, SCRUB_PAIR_WORD, 0);
+    read_back_words("word loaded while a scrub waited", 1, SCRUB_LOAD_WORD, SCRUB_LOAD_VALUE);
+    spi_write(REG_CONFIG, 3);
+    take_stop("run set after the read back", stop);
+    check_counters("after the read back");
+    spi_write(REG_SCRUB_COUNT, 32'h5A);
+    spi_write(REG_REPAIR_COUNT, 32'hA5);
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 0, "SCRUB_COUNT after a write");
+    check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, 0, "REPAIR_COUNT after a write");
+    end_paced_program();
+    check_expected("end of the scrub run");
+    expect_no_stop("end of the scrub run");
+  endtask
+  // SCRUB CONFLICTS
+  // Each scrub of this run comes due at the edge of another request, placed
+  // on the mid edge at which the model starts it. The fault program runs its
+  // passes between them, and rests at checkpoint 1 where a case needs the
+  // pins still. Latent words planted before the first two cases are repaired
+  // by vote in a RESYNC_CMD sequence and in a recovery.
+  task automatic run_scrub_conflicts();
+    int chain, position;
+    longint edge_number, release_edge, start, rewrite;
+    stop_t stop;
+    snapshot_t earlier, later;
+    bit [31:0] value, status;
+    int repairs[2];
+    int length;
+    string phase;
+    int outvoted[$];
+    board.wait_mode = 1;
+    pace_gap = 60_000;
+    scrub_boot("fault");
+    start_pacer(1);
+    find_visible_flop(2, chain, position);
+    take_expected();
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    inject_at(-1, 2, 0, 1, SCRUB_DATA_WORD, 3, release_edge);
+    wait_edge(edge_number + scrub_state.interval() / 2);
+    write_soon(REG_SCRUB_PERIOD, 1, rewrite);
+    scrub_state.write_period(1, rewrite);
+
+    // RESYNC_CMD accepted at the start edge: the command runs, and its
+    // release drops the due scrub and restarts the timer. Its count starts
+    // two edges before the accepting edge, which is also its stop edge, and
+    // bus_clk_out stays low as long as in a scrub with the same repairs.
+    approach_scrub("RESYNC_CMD at the start edge", start, 1, 1);
+    write_at(start, REG_RESYNC_CMD, (3 << 4) | 1);
+    take_stop("RESYNC_CMD at the start edge", stop);
+    spi_read(REG_RESYNC_CYCLES, value);
+    $display("RESYNC_CMD at the start edge %0d: bus_clk_out stopped at edge %0d in the %s cycle for %0d cycles, RESYNC_CYCLES %0d",
+             start, stop.fall, stop.phase, stop.restart - stop.fall, value);
+    pacing = 1;
+    expect_accepted("RESYNC_CMD at the start edge of a scrub");
+    last_scrub_restart = stop.restart;
+    if (scrub_state.copy(3, 1, repairs) != 1)
+      bench_fail("RESYNC_CMD at the start edge: the model finds a word that differs in all three replicas");
+    length = scrub_state.scrub_length(repairs);
+    if (stop.fall != start)
+      check_fail($sformatf("RESYNC_CMD accepted at mid edge %0d stopped bus_clk_out at edge %0d", start, stop.fall));
+    if (value != stop.restart - (start - 2))
+      check_fail($sformatf("RESYNC_CYCLES %0d after a RESYNC_CMD accepted at edge %0d, %0d expected from edge %0d to the restart of bus_clk_out",
+                           value, start, stop.restart - (start - 2), start - 2));
+    if (stop.restart - stop.fall != length)
+      check_fail($sformatf("RESYNC_CMD at the start edge: bus_clk_out low for %0d cycles, %0d expected with %0d instruction and %0d data words repaired",
+                           stop.restart - stop.fall, length, repairs[0], repairs[1]));
+    scrub_state.count_repairs(repairs[0] + repairs[1]);
+    scrub_state.restart_at_release(stop.restart - 1);
+    expected.status[5:4] = 3;
+    check_expected("after a RESYNC_CMD at the start edge");
+    check_counters("after a RESYNC_CMD at the start edge");
+
+    // a flop injected at the start edge drives a pin from the release, and
+    // the recovery that it starts meets the due scrub at R + 6
+    inject_at(-1, 3, 0, 1, SCRUB_DATA_WORD, 7, release_edge);
+    take_snapshot(earlier);
+    approach_scrub("an injection at the start edge", start, 1);
+    inject_at(start, 2, 1, 0, position, chain, release_edge);
+    take_stop("recovery after the injection", stop);
+    take_snapshot(later);
+    if (later.err_count == earlier.err_count) begin
+      check_fail($sformatf("no recovery after a visible flop injected at the start edge; bus_clk_out stopped at edge %0d with err low",
+                           stop.fall));
+      void'(scrub_state.copy(scrub_state.next_target, scrub_state.source_of(scrub_state.next_target), repairs));
+      scrub_state.count_repairs(repairs[0] + repairs[1]);
+      scrub_state.scrub_released(stop.restart - 1);
+    end
+    else begin
+      void'(scrub_state.copy(2, 1, repairs));
+      scrub_state.count_repairs(repairs[0] + repairs[1]);
+      check_recovery(2, earlier, later, repairs[0] + repairs[1], phase);
+      if (edge_at(err_rises[$]) != release_edge + 6)
+        check_fail($sformatf("err rose at edge %0d, at R + 6 = %0d expected", edge_at(err_rises[$]), release_edge + 6));
+      $display("disagreement at the start edge %0d of a due scrub: recovery of B, err at edge %0d", release_edge + 6,
+               edge_at(err_rises[$]));
+      scrub_state.restart_at_release(stop.restart - 1);
+    end
+    last_scrub_restart = stop.restart;
+    take_expected();
+    check_counters("after a disagreement at the start edge");
+    pacing = 1;
+
+    // LOAD_DATA written at the start edge is refused and the scrub starts.
+    // RESYNC_CMD written during its copy is refused too. The copy then meets
+    // an instruction word that differs in all three replicas, writes it and
+    // counts it in REPAIR_COUNT, and the scrub ends unrecoverable.
+    inject_at(-1, 2, 0, 0, 1000, 5, release_edge);
+    inject_at(-1, 3, 0, 0, 1000, 6, release_edge);
+    spi_write(REG_LOAD_ADDR, (1 << 16) | SCRUB_LOAD_WORD);
+    wait_edge(scrub_state.start_edge(bus_edge) - scrub_state.interval() / 2);
+    write_soon(REG_SCRUB_PERIOD, 1, rewrite);
+    approach_scrub("LOAD_DATA at the start edge", start, 1, 1);
+    write_at(start, REG_LOAD_DATA, SCRUB_LOAD_VALUE);
+    stop_pacer();
+    wait_stopped("LOAD_DATA at the start edge", edge_number);
+    $display("scrub at the edge of a LOAD_DATA write: bus_clk_out stopped at edge %0d in the %s cycle", edge_number,
+             forward_phase);
+    $display("FIGURE scrub_interval_cycles %0d", edge_number - last_scrub_restart - scrub_state.lost_cycles);
+    if (edge_number != start)
+      check_fail($sformatf("a scrub due at mid edge %0d stopped bus_clk_out at edge %0d", start, edge_number));
+    write_soon(REG_RESYNC_CMD, (2 << 4) | 1, rewrite);
+    expect_refused("RESYNC_CMD during a scrub");
+    board.abandon_allowed = 1;
+    take_snapshot(earlier);
+    outvoted.delete();
+    expect_unrecoverable(outvoted, earlier);
+    if (err_rises.size() != expected.err_count + 1)
+      check_fail($sformatf("err rose %0d times for one unrecoverable scrub", err_rises.size() - expected.err_count));
+    expected.err_count = err_rises.size();
+    case (scrub_state.copy(scrub_state.next_target, scrub_state.source_of(scrub_state.next_target), repairs))
+      1: bench_fail("the model finds no word that differs in all three replicas");
+      -1: bench_fail("the model cannot tell which repairs of the other SRAM came before the word that ends the scrub");
+    endcase
+    scrub_state.count_repairs(repairs[0] + repairs[1]);
+    $display("scrub that met a word different in all three replicas: %0d instruction and %0d data words written by vote",
+             repairs[0], repairs[1]);
+    check_expected("after a scrub that met a word different in all three replicas");
+    check_counters("after a scrub that met a word different in all three replicas");
+    check_register(REG_LOAD_ADDR, 32'hFFFF_FFFF, (1 << 16) | SCRUB_LOAD_WORD, "LOAD_ADDR after a refused LOAD_DATA");
+    $display("LOAD_DATA at the start edge %0d refused, RESYNC_CMD at edge %0d refused, scrub unrecoverable", start,
+             rewrite);
+
+    // run cleared at the start edge: the scrub waits through a load word, a
+    // March test, the program load, auto_resync cleared and run set again,
+    // and an injection. Two replicas then disagree, and setting auto_resync
+    // halts the chip with the scrub unused.
+    scrub_boot("fault");
+    start_pacer(1);
+    take_expected();
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    approach_scrub("run cleared at the start edge", start, 1);
+    write_at(start, REG_CONFIG, 2);
+    wait_stopped("run cleared at the start edge", edge_number);
+    if (edge_number != start)
+      check_fail($sformatf("run cleared at mid edge %0d stopped bus_clk_out at edge %0d", start, edge_number));
+    spi_write(REG_LOAD_ADDR, 1000);
+    spi_write(REG_LOAD_DATA, SCRUB_LOAD_VALUE);
+    expect_accepted("load word while a scrub is due");
+    spi_write(REG_BIST_CTRL, 1);
+    expect_accepted("March test while a scrub is due");
+    for (int poll = 0; poll < 200; poll++) begin
+      spi_read(REG_BIST_CTRL, value);
+      if (value[1]) break;
+    end
+    check_register(REG_BIST_RESULT, 32'h13F, 32'h100, "BIST_RESULT of a March test while a scrub is due");
+    load_program("fault");
+    spi_write(REG_CONFIG, 0);
+    expect_accepted("auto_resync cleared while stopped");
+    write_soon(REG_SCRUB_PERIOD, 1, rewrite);
+    spi_write(REG_CONFIG, 1);
+    take_stop("run set again", stop);
+    if (stop.fall != start)
+      check_fail($sformatf("the stop that run began at edge %0d ended as one from edge %0d", start, stop.fall));
+    #(30_000);
+    expect_no_stop("a due scrub with auto_resync clear");
+    inject_at(-1, 2, 0, 1, table_a_word(15, 2), 1, release_edge);
+    #(30_000);
+    expect_no_stop("a due scrub after an injection with auto_resync clear");
+    inject_at(-1, 3, 0, 1, table_a_word(15, 2), 4, release_edge);
+    take_snapshot(earlier);
+    pace_once();
+    take_snapshot(later);
+    if (later.mismatch[1] != earlier.mismatch[1] + 1 || later.mismatch[2] != earlier.mismatch[2] + 1 || err !== 1'b1
+        || !later.status[STATUS_RUNNING])
+      bench_fail($sformatf("B and C with auto_resync clear: MISMATCH %0d, %0d and %0d, err %b, STATUS %h",
+                           later.mismatch[0], later.mismatch[1], later.mismatch[2], err, later.status));
+    expect_no_stop("two replicas disagreeing with auto_resync clear");
+    stop_pacer();
+    earlier = later;
+    earlier.mismatch[1]--;
+    earlier.mismatch[2]--;
+    board.abandon_allowed = 1;
+    write_soon(REG_CONFIG, 3, edge_number);
+    outvoted = '{2, 3};
+    expect_unrecoverable(outvoted, earlier);
+    check_counters("after a halt with a scrub due");
+    $display("auto_resync set at edge %0d while B and C disagree and a scrub is due: unrecoverable, scrub unused",
+             edge_number);
+
+    // auto_resync cleared at the start edge by a write that keeps run: the
+    // scrub starts, and a reset during its copy ends it
+    scrub_boot("fault");
+    start_pacer(1);
+    take_expected();
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    approach_scrub("auto_resync cleared at the start edge", start, 1);
+    stop_pacer();
+    write_at(start, REG_CONFIG, 1);
+    wait_stopped("auto_resync cleared at the start edge", edge_number);
+    if (edge_number != start)
+      check_fail($sformatf("with auto_resync cleared at the start edge %0d, bus_clk_out stopped at edge %0d", start,
+                           edge_number));
+    spi_read(REG_STATUS, status);
+    check_register(REG_CONFIG, 32'hFFFF_FFFF, 1, "CONFIG after auto_resync was cleared");
+    if (status[2:0] == 0 || status[STATUS_RUNNING] || err !== 1'b0)
+      check_fail($sformatf("STATUS %h, err %b where the scrub should run", status, err));
+    $display("auto_resync cleared at the start edge %0d: scrub started, STATUS %h during it", start, status);
+    edge_number = edge_at($realtime);
+    if (edge_number >= start + 1033 + chain_length)
+      bench_fail("the reset comes after the end of the scrub");
+    assert_reset();
+    check_idle_in_reset();
+    #(100);
+    rst_n = 1;
+    wait_ready();
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 0, "SCRUB_PERIOD after a reset during a scrub");
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 0, "SCRUB_COUNT after a reset during a scrub");
+    check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, 0, "REPAIR_COUNT after a reset during a scrub");
+    check_register(REG_STATUS, 32'hFFFF_FFFF, 1 << STATUS_READY, "STATUS after a reset during a scrub");
+    check_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "CONFIG after a reset during a scrub");
+    $display("reset %0d edges into a scrub: registers at their reset values", edge_number - start);
+  endtask
+
+  // STUCK DATA BIT
+  // Built with tb/march_stuck_bit.sv, bit 5 of replica B's data SRAM reads 0.
+  // Words with that bit set then differ in every scrub whose source or
+  // compare replica is B, and the copy stops at the cap. A word of A that the
+  // capped copy does not reach keeps its upset, which the next scrub then
+  // repairs by vote.
+  localparam int STUCK_FIRST_WORD = 64;
+  localparam int STUCK_WORDS = 256;
+  localparam int STUCK_LATE_WORD = 450;          // past the word at which the copy reaches the cap
+
+  function automatic bit [31:0] stuck_pattern(int index);
+    return 32'h0000_0020 | (index << 8) | (32'hA5 << 24);
+  endfunction
+
+  task automatic run_scrub_stuck_bit();
+    longint edge_number, start;
+    stop_t stop;
+    bit [31:0] word_a, word_b;
+    board.wait_mode = 1;
+    scrub_boot("scrub");
+
+    // words with bit 5 set, and the stuck bit seen in B's read back
+    spi_write(REG_CONFIG, 2);
+    wait_stopped("run cleared for the load", edge_number);
+    spi_write(REG_LOAD_ADDR, (1 << 16) | STUCK_FIRST_WORD);
+    for (int i = 0; i < STUCK_WORDS; i++)
+      spi_write(REG_LOAD_DATA, stuck_pattern(i));
+    expect_accepted("load of the stuck bit words");
+    read_back(1, 1, STUCK_FIRST_WORD, word_a);
+    read_back(2, 1, STUCK_FIRST_WORD, word_b);
+    if (word_a != stuck_pattern(0))
+      bench_fail($sformatf("replica A data word %0d reads %h, %h loaded", STUCK_FIRST_WORD, word_a, stuck_pattern(0)));
+    if (word_b != (stuck_pattern(0) & ~32'h20))
+      bench_fail($sformatf("the stuck bit is missing: replica B data word %0d reads %h, where bit 5 stuck at 0 gives %h; build the bench with tb/march_stuck_bit.sv",
+                           STUCK_FIRST_WORD, word_b, stuck_pattern(0) & ~32'h20));
+    else
+      $display("replica B data word %0d reads %h with bit 5 stuck at 0, A reads %h", STUCK_FIRST_WORD, word_b, word_a);
+    spi_write(REG_CONFIG, 3);
+    take_stop("run set after the load", stop);
+    start_pacer(0);
+    inject_at(-1, 1, 0, 1, STUCK_LATE_WORD, 2, edge_number);
+    take_expected();
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    last_scrub_restart = edge_number;
+
+    // A from B: capped, then SCRUB_COUNT cleared with STATUS bit 13
+    approach_scrub("the scrub of A", start);
+    check_scrub("scrub of A from B with a stuck bit in B", start, start, stop, scrub_state.cap());
+    spi_write(REG_SCRUB_COUNT, 0);
+    scrub_state.scrub_count = 0;
+    scrub_state.capped = 0;
+    check_counters("after SCRUB_COUNT was cleared");
+
+    // B from C: nothing to repair, no cap
+    approach_scrub("the scrub of B", start);
+    check_scrub("scrub of B from C", start, start, stop);
+
+    // C from A, compared with B: capped again
+    approach_scrub("the scrub of C", start);
+    check_scrub("scrub of C from A with a stuck bit in B", start, start, stop, scrub_state.cap());
+    $display("three scrubs with a stuck bit in B: the longest took %0d cycles, limit %0d", scrub_resync_maximum,
+             RESYNC_LIMIT);
+    spi_write(REG_SCRUB_PERIOD, 0);
+    end_paced_program();
+    check_expected("end of the stuck bit run");
+  endtask
+
+  // RESET ON A SCRUB'S START EDGE
+  // rst_n falls in the time step of the clk edge itself, so the flops meet the
+  // edge and the reset together.
+  task automatic reset_on_edge(longint edge_number);
+    wait_edge(edge_number - 1);
+    if (edge_time(edge_number) <= $realtime)
+      bench_fail($sformatf("edge %0d has passed, no reset can fall on it (edge %0d now)", edge_number,
+                           edge_at($realtime)));
+    @(posedge clk);
+    if (edge_at($realtime) != edge_number)
+      bench_fail($sformatf("the reset meant for edge %0d fell at edge %0d", edge_number, edge_at($realtime)));
+    assert_reset();
+    check_idle_in_reset();
+    #(100);
+    rst_n = 1;
+  endtask
+
+  // Every address up to REPAIR_COUNT is read once STATUS.ready is set. The
+  // memory clear after reset leaves BIST_CTRL reading done, so the values of
+  // a plain reset are the reference, besides the reset values of the table.
+  localparam int LAST_REGISTER = 7'h18;
+  bit [31:0] plain_reset_values[LAST_REGISTER + 1];
+
+  task automatic read_plain_reset_values();
+    chip_reset(100);
+    wait_ready();
+    for (int address = 0; address <= LAST_REGISTER; address++)
+      spi_read(address, plain_reset_values[address]);
+  endtask
+
+  task automatic check_reset_values(string what);
+    bit [31:0] value;
+    wait_ready();
+    check_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+    check_register(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, {what, ": CONFIG"});
+    check_register(REG_STATUS, 32'hFFFF_FFFF, 1 << STATUS_READY, {what, ": STATUS"});
+    for (int replica = 0; replica < 3; replica++)
+      check_register(REG_MISMATCH_A + replica, 32'hFFFF_FFFF, 0, {what, ": MISMATCH_", replica_name(replica + 1)});
+    check_register(REG_RESYNC_CYCLES, 32'hFFFF_FFFF, 0, {what, ": RESYNC_CYCLES"});
+    check_register(REG_BIST_RESULT, 32'hFFFF_FFFF, 0, {what, ": BIST_RESULT"});
+    for (int macro = 0; macro < 6; macro++)
+      check_register(REG_BIST_FAIL_ADDR_0 + macro, 32'hFFFF_FFFF, 0, $sformatf("%s: BIST_FAIL_ADDR_%0d", what, macro));
+    check_register(REG_LOAD_ADDR, 32'hFFFF_FFFF, 0, {what, ": LOAD_ADDR"});
+    check_register(REG_INJECT_ADDR, 32'hFFFF_FFFF, 0, {what, ": INJECT_ADDR"});
+    check_register(REG_CHAIN_LENGTH, 32'hFFFF_FFFF, chain_length, {what, ": CHAIN_LENGTH"});
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 0, {what, ": SCRUB_PERIOD"});
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 0, {what, ": SCRUB_COUNT"});
+    check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, 0, {what, ": REPAIR_COUNT"});
+    for (int address = 0; address <= LAST_REGISTER; address++) begin
+      spi_read(address, value);
+      if (value != plain_reset_values[address])
+        check_fail($sformatf("%s: register %02h reads %h, %h after a plain reset", what, address, value,
+                             plain_reset_values[address]));
+    end
+  endtask
+
+  // Program loaded and run set after a reset, with no stop of bus_clk_out.
+  task automatic restart_after_reset(string name);
+    stop_pacer();
+    forget_stops();
+    start_program(name);
+    while (forward_rise < 0)
+      #(period);
+    scrub_state.reset();
+    last_scrub_restart = -1;
+    take_expected();
+    start_pacer(0);
+  endtask
+
+  // SCRUB RESET RUN
+  // A reset falls on the start edge of a timer scrub, due P x 2^20 + 6 edges
+  // after the release of the scrub before it, and on the start edge R + 2 of
+  // a scrub that waited for run. The scrub before the first reset repairs one
+  // data word, and SCRUB_COUNT is written one edge before its release, so
+  // that both counters hold 1 when the reset falls.
+  task automatic run_scrub_reset();
+    longint edge_number, release_edge, start;
+    int length;
+    bit written;
+    stop_t stop;
+    board.wait_mode = 1;
+    read_plain_reset_values();
+    scrub_boot("scrub");
+    start_pacer(0);
+    take_expected();
+
+    // scrub of A, SCRUB_COUNT written at R - 1
+    inject_at(-1, 3, 0, 1, SCRUB_DATA_WORD, 3, release_edge);
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    last_scrub_restart = edge_number;
+    approach_scrub("the scrub before the first reset", start, 1, 1);
+    length = scrub_state.scrub_length('{0, 1});
+    count_write_edge = start + length - 2;
+    write_at(count_write_edge, REG_SCRUB_COUNT, 0);
+    check_scrub("scrub with SCRUB_COUNT written one edge before its release", start, start, stop);
+    pacing = 1;
+
+    // reset on the start edge of the next, with a burst on the bus
+    approach_scrub("the scrub due at the first reset", start, 1, 1);
+    expect_no_stop("up to the start edge of the scrub due at the first reset");
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 1, "SCRUB_COUNT before the first reset");
+    check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, 1, "REPAIR_COUNT before the first reset");
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 1, "SCRUB_PERIOD before the first reset");
+    reset_on_edge(start);
+    if (bus_edge != start - 1)
+      check_fail($sformatf("bus_clk_out last rose at edge %0d, at the bus edge %0d before the start edge expected", bus_edge,
+                           start - 1));
+    $display("reset at edge %0d, the start edge of a timer scrub, %0d edges after the restart before it, in the %s cycle",
+             start, start - last_scrub_restart, board.phase_at(edge_time(start) - 1.0));
+    check_reset_values("after a reset on the start edge of a timer scrub");
+    restart_after_reset("scrub");
+    #(200_000);
+    expect_no_stop("the program after a reset on the start edge of a timer scrub");
+    check_expected("the program after a reset on the start edge of a timer scrub");
+    check_counters("the program after a reset on the start edge of a timer scrub");
+
+    // reset on the start edge R + 2 of a scrub that waited for run
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    approach_scrub("the scrub due at the second reset", start, 1);
+    write_at(start, REG_CONFIG, 2);
+    wait_stopped("run cleared at the start edge", edge_number);
+    if (edge_number != start)
+      check_fail($sformatf("run cleared at mid edge %0d stopped bus_clk_out at edge %0d", start, edge_number));
+    #(20_000);
+    written = 0;
+    fork
+      begin
+        write_soon(REG_CONFIG, 3, edge_number);
+        written = 1;
+      end
+    join_none
+    @(clock_restarted);
+    release_edge = stops[$].restart - 1;
+    reset_on_edge(release_edge + 2);
+    wait (written);
+    $display("run set again at edge %0d, replicas released at mid edge %0d, reset at R + 2", edge_number, release_edge);
+    check_reset_values("after a reset on the start edge R + 2 of a scrub that waited for run");
+    restart_after_reset("scrub");
+    #(200_000);
+    expect_no_stop("the program after a reset on the start edge R + 2");
+    check_counters("the program after a reset on the start edge R + 2");
+    end_paced_program();
+    check_expected("end of the scrub reset run");
+    expect_no_stop("end of the scrub reset run");
+  endtask
+
+  // AUTO_RESYNC AND A WAITING SCRUB
+  // auto_resync is cleared at the bus edge before the start edge, so the due
+  // scrub waits. Set again at a bus edge E, it lets the scrub start at E + 1,
+  // and SCRUB_COUNT written at that scrub's release edge stays 0. The next
+  // scrub waits the same way while B and C disagree on GPIO bits that stay on
+  // the pins between passes. Setting auto_resync at a bus edge E then brings
+  // the disagreement and the scrub to the same mid edge E + 1, and the
+  // disagreement must halt the chip there.
+  task automatic run_scrub_auto_resync();
+    longint edge_number, release_edge, start, accept;
+    int length;
+    stop_t stop;
+    snapshot_t earlier, later;
+    bit [31:0] resync;
+    int outvoted[$];
+    board.wait_mode = 1;
+    pace_gap = 60_000;
+    scrub_boot("fault");
+    start_pacer(1);
+    take_expected();
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    last_scrub_restart = edge_number;
+
+    // waiting with auto_resync clear, then started by setting it
+    approach_scrub("auto_resync cleared before the start edge", start, 1);
+    write_at(start - 1, REG_CONFIG, 1);
+    #(30_000);
+    pace_once();
+    expect_no_stop("a due scrub with auto_resync cleared at the bus edge before its start");
+    check_register(REG_STATUS, 32'h0000_0907, 32'h0000_0800, "STATUS while a scrub waits for auto_resync");
+    accept = edge_at($realtime) + 2 + spi_latency;
+    if (is_mid(accept))
+      accept++;
+    write_at(accept, REG_CONFIG, 3);
+    if (scrub_state.upsets.size() != 0)
+      bench_fail("upset words left before a scrub that must repair none");
+    length = scrub_state.scrub_length('{0, 0});
+    count_write_edge = accept + length;
+    write_at(count_write_edge, REG_SCRUB_COUNT, 0);
+    check_scrub("scrub after auto_resync was set at a bus edge", accept + 1, accept + 1, stop);
+    $display("auto_resync cleared at bus edge %0d and set at bus edge %0d, scrub started at edge %0d", start - 1,
+             accept, stop.fall);
+    pacing = 1;
+
+    // B and C disagree while the next scrub waits for auto_resync
+    approach_scrub("auto_resync cleared before the next start edge", start, 1);
+    write_at(start - 1, REG_CONFIG, 1);
+    inject_at(-1, 2, 0, 1, table_a_word(15, 2), 1, release_edge);
+    inject_at(-1, 3, 0, 1, table_a_word(15, 2), 4, release_edge);
+    take_snapshot(earlier);
+    pace_once();
+    take_snapshot(later);
+    if (later.mismatch[0] != earlier.mismatch[0] || later.mismatch[1] != earlier.mismatch[1] + 1
+        || later.mismatch[2] != earlier.mismatch[2] + 1 || err !== 1'b1 || !later.status[STATUS_RUNNING])
+      bench_fail($sformatf("B and C with auto_resync clear: MISMATCH %0d, %0d and %0d, err %b, STATUS %h",
+                           later.mismatch[0], later.mismatch[1], later.mismatch[2], err, later.status));
+    #(30_000);
+    expect_no_stop("a due scrub while B and C disagree with auto_resync clear");
+    stop_pacer();
+    spi_read(REG_RESYNC_CYCLES, resync);
+    earlier = later;
+    earlier.mismatch[1]--;
+    earlier.mismatch[2]--;
+    board.abandon_allowed = 1;
+    accept = edge_at($realtime) + 2 + spi_latency;
+    if (is_mid(accept))
+      accept++;
+    write_at(accept, REG_CONFIG, 3);
+    wait_stopped("auto_resync set while B and C disagree and a scrub waits", edge_number);
+    if (edge_number != accept + 1)
+      check_fail($sformatf("auto_resync set at bus edge %0d while B and C disagree: bus_clk_out stopped at edge %0d, at %0d expected",
+                           accept, edge_number, accept + 1));
+    outvoted = '{2, 3};
+    expect_unrecoverable(outvoted, earlier);
+    check_counters("after a halt at the edge at which a waiting scrub would start");
+    check_register(REG_RESYNC_CYCLES, 32'hFFFF_FFFF, resync, "RESYNC_CYCLES after a halt instead of a scrub");
+    $display("auto_resync set at bus edge %0d while B and C disagree and a scrub waits: halted at edge %0d, scrub unused",
+             accept, edge_number);
+  endtask
+
+  // CAP REACHED BY A THREE-WAY WORD
+  // Cap - 1 instruction words of C and then one word that differs in all
+  // three replicas lie in the copy of the first scrub (A from B, compared
+  // with C). The three-way word is the repair that reaches the cap, so the
+  // scrub sets STATUS bit 13 and ends unrecoverable at that word. After a
+  // reset the program then runs a whole interval and more with SCRUB_PERIOD
+  // at 0.
+  localparam int CAP_FIRST_WORD = 560;
+  localparam int CAP_THREE_WAY_WORD = 700;
+
+  task automatic run_scrub_cap_three_way();
+    longint edge_number, release_edge, start, run_start;
+    snapshot_t earlier;
+    bit [31:0] status;
+    int repairs[2];
+    int outvoted[$];
+    board.wait_mode = 1;
+    scrub_boot("scrub");
+    start_pacer(0);
+    take_expected();
+
+    // cap - 1 words of C, then B and C differ from A in one word
+    for (int word = 0; word < scrub_state.cap() - 1; word++)
+      inject_at(-1, 3, 0, 0, CAP_FIRST_WORD + word, (7 * word) % 32, release_edge);
+    inject_at(-1, 2, 0, 0, CAP_THREE_WAY_WORD, 4, release_edge);
+    inject_at(-1, 3, 0, 0, CAP_THREE_WAY_WORD, 9, release_edge);
+    write_soon(REG_SCRUB_PERIOD, 1, edge_number);
+    scrub_state.write_period(1, edge_number);
+    check_counters("before the capped scrub");
+
+    approach_scrub("the scrub capped by a three-way word", start, 1);
+    stop_pacer();
+    board.abandon_allowed = 1;
+    wait_edge(start - 10);
+    wait_stopped("the scrub capped by a three-way word", edge_number);
+    if (edge_number != start)
+      check_fail($sformatf("a scrub due at mid edge %0d stopped bus_clk_out at edge %0d", start, edge_number));
+    for (int poll = 0; poll < 20; poll++) begin
+      spi_read(REG_STATUS, status);
+      if (status[STATUS_UNRECOVERABLE]) break;
+    end
+    if (scrub_state.copy(scrub_state.next_target, scrub_state.source_of(scrub_state.next_target), repairs) != 0)
+      bench_fail("the model finds no single word that ends the copy");
+    if (repairs[0] != scrub_state.cap() || repairs[1] != 0)
+      bench_fail($sformatf("the model writes %0d instruction and %0d data words, the three-way word is not the repair at the cap of %0d",
+                           repairs[0], repairs[1], scrub_state.cap()));
+    scrub_state.count_repairs(repairs[0]);
+    scrub_state.capped = 1;
+    $display("scrub stopped at edge %0d, STATUS %h with %0d words written by vote", edge_number, status, repairs[0]);
+    check_counters("a scrub whose cap is reached by a three-way word");
+    take_snapshot(earlier);
+    outvoted.delete();
+    expect_unrecoverable(outvoted, earlier);
+    if (err_rises.size() != expected.err_count + 1)
+      check_fail($sformatf("err rose %0d times for one unrecoverable scrub", err_rises.size() - expected.err_count));
+    check_register(REG_STATUS, 1 << STATUS_CAPPED, 1 << STATUS_CAPPED, "STATUS bit 13 after ERR_CLEAR");
+    check_register(REG_STATUS, 32'h0000_0007, 7, "sequencer state after ERR_CLEAR");
+    spi_write(REG_SCRUB_COUNT, 0);
+    scrub_state.capped = 0;
+    check_counters("after SCRUB_COUNT was written");
+
+    // after a reset, a whole interval and more with SCRUB_PERIOD at 0
+    chip_reset(100);
+    wait_ready();
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 0, "SCRUB_PERIOD after a reset");
+    check_register(REG_STATUS, 32'hFFFF_FFFF, 1 << STATUS_READY, "STATUS after a reset");
+    restart_after_reset("scrub");
+    run_start = edge_at(forward_rise);
+    wait_edge(run_start + (longint'(1) << 20) + 20_000);
+    expect_no_stop("an interval with SCRUB_PERIOD 0 after a reset");
+    check_expected("an interval with SCRUB_PERIOD 0 after a reset");
+    check_register(REG_STATUS, 32'h0000_0907, 32'h0000_0800, "STATUS after an interval with SCRUB_PERIOD 0");
+    check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 0, "SCRUB_PERIOD after an interval with SCRUB_PERIOD 0");
+    check_counters("after an interval with SCRUB_PERIOD 0");
+    $display("no scrub in the %0d edges after run was set with SCRUB_PERIOD 0", edge_at($realtime) - run_start);
+    end_paced_program();
+    check_expected("end of the run with SCRUB_PERIOD 0");
+    expect_no_stop("end of the run with SCRUB_PERIOD 0");
+  endtask
+
   // RUN SELECTION
   string test;
   realtime watchdog;
+  bit scrub_selected;
+  bit scrub_done;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -1852,6 +3149,14 @@ module rosefinch_tb;
     void'($value$plusargs("period_ns=%f", period));
     $display("run %s, clk period %0.2f ns", test, period);
     watchdog = 20_000_000;
+    if (test == "scrub" || test == "scrub_stuck_bit")
+      watchdog = 70_000_000;
+    if (test == "scrub_conflicts")
+      watchdog = 90_000_000;
+    if (test == "scrub_reset")
+      watchdog = 60_000_000;
+    if (test == "scrub_auto_resync" || test == "scrub_cap_three_way")
+      watchdog = 40_000_000;
     resync_maximum = 0;
     markers_taken = 0;
     fork
@@ -1860,6 +3165,7 @@ module rosefinch_tb;
         bench_fail($sformatf("watchdog: run %s still busy after %t", test, watchdog));
       end
     join_none
+    scrub_selected = 1;
     case (test)
       "isa": run_isa();
       "workload": run_workload();
@@ -1873,9 +3179,58 @@ module rosefinch_tb;
       "repair_unrecoverable": run_repair_unrecoverable();
       "resets": run_resets();
       "spin": run_spin();
+      "scrub", "scrub_conflicts", "scrub_stuck_bit", "scrub_reset", "scrub_auto_resync", "scrub_cap_three_way":
+        wait (scrub_done);
       default: bench_fail({"unknown run ", test});
     endcase
     pass();
+  end
+
+  // SCRUB RUNS
+  // Each scrub run starts from an initial block of its own. Verilator inlines every task into the block that calls
+  // it, and one block with all runs gave C++ that took its compiler over 20 minutes.
+
+  initial begin
+    wait (scrub_selected);
+    if (test == "scrub" || test == "scrub_stuck_bit") begin
+      if (test == "scrub")
+        run_scrub();
+      else
+        run_scrub_stuck_bit();
+      scrub_done = 1;
+    end
+  end
+
+  initial begin
+    wait (scrub_selected);
+    if (test == "scrub_conflicts") begin
+      run_scrub_conflicts();
+      scrub_done = 1;
+    end
+  end
+
+  initial begin
+    wait (scrub_selected);
+    if (test == "scrub_reset") begin
+      run_scrub_reset();
+      scrub_done = 1;
+    end
+  end
+
+  initial begin
+    wait (scrub_selected);
+    if (test == "scrub_auto_resync") begin
+      run_scrub_auto_resync();
+      scrub_done = 1;
+    end
+  end
+
+  initial begin
+    wait (scrub_selected);
+    if (test == "scrub_cap_three_way") begin
+      run_scrub_cap_three_way();
+      scrub_done = 1;
+    end
   end
 
 endmodule

@@ -34,6 +34,8 @@ package rv32_model_pkg;
     bit [15:0] enable;
   } gpio_state_t;
 
+  typedef bit [31:0] replica_words_t[3];
+
   // Board words that were never written read as a mix of their address.
   function automatic bit [31:0] board_fill(bit [31:0] address);
     return {address[15:0] ^ 16'hC35A, address[31:16] ^ {address[7:0], address[15:8]}};
@@ -509,6 +511,198 @@ package rv32_model_pkg;
         step();
       end
       return gpio_queue.size() != 0;
+    endfunction
+
+  endclass
+
+  // SCRUB
+  // Timer, target order, counters and copy by vote of the scrub, at the level
+  // of edges. Edges are clk rising edges numbered from the start of the run.
+  // The timer counts the cycles that end at timer_start + 1 onwards, less
+  // those that the bench reports as not counted.
+  class scrub_model;
+    int unsigned chain_length;
+    int unsigned period;
+    int unsigned scrub_count;
+    int unsigned repair_count;
+    bit capped;
+    int next_target;                     // 1 A, 2 B, 3 C
+    longint timer_start;
+    longint lost_cycles;
+    longint hold_until;                  // end of the last blank, before which no scrub starts
+    replica_words_t upsets[bit [31:0]];  // flipped bits of each replica, by macro (bit 16) and word
+
+    function new(int unsigned length);
+      chain_length = length;
+      reset();
+    endfunction
+
+    function void reset();
+      period = 0;
+      scrub_count = 0;
+      repair_count = 0;
+      capped = 0;
+      next_target = 1;
+      timer_start = 0;
+      lost_cycles = 0;
+      hold_until = 0;
+      upsets.delete();
+    endfunction
+
+    function int unsigned cap();
+      return (1600 - 1036 - chain_length) / 8;
+    endfunction
+
+    function longint interval();
+      return longint'(period) << 20;
+    endfunction
+
+    // TIMER
+    // After a release at mid edge R the blank takes R + 1 to R + 5, and after
+    // a write of a new period at edge W the first counted cycle ends at W + 1.
+    function void restart_at_release(longint release_edge);
+      timer_start = release_edge + 5;
+      lost_cycles = 0;
+      hold_until = release_edge + 6;
+    endfunction
+
+    function void write_period(int unsigned value, longint edge_number);
+      if (value == period)
+        return;
+      period = value;
+      timer_start = edge_number;
+      lost_cycles = 0;
+    endfunction
+
+    // A sequence accepted at edge A and released at mid edge R stops the
+    // count for the cycles that end at A + 1 to R + 5. Once the scrub is due
+    // the count has stopped, and the sequence only delays the start.
+    function void sequence_between(longint accept_edge, longint release_edge);
+      if (period != 0 && accept_edge < due_edge())
+        lost_cycles += release_edge + 5 - accept_edge;
+      hold_until = release_edge + 6;
+    endfunction
+
+    function longint due_edge();
+      return timer_start + lost_cycles + interval();
+    endfunction
+
+    // The scrub starts at the first mid edge after the one that sets it due.
+    function longint start_edge(longint bus_edge);
+      longint candidate;
+      candidate = due_edge() + 1;
+      if (candidate < hold_until)
+        candidate = hold_until;
+      if ((candidate - bus_edge) % 2 == 0)
+        candidate++;
+      return candidate;
+    endfunction
+
+    function int source_of(int target);
+      return target % 3 + 1;
+    endfunction
+
+    // COPY BY VOTE
+    function void upset(int replica, int macro, int word, int bit_number);
+      bit [31:0] key;
+      replica_words_t flipped;
+      key = (macro << 16) | word;
+      flipped = '{0, 0, 0};
+      if (upsets.exists(key))
+        flipped = upsets[key];
+      for (int index = 0; index < 3; index++)
+        if (index == replica - 1)
+          flipped[index] = flipped[index] ^ (32'h1 << bit_number);
+      upsets[key] = flipped;
+    endfunction
+
+    // Copies source into target over the upset words, each SRAM in a stream
+    // of its own (0 instruction, 1 data). Where source and the other replica
+    // differ, the word that two of the three hold goes into the third and
+    // counts as a repair. A word that differs in all three is written and
+    // counted as well, and ends the copy of both streams. Returns 1 for a
+    // whole copy, 0 when such a word ends it, and -1 when the model cannot
+    // tell which repairs of the other stream were written before that word.
+    function int copy(int target, int source, output int repairs[2]);
+      int other, ending;
+      bit [31:0] keys[$];
+      longint earliest[2][$];            // cycle of each vote in its stream
+      longint latest[2][$];
+      int ending_vote[2];                // vote that ends the stream, or -1
+      repairs = '{0, 0};
+      other = 6 - target - source;
+      ending_vote = '{-1, -1};
+      foreach (upsets[key])
+        keys.push_back(key);
+
+      // votes in address order, 4 to 8 cycles later for each vote before
+      foreach (keys[i]) begin
+        replica_words_t flipped;
+        int stream, votes;
+        flipped = upsets[keys[i]];
+        stream = keys[i][16];
+        if (flipped[source - 1] == flipped[other - 1] || ending_vote[stream] >= 0)
+          continue;
+        votes = earliest[stream].size();
+        earliest[stream].push_back(longint'(keys[i][15:0]) + 4 * votes);
+        latest[stream].push_back(longint'(keys[i][15:0]) + 8 * votes);
+        if (flipped[target - 1] != flipped[source - 1] && flipped[target - 1] != flipped[other - 1])
+          ending_vote[stream] = votes;
+      end
+
+      // whole copy
+      if (ending_vote[0] < 0 && ending_vote[1] < 0) begin
+        repairs = '{earliest[0].size(), earliest[1].size()};
+        foreach (keys[i]) begin
+          replica_words_t flipped;
+          bit [31:0] majority;
+          flipped = upsets[keys[i]];
+          majority = flipped[source - 1] == flipped[other - 1] ? flipped[source - 1] : flipped[target - 1];
+          if (majority == 0)
+            upsets.delete(keys[i]);
+          else
+            upsets[keys[i]] = '{majority, majority, majority};
+        end
+        return 1;
+      end
+
+      // copy ended by the first word that differs in all three
+      if (ending_vote[1] < 0)
+        ending = 0;
+      else if (ending_vote[0] < 0)
+        ending = 1;
+      else
+        ending = earliest[0][ending_vote[0]] <= earliest[1][ending_vote[1]] ? 0 : 1;
+      repairs[ending] = ending_vote[ending] + 1;
+      foreach (earliest[1 - ending][vote]) begin
+        if (latest[1 - ending][vote] <= earliest[ending][ending_vote[ending]])
+          repairs[1 - ending]++;
+        else if (earliest[1 - ending][vote] <= latest[ending][ending_vote[ending]])
+          return -1;
+      end
+      return 0;
+    endfunction
+
+    // Added cycles for one to three repaired instruction words. A data stream
+    // of 512 words at up to 8 cycles a repair stays the shorter one up to 64
+    // repairs. -1 where the specification gives no length.
+    function int scrub_length(int repairs[2]);
+      int instruction_extra[4] = '{0, 4, 10, 14};
+      if (repairs[0] > 3 || 512 + 8 * repairs[1] > 1024 + instruction_extra[repairs[0]])
+        return -1;
+      return 1033 + chain_length + instruction_extra[repairs[0]];
+    endfunction
+
+    // COUNTERS
+    function void count_repairs(int count);
+      repair_count = repair_count + count > 255 ? 255 : repair_count + count;
+    endfunction
+
+    function void scrub_released(longint release_edge);
+      if (scrub_count < 255)
+        scrub_count++;
+      next_target = next_target % 3 + 1;
+      restart_at_release(release_edge);
     endfunction
 
   endclass

@@ -1018,6 +1018,73 @@ def program_resets():
     return finish(a)
 
 
+# The scrub program runs a short burst of traffic on each command at
+# checkpoint 1, so that the bench paces the bus while the scrub timer runs its
+# millions of cycles. The counter in the data SRAM moves in steps of 64, which
+# keeps bit 5 of that word at 0 for the run with a stuck data bit in replica B.
+# x6 to x10, RESULT, mscratch and mtvec reach the bus only in the dump
+# (command 2), so a flop upset among them stays latent until then.
+SCRUB_BURST = 12
+SCRUB_COUNTER = 0            # data SRAM word index
+SCRUB_TRAFFIC = BUS1 + 0x1_0000
+
+
+def program_scrub():
+    a = Assembler()
+    emit_prologue(a)
+    t0, t1, t2 = SCRATCH
+    rng = random.Random(9)
+    for register in range(6, 11):
+        a.li(register, rng.getrandbits(32))
+    a.li(2, DSRAM + 4 * SCRUB_COUNTER)
+    a.li(3, SCRUB_TRAFFIC)
+    a.li(5, IO)
+    a.li(4, BOARD)
+    a.li(t0, 0xFF00)
+    a.sw(t0, BOARD_DRIVE_EN, 4)
+    a.li(t0, 0xFF)
+    a.sw(t0, GPIO_OE, 5)
+    a.data[SCRUB_COUNTER] = 0
+
+    a.label("cycle")
+    emit_checkpoint(a, 1)
+    a.beq(t0, 0, "finish")
+    a.addi(t1, t0, -2)
+    a.beq(t1, 0, "dump")
+
+    # burst: counter through the data SRAM, gpio and the bus
+    a.li(4, SCRUB_BURST)
+    a.label("burst")
+    a.lw(1, 0, 2)
+    a.addi(1, 1, 64)
+    a.sw(1, 0, 2)
+    a.srli(t0, 1, 6)
+    a.sw(t0, GPIO_OUT, 5)
+    a.andi(t1, t0, 0x3F)
+    a.slli(t1, t1, 2)
+    a.add(t1, t1, 3)
+    a.sw(t0, 0, t1)
+    a.lw(t2, 0, t1)
+    a.addi(4, 4, -1)
+    a.bne(4, 0, "burst")
+    a.j("cycle")
+
+    # dump of the registers that nothing else reads
+    a.label("dump")
+    emit_dump(a, 6, 10)
+    for name in ("mscratch", "mtvec"):
+        a.csrr(t0, name)
+        emit_result(a, t0)
+    a.li(t0, BUS0 + 0x0100_0000)
+    a.bltu(RESULT, t0, "cycle")
+    a.li(RESULT, BUS0)
+    a.j("cycle")
+
+    a.label("finish")
+    emit_end(a)
+    return finish(a)
+
+
 # OUTPUT
 
 def finish(a):
@@ -1036,6 +1103,7 @@ PROGRAMS = {
     "march": program_march,
     "fault": program_fault,
     "resets": program_resets,
+    "scrub": program_scrub,
 }
 
 

@@ -1,0 +1,134 @@
+// Scrub timer: interval, target order, repair cap and the scrub and repair counters.
+
+module scrub_timer (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // Sequencer
+  input  wire        sequencer_idle,     // idle with the replicas running
+  input  wire        run_enable,
+  input  wire        auto_resync,
+  output wire        scrub_request,
+  output wire [2:0]  scrub_source,       // one-hot A, B, C
+  output wire [2:0]  scrub_target,       // one-hot A, B, C
+  input  wire        scrub_start,
+  input  wire        copy_release,       // release of a sequence that copied and rotated
+  input  wire [1:0]  repair,             // repair write of the instruction and the data lane
+  output wire        copy_stop,
+
+  // SPI registers
+  input  wire        period_write,
+  input  wire [7:0]  period_value,
+  input  wire        scrub_count_clear,
+  input  wire        repair_count_clear,
+  output wire [7:0]  scrub_period,
+  output wire [7:0]  scrub_count,
+  output wire [7:0]  repair_count,
+  output wire        scrub_capped,
+
+  input  wire        scan_shift,
+  input  wire        scan_in,
+  output wire        scan_out
+);
+
+`include "chain_length.vh"
+
+  // A sequence without repairs takes 1,036 + L cycles and must end within 1,600, and each repair costs 8
+  localparam [31:0] REPAIR_CAP = (1600 - 1036 - ROTATE_LENGTH) / 8;
+
+  localparam WIDTH = 1 + 2 + 1 + 8 + 8 + 8 + 20 + 8 + 1 + 2;
+
+  wire        stop_q;                    // the cap was reached in the last cycle
+  wire [1:0]  repair_q;                  // repair writes of the last cycle, counted at this edge
+  wire        capped_q;
+  wire [7:0]  scrub_count_q;
+  wire [7:0]  repair_count_q;
+  wire [7:0]  period_q;
+  wire [19:0] prescaler_q;
+  wire [7:0]  elapsed_q;                 // steps of 2^20 counted cycles, or words repaired while a scrub runs
+  wire        scrubbing_q;
+  wire [1:0]  turn_q;                    // next target: 0 A, 1 B, 2 C
+
+  // INTERVAL
+  // The timer stands still from the start of a scrub to its release, which restarts it in any case, so its step count
+  // holds the scrub's repaired words in that time and a period write then only takes the new value.
+  wire armed               = (period_q != 8'd0);
+  wire due                 = armed & (elapsed_q == period_q);
+  wire counting            = sequencer_idle & run_enable & auto_resync & armed & ~due;
+  wire period_write_change = period_write & (period_value != period_q);
+  wire restart             = copy_release | scrub_start | (period_write_change & ~scrubbing_q);
+
+  // The prescaler is a shift register counter (x^20 + x^17 + 1 with the all-zero state added) of exactly 2^20 states.
+  // It shifts the way the scan chain does and needs no adder. 20'h80000 is its last state before zero.
+  wire        feedback    = prescaler_q[19] ^ prescaler_q[16] ^ ~|prescaler_q[18:0];
+  wire        step_end    = counting & (prescaler_q == 20'h80000);
+  wire [19:0] prescaler_d = restart ? 20'd0 : counting ? {prescaler_q[18:0], feedback} : prescaler_q;
+
+  // Repair writes are counted one cycle after they happen, since the strobes come late in the cycle from the BIST
+  // lanes. A step end needs the sequencer idle and a repair needs it copying, so the two never add in the same cycle.
+  wire [1:0] repairs       = {repair[0] & repair[1], repair[0] ^ repair[1]};
+  wire [1:0] scrub_words   = repairs & {2{scrubbing_q}};
+  wire [1:0] counted       = {repair_q[0] & repair_q[1], repair_q[0] ^ repair_q[1]};
+  wire [1:0] counted_words = counted & {2{scrubbing_q}};
+  wire [7:0] elapsed_next  = elapsed_q + {6'd0, counted_words[1], counted_words[0] | step_end};
+
+  wire [7:0] period_d  = period_write ? period_value : period_q;
+  wire [7:0] elapsed_d = restart ? 8'd0 : elapsed_next;
+
+  // REPAIR CAP
+  // The cap is decided from the registered count with the last cycle's writes added, so only the final gate waits for
+  // this cycle's strobes. The stop reaches the sequencer one cycle later, which keeps the strobes out of its next
+  // state. A lane writes a repaired word at most every third cycle, so the scrub repairs at most C + 1 words.
+  wire one_short = (elapsed_next >= REPAIR_CAP[7:0] - 8'd1);
+  wire two_short = (elapsed_next >= REPAIR_CAP[7:0] - 8'd2);
+  wire cap_now   = (scrub_words[1] & two_short) | (scrub_words[0] & one_short);
+
+  assign copy_stop = stop_q;
+
+  wire capped_d = cap_now | (capped_q & ~scrub_count_clear);
+
+  // TARGET ORDER
+  // Target A with source B, then B with C, then C with A.
+  assign scrub_request = due;
+  assign scrub_target  = {turn_q == 2'd2, turn_q == 2'd1, turn_q == 2'd0};
+  assign scrub_source  = {turn_q == 2'd1, turn_q == 2'd0, turn_q == 2'd2};
+
+  wire [1:0] turn_d      = !scrub_start ? turn_q : (turn_q == 2'd2) ? 2'd0 : turn_q + 2'd1;
+  wire       scrubbing_d = scrub_start | (scrubbing_q & ~copy_release);
+
+  // COUNTERS
+  // Both saturate at 255, and a clear wins over an increment at the same edge. The cap flag is the other way round.
+  wire [8:0] repair_sum = {1'b0, repair_count_q} + {7'd0, counted};
+
+  wire [7:0] scrub_count_d  = scrub_count_clear ? 8'd0 :
+                              (copy_release & scrubbing_q & ~&scrub_count_q) ? scrub_count_q + 8'd1 :
+                              scrub_count_q;
+  wire [7:0] repair_count_d = repair_count_clear ? 8'd0 :
+                              repair_sum[8] ? 8'hFF :
+                              repair_sum[7:0];
+
+  // STATE AND CHAIN
+  wire [WIDTH-1:0] state_d = {cap_now, repair, capped_d, scrub_count_d, repair_count_d,
+                              period_d, prescaler_d, elapsed_d, scrubbing_d, turn_d};
+  reg  [WIDTH-1:0] state_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      state_q <= {WIDTH{1'b0}};
+    else if (scan_shift)
+      state_q <= {state_q[WIDTH-2:0], scan_in};
+    else
+      state_q <= state_d;
+  end
+
+  assign {stop_q, repair_q, capped_q, scrub_count_q, repair_count_q,
+          period_q, prescaler_q, elapsed_q, scrubbing_q, turn_q} = state_q;
+  assign scan_out = state_q[WIDTH-1];
+
+  // OUTPUTS
+  assign scrub_period = period_q;
+  assign scrub_count  = scrub_count_q;
+  assign repair_count = repair_count_q;
+  assign scrub_capped = capped_q;
+
+endmodule
