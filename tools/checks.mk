@@ -35,7 +35,7 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 KIT_MODELS := $(CELL_MODELS) $(PAD_MODELS) $(SRAM_MODELS)
-# RTL_DIR and TB_FILES name the sources of the chip's runs: release 1.1 takes its patched copy.
+# RTL_DIR and TB_FILES name the sources of the chip's runs: a functional ECO takes its patched copy.
 RTL_DIR ?= rtl
 TB_FILES ?= tb/files.f
 RTL_SOURCES := $(sort $(wildcard $(RTL_DIR)/*.v))

@@ -26,7 +26,7 @@ cp -r "$stages" "$folder/in/stages"
 # LIBRARIES AND CLOCKS
 # The chip top keeps the replica as a box, as synthesis does, and compares it at its pins. Its inout pads are compared
 # as value and enable.
-libraries=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+libraries=("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 box_flags=()
 clocks="'clk', 'bus_clk'"
 three_state=refuse

@@ -17,7 +17,7 @@ EXIT_REPLICA_NETLIST = $(if $(filter file undefined,$(origin REPLICA_NETLIST)),$
 
 EXIT_EXTRA ?=
 EXIT_TARGETS := exit-march-rtl exit-march-netlist exit-march-fault exit-corruption-rtl exit-corruption-netlist \
-                exit-scan-shift $(EXIT_EXTRA)
+                exit-scan-shift exit-scrub-stuck-bit $(EXIT_EXTRA)
 
 exit-criteria:
 	@failed=""; for target in $(EXIT_TARGETS); do \
@@ -119,7 +119,7 @@ exit-march-fault:
 	fi
 
 # SCRUB WITH A STUCK BIT
-# Release 1.1 only: the bench's scrub_stuck_bit run with the stuck bit of the March fault run built in, on the RTL and
+# The bench's scrub_stuck_bit run with the stuck bit of the March fault run built in, on the RTL and
 # on the final netlists. The run checks every scrub's length and the cap bit itself, and must end with BENCH PASS.
 .PHONY: exit-scrub-stuck-bit
 # The bench reads its program images from the tests/cases folder beside the RTL folder that it runs. The run

@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # Standard cells first, since the first Liberty sets the units, and the macros last.
-read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {$level eq "rosefinch"} {
   read_liberty $kit_root/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 }
