@@ -8,6 +8,9 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 # The chip top reads the replica's abstract and timing views where the replica's flow writes them.
 REPLICA_VIEWS ?= $(BUILD)/replica/views
+# Synthesis, layout, views, hand-off and the project's checks read the flow platform's cell Liberty, the copy that
+# sign-off reads, so that their slacks agree.
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export FLOW_HOME
 export PDK_ROOT
 export REPLICA_VIEWS
@@ -62,7 +65,7 @@ route_inputs = $(BUILD)/$(1)/cts.odb constraints/$(1).sdc $(common_files) $(call
 finish_inputs = $(BUILD)/$(1)/route.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) \
   flow/$(1)/finish.tcl $(PNR_HOOK) \
   $(call block_views,$(1))
-# Release 1.1's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints.
+# A functional ECO's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints.
 level_flow = $(if $(filter rosefinch-eco,$(1)),rosefinch,$(1))
 level_sdc = $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,constraints/$(1).sdc)
 views_inputs = $(BUILD)/$(1)/final.odb $(call level_sdc,$(1)) flow/$(call level_flow,$(1))/views.tcl $(PNR_HOOK)
@@ -187,11 +190,12 @@ equivalence-synth: equivalence-synth-$(LEVEL)
 ci-flow: place-replica
 	@grep -h "mode .*: setup WNS" $(BUILD)/replica/place.log
 
-# RELEASE 1.1 ECO
-# The scrub is a functional ECO on release 1.0's routed chip. The patches in eco/ apply to a copy of the RTL, the
-# bench and the constraints. A synthesis of that copy gives the new cones, the ECO netlist script patches them into
-# release 1.0's routed netlist, and the ECO stage applies the result to release 1.0's routed database. Fill, final
-# timing and the GDS then follow with release 1.0's own scripts.
+# FUNCTIONAL ECO
+# A functional ECO on the routed chip keeps the frozen design's RTL and scripts, so that make rebuilds its database.
+# Its RTL, bench and constraint changes are patches in eco/ that apply to a copy. A synthesis of that copy gives the new
+# cones, the ECO netlist script patches them into the routed netlist, and the ECO stage applies the result to the
+# routed database. Fill, final timing and the GDS then follow with the chip's own scripts. The ECO's sign-off
+# configuration, signoff/rosefinch-eco.toml, comes with its patches. These targets are not run by make signoff.
 ECO_DIR := $(BUILD)/rosefinch-eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -216,9 +220,6 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.inputs
 	@touch $@
 eco-source: $(ECO_DIR)/source.done
 
-# Formal proofs of the scrub's edge rules, cap and counters on the patched copy
-include eco/formal/formal.mk
-
 # The synthesis script runs unchanged in the patched copy, which holds every path that it reads.
 $(ECO_DIR)/synth.inputs: $(ECO_DIR)/source.done $(SYNTH_SCRIPT) FORCE
 	$(call record_inputs,$(SYNTH_RUN) $$(find $(addprefix $(ECO_SOURCE)/,rtl constraints checks) -type f | sort \
@@ -231,17 +232,17 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
 	  || { tail -n 40 $(abspath $(ECO_DIR))/synth.log; exit 1; }
 eco-synth: $(ECO_DIR)/synth/synth.v
 
-# The routed netlist of release 1.0 is the one that its finish stage wrote from the same database as route.odb.
+# The routed netlist of the frozen chip is the one that its finish stage wrote from the same database as route.odb.
 $(ECO_DIR)/netlist.inputs: $(BUILD)/rosefinch/final.v $(BUILD)/rosefinch/route.odb $(ECO_DIR)/synth/synth.v \
   flow/rosefinch/eco_netlist.py $(ECO_BLOCK_LIBERTY) FORCE
 	$(call record_inputs,netlist)
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/netlist.inputs
 	@$(PYTHON_EXE) flow/rosefinch/eco_netlist.py --old $(BUILD)/rosefinch/final.v --new $(ECO_DIR)/synth/synth.v \
-	  --liberty $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --blocks $(ECO_BLOCK_LIBERTY) \
+	  --liberty $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib --blocks $(ECO_BLOCK_LIBERTY) \
 	  --output $@ --report $(ECO_DIR)/netlist.rpt
 eco-netlist: $(ECO_DIR)/edits.tcl
 
-# ECO stage, then release 1.0's finish stage on the ECO's database. The pad views come from release 1.0's floorplan.
+# ECO stage, then the chip's finish stage on the ECO's database. The pad views come from the frozen chip's floorplan.
 # The ECO stage ends routed, so the stage hook holds it to the finish stage's checks.
 $(ECO_DIR)/route.inputs: $(BUILD)/rosefinch/route.odb $(ECO_DIR)/edits.tcl flow/rosefinch/eco.tcl \
   constraints/rosefinch.sdc $(common_files) flow/rosefinch/scenes.tcl $(PNR_HOOK) $(call block_views,rosefinch) FORCE
@@ -277,20 +278,19 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
 eco-gds: $(ECO_DIR)/final.gds
 eco: eco-gds
 
-# The changed area of the south strip: release 1.0's cells in grey, the ECO's new cells in red.
+# The changed area of the south strip: the frozen chip's cells in grey, the ECO's new cells in red.
 $(ECO_DIR)/eco_area.png: $(ECO_DIR)/final.odb flow/rosefinch/eco_picture.py
 	@$(PYTHON_EXE) flow/rosefinch/eco_picture.py --start $(BUILD)/rosefinch/final.def --def $(ECO_DIR)/final.def \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --png $@ --top-limit 600
 eco-picture: $(ECO_DIR)/eco_area.png
 
-# The frozen table lists the cells of release 1.0 that the ECO netlist removed. This rewrites that list in the ECO's
+# The frozen table lists the cells of the frozen chip that the ECO netlist removed. This rewrites that list in the ECO's
 # sign-off configuration from the report of the last ECO netlist.
 .PHONY: eco-frozen-except
 eco-frozen-except: $(ECO_DIR)/edits.tcl
 	@$(PYTHON_EXE) eco/frozen_except.py $(ECO_DIR)/netlist.rpt signoff/rosefinch-eco.toml
 
-# The ECO's whole sign-off run, its project checks on the ECO's netlist and layout, and its exit criteria, which add
-# the scrub's run with the stuck SRAM bit.
+# The ECO's whole sign-off run, its project checks on the ECO's netlist and layout, and its exit criteria.
 ECO_CHECKS := RTL_DIR=$(ECO_SOURCE)/rtl TB_FILES=$(ECO_DIR)/files.f CHECKS_DIR=$(BUILD)/checks-eco
 .PHONY: signoff-rosefinch-eco eco-checks eco-exit-criteria
 signoff-rosefinch-eco: $(ECO_DIR)/final.gds
@@ -309,38 +309,40 @@ eco-checks:
 	  || failed="$$failed check-layout"; \
 	if [ -z "$$failed" ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL in$$failed"; exit 1; fi
 
-# The scrub's runs of the sign-off's second bench, which its bench check does not run (its coverage and mutant
-# checks do), each in the simulator on the patched copy.
+# The ECO's exit criteria, on its patched copy and netlist
+eco-exit-criteria:
+	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco
+
+# SCRUB RUNS
+# The scrub's runs form the chip's second bench, which sign-off's coverage and mutant checks run and its bench and
+# gate-level checks do not. Each runs here in the simulator on the RTL.
 # Longest first, so that the netlist runs, which go side by side, end close together
-ECO_BENCH_RUNS := scrub_conflicts scrub scrub_reset scrub_cap_three_way scrub_auto_resync
-.PHONY: eco-bench
-eco-bench:
+SCRUB_RUNS := scrub_conflicts scrub scrub_reset scrub_cap_three_way scrub_auto_resync
+.PHONY: scrub-bench scrub-netlist-bench
+scrub-bench:
 	@failed=""; \
-	for run in $(ECO_BENCH_RUNS); do \
-	  $(MAKE) --no-print-directory -s bench RUN=$$run $(ECO_CHECKS) \
-	    BENCH_PLUSARGS=+cases=$(ECO_SOURCE)/tests/cases/ > $(BUILD)/checks-eco-$$run.log 2>&1 & \
+	for run in $(SCRUB_RUNS); do \
+	  $(MAKE) --no-print-directory -s bench RUN=$$run > $(BUILD)/checks/scrub-$$run.log 2>&1 & \
 	done; wait; \
-	for run in $(ECO_BENCH_RUNS); do \
-	  if tail -n 1 $(BUILD)/checks-eco/bench_$$run.log | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
-	  else echo "$$run: FAIL, log $(BUILD)/checks-eco/bench_$$run.log"; failed="$$failed $$run"; fi; \
+	for run in $(SCRUB_RUNS); do \
+	  if tail -n 1 $(BUILD)/checks/bench_$$run.log | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL, log $(BUILD)/checks/bench_$$run.log"; failed="$$failed $$run"; fi; \
 	done; \
 	[ -z "$$failed" ]
 
-# The same runs on release 1.1's netlists, since sign-off's gate-level check runs only the first bench: the final
-# netlist from a random start and from all ones, and the synthesized one from a random start. An interval of 2^20
-# cycles takes the simulator minutes on a netlist, so the runs go side by side on one core each.
+# The same runs on the chip's netlists: the final netlist from a random start and from all ones, and the synthesized
+# one from a random start. An interval of 2^20 cycles takes the simulator minutes on a netlist, so the runs go side
+# by side on one core each.
 NETLIST_JOBS ?= 12
-.PHONY: eco-netlist-bench
-eco-netlist-bench: $(ECO_DIR)/source.done
-	@TB_FILES=$(ECO_DIR)/files.f RTL_DIR=$(ECO_SOURCE)/rtl BENCH_PLUSARGS=+cases=$(ECO_SOURCE)/tests/cases/ \
-	  bash tools/netlist_bench.sh $(BUILD)/eco-netlist-bench $(NETLIST_JOBS) "$(ECO_BENCH_RUNS)" \
-	  final-random,random:1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
-	  final-ones,1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
-	  synth-random,random:2,$(ECO_DIR)/synth/synth.v,$(BUILD)/replica/synth.v
+scrub-netlist-bench:
+	@TB_FILES=tb/files.f RTL_DIR=rtl bash tools/netlist_bench.sh $(BUILD)/scrub-netlist-bench $(NETLIST_JOBS) \
+	  "$(SCRUB_RUNS)" \
+	  final-random,random:1,$(BUILD)/rosefinch/final.v,$(BUILD)/replica/final.v \
+	  final-ones,1,$(BUILD)/rosefinch/final.v,$(BUILD)/replica/final.v \
+	  synth-random,random:2,$(BUILD)/rosefinch/synth.v,$(BUILD)/replica/synth.v
 
-eco-exit-criteria:
-	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco \
-	  EXIT_EXTRA=exit-scrub-stuck-bit
+# Formal proofs of the scrub's edge rules, cap and counters
+include formal/formal.mk
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)
@@ -356,8 +358,8 @@ ci:
 # Each target prints its check's lines and one verdict, and fails on a fault, a missing input or a tool error. Each
 # -fault target feeds its check a damaged copy of an input and passes only when the check fails with that fault's line.
 PYTHON_EXE ?= python3
-# CHIP names the chip layout that the checks read: rosefinch, or rosefinch-eco for release 1.1 with CHIP_SDC set to
-# the ECO's constraints.
+# CHIP names the chip layout that the checks read: rosefinch, or rosefinch-eco for a functional ECO with CHIP_SDC set
+# to the ECO's constraints.
 CHIP ?= rosefinch
 CHIP_SDC ?= constraints/rosefinch.sdc
 LAYOUT_CHECKS := $(BUILD)/$(if $(filter rosefinch,$(CHIP)),checks,checks-$(CHIP))
@@ -518,7 +520,7 @@ BOARD_VIEW_fast_1p32V_m40C := fast
 
 # $(1) corner, $(2) pad Liberty
 BOARD_CORNER = --corner $(1) $(2) $(BUILD)/signoff/$(CHIP)/parasitics/$(1).spef \
-  $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(REPLICA_VIEWS)/replica_$(BOARD_VIEW_$(1)).lib \
+  $(CELL_LIBERTY)/sg13g2_stdcell_$(1).lib $(REPLICA_VIEWS)/replica_$(BOARD_VIEW_$(1)).lib \
   $(BUILD)/$(CHIP)/io_views/bondpad_70x70.lib
 # $(1) SDC, $(2) corner options, $(3) work folder
 BOARD_TRANSITION = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/board_transition.py --top rosefinch \
@@ -583,11 +585,11 @@ SLEW_MODES := func resync shift
 SLEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SRAM_LIBERTY = $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$(1).lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(1).lib
-SLEW_LIBERTY_slow_1p08V_125C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLEW_LIBERTY_slow_1p08V_125C = $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(call SRAM_LIBERTY,slow_1p08V_125C)
-SLEW_LIBERTY_typ_1p20V_25C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+SLEW_LIBERTY_typ_1p20V_25C = $(CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(call SRAM_LIBERTY,typ_1p20V_25C)
-SLEW_LIBERTY_fast_1p32V_m40C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+SLEW_LIBERTY_fast_1p32V_m40C = $(CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(call SRAM_LIBERTY,fast_1p32V_m55C)
 # The chip takes its pads and the replica's own timing view of the corner.
 SLEW_CHIP_slow_1p08V_125C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(REPLICA_VIEWS)/replica_slow.lib
@@ -682,13 +684,11 @@ check-antenna-strict-fault:
 # last whole sign-off run, which must have read the level's final layout. The chip is timed with the replica's
 # timing views as they are handed off.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := replica rosefinch rosefinch-eco
+HANDOFF_LEVELS := replica rosefinch
 HANDOFF_MODES := func resync shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The kit's cell Liberty, as the layout flow and the views read it. Sign-off reads the flow platform's older copy in
-# $(FLOW_HOME)/platforms/ihp-sg13g2/lib, which can be set here to compare with its slacks.
-HANDOFF_STDCELL_LIBERTY ?= $(HANDOFF_KIT)/sg13g2_stdcell/lib
+HANDOFF_STDCELL_LIBERTY ?= $(CELL_LIBERTY)
 HANDOFF_SRAMS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 HANDOFF_STA = timeout 900 sta -no_init -threads $(THREADS) -exit
 
@@ -707,11 +707,9 @@ handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
 # In shift, test_mode turns off the output drivers of gpio[5:0], which carry the scan inputs, so their output delays
 # time nothing there. As in the chip's layout flow, these six ends may stay untimed in shift and no other end may.
 handoff_untimed_rosefinch_shift := gpio[0] gpio[1] gpio[2] gpio[3] gpio[4] gpio[5]
-handoff_untimed_rosefinch-eco_shift := $(handoff_untimed_rosefinch_shift)
-handoff_liberty_rosefinch-eco = $(call handoff_liberty_rosefinch,$(1))
 
 # The chip's views are timed through the replica's, so they are written again when those change.
-$(BUILD)/rosefinch/views.inputs $(BUILD)/rosefinch-eco/views.inputs: $(REPLICA_VIEWS)/replica.lef \
+$(BUILD)/rosefinch/views.inputs: $(REPLICA_VIEWS)/replica.lef \
   $(foreach corner,slow typ fast,$(REPLICA_VIEWS)/replica_$(corner).lib)
 $(REPLICA_VIEWS)/replica.lef: $(REPLICA_VIEWS)/done ;
 $(REPLICA_VIEWS)/replica_%.lib: $(REPLICA_VIEWS)/done ;

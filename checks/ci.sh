@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: sources, bench, coverage and mutants, the
-# release 1.1 copy's sources and bench, the replica flow through placement,
-# equivalence, early sign-off of both levels and floorplan targets.
+# scrub's runs and proofs, the replica flow through placement, equivalence,
+# early sign-off of both levels and floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -49,13 +49,10 @@ group_replica() {
     step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
 }
 
-# Release 1.1: the patched copy of the RTL and bench, then its lock, design and bench with the scrub's runs, and the
-# proofs of the scrub's edge rules.
-group_eco() {
-    step eco-source make eco-source
-    step signoff-rosefinch-eco signoff_step rosefinch-eco run signoff/rosefinch-eco.toml --only lock,design,bench
-    step eco-bench make eco-bench
-    step eco-proofs make eco-proofs
+# The scrub's runs of the chip's second bench, and the proofs of its edge rules
+group_scrub() {
+    step scrub-bench make scrub-bench
+    step scrub-proofs make scrub-proofs
 }
 
 # The chip's sign-off configuration reads the pad and bond pad views that its
@@ -71,7 +68,7 @@ group_flow() {
     step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
 }
 
-groups="rosefinch replica eco flow"
+groups="rosefinch replica scrub flow"
 started=$SECONDS
 for group in $groups; do
     "group_$group" > "build/ci/group-$group.log" 2>&1 &
@@ -82,7 +79,7 @@ for group in $groups; do
     cat "build/ci/group-$group.log"
 done
 
-expected=14
+expected=12
 passed=$(grep -c '^pass ' "$results" 2>/dev/null)
 failures=$(awk '$1 == "FAIL" { printf " %s", $2 }' "$results" 2>/dev/null)
 echo

@@ -102,39 +102,22 @@ step check-pad-list "$make_command" check-pad-list
 
 note=""
 
-# RELEASE 1.1
-# The scrub as an ECO on release 1.0's routed chip: the patched copy, its synthesis and ECO netlist, the ECO stage,
-# fill and GDS, then its whole sign-off run and the same project checks on its netlist and layout.
-eco_built=0
-if [ "$chip_built" -eq 1 ]; then
-    step build-rosefinch-eco "$make_command" eco-gds eco-picture && eco_built=1
-else
-    skip build-rosefinch-eco "release 1.0's chip did not build"
-fi
-if [ "$eco_built" -eq 1 ]; then
-    step signoff-rosefinch-eco signoff_level rosefinch-eco
-else
-    skip signoff-rosefinch-eco "the ECO did not build"
-fi
-note=""
-
-# The long netlist runs go side by side: the scrub's runs on release 1.1's netlists, one core each, beside release
-# 1.1's exit criteria, whose netlist run with the stuck SRAM bit takes most of their time. Each step logs on its own.
+# SCRUB AND EXIT CRITERIA
+# The long netlist runs go side by side: the scrub's runs on the chip's netlists, one core each, beside the exit
+# criteria, whose netlist run with the stuck SRAM bit takes most of their time. Each step logs on its own.
 background_step() {
     local name="$1"
     step "$@" > "$build/checks/signoff/$name.log" 2>&1
 }
-background_step eco-netlist-bench "$make_command" eco-netlist-bench NETLIST_JOBS=11 &
-background_step eco-exit-criteria "$make_command" eco-exit-criteria &
+background_step scrub-netlist-bench "$make_command" scrub-netlist-bench NETLIST_JOBS=11 &
+background_step exit-criteria "$make_command" exit-criteria &
 wait
-cat "$build/checks/signoff/eco-netlist-bench.log" "$build/checks/signoff/eco-exit-criteria.log"
-step eco-checks "$make_command" eco-checks
-step eco-bench "$make_command" eco-bench
-step eco-proofs "$make_command" eco-proofs
-step eco-proofs-fault "$make_command" eco-proofs-fault
+cat "$build/checks/signoff/scrub-netlist-bench.log" "$build/checks/signoff/exit-criteria.log"
+step scrub-bench "$make_command" scrub-bench
+step scrub-proofs "$make_command" scrub-proofs
+step scrub-proofs-fault "$make_command" scrub-proofs-fault
 
-# EXIT CRITERIA AND HAND-OFF
-step exit-criteria "$make_command" exit-criteria
+# HAND-OFF
 step handoff "$make_command" handoff
 
 # SUMMARY

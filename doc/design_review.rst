@@ -14,7 +14,7 @@ interface note. Rows 45 to 48 are faults of the specification that the
 scrub's bench, written from it by an engineer who did not write the RTL, and
 the layout of the ECO showed. Rows 49 to 53 are cases of the scrub that no
 bench run can make on their exact edge or in the time a run can take, each
-closed by a proof with SymbiYosys on the patched RTL (``make eco-proofs``).
+closed by a proof with SymbiYosys on the RTL (``make scrub-proofs``).
 Rows 54 to 56 came from the new scrub runs and from the power check. No requirement
 was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
@@ -459,7 +459,7 @@ a sign-off check, as the plan's Verification section lists them.
        sequencer with the real gated bus clock: from a scrub's start edge to
        the first idle cycle after its blank time no MISMATCH counter moves and
        ``err`` stays low, unless the scrub ends unrecoverable.
-     - ``eco-proof-monitor``
+     - ``scrub-proof-monitor``
    * - 50
      - A SCRUB_COUNT write at the edge that sets STATUS bit 13, and a write of
        either counter at the edge of an increment, cannot be placed from the
@@ -470,20 +470,20 @@ a sign-off check, as the plan's Verification section lists them.
        that edge is lost, and a SCRUB_COUNT write clears bit 13 unless the cap
        sets it at the same edge. ``scrub_auto_resync`` and ``scrub_reset``
        make the SCRUB_COUNT write at the release edge and one edge before it.
-     - ``eco-proof-scrub-timer``, ``eco-proof-sequencer``
+     - ``scrub-proof-timer``, ``scrub-proof-sequencer``
    * - 51
      - SCRUB_COUNT reaches 255 only after 255 intervals of 2^20 cycles, far
        beyond a run, and REPAIR_COUNT after eight capped scrubs.
      - low
      - Proved: both hold at 255 and a write clears them.
-     - ``eco-proof-scrub-timer``
+     - ``scrub-proof-timer``
    * - 52
      - The source that the chip chooses for a scrub does not show at the
        pins, because the copy votes the three words alike in either order.
      - low
      - Proved: targets A, B, C in turn with sources B, C, A, in the timer and
        in the sequencer's source and target registers after each start edge.
-     - ``eco-proof-scrub-timer``, ``eco-proof-sequencer``
+     - ``scrub-proof-timer``, ``scrub-proof-sequencer``
    * - 53
      - Two replicas that start to disagree in the cycle before a start edge
        with ``auto_resync`` set cannot be made, since a disagreement of the
@@ -492,14 +492,14 @@ a sign-off check, as the plan's Verification section lists them.
      - Proved: the disagreement wins with a halt, and one replica with a
        recovery. ``scrub_auto_resync`` makes the case with a scrub that
        waits while ``auto_resync`` is clear.
-     - ``eco-proof-sequencer``, ``scrub_auto_resync``
+     - ``scrub-proof-sequencer``, ``scrub_auto_resync``
    * - 54
      - The specification did not give the start edge of a scrub that waited
        for ``run``, so the bench accepted any mid edge from R + 2 to R + 6.
      - low
      - The release that a ``run`` write causes has no blank time, and the
        specification now gives R + 2, which the bench holds exactly.
-     - ``scrub``, ``eco-proof-sequencer``
+     - ``scrub``, ``scrub-proof-sequencer``
    * - 55
      - BIST_CTRL reads 2 after every reset once the zeroing ends, while the
        register table gave 0.

@@ -1284,7 +1284,7 @@ Verification
 The scrub's five bench runs (``scrub``, ``scrub_conflicts``, ``scrub_reset``,
 ``scrub_auto_resync`` and ``scrub_cap_three_way``) are written from the
 interface note and run at the real interval of 2^20 cycles. They run on the
-patched RTL, and on the final netlist from a random start and from all ones
+RTL, and on the final netlist from a random start and from all ones
 and on the synthesized netlist from a random start, since sign-off's
 gate-level check runs only the first bench. Cases that a run cannot time to
 their edge, or that need more time than a run has (the counters reach 255

@@ -1,40 +1,40 @@
 # FORMAL PROOFS OF THE SCRUB
-# Each proof runs on a copy of the patched RTL that eco-source writes, in a folder of its own under $(FORMAL_DIR),
-# and prints one verdict line. A target passes only on a complete proof.
+# Each proof runs on a copy of rtl/ in a folder of its own under $(FORMAL_DIR), and prints one verdict line. A target
+# passes only on a complete proof.
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_PROOFS := scrub_timer scrub_sequence scrub_monitor
 
-.PHONY: eco-proofs eco-proof-scrub-timer eco-proof-sequencer eco-proof-monitor eco-proofs-fault \
-        eco-proof-scrub-timer-fault eco-proof-sequencer-fault eco-proof-monitor-fault
+.PHONY: scrub-proofs scrub-proof-timer scrub-proof-sequencer scrub-proof-monitor scrub-proofs-fault \
+        scrub-proof-timer-fault scrub-proof-sequencer-fault scrub-proof-monitor-fault
 
-eco-proof-scrub-timer: $(ECO_DIR)/source.done
-	@sh eco/formal/run_proof.sh scrub_timer $(ECO_SOURCE)/rtl $(FORMAL_DIR)/scrub_timer
+scrub-proof-timer:
+	@sh formal/run_proof.sh scrub_timer rtl $(FORMAL_DIR)/scrub_timer
 
-eco-proof-sequencer: $(ECO_DIR)/source.done
-	@sh eco/formal/run_proof.sh scrub_sequence $(ECO_SOURCE)/rtl $(FORMAL_DIR)/scrub_sequence
+scrub-proof-sequencer:
+	@sh formal/run_proof.sh scrub_sequence rtl $(FORMAL_DIR)/scrub_sequence
 
-eco-proof-monitor: $(ECO_DIR)/source.done
-	@sh eco/formal/run_proof.sh scrub_monitor $(ECO_SOURCE)/rtl $(FORMAL_DIR)/scrub_monitor
+scrub-proof-monitor:
+	@sh formal/run_proof.sh scrub_monitor rtl $(FORMAL_DIR)/scrub_monitor
 
 # Every proof runs even when one before it fails, so that the summary names all failures
-eco-proofs: $(ECO_DIR)/source.done
+scrub-proofs:
 	@failed=""; \
 	for proof in $(FORMAL_PROOFS); do \
-	  sh eco/formal/run_proof.sh $$proof $(ECO_SOURCE)/rtl $(FORMAL_DIR)/$$proof || failed="$$failed $$proof"; \
+	  sh formal/run_proof.sh $$proof rtl $(FORMAL_DIR)/$$proof || failed="$$failed $$proof"; \
 	done; \
-	if [ -z "$$failed" ]; then echo "eco-proofs: PASS"; else echo "eco-proofs: FAIL in$$failed"; exit 1; fi
+	if [ -z "$$failed" ]; then echo "scrub-proofs: PASS"; else echo "scrub-proofs: FAIL in$$failed"; exit 1; fi
 
 # MUTANTS
 # Each line of faults.txt edits one operator or constant of a copy of the RTL with sed. The target passes only when
 # the proof named on the line fails on every mutant.
-eco-proofs-fault: $(ECO_DIR)/source.done
-	@sh eco/formal/run_faults.sh $(ECO_SOURCE)/rtl $(FORMAL_DIR)/faults
+scrub-proofs-fault:
+	@sh formal/run_faults.sh rtl $(FORMAL_DIR)/faults
 
-eco-proof-scrub-timer-fault: $(ECO_DIR)/source.done
-	@sh eco/formal/run_faults.sh $(ECO_SOURCE)/rtl $(FORMAL_DIR)/faults scrub_timer
+scrub-proof-timer-fault:
+	@sh formal/run_faults.sh rtl $(FORMAL_DIR)/faults scrub_timer
 
-eco-proof-sequencer-fault: $(ECO_DIR)/source.done
-	@sh eco/formal/run_faults.sh $(ECO_SOURCE)/rtl $(FORMAL_DIR)/faults scrub_sequence
+scrub-proof-sequencer-fault:
+	@sh formal/run_faults.sh rtl $(FORMAL_DIR)/faults scrub_sequence
 
-eco-proof-monitor-fault: $(ECO_DIR)/source.done
-	@sh eco/formal/run_faults.sh $(ECO_SOURCE)/rtl $(FORMAL_DIR)/faults scrub_monitor
+scrub-proof-monitor-fault:
+	@sh formal/run_faults.sh rtl $(FORMAL_DIR)/faults scrub_monitor

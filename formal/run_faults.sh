@@ -20,7 +20,7 @@ while read -r name proof file expression || [ -n "${name:-}" ]; do
   cp "$rtl_dir"/*.v "$rtl_dir"/*.vh "$mutant/" || exit 1
   sed "$expression" "$rtl_dir/$file" > "$mutant/$file"
   if cmp -s "$rtl_dir/$file" "$mutant/$file"; then
-    echo "eco-proof-fault $name: FAIL, the edit of $file matched nothing"
+    echo "scrub-proof-fault $name: FAIL, the edit of $file matched nothing"
     survivors="$survivors $name"
     continue
   fi
@@ -30,11 +30,11 @@ while read -r name proof file expression || [ -n "${name:-}" ]; do
 done < "$here/faults.txt"
 
 if [ "$count" -eq 0 ]; then
-  echo "eco-proofs-fault: FAIL, no mutant listed${only:+ for $only}"
+  echo "scrub-proofs-fault: FAIL, no mutant listed${only:+ for $only}"
   exit 1
 fi
 if [ -n "$survivors" ]; then
-  echo "eco-proofs-fault: FAIL in$survivors"
+  echo "scrub-proofs-fault: FAIL in$survivors"
   exit 1
 fi
-echo "eco-proofs-fault: PASS, every proof fails on each of its $count mutants"
+echo "scrub-proofs-fault: PASS, every proof fails on each of its $count mutants"

@@ -7,8 +7,8 @@ rtl_dir=$2
 work_dir=$3
 expect=${4:-pass}
 here=$(cd "$(dirname "$0")" && pwd)
-label="eco-proof $proof"
-[ "$expect" = expect-fail ] && label="eco-proof-fault ${5:-$proof}"
+label="scrub-proof $proof"
+[ "$expect" = expect-fail ] && label="scrub-proof-fault ${5:-$proof}"
 
 # STAGE
 rm -rf "$work_dir" && mkdir -p "$work_dir/rtl" || exit 1

@@ -17,3 +17,18 @@ sdc = ["constraints/rosefinch.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosefinch.sdc"]
+
+# SECOND BENCH
+# The scrub's runs count 2^20-cycle intervals, so they stay out of the bench and gate-level checks and run in coverage
+# and mutants; make scrub-bench and make scrub-netlist-bench run them on the RTL and the netlists.
+[[extra_bench]]
+top = "rosefinch_tb"
+files = ["tb/rv32_model.sv", "tb/bus_model.sv", "tb/spi_master.sv", "tb/rosefinch_tb.sv"]
+plusargs = [
+  "+test=scrub +cases=tests/cases/",
+  "+test=scrub_conflicts +cases=tests/cases/",
+  "+test=scrub_reset +cases=tests/cases/",
+  "+test=scrub_auto_resync +cases=tests/cases/",
+  "+test=scrub_cap_three_way +cases=tests/cases/",
+]
+timescale = "1ns/1ps"

@@ -8,22 +8,25 @@ copies a healthy replica's SRAMs into the faulty one through the BIST ports,
 rotates the majority of the three replicas' flip-flop state through the scan
 chains at full speed, and releases all three in the same cycle. One March BIST
 controller serves all six SRAMs, and an SPI port holds configuration, mismatch
-counts, BIST results and the resync command. Release 1.1 adds a scrub that the
-chip runs on its own at a programmed interval, built as a functional ECO on
-release 1.0's routed chip.
+counts, BIST results and the resync command. Release 1.1 added a scrub that
+the chip runs on its own at a programmed interval, built as a functional ECO on
+release 1.0's routed chip. Main now holds release 1.1's function in `rtl/` and
+`tb/`, and is being revised into release 2.0, which gates the clock of every
+register group that holds and is rebuilt from the RTL at both levels.
 
 ![Chip layout, routed, without fill](runs/rosefinch_final.png)
 
 The replica is hardened once (`replica`, 720 x 873 um) and placed three times
 in the chip top (`rosefinch`, 2,960 x 1,774 um die, seal ring included).
-Release 1.1's chip is `rosefinch-eco`, the same layout with the scrub's cells
-added in the south strip.
+Release 1.1's chip was `rosefinch-eco`, the same layout with the scrub's cells
+added in the south strip. The picture and the tables below are those of
+releases 1.0 and 1.1, each from its release commit.
 
-**Status: not signed off.** The replica gives `SIGNOFF PASS`. The whole runs
-of release 1.0's chip and of release 1.1's chip end `SIGNOFF OPEN`, each with
-one item in `signoff/pending`, the same fault of the check (see below). Every
-own check of the project passes on the final layouts of both releases, and so
-do the exit-criteria runs.
+**Status: not signed off.** Releases 1.0 and 1.1 give `SIGNOFF PASS` for the
+replica and `SIGNOFF OPEN` for the chip, with one item pending, a fault of
+the check (see below). Release 2.0 is under way on main: its power goals
+(13.80 mW for the replica, 49.5 mW for the chip) are not met yet, and
+`tb/pending` lists its open items.
 
 ## Release 1.0 targets and results
 
@@ -104,13 +107,13 @@ the layout figures of the first release run of cd17320
   simulator; `tb/README.rst` gives the reasons, which rest on reasoning and
   were not proved.
 - Release 1.1's chip has the same electrical item open, on the same 'tool:'
-  row of `signoff/pending`. Both rows were tried again with the sign-off
-  command's version 1.6d, which fails them the same way.
+  row, which `tb/pending` now holds. Both rows were tried again with the
+  sign-off command's version 1.6d, which fails them the same way.
 - The sign-off bench allows twelve runs, which release 1.0's bench fills, so
-  the scrub's five runs stand in a second bench of the ECO's sign-off
+  the scrub's five runs stand in a second bench of the chip's sign-off
   configuration. Its bench and gate-level checks do not run a second bench;
   its coverage and mutant checks do. The project runs them itself: `make
-  eco-bench` on the patched RTL (CI too), and `make eco-netlist-bench` on the
+  scrub-bench` on the RTL (CI too), and `make scrub-netlist-bench` on the
   final and synthesized netlists, inside `make signoff`.
 - `scrub` and `scrub_conflicts` simulate four and five real intervals of
   2^20 cycles and take 21 and 27 s in Verilator, over the 20 s aimed at.
@@ -119,7 +122,7 @@ the layout figures of the first release run of cd17320
   pins (1,048,581 cycles from one scrub's release to the next one's stop, as
   specified for P = 1) but no proof covers, and that a stale disagreement
   has left the flag registers by the end of a blank time. The proofs assume how the BIST lanes strobe repairs
-  (at most one every third cycle, only during a copy). The patched bench's
+  (at most one every third cycle, only during a copy). The bench's
   README lists these and the runs' own limits.
 - The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
   times no path, since the port is the source of the generated clock. The
@@ -147,8 +150,9 @@ own log:
 | One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 996, 999, 996, 999, 232 and 224 flops, replicas equal |
 | Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the item above |
 
-`make eco-exit-criteria` runs the same criteria on release 1.1's patched RTL
-and its final netlists, and adds one:
+At release 1.1 (5fec29d), `make eco-exit-criteria` ran the same criteria on
+release 1.1's patched RTL and its final netlists, and added one, which
+`make exit-criteria` now runs on main:
 
 | Criterion | Runs | Result |
 |---|---|---|
@@ -158,20 +162,21 @@ and its final netlists, and adds one:
 
 ## Release 1.0
 
-Release 1.0 is commit 4a799bf. `make signoff` ran once on a clean checkout of
+Release 1.0 is commit 4a799bf, and `make signoff` on a checkout of it
+rebuilds it. `make signoff` ran once on a clean checkout of
 it, with `build/` empty, in 32 min 56 s: every level rebuilt to GDS, the
 replica's whole sign-off `SIGNOFF PASS`, the chip's `SIGNOFF OPEN` with the
 electrical item alone pending, every own check, the exit criteria and the
 hand-off passing. Its verdicts and figures equal those in this README,
 except power, static IR drop and electromigration, which now read the power
 window (release run of 5fec29d). Only `SIGNOFF PASS` counts as signed off,
-so the chip is released with that one item open, as listed above. Release
-1.0's RTL, constraints and layout scripts on main are still those of
-4a799bf; its bench has since gained the power window's two figures.
+so the chip is released with that one item open, as listed above.
 
 ## Release 1.1
 
-Release 1.1 is commit 5fec29d. It has release 1.1's RTL, layout and scripts of
+Release 1.1 is commit 5fec29d, and `make signoff` on a checkout of it
+rebuilds release 1.0's layout and then release 1.1's ECO on it
+(`build/rosefinch-eco/`). It has release 1.1's RTL, layout and scripts of
 79e743a, where it was first declared, and adds the verification of the scrub
 below, the power window and their records. `make signoff` ran once on a
 clean checkout of 5fec29d, with `build/` empty, in 104 min 42 s
@@ -183,25 +188,26 @@ criteria and the hand-off passing (23 of 25 steps; the other two are the
 two `SIGNOFF OPEN` verdicts). Its verdicts and figures equal those in this
 README. Commits after 5fec29d add run records and documents only.
 
-The scrub's cases, each made by a run or proved (the patched bench's README
-gives every check):
+The scrub's cases, each made by a run or proved (the bench's README gives
+every check; the proofs' targets were named `eco-proof-*` then and are
+`scrub-proof-*` on main):
 
 | Case | Covered by |
 |---|---|
 | interval, order of targets, latent upsets in SRAM words and flops cleared, counters | run `scrub` |
-| every conflict row that names a scrub | run `scrub_conflicts`; proof `eco-proof-sequencer` on the exact edges |
-| reset on a scrub's start edge, timer and `run`-waiting scrubs | run `scrub_reset`; proof `eco-proof-scrub-timer` (reset at any edge) |
-| start of a scrub that waited for `run`, R + 2 | runs `scrub`, `scrub_reset`; proof `eco-proof-sequencer` |
-| SCRUB_PERIOD at 0 for a whole interval after a reset | run `scrub_cap_three_way`; proof `eco-proof-scrub-timer` |
-| the word that differs in all three replicas reaching the cap, STATUS bit 13 | run `scrub_cap_three_way`; proof `eco-proof-scrub-timer` (cap edges) |
-| `auto_resync` written while a scrub waits, two replicas meeting a waiting scrub | run `scrub_auto_resync`; proof `eco-proof-sequencer` |
-| a counter write on the edge of an increment or of the cap | runs `scrub_auto_resync`, `scrub_reset` (SCRUB_COUNT at the release edge); proof `eco-proof-scrub-timer` |
-| saturation of SCRUB_COUNT and REPAIR_COUNT at 255 | proof `eco-proof-scrub-timer` |
-| the source that the chip chooses | proofs `eco-proof-scrub-timer`, `eco-proof-sequencer` |
-| a disagreement on the flags one bus edge after the stop edge | proof `eco-proof-monitor` |
+| every conflict row that names a scrub | run `scrub_conflicts`; proof `scrub-proof-sequencer` on the exact edges |
+| reset on a scrub's start edge, timer and `run`-waiting scrubs | run `scrub_reset`; proof `scrub-proof-timer` (reset at any edge) |
+| start of a scrub that waited for `run`, R + 2 | runs `scrub`, `scrub_reset`; proof `scrub-proof-sequencer` |
+| SCRUB_PERIOD at 0 for a whole interval after a reset | run `scrub_cap_three_way`; proof `scrub-proof-timer` |
+| the word that differs in all three replicas reaching the cap, STATUS bit 13 | run `scrub_cap_three_way`; proof `scrub-proof-timer` (cap edges) |
+| `auto_resync` written while a scrub waits, two replicas meeting a waiting scrub | run `scrub_auto_resync`; proof `scrub-proof-sequencer` |
+| a counter write on the edge of an increment or of the cap | runs `scrub_auto_resync`, `scrub_reset` (SCRUB_COUNT at the release edge); proof `scrub-proof-timer` |
+| saturation of SCRUB_COUNT and REPAIR_COUNT at 255 | proof `scrub-proof-timer` |
+| the source that the chip chooses | proofs `scrub-proof-timer`, `scrub-proof-sequencer` |
+| a disagreement on the flags one bus edge after the stop edge | proof `scrub-proof-monitor` |
 | a stuck SRAM bit | run `scrub_stuck_bit` (exit criteria) |
 
-Every proof is complete (k-induction), and `make eco-proofs-fault` shows each
+Every proof is complete (k-induction), and `make scrub-proofs-fault` shows each
 failing on mutated copies of the RTL (23 in all).
 
 The earlier declaration at 79e743a rested on `make signoff` on a clean
@@ -253,18 +259,16 @@ each:
 | `make exit-criteria` | the exit-criteria runs |
 | `make signoff-replica`, `make signoff-rosefinch` | a whole sign-off run of one level |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, timing reports per mode and corner, and a manifest, in `build/handoff/` |
-| `make eco`, `eco-source`, `eco-synth`, `eco-netlist`, `eco-route`, `eco-finish`, `eco-gds` | release 1.1: the patched copy, its synthesis, the ECO netlist, the ECO stage on release 1.0's routed chip, fill and GDS, in `build/rosefinch-eco/` |
-| `make signoff-rosefinch-eco`, `eco-checks`, `eco-bench`, `eco-exit-criteria`, `eco-picture` | release 1.1's whole sign-off run, its own checks, its scrub runs, its exit criteria and the picture of the changed area |
-| `make eco-netlist-bench` | the scrub runs on release 1.1's final netlist (random and all-ones starts) and synthesized netlist (random start), side by side |
-| `make eco-proofs`, `eco-proof-scrub-timer`, `eco-proof-sequencer`, `eco-proof-monitor`, `eco-proofs-fault` | the scrub's formal proofs on the patched RTL, and each proof failing on mutated copies |
-| `make check-antenna-strict` | the kit's antenna deck with only diodes as protection, on the replica and the chip (`CHIP=rosefinch-eco` for release 1.1) |
-| `make signoff` | every level and release 1.1's ECO rebuilt to GDS, the three whole sign-off runs, every own check, the scrub's netlist runs and proofs, the exit criteria and the hand-off of all three |
+| `make scrub-bench`, `make scrub-netlist-bench` | the scrub's five runs on the RTL, and on the chip's final netlist (random and all-ones starts) and synthesized netlist (random start), side by side |
+| `make scrub-proofs`, `scrub-proof-timer`, `scrub-proof-sequencer`, `scrub-proof-monitor`, `scrub-proofs-fault` | the scrub's formal proofs on the RTL, and each proof failing on mutated copies |
+| `make check-antenna-strict` | the kit's antenna deck with only diodes as protection, on the replica and the chip |
+| `make eco`, `eco-source` to `eco-gds`, `signoff-rosefinch-eco`, `eco-checks`, `eco-exit-criteria`, `eco-picture`, `eco-frozen-except` | a functional ECO on the routed chip from patches in `eco/`, with its configuration `signoff/rosefinch-eco.toml`; main has no patch, and these targets were last run at release 1.1 (5fec29d) |
+| `make signoff` | both levels rebuilt to GDS, both whole sign-off runs, every own check, the scrub's runs on netlists and its proofs, the exit criteria and the hand-off |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs four groups of steps side by side (the chip's and the
-replica's bench, coverage and mutants; release 1.1's sources, bench and
-proofs; the flow with equivalence and early sign-off); a clean clone of
-4c97b5e passed its 14 steps in 9 min 55 s.
+replica's bench, coverage and mutants; the scrub's runs and proofs; the flow
+with equivalence and early sign-off).
 
 `build/` should be a link to a folder outside the checkout; every result
 is rebuilt from the committed files.
@@ -278,7 +282,7 @@ versions and the step each one runs. OpenROAD draws the pictures and runs the
 floorplan check, and KLayout merges the GDS and draws the ECO's picture. The
 ECO netlist script proves its matches with the Z3 SMT solver (`z3`), the
 scrub's proofs run in SymbiYosys (`sby`) with Yosys and Z3, and `patch`
-applies the ECO's patches.
+applies a functional ECO's patches.
 
 ## Documents
 
