@@ -107,7 +107,7 @@ foreach corner $::env(FLAT_CORNERS) {
   }
   set views [dict get $corner_views $corner]
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib]
+  set liberty [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $views stdcell].lib]
   foreach sram $sram_cells {
     lappend liberty $kit/sg13g2_sram/lib/${sram}_[dict get $views sram].lib
   }

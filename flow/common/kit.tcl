@@ -21,7 +21,8 @@ if {$kit_pads} {
   read_lef $kit_root/sg13g2_io/lef/sg13g2_io.lef
 }
 
-set kit_liberty_files [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corners $kit_corner].lib]
+# Cell Liberty of the flow platform, the copy that sign-off reads
+set kit_liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $stdcell_corners $kit_corner].lib]
 foreach sram $sram_cells {
   lappend kit_liberty_files $kit_root/sg13g2_sram/lib/${sram}_[dict get $sram_corners $kit_corner].lib
 }

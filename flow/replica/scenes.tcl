@@ -11,7 +11,7 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set corner_liberty_files {}
 foreach corner $corners {
   dict lappend corner_liberty_files $corner \
-    $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
   foreach sram $sram_cells {
     dict lappend corner_liberty_files $corner $kit_root/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
   }

@@ -9,7 +9,7 @@ set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 read_db $results/final.odb
-read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
 foreach sram {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit_root/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
 }

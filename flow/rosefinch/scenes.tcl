@@ -19,7 +19,7 @@ foreach corner $corners {
   puts -nonewline $channel [string map [list "library (bondpad_70x70)" "library (bondpad_70x70_$corner)"] $bondpad_liberty]
   close $channel
   dict lappend corner_liberty_files $corner \
-    $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib \
     $kit_root/sg13g2_io/lib/sg13g2_io_[dict get $pad_corners $corner].lib \
     $bondpad_copy \
     $replica_views/replica_$corner.lib

@@ -12,7 +12,7 @@ if {[info exists ::env(REPLICA_VIEWS)]} {
   set replica_views $::env(REPLICA_VIEWS)
 }
 read_db $results/final.odb
-read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
 read_liberty $kit_root/sg13g2_io/lib/sg13g2_io_[dict get $pad_corners $corner].lib
 read_liberty $results/io_views/bondpad_70x70.lib
 read_liberty $replica_views/replica_$corner.lib
