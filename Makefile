@@ -320,13 +320,14 @@ eco-exit-criteria:
 SCRUB_RUNS := scrub_conflicts scrub scrub_reset scrub_cap_three_way scrub_auto_resync
 .PHONY: scrub-bench scrub-netlist-bench
 scrub-bench:
+	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	for run in $(SCRUB_RUNS); do \
-	  $(MAKE) --no-print-directory -s bench RUN=$$run > $(BUILD)/checks/scrub-$$run.log 2>&1 & \
+	  $(MAKE) --no-print-directory -s bench RUN=$$run > $(CHECKS_DIR)/scrub-$$run.log 2>&1 & \
 	done; wait; \
 	for run in $(SCRUB_RUNS); do \
-	  if tail -n 1 $(BUILD)/checks/bench_$$run.log | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
-	  else echo "$$run: FAIL, log $(BUILD)/checks/bench_$$run.log"; failed="$$failed $$run"; fi; \
+	  if tail -n 1 $(CHECKS_DIR)/bench_$$run.log | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL, log $(CHECKS_DIR)/bench_$$run.log"; failed="$$failed $$run"; fi; \
 	done; \
 	[ -z "$$failed" ]
 
