@@ -4,6 +4,7 @@ module bus_interface #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -62,15 +63,29 @@ module bus_interface #(
     if (!rst_n) begin
       state_q       <= IDLE;
       low_pending_q <= 1'b0;
-      data_low_q    <= 16'd0;
     end else if (shift) begin
-      {state_q, low_pending_q, data_low_q} <= chain_next;
+      {state_q, low_pending_q} <= chain_next[STATE_BITS-1:16];
     end else if (bus_phase) begin
       state_q       <= state_next;
       low_pending_q <= (state_q == DATA_LOW) && wait_n;
-      if (low_pending_q)
-        data_low_q <= ad_in;
     end
+  end
+
+  // LOW HALF OF READ DATA
+  wire data_low_clk;
+
+  clock_gate u_data_low_gate (
+    .clk         (clk),
+    .enable      (shift | (bus_phase & low_pending_q)),
+    .test_enable (test_mode),
+    .gated_clk   (data_low_clk)
+  );
+
+  always @(posedge data_low_clk or negedge rst_n) begin
+    if (!rst_n)
+      data_low_q <= 16'd0;
+    else
+      data_low_q <= shift ? chain_next[15:0] : ad_in;
   end
 
   assign chain_state = {state_q, low_pending_q, data_low_q};

@@ -4,6 +4,7 @@ module capture_copies #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -23,19 +24,27 @@ module capture_copies #(
   reg [15:0] gpio_q;
   reg [3:0]  irq_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The copies load only at mid edges and in a shift.
+  wire copy_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (shift | ~bus_phase),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_ad_q     <= 16'd0;
       bus_wait_n_q <= 1'b1;
       gpio_q       <= 16'd0;
       irq_q        <= 4'd0;
-    end else if (shift) begin
-      {bus_ad_q, bus_wait_n_q, gpio_q, irq_q} <= chain_next;
-    end else if (!bus_phase) begin
-      bus_ad_q     <= bus_ad_sample;
-      bus_wait_n_q <= bus_wait_n_sample;
-      gpio_q       <= gpio_sample;
-      irq_q        <= irq_sample;
+    end else begin
+      // The select is written as an operator, not an if, so that an unknown shift before reset leaves the copies
+      // unknown in simulation. An if would load the samples and hide unknown state from the four-state run.
+      {bus_ad_q, bus_wait_n_q, gpio_q, irq_q} <= shift ? chain_next :
+                                                 {bus_ad_sample, bus_wait_n_sample, gpio_sample, irq_sample};
     end
   end
 

@@ -5,6 +5,7 @@ module decode_stage #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -176,12 +177,31 @@ module decode_stage #(
   assign rs1_index = rs1;
   assign rs2_index = rs2;
 
+  // INSTRUCTION HOLD
+  // hold_q sits below pc_d_q and valid_d_q in the chain and has a gate of its own.
+  localparam HOLD_AT = STATE_BITS - 63;
+
+  wire hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (shift | (stall_decode & ~redirect_execute)),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_q <= 32'd0;
+    else
+      hold_q <= shift ? chain_next[HOLD_AT +: 32] : instruction;
+  end
+
   // STATE
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pc_d_q            <= 30'd0;
       valid_d_q         <= 1'b0;
-      hold_q            <= 32'd0;
       use_hold_q        <= 1'b0;
       valid_e_q         <= 1'b0;
       pc_e_q            <= 30'd0;
@@ -210,18 +230,18 @@ module decode_stage #(
       forward_a_e_q     <= 2'd0;
       forward_b_e_q     <= 2'd0;
     end else if (shift) begin
-      {pc_d_q, valid_d_q, hold_q, use_hold_q,
+      {pc_d_q, valid_d_q} <= chain_next[STATE_BITS-1:HOLD_AT+32];
+      {use_hold_q,
        valid_e_q, pc_e_q, rs1_value_e_q, rs2_value_e_q, immediate_e_q, target_e_q, rd_e_q, write_e_q,
        alu_op_e_q, alu_immediate_e_q, result_select_e_q, funct3_e_q, branch_e_q, predicted_e_q,
        jal_e_q, jalr_e_q, load_e_q, store_e_q, csr_e_q, csr_write_e_q, csr_index_e_q, mret_e_q,
-       exception_e_q, cause_e_q, forward_a_e_q, forward_b_e_q} <= chain_next;
+       exception_e_q, cause_e_q, forward_a_e_q, forward_b_e_q} <= chain_next[HOLD_AT-1:0];
     end else begin
       // decode registers
       if (redirect_execute) begin
         valid_d_q  <= 1'b0;
         use_hold_q <= 1'b0;
       end else if (stall_decode) begin
-        hold_q     <= instruction;
         use_hold_q <= 1'b1;
       end else begin
         pc_d_q     <= pc_f2;

@@ -4,6 +4,7 @@ module io_registers #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -29,18 +30,38 @@ module io_registers #(
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // CLOCK GATES
+  wire out_clk;
+  wire enable_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (shift | (write_enable & (address == 2'd0))),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (shift | (write_enable & (address == 2'd1))),
+    .test_enable (test_mode),
+    .gated_clk   (enable_clk)
+  );
+
+  // GPIO_OUT
+  always @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n)
       gpio_out_q <= 16'd0;
-      gpio_oe_q  <= 16'd0;
-    end else if (shift) begin
-      {gpio_out_q, gpio_oe_q} <= chain_next;
-    end else if (write_enable) begin
-      if (address == 2'd0)
-        gpio_out_q <= write_data;
-      if (address == 2'd1)
-        gpio_oe_q <= write_data;
-    end
+    else
+      gpio_out_q <= shift ? chain_next[31:16] : write_data;
+  end
+
+  // GPIO_OE
+  always @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n)
+      gpio_oe_q <= 16'd0;
+    else
+      gpio_oe_q <= shift ? chain_next[15:0] : write_data;
   end
 
   assign chain_state = {gpio_out_q, gpio_oe_q};

@@ -4,6 +4,7 @@ module memory_stage #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -66,14 +67,11 @@ module memory_stage #(
       funct3_w_q          <= 3'd0;
       byte_offset_w_q     <= 2'd0;
       load_data_q         <= 32'd0;
-      held_load_address_q <= 9'd0;
     end else if (shift) begin
-      {write_w_q, rd_w_q, result_w_q, load_w_q, dsram_w_q, funct3_w_q, byte_offset_w_q, load_data_q,
-       held_load_address_q} <= chain_next;
+      {write_w_q, rd_w_q, result_w_q, load_w_q, dsram_w_q, funct3_w_q, byte_offset_w_q, load_data_q} <=
+        chain_next[STATE_BITS-1:9];
     end else begin
       load_data_q <= dsram_dout;
-      if (dsram_read_request)
-        held_load_address_q <= dsram_read_address;
       if (!stall_memory) begin
         write_w_q       <= write_m;
         rd_w_q          <= rd_m;
@@ -84,6 +82,23 @@ module memory_stage #(
         byte_offset_w_q <= result_m[1:0];
       end
     end
+  end
+
+  // HELD LOAD ADDRESS
+  wire held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (shift | dsram_read_request),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n)
+      held_load_address_q <= 9'd0;
+    else
+      held_load_address_q <= shift ? chain_next[8:0] : dsram_read_address;
   end
 
   assign chain_state       = {write_w_q, rd_w_q, result_w_q, load_w_q, dsram_w_q, funct3_w_q, byte_offset_w_q,

@@ -5,6 +5,7 @@ module register_file #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -27,22 +28,30 @@ module register_file #(
   wire [INDEX_BITS-1:0] index_w = write_index[INDEX_BITS-1:0];
 
   // REGISTERS
-  // x0 has no storage, so register n sits at word n-1 of the chain state.
+  // x0 has no storage, so register n sits at word n-1 of the chain state. Each word has its own gate, which
+  // opens only for a shift or a write of that word, so the flops need no hold path.
   genvar number;
 
   generate
     for (number = 1; number < NUM_REGS; number = number + 1) begin : word
       localparam [INDEX_BITS-1:0] INDEX = number;
 
+      wire       load = shift | (write_enable & (index_w == INDEX));
+      wire       word_clk;
       reg [31:0] value_q;
 
-      always @(posedge clk or negedge rst_n) begin
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+      );
+
+      always @(posedge word_clk or negedge rst_n) begin
         if (!rst_n)
           value_q <= 32'd0;
-        else if (shift)
-          value_q <= chain_next[32*(number-1) +: 32];
-        else if (write_enable && (index_w == INDEX))
-          value_q <= write_data;
+        else
+          value_q <= shift ? chain_next[32*(number-1) +: 32] : write_data;
       end
 
       assign chain_state[32*(number-1) +: 32] = value_q;

@@ -89,6 +89,7 @@ module replica #(
   endgenerate
 
   // CLOCK GATES
+  // Units with registers that mostly hold gate them again behind clk_core.
   wire clk_core;
   wire clk_memory;
   wire clk_capture;
@@ -297,6 +298,7 @@ module replica #(
   ) u_decode (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .shift            (shift),
     .chain_next       (core_next[DECODE_AT +: DECODE_BITS]),
     .chain_state      (core_state[DECODE_AT +: DECODE_BITS]),
@@ -349,6 +351,7 @@ module replica #(
   ) u_register_file (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .shift        (shift),
     .chain_next   (core_next[REGISTER_AT +: REGISTER_BITS]),
     .chain_state  (core_state[REGISTER_AT +: REGISTER_BITS]),
@@ -435,6 +438,7 @@ module replica #(
   ) u_trap (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .shift             (shift),
     .chain_next        (core_next[TRAP_AT +: TRAP_BITS]),
     .chain_state       (core_state[TRAP_AT +: TRAP_BITS]),
@@ -459,6 +463,7 @@ module replica #(
   memory_stage u_memory (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .shift              (shift),
     .chain_next         (core_next[MEMORY_AT +: MEMORY_BITS]),
     .chain_state        (core_state[MEMORY_AT +: MEMORY_BITS]),
@@ -503,6 +508,7 @@ module replica #(
   bus_interface u_bus (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .shift       (shift),
     .chain_next  (core_next[BUS_AT +: BUS_BITS]),
     .chain_state (core_state[BUS_AT +: BUS_BITS]),
@@ -527,6 +533,7 @@ module replica #(
   io_registers u_io (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .shift        (shift),
     .chain_next   (core_next[IO_AT +: IO_BITS]),
     .chain_state  (core_state[IO_AT +: IO_BITS]),
@@ -559,6 +566,7 @@ module replica #(
   capture_copies u_copies (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .shift             (shift),
     .chain_next        (core_next[COPY_AT +: COPY_BITS]),
     .chain_state       (core_state[COPY_AT +: COPY_BITS]),

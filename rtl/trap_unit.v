@@ -5,6 +5,7 @@ module trap_unit #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    test_mode,
   input                    shift,
   input  [STATE_BITS-1:0]  chain_next,
   output [STATE_BITS-1:0]  chain_state,
@@ -73,22 +74,79 @@ module trap_unit #(
     endcase
   end
 
-  // STATE
-  always @(posedge clk or negedge rst_n) begin
+  // CHAIN FIELDS
+  wire        interrupt_enable_chain;
+  wire        previous_enable_chain;
+  wire [3:0]  irq_enable_chain;
+  wire [31:2] vector_chain;
+  wire [31:0] scratch_chain;
+  wire [31:2] epc_chain;
+  wire        cause_interrupt_chain;
+  wire [4:0]  cause_code_chain;
+
+  assign {interrupt_enable_chain, previous_enable_chain, irq_enable_chain, vector_chain, scratch_chain, epc_chain,
+          cause_interrupt_chain, cause_code_chain} = chain_next;
+
+  // CSR WRITES
+  // A trap or an MRET in the same cycle takes precedence over a CSR instruction.
+  wire csr_write     = csr_write_enable & ~trap & ~trap_return;
+  wire status_write  = csr_write & (csr_index == 4'd0);
+  wire enables_write = csr_write & (csr_index == 4'd2);
+  wire vector_write  = csr_write & (csr_index == 4'd3);
+  wire scratch_write = csr_write & (csr_index == 4'd4);
+  wire epc_write     = csr_write & (csr_index == 4'd5);
+  wire cause_write   = csr_write & (csr_index == 4'd6);
+
+  // CLOCK GATES
+  wire status_clk;
+  wire vector_clk;
+  wire scratch_clk;
+  wire epc_clk;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (shift | trap | trap_return | status_write | enables_write | cause_write),
+    .test_enable (test_mode),
+    .gated_clk   (status_clk)
+  );
+
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (shift | vector_write),
+    .test_enable (test_mode),
+    .gated_clk   (vector_clk)
+  );
+
+  clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (shift | scratch_write),
+    .test_enable (test_mode),
+    .gated_clk   (scratch_clk)
+  );
+
+  clock_gate u_epc_gate (
+    .clk         (clk),
+    .enable      (shift | trap | epc_write),
+    .test_enable (test_mode),
+    .gated_clk   (epc_clk)
+  );
+
+  // MSTATUS, MIE AND MCAUSE
+  // These share one gate, so each field still holds while another one of the group is written.
+  always @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       interrupt_enable_q <= 1'b0;
       previous_enable_q  <= 1'b0;
       irq_enable_q       <= 4'd0;
-      vector_q           <= 30'd0;
-      scratch_q          <= 32'd0;
-      epc_q              <= 30'd0;
       cause_interrupt_q  <= 1'b0;
       cause_code_q       <= 5'd0;
     end else if (shift) begin
-      {interrupt_enable_q, previous_enable_q, irq_enable_q, vector_q, scratch_q, epc_q,
-       cause_interrupt_q, cause_code_q} <= chain_next;
+      interrupt_enable_q <= interrupt_enable_chain;
+      previous_enable_q  <= previous_enable_chain;
+      irq_enable_q       <= irq_enable_chain;
+      cause_interrupt_q  <= cause_interrupt_chain;
+      cause_code_q       <= cause_code_chain;
     end else if (trap) begin
-      epc_q              <= trap_pc;
       cause_interrupt_q  <= trap_interrupt;
       cause_code_q       <= trap_code;
       previous_enable_q  <= interrupt_enable_q;
@@ -96,23 +154,42 @@ module trap_unit #(
     end else if (trap_return) begin
       interrupt_enable_q <= previous_enable_q;
       previous_enable_q  <= 1'b1;
-    end else if (csr_write_enable) begin
-      case (csr_index)
-        4'd0: begin
-          interrupt_enable_q <= write_value[3];
-          previous_enable_q  <= write_value[7];
-        end
-        4'd2: irq_enable_q <= write_value[19:16];
-        4'd3: vector_q     <= write_value[31:2];
-        4'd4: scratch_q    <= write_value;
-        4'd5: epc_q        <= write_value[31:2];
-        4'd6: begin
-          cause_interrupt_q <= write_value[31];
-          cause_code_q      <= write_value[4:0];
-        end
-        default: ;
-      endcase
+    end else begin
+      if (status_write) begin
+        interrupt_enable_q <= write_value[3];
+        previous_enable_q  <= write_value[7];
+      end
+      if (enables_write)
+        irq_enable_q <= write_value[19:16];
+      if (cause_write) begin
+        cause_interrupt_q <= write_value[31];
+        cause_code_q      <= write_value[4:0];
+      end
     end
+  end
+
+  // MTVEC
+  always @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n)
+      vector_q <= 30'd0;
+    else
+      vector_q <= shift ? vector_chain : write_value[31:2];
+  end
+
+  // MSCRATCH
+  always @(posedge scratch_clk or negedge rst_n) begin
+    if (!rst_n)
+      scratch_q <= 32'd0;
+    else
+      scratch_q <= shift ? scratch_chain : write_value;
+  end
+
+  // MEPC
+  always @(posedge epc_clk or negedge rst_n) begin
+    if (!rst_n)
+      epc_q <= 30'd0;
+    else
+      epc_q <= shift ? epc_chain : trap ? trap_pc : write_value[31:2];
   end
 
   assign chain_state = {interrupt_enable_q, previous_enable_q, irq_enable_q, vector_q, scratch_q, epc_q,
