@@ -11,10 +11,11 @@ if {[lsearch -exact {func resync shift} $constraint_mode] < 0} {
 }
 
 # CLOCK PINS
-# The bus clock gate is the only kit clock gate outside the replicas.
-set bus_clk_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# The bus clock gate is found by its instance name among the top's kit clock gates. The others gate clk for the
+# shared logic and need no clock of their own.
+set bus_clk_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ *u_bus_clk_gate*"]
 if {[llength $bus_clk_gate] != 1} {
-  error "rosefinch.sdc: expected one clock gate outside the replicas, found [llength $bus_clk_gate]"
+  error "rosefinch.sdc: expected one bus clock gate, found [llength $bus_clk_gate]"
 }
 set bus_clk_pin [get_pins -of_objects $bus_clk_gate -filter "direction == output"]
 

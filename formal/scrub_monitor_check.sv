@@ -71,6 +71,7 @@ module scrub_monitor_check (
     .count_a    (count_a),
     .count_b    (count_b),
     .count_c    (count_c),
+    .test_mode  (1'b0),
     .scan_shift (1'b0),
     .scan_in    (scan_in),
     .scan_out   ()
@@ -129,6 +130,7 @@ module scrub_monitor_check (
     .bist_busy         (),
     .run_enable        (),
     .resync_cycles     (),
+    .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()

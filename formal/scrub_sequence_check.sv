@@ -115,7 +115,7 @@ module scrub_sequence_check (
   wire        scrub_start;
   wire        copy_release;
 
-  // Scan shift is held low in mission mode, and the pad reset is the core reset here
+  // Test mode and scan shift are held low in mission mode, and the pad reset is the core reset here
   spi_registers u_spi_registers (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -171,6 +171,7 @@ module scrub_sequence_check (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()
@@ -229,6 +230,7 @@ module scrub_sequence_check (
     .bist_busy         (bist_busy),
     .run_enable        (run_enable),
     .resync_cycles     (resync_cycles),
+    .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()
@@ -255,6 +257,7 @@ module scrub_sequence_check (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()

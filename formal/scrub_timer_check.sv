@@ -31,7 +31,7 @@ module scrub_timer_check (
   wire       scrub_capped;
   wire       scan_out;
 
-  // Scan shift is held low in mission mode
+  // Test mode and scan shift are held low in mission mode
   scrub_timer u_timer (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -53,6 +53,7 @@ module scrub_timer_check (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          (scan_out)
@@ -83,15 +84,25 @@ module scrub_timer_check (
     .scrub_count       (),
     .repair_count      (),
     .scrub_capped      (),
+    .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()
   );
 
   // INTERNAL STATE
-  // Tied to the timers' registers by the proof script after flattening.
-  wire [STATE_WIDTH-1:0] timer_state;
-  wire [STATE_WIDTH-1:0] shadow_state;
+  // Tied to the timers' registers by the proof script after flattening. The prescaler and the step count have clock
+  // gates of their own and sit apart from the rest, so each timer's state is put back together in chain order.
+  wire [STATE_WIDTH-29:0] timer_rest;
+  wire [19:0]             timer_prescaler_register;
+  wire [7:0]              timer_elapsed_register;
+  wire [STATE_WIDTH-29:0] shadow_rest;
+  wire [19:0]             shadow_prescaler_register;
+  wire [7:0]              shadow_elapsed_register;
+  wire [STATE_WIDTH-1:0] timer_state = {timer_rest[STATE_WIDTH-29:3], timer_prescaler_register, timer_elapsed_register,
+                                        timer_rest[2:0]};
+  wire [STATE_WIDTH-1:0] shadow_state = {shadow_rest[STATE_WIDTH-29:3], shadow_prescaler_register,
+                                         shadow_elapsed_register, shadow_rest[2:0]};
   wire [1:0]             timer_repair = timer_state[57:56];
   wire [19:0]            timer_prescaler = timer_state[30:11];
   wire [7:0]             timer_elapsed = timer_state[10:3];

@@ -10,6 +10,7 @@ module bist_controller (
   input  wire        macro,            // 0 instruction, 1 data; for load, read and flip
   input  wire        abort,
   input  wire        complete,         // the sequencer has closed the port after an operation
+  input  wire        sequence_active,  // the sequencer is in any step but idle
   input  wire [2:0]  source,
   input  wire [2:0]  target,
   input  wire [9:0]  word_address,
@@ -55,6 +56,7 @@ module bist_controller (
   output wire [8:0]  bist_d_addr_c,
   output wire [31:0] bist_d_din,
 
+  input  wire        test_mode,
   input  wire        scan_shift,
   input  wire        scan_in,
   output wire        scan_out
@@ -81,9 +83,23 @@ module bist_controller (
   wire [2:0] operation_q;
   wire       march_complete_q;
 
+  // CLOCK GATE
+  // Every flop of the controller and its lanes loads only in a sequencer step other than idle. The sequencer starts,
+  // aborts and completes every operation, waits in a step of its own through each one, and stays out of idle for at
+  // least the two edges after it, which drain the lanes' read pipelines into the March results.
+  wire bist_enable = scan_shift | sequence_active;
+  wire bist_clock;
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (bist_enable),
+    .test_enable(test_mode),
+    .gated_clk  (bist_clock)
+  );
+
   // INSTRUCTION LANE
   bist_lane #(.ADDR_BITS(10)) u_lane_i (
-    .clk         (clk),
+    .clk         (bist_clock),
     .rst_n       (rst_n),
     .start       (start_i),
     .operation   (operation),
@@ -123,7 +139,7 @@ module bist_controller (
   wire       chain_lanes;
 
   bist_lane #(.ADDR_BITS(9)) u_lane_d (
-    .clk         (clk),
+    .clk         (bist_clock),
     .rst_n       (rst_n),
     .start       (start_d),
     .operation   (operation),
@@ -188,7 +204,7 @@ module bist_controller (
   wire [WIDTH-1:0] state_d = {active_d, operation_d, march_complete_d};
   reg  [WIDTH-1:0] state_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clock or negedge rst_n) begin
     if (!rst_n)
       state_q <= {WIDTH{1'b0}};
     else if (scan_shift)

@@ -43,6 +43,7 @@ module recovery_sequencer (
   input  wire        copy_fault,
   output wire        complete,
   output wire [2:0]  complete_operation,
+  output wire        active,             // any step but idle
 
   // Replica and clock controls
   output wire        run,
@@ -66,6 +67,7 @@ module recovery_sequencer (
   output wire        run_enable,
   output wire [10:0] resync_cycles,
 
+  input  wire        test_mode,
   input  wire        scan_shift,
   input  wire        scan_in,
   output wire        scan_out
@@ -119,7 +121,7 @@ module recovery_sequencer (
 
   localparam [9:0] LAST_ROTATION = ROTATE_LENGTH - 1;
 
-  localparam WIDTH = 4 + 3 + 3 + 1 + 3 + 3 + 10 + 5 + 8 + 10 + 11 + 11 + 7;
+  localparam WIDTH = 4 + 3 + 3 + 1 + 3 + 3 + 10 + 5 + 8 + 7;
 
   wire [3:0]  step_q;
   wire [2:0]  job_q;
@@ -137,9 +139,9 @@ module recovery_sequencer (
   wire        bus_idle_q;
   wire        forward_q;
   wire        run_enable_q;
-  wire [9:0]  counter_q;
-  wire [10:0] resync_count_q;
-  wire [10:0] resync_cycles_q;
+  reg  [9:0]  counter_q;
+  reg  [10:0] resync_count_q;
+  reg  [10:0] resync_cycles_q;
   wire        unrecoverable_q;
   wire        fault_sequence_q;
   wire        err_q;
@@ -216,6 +218,9 @@ module recovery_sequencer (
   reg [1:0]  last_faulty_d;
   reg        ready_d;
   reg        clear_pending_d;
+  reg        counter_load;
+  reg        resync_count_load;
+  reg        resync_cycles_load;
   reg        start_bist;
   reg        abort_bist;
   reg        complete_now;
@@ -238,9 +243,9 @@ module recovery_sequencer (
     bus_idle_d       = bus_idle_q;
     forward_d        = forward_q;
     run_enable_d     = run_enable_q;
-    counter_d        = counter_q;
-    resync_count_d   = (resync_count_q == 11'h7FF || step_q == S_IDLE) ? resync_count_q : resync_count_q + 11'd1;
-    resync_cycles_d  = resync_cycles_q;
+    counter_d        = 10'd0;
+    resync_count_d   = resync_count_q + 11'd1;
+    resync_cycles_d  = resync_count_q + 11'd2;
     unrecoverable_d  = unrecoverable_q & ~err_clear;
     fault_sequence_d = fault_sequence_q;
     last_faulty_d    = last_faulty_q;
@@ -250,6 +255,12 @@ module recovery_sequencer (
     abort_bist       = 1'b0;
     complete_now     = 1'b0;
     release_now      = 1'b0;
+
+    // Counter loads, each behind its own clock gate. The sequence length counts in every step but idle and stops at
+    // all ones.
+    counter_load       = 1'b0;
+    resync_count_load  = (resync_count_q != 11'h7FF) && (step_q != S_IDLE);
+    resync_cycles_load = 1'b0;
 
     case (step_q)
       S_IDLE: begin
@@ -267,10 +278,12 @@ module recovery_sequencer (
             last_faulty_d    = live[0] ? 2'd1 : live[1] ? 2'd2 : 2'd3;
             // The flag register takes the pads one bus cycle after they disagree.
             resync_count_d   = 11'd3;
+            resync_count_load = 1'b1;
             step_d           = S_STOP_WAIT;
           end else if (accept) begin
             step_d         = S_STOP_WAIT;
             resync_count_d = 11'd2;
+            resync_count_load = 1'b1;
             case (request_code)
               REQ_STOP: begin
                 job_d        = J_STOP;
@@ -297,6 +310,7 @@ module recovery_sequencer (
             step_d         = S_STOP_WAIT;
             // A scrub counts from its own stop edge, three edges after the point a flagged recovery counts from
             resync_count_d = 11'd0;
+            resync_count_load = 1'b1;
           end
 
           // Stop at once when this cycle already ends on a mid edge
@@ -360,6 +374,7 @@ module recovery_sequencer (
             rotate_d      = 1'b1;
             bist_clk_en_d = 1'b0;
             counter_d     = 10'd0;
+            counter_load  = 1'b1;
             step_d        = S_ROTATE;
           end
           J_START: begin
@@ -389,6 +404,7 @@ module recovery_sequencer (
           rotate_d      = 1'b1;
           bist_clk_en_d = 1'b0;
           counter_d     = 10'd0;
+          counter_load  = 1'b1;
           step_d        = S_ROTATE;
         end else if (bist_done) begin
           case (job_q)
@@ -396,6 +412,7 @@ module recovery_sequencer (
               rotate_d      = 1'b1;
               bist_clk_en_d = 1'b0;
               counter_d     = 10'd0;
+              counter_load  = 1'b1;
               step_d        = S_ROTATE;
             end
             J_INJECT_SRAM: begin
@@ -408,7 +425,8 @@ module recovery_sequencer (
       end
 
       S_ROTATE: begin
-        counter_d = counter_q + 10'd1;
+        counter_d    = counter_q + 10'd1;
+        counter_load = 1'b1;
         if (counter_q == LAST_ROTATION) begin
           rotate_d      = 1'b0;
           bist_clk_en_d = 1'b1;
@@ -454,7 +472,8 @@ module recovery_sequencer (
       // Five edges from the mid-edge release, so the first idle cycle ends on a mid edge, as after a new flag. A
       // disagreement that outlasts the blank then stops the replicas on the edge that raises err.
       S_BLANK: begin
-        counter_d = counter_q + 10'd1;
+        counter_d    = counter_q + 10'd1;
+        counter_load = 1'b1;
         if (counter_q == 10'd4) begin
           step_d = S_IDLE;
           job_d  = J_NONE;
@@ -480,9 +499,10 @@ module recovery_sequencer (
       run_d            = 1'b1;
       forward_d        = 1'b1;
       counter_d        = 10'd0;
+      counter_load     = 1'b1;
       fault_sequence_d = 1'b0;
       if (job_q == J_RECOVER)
-        resync_cycles_d = resync_count_q + 11'd2;
+        resync_cycles_load = 1'b1;
       if (job_q == J_START) begin
         step_d = S_IDLE;
         job_d  = J_NONE;
@@ -495,11 +515,41 @@ module recovery_sequencer (
   // ERROR OUTPUT
   wire err_d = unrecoverable_q | any_live | fault_sequence_q;
 
+  // COUNTER CLOCK GATES
+  wire counter_enable       = scan_shift | counter_load;
+  wire resync_count_enable  = scan_shift | resync_count_load;
+  wire resync_cycles_enable = scan_shift | resync_cycles_load;
+  wire counter_clock;
+  wire resync_count_clock;
+  wire resync_cycles_clock;
+
+  clock_gate u_counter_gate (
+    .clk        (clk),
+    .enable     (counter_enable),
+    .test_enable(test_mode),
+    .gated_clk  (counter_clock)
+  );
+
+  clock_gate u_resync_count_gate (
+    .clk        (clk),
+    .enable     (resync_count_enable),
+    .test_enable(test_mode),
+    .gated_clk  (resync_count_clock)
+  );
+
+  clock_gate u_resync_cycles_gate (
+    .clk        (clk),
+    .enable     (resync_cycles_enable),
+    .test_enable(test_mode),
+    .gated_clk  (resync_cycles_clock)
+  );
+
   // STATE AND CHAIN
+  // The chain runs through the status flops, RESYNC_CYCLES, the sequence length, the step counter and then the
+  // rest of the state.
   wire [WIDTH-1:0] state_d = {step_d, job_d, operation_d, macro_d, source_d, target_d,
                               position_d, select_d,
                               run_d, rotate_d, replay_d, bist_clk_en_d, bist_en_d, bus_idle_d, forward_d, run_enable_d,
-                              counter_d, resync_count_d, resync_cycles_d,
                               unrecoverable_d, fault_sequence_d, err_d, last_faulty_d, ready_d, clear_pending_d};
   // The memory clear is pending from reset
   wire [WIDTH-1:0] state_reset = {{WIDTH-1{1'b0}}, 1'b1};
@@ -509,15 +559,41 @@ module recovery_sequencer (
     if (!rst_n)
       state_q <= state_reset;
     else if (scan_shift)
-      state_q <= {state_q[WIDTH-2:0], scan_in};
+      state_q <= {state_q[WIDTH-2:7], counter_q[9], state_q[5:0], scan_in};
     else
       state_q <= state_d;
+  end
+
+  always @(posedge resync_cycles_clock or negedge rst_n) begin
+    if (!rst_n)
+      resync_cycles_q <= 11'd0;
+    else if (scan_shift)
+      resync_cycles_q <= {resync_cycles_q[9:0], state_q[6]};
+    else
+      resync_cycles_q <= resync_cycles_d;
+  end
+
+  always @(posedge resync_count_clock or negedge rst_n) begin
+    if (!rst_n)
+      resync_count_q <= 11'd0;
+    else if (scan_shift)
+      resync_count_q <= {resync_count_q[9:0], resync_cycles_q[10]};
+    else
+      resync_count_q <= resync_count_d;
+  end
+
+  always @(posedge counter_clock or negedge rst_n) begin
+    if (!rst_n)
+      counter_q <= 10'd0;
+    else if (scan_shift)
+      counter_q <= {counter_q[8:0], resync_count_q[10]};
+    else
+      counter_q <= counter_d;
   end
 
   assign {step_q, job_q, operation_q, macro_q, source_q, target_q,
           position_q, select_q,
           run_q, rotate_q, replay_q, bist_clk_en_q, bist_en_q, bus_idle_q, forward_q, run_enable_q,
-          counter_q, resync_count_q, resync_cycles_q,
           unrecoverable_q, fault_sequence_q, err_q, last_faulty_q, ready_q, clear_pending_q} = state_q;
   assign scan_out = state_q[WIDTH-1];
 
@@ -532,6 +608,7 @@ module recovery_sequencer (
   assign bist_flip_bit      = select_q;
   assign complete           = complete_now;
   assign complete_operation = operation_q;
+  assign active             = (step_q != S_IDLE);
 
   // SCRUB TIMER
   assign scrub_start  = scrub_ready & idle_running & ~accept;

@@ -26,6 +26,7 @@ module scrub_timer (
   output wire [7:0]  repair_count,
   output wire        scrub_capped,
 
+  input  wire        test_mode,
   input  wire        scan_shift,
   input  wire        scan_in,
   output wire        scan_out
@@ -36,7 +37,7 @@ module scrub_timer (
   // A sequence without repairs takes 1,036 + L cycles and must end within 1,600, and each repair costs 8
   localparam [31:0] REPAIR_CAP = (1600 - 1036 - ROTATE_LENGTH) / 8;
 
-  localparam WIDTH = 1 + 2 + 1 + 8 + 8 + 8 + 20 + 8 + 1 + 2;
+  localparam WIDTH = 1 + 2 + 1 + 8 + 8 + 8 + 1 + 2;
 
   wire        stop_q;                    // the cap was reached in the last cycle
   wire [1:0]  repair_q;                  // repair writes of the last cycle, counted at this edge
@@ -44,8 +45,8 @@ module scrub_timer (
   wire [7:0]  scrub_count_q;
   wire [7:0]  repair_count_q;
   wire [7:0]  period_q;
-  wire [19:0] prescaler_q;
-  wire [7:0]  elapsed_q;                 // steps of 2^20 counted cycles, or words repaired while a scrub runs
+  reg  [19:0] prescaler_q;
+  reg  [7:0]  elapsed_q;                 // steps of 2^20 counted cycles, or words repaired while a scrub runs
   wire        scrubbing_q;
   wire [1:0]  turn_q;                    // next target: 0 A, 1 B, 2 C
 
@@ -62,7 +63,7 @@ module scrub_timer (
   // It shifts the way the scan chain does and needs no adder. 20'h80000 is its last state before zero.
   wire        feedback    = prescaler_q[19] ^ prescaler_q[16] ^ ~|prescaler_q[18:0];
   wire        step_end    = counting & (prescaler_q == 20'h80000);
-  wire [19:0] prescaler_d = restart ? 20'd0 : counting ? {prescaler_q[18:0], feedback} : prescaler_q;
+  wire [19:0] prescaler_d = restart ? 20'd0 : {prescaler_q[18:0], feedback};
 
   // Repair writes are counted one cycle after they happen, since the strobes come late in the cycle from the BIST
   // lanes. A step end needs the sequencer idle and a repair needs it copying, so the two never add in the same cycle.
@@ -74,6 +75,28 @@ module scrub_timer (
 
   wire [7:0] period_d  = period_write ? period_value : period_q;
   wire [7:0] elapsed_d = restart ? 8'd0 : elapsed_next;
+
+  // INTERVAL CLOCK GATES
+  // The prescaler loads only while it counts or restarts, and the step count only on a step end, a counted repair
+  // or a restart.
+  wire prescaler_enable = scan_shift | restart | counting;
+  wire elapsed_enable   = scan_shift | restart | step_end | (|counted_words);
+  wire prescaler_clock;
+  wire elapsed_clock;
+
+  clock_gate u_prescaler_gate (
+    .clk        (clk),
+    .enable     (prescaler_enable),
+    .test_enable(test_mode),
+    .gated_clk  (prescaler_clock)
+  );
+
+  clock_gate u_elapsed_gate (
+    .clk        (clk),
+    .enable     (elapsed_enable),
+    .test_enable(test_mode),
+    .gated_clk  (elapsed_clock)
+  );
 
   // REPAIR CAP
   // The cap is decided from the registered count with the last cycle's writes added, so only the final gate waits for
@@ -108,21 +131,40 @@ module scrub_timer (
                               repair_sum[7:0];
 
   // STATE AND CHAIN
+  // The chain runs through the target and scrubbing flops, the step count, the prescaler and then the rest.
   wire [WIDTH-1:0] state_d = {cap_now, repair, capped_d, scrub_count_d, repair_count_d,
-                              period_d, prescaler_d, elapsed_d, scrubbing_d, turn_d};
+                              period_d, scrubbing_d, turn_d};
   reg  [WIDTH-1:0] state_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       state_q <= {WIDTH{1'b0}};
     else if (scan_shift)
-      state_q <= {state_q[WIDTH-2:0], scan_in};
+      state_q <= {state_q[WIDTH-2:3], prescaler_q[19], state_q[1:0], scan_in};
     else
       state_q <= state_d;
   end
 
+  always @(posedge elapsed_clock or negedge rst_n) begin
+    if (!rst_n)
+      elapsed_q <= 8'd0;
+    else if (scan_shift)
+      elapsed_q <= {elapsed_q[6:0], state_q[2]};
+    else
+      elapsed_q <= elapsed_d;
+  end
+
+  always @(posedge prescaler_clock or negedge rst_n) begin
+    if (!rst_n)
+      prescaler_q <= 20'd0;
+    else if (scan_shift)
+      prescaler_q <= {prescaler_q[18:0], elapsed_q[7]};
+    else
+      prescaler_q <= prescaler_d;
+  end
+
   assign {stop_q, repair_q, capped_q, scrub_count_q, repair_count_q,
-          period_q, prescaler_q, elapsed_q, scrubbing_q, turn_q} = state_q;
+          period_q, scrubbing_q, turn_q} = state_q;
   assign scan_out = state_q[WIDTH-1];
 
   // OUTPUTS

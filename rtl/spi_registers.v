@@ -66,6 +66,7 @@ module spi_registers (
   input  wire [7:0]  repair_count,
   input  wire        scrub_capped,
 
+  input  wire        test_mode,
   input  wire        scan_shift,
   input  wire        scan_in,
   output wire        scan_out
@@ -118,7 +119,7 @@ module spi_registers (
   localparam [2:0] OP_LOAD  = 3'd4;
   localparam [2:0] OP_READ  = 3'd5;
 
-  localparam WIDTH = 7 + 8 + 32 + 3 + 13 + 15;
+  localparam WIDTH = 7 + 3;
 
   wire        chain_cs;
   wire        chain_read;
@@ -133,8 +134,8 @@ module spi_registers (
   wire        write_pending_q;
   wire        read_wait_q;
   wire        read_ack_q;
-  wire [7:0]  command_q;
-  wire [31:0] frame_data_q;
+  reg  [7:0]  command_q;
+  reg  [31:0] frame_data_q;
   wire        auto_resync_q;
   wire        refused_q;
   wire        bist_done_q;
@@ -300,52 +301,131 @@ module spi_registers (
   wire        read_wait_d     = (apply_read & read_is_load & accept) | (read_wait_q & ~readback_done);
   wire        read_ack_d      = read_request_sync & (read_ack_q | read_now | readback_done);
 
-  wire [7:0]  command_d    = (take_write | take_read) ? command : command_q;
+  wire [7:0]  command_d    = command;
   wire [31:0] frame_data_d = take_write    ? write_data :
                              readback_done ? readback_word :
-                             read_now      ? (read_is_load ? 32'd0 : register_value) :
-                             frame_data_q;
+                             read_is_load  ? 32'd0 :
+                             register_value;
 
   wire auto_resync_d = (write_accepted & (address == A_CONFIG)) ? data[1] : auto_resync_q;
   wire refused_d     = write_refused | (refused_q & ~write_accepted);
   wire bist_done_d   = (write_accepted & (address == A_BIST_CTRL) & write_is_request) ? 1'b0 :
                        (bist_done_q | (complete & ((complete_operation == OP_MARCH) | (complete_operation == OP_CLEAR))));
 
-  wire [9:0] load_word_d = (write_accepted & (address == A_LOAD_ADDR)) ? data[9:0] :
-                           (complete & (complete_operation == OP_LOAD)) ? load_word_q + 10'd1 :
-                           load_word_q;
-  wire       load_macro_d   = (write_accepted & (address == A_LOAD_ADDR)) ? data[16]    : load_macro_q;
-  wire [1:0] load_replica_d = (write_accepted & (address == A_LOAD_ADDR)) ? data[21:20] : load_replica_q;
+  wire load_address_write   = write_accepted & (address == A_LOAD_ADDR);
+  wire load_step            = complete & (complete_operation == OP_LOAD);
+  wire inject_address_write = write_accepted & (address == A_INJECT_ADDR);
 
-  wire [9:0] inject_position_d = (write_accepted & (address == A_INJECT_ADDR)) ? data[9:0]   : inject_position_q;
-  wire [4:0] inject_select_d   = (write_accepted & (address == A_INJECT_ADDR)) ? data[20:16] : inject_select_q;
+  wire [9:0] load_word_d    = load_address_write ? data[9:0] : load_word_q + 10'd1;
+  wire       load_macro_d   = load_address_write ? data[16]    : load_macro_q;
+  wire [1:0] load_replica_d = load_address_write ? data[21:20] : load_replica_q;
+
+  wire [9:0] inject_position_d = data[9:0];
+  wire [4:0] inject_select_d   = data[20:16];
+
+  // CLOCK GATES
+  // One gate for each group that a frame or a register write loads
+  wire command_enable    = scan_shift | take_write | take_read;
+  wire frame_data_enable = scan_shift | take_write | readback_done | read_now;
+  wire load_enable       = scan_shift | load_address_write | load_step;
+  wire inject_enable     = scan_shift | inject_address_write;
+  wire command_clock;
+  wire frame_data_clock;
+  wire load_clock;
+  wire inject_clock;
+
+  clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_enable),
+    .test_enable(test_mode),
+    .gated_clk  (command_clock)
+  );
+
+  clock_gate u_frame_data_gate (
+    .clk        (clk),
+    .enable     (frame_data_enable),
+    .test_enable(test_mode),
+    .gated_clk  (frame_data_clock)
+  );
+
+  clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (load_enable),
+    .test_enable(test_mode),
+    .gated_clk  (load_clock)
+  );
+
+  clock_gate u_inject_gate (
+    .clk        (clk),
+    .enable     (inject_enable),
+    .test_enable(test_mode),
+    .gated_clk  (inject_clock)
+  );
 
   // STATE AND CHAIN
-  // CONFIG resets to auto_resync set
+  // The chain runs through INJECT_ADDR, LOAD_ADDR, the status and CONFIG flops, the frame data, the command and
+  // then the hand-over flops. CONFIG resets to auto_resync set.
+  localparam LOAD_WIDTH   = 10 + 1 + 2;
+  localparam INJECT_WIDTH = 10 + 5;
+
   wire [WIDTH-1:0] state_d = {armed_d, read_request_sync, write_toggle_sync,
                               read_pending_d, write_pending_d, read_wait_d, read_ack_d,
-                              command_d, frame_data_d,
-                              auto_resync_d, refused_d, bist_done_d,
-                              load_word_d, load_macro_d, load_replica_d,
-                              inject_position_d, inject_select_d};
-  wire [WIDTH-1:0] state_reset = {{7 + 8 + 32{1'b0}}, 1'b1, {WIDTH - 48{1'b0}}};
+                              auto_resync_d, refused_d, bist_done_d};
+  wire [WIDTH-1:0] state_reset = {{7{1'b0}}, 1'b1, 2'b00};
   reg  [WIDTH-1:0] state_q;
+  reg  [LOAD_WIDTH-1:0]   load_q;
+  reg  [INJECT_WIDTH-1:0] inject_q;
+
+  always @(posedge inject_clock or negedge rst_n) begin
+    if (!rst_n)
+      inject_q <= {INJECT_WIDTH{1'b0}};
+    else if (scan_shift)
+      inject_q <= {inject_q[INJECT_WIDTH-2:0], write_toggle_sync};
+    else
+      inject_q <= {inject_position_d, inject_select_d};
+  end
+
+  always @(posedge load_clock or negedge rst_n) begin
+    if (!rst_n)
+      load_q <= {LOAD_WIDTH{1'b0}};
+    else if (scan_shift)
+      load_q <= {load_q[LOAD_WIDTH-2:0], inject_q[INJECT_WIDTH-1]};
+    else
+      load_q <= {load_word_d, load_macro_d, load_replica_d};
+  end
+
+  always @(posedge frame_data_clock or negedge rst_n) begin
+    if (!rst_n)
+      frame_data_q <= 32'd0;
+    else if (scan_shift)
+      frame_data_q <= {frame_data_q[30:0], state_q[2]};
+    else
+      frame_data_q <= frame_data_d;
+  end
+
+  always @(posedge command_clock or negedge rst_n) begin
+    if (!rst_n)
+      command_q <= 8'd0;
+    else if (scan_shift)
+      command_q <= {command_q[6:0], frame_data_q[31]};
+    else
+      command_q <= command_d;
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       state_q <= state_reset;
     else if (scan_shift)
-      state_q <= {state_q[WIDTH-2:0], write_toggle_sync};
+      state_q <= {state_q[WIDTH-2:3], command_q[7], state_q[1:0], load_q[LOAD_WIDTH-1]};
     else
       state_q <= state_d;
   end
 
   assign {armed_q, read_seen_q, toggle_seen_q,
           read_pending_q, write_pending_q, read_wait_q, read_ack_q,
-          command_q, frame_data_q,
-          auto_resync_q, refused_q, bist_done_q,
-          load_word_q, load_macro_q, load_replica_q,
-          inject_position_q, inject_select_q} = state_q;
+          auto_resync_q, refused_q, bist_done_q} = state_q;
+  assign {load_word_q, load_macro_q, load_replica_q} = load_q;
+  assign {inject_position_q, inject_select_q} = inject_q;
   assign scan_out = state_q[WIDTH-1];
 
   // OUTPUTS

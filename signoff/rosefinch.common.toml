@@ -212,7 +212,7 @@ reason = "write toggle, held with its command and data until the next frame"
 [[crossing]]
 scheme = "qualified"
 from = ["u_spi_port.held_q"]
-to = ["u_spi_registers.state_q"]
+to = ["u_spi_registers.command_q", "u_spi_registers.frame_data_q"]
 reason = "command and write data, held by the chip reset only and taken after the synchronized write toggle has changed"
 
 [[crossing]]
@@ -223,7 +223,7 @@ reason = "read acknowledge toggle into the SPI domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_spi_registers.state_q"]
+from = ["u_spi_registers.frame_data_q"]
 to = ["u_spi_port.frame_q"]
 reason = "read data, written by the clk side eight SCK periods before the frame loads it, after the acknowledge toggle"
 
