@@ -52,8 +52,18 @@ proc insertion_delay {liberty_file pin_name} {
 set replicas {u_replica_a u_replica_b u_replica_c}
 set clk_pad [$block findInst u_pad_clk.u_io]
 set clk_net [output_net $clk_pad]
-set gate [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]]
+set gate [$block findInst [get_full_name [get_cells -hierarchical \
+  -filter "ref_name == sg13g2_slgcp_1 && full_name =~ *u_bus_clk_gate*"]]]
 set bus_clk_net [output_net $gate]
+
+# The shared logic's own gates hang on the top's clk tree like its registers, and each gets a tree of its own.
+set shared_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $gate} {
+    lappend shared_gates $inst
+  }
+}
+puts "clk: [llength $shared_gates] clock gates of the shared logic"
 set spi_mux [$block findInst u_spi_clock_mux.u_mux]
 set spi_clock_net [output_net $spi_mux]
 set clk_insertion [insertion_delay $replica_views/replica_slow.lib clk]
@@ -63,11 +73,12 @@ puts [format "replica insertion delay at the slow corner: clk %.3f ns, bus_clk %
 # Clock pins by group
 set replica_clk_pins [lmap name $replicas { string cat $name /clk }]
 set replica_bus_clk_pins [lmap name $replicas { string cat $name /bus_clk }]
+# The bus clock gate stays on the clk net itself, beside the roots.
 proc register_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && [$iterm getInst] ne $::gate} {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
   }
@@ -132,6 +143,9 @@ set_max_fanout 8 [current_design]
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_nets [lmap name [dict keys $roots] { [output_net [dict get $roots $name]] getName }]
 lappend tree_nets [$spi_clock_net getName]
+foreach shared_gate $shared_gates {
+  lappend tree_nets [[output_net $shared_gate] getName]
+}
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0.15 -buf_list $clock_buffers \
   -root_buf sg13g2_buf_16
 
