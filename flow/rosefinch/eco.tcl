@@ -65,7 +65,8 @@ puts "cells added: [dict size $new_inst]"
 
 # CONNECTIONS
 # A pin of release 1.0 that moves to a new driver leaves its old net, whose wires are routed again. A clock pin is
-# connected to its first candidate here and to the nearest leaf of its tree once the cell is placed.
+# connected to its first candidate here and to the nearest leaf of its tree once the cell is placed. For a clock pin
+# behind a clock gate, of release 1.0 or new, the tree is the subtree below that gate.
 proc find_inst {name} {
   global block new_inst
   if {[dict exists $new_inst $name]} {
@@ -104,7 +105,7 @@ proc reconnect {iterm net} {
 set touched_nets {}
 set clock_pins {}
 foreach entry $eco_connections {
-  lassign $entry inst_name pin_name kind target is_clock
+  lassign $entry inst_name pin_name kind target is_clock gate
   set iterm [[find_inst $inst_name] findITerm $pin_name]
   if {$iterm eq "NULL"} {
     error "ECO: no pin $inst_name/$pin_name"
@@ -115,13 +116,16 @@ foreach entry $eco_connections {
   }
   if {$kind eq "new"} {
     set net [dict get $pin_nets $target]
+    if {$gate ne ""} {
+      lappend clock_pins [list $iterm [list [$net getName]] $is_clock $gate]
+    }
   } else {
     set net [$block findNet [lindex $target 0]]
     if {$net eq "NULL"} {
       error "ECO: no net [lindex $target 0]"
     }
     if {$is_clock || [llength $target] > 1} {
-      lappend clock_pins [list $iterm $target $is_clock]
+      lappend clock_pins [list $iterm $target $is_clock $gate]
     }
   }
   reconnect $iterm $net
@@ -253,6 +257,9 @@ check_placement -verbose
 # limit of 8. Release 1.0's leaves are mostly full, so where none has room within 100 um, a new leaf buffer of the
 # tree's own kind is put beside the register, on the nearest net that feeds the tree's leaves and has room, at the
 # same depth as the other leaves.
+# A register behind a clock gate must hang in that gate's subtree, since a leaf of another tree would clock it on
+# another group's enable. It takes a leaf below the gate, or a new leaf buffer whose input is the gate's output or a
+# net that feeds the subtree's leaves. A new leaf serves only the tree that it was made for.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -287,26 +294,132 @@ proc distance_to {iterm x y} {
   return [expr {abs($other_x - $x) + abs($other_y - $y)}]
 }
 
+# Nets below a gate through buffers and inverters, each marked 1 where it feeds one of them. The database holds a
+# gate as sequential, and a gate further down starts a subtree of its own.
+proc gate_subtree {gate} {
+  set nets {}
+  set front {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    dict set nets [$net getName] 0
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inputs [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+      set outputs [lmap output [$inst getITerms] {
+        expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? $output : [continue]}
+      }]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        dict set nets [$net getName] 1
+        set below [[lindex $outputs 0] getNet]
+        if {![dict exists $nets [$below getName]]} {
+          lappend front $below
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Sinks behind a gate leave their first net, so that only the sinks already hung count against the fanout limit.
+set waiting {}
+foreach entry $clock_pins {
+  lassign $entry iterm candidates is_clock gate
+  if {$gate eq ""} {
+    continue
+  }
+  dict incr waiting $gate
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    reconnect $iterm NULL
+    dict set touched_nets [$old_net getName] $old_net
+  }
+}
+
+# A gate that drives no buffer yet gets leaves of the kind that drives most leaves of the existing trees.
+if {[dict size $waiting] > 0} {
+  set leaf_kinds {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [register_loads $net] > 0 && [driver_of $net] ne "NULL"} {
+      dict incr leaf_kinds [[[[driver_of $net] getInst] getMaster] getName]
+    }
+  }
+  set leaf_kind [$db findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_kinds] 0]]
+  if {$leaf_kind eq "NULL"} {
+    error "ECO: no clock tree leaf to take the kind of new leaves from"
+  }
+}
+
 set leaf_reach [expr {100 * $dbu}]
 set clock_moves 0
 set new_leaves 0
+set leaf_number 0
 set new_leaf_nets {}
 foreach entry $clock_pins {
-  lassign $entry iterm candidates is_clock
+  lassign $entry iterm candidates is_clock gate
   lassign [$iterm getAvgXY] found x y
+  set subtree {}
+  set gate_output ""
+  if {$gate ne ""} {
+    set gate_inst [find_inst $gate]
+    set subtree [gate_subtree $gate_inst]
+    foreach gate_iterm [$gate_inst getITerms] {
+      if {[$gate_iterm isOutputSignal] && [$gate_iterm getNet] ne "NULL"} {
+        set gate_output [[$gate_iterm getNet] getName]
+      }
+    }
+  }
+  set names $candidates
+  dict for {name tree} $new_leaf_nets {
+    if {$tree eq $gate} {
+      lappend names $name
+    }
+  }
   set best NULL
   set best_distance 1e18
   set parents {}
-  foreach name [concat $candidates [dict keys $new_leaf_nets]] {
+  foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || ($gate ne "" && ![dict exists $subtree $name])} {
       continue
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
     }
-    if {$is_clock} {
+    if {$is_clock && $gate ne ""} {
+      # Every net of the subtree that feeds no buffer is a leaf. The gate's output takes sinks itself only while it
+      # has room for every sink still waiting for that gate, and is otherwise kept for leaf buffers.
+      if {$name eq $gate_output} {
+        if {[dict get $subtree $name]} {
+          continue
+        }
+        dict set parents $name [list $net $leaf_kind]
+        if {[signal_loads $net] + [dict get $waiting $gate] > 8} {
+          continue
+        }
+      } else {
+        set driver_input [lindex [lmap input [[$driver getInst] getITerms] {
+          expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? [$input getNet] : [continue]}
+        }] 0]
+        if {$driver_input ne "" && [dict exists $subtree [$driver_input getName]]} {
+          dict set parents [$driver_input getName] [list $driver_input [[$driver getInst] getMaster]]
+        }
+        if {[dict get $subtree $name]} {
+          continue
+        }
+      }
+      if {[signal_loads $net] >= 8} {
+        continue
+      }
+    } elseif {$is_clock} {
       if {[register_loads $net] == 0 && ![dict exists $new_leaf_nets $name]} {
         continue
       }
@@ -314,7 +427,7 @@ foreach entry $clock_pins {
         expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? [$input getNet] : [continue]}
       }] 0]
       if {$driver_input ne "" && ![dict exists $new_leaf_nets $name]} {
-        dict set parents [$driver_input getName] [list $driver_input [$driver getInst]]
+        dict set parents [$driver_input getName] [list $driver_input [[$driver getInst] getMaster]]
       }
       if {[signal_loads $net] >= 8} {
         continue
@@ -330,7 +443,7 @@ foreach entry $clock_pins {
     set parent NULL
     set parent_distance 1e18
     dict for {name entry} $parents {
-      lassign $entry parent_net leaf_inst
+      lassign $entry parent_net master
       if {[signal_loads $parent_net] >= 8} {
         continue
       }
@@ -338,12 +451,15 @@ foreach entry $clock_pins {
       if {$distance < $parent_distance} {
         set parent $parent_net
         set parent_distance $distance
-        set leaf_master [$leaf_inst getMaster]
+        set leaf_master $master
       }
     }
     if {$parent ne "NULL"} {
-      set leaf [odb::dbInst_create $block $leaf_master eco_clock_leaf_[incr new_leaves]]
-      set leaf_net [odb::dbNet_create $block eco_clock_leaf_${new_leaves}_net]
+      # A layout that an earlier ECO made holds leaves of the same names.
+      while {[$block findInst eco_clock_leaf_[incr leaf_number]] ne "NULL"} {}
+      set leaf [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaf_number]
+      set leaf_net [odb::dbNet_create $block eco_clock_leaf_${leaf_number}_net]
+      incr new_leaves
       $leaf_net setSigType CLOCK
       foreach mterm [$leaf_master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -359,20 +475,39 @@ foreach entry $clock_pins {
       $leaf setPlacementStatus PLACED
       dict set new_inst [$leaf getName] $leaf
       dict set pin_nets [$leaf getName]/X $leaf_net
-      dict set new_leaf_nets [$leaf_net getName] 1
+      dict set new_leaf_nets [$leaf_net getName] $gate
       dict set touched_nets [$parent getName] $parent
       set best $leaf_net
     }
   }
+  if {$best eq "NULL" && $gate ne ""} {
+    error "ECO: no leaf with room under clock gate $gate for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
   if {$best eq "NULL"} {
     error "ECO: no tree leaf with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  if {[[$iterm getNet] getName] ne [$best getName]} {
-    set old_net [$iterm getNet]
+  set old_net [$iterm getNet]
+  if {$old_net eq "NULL" || [$old_net getName] ne [$best getName]} {
     reconnect $iterm $best
-    dict set touched_nets [$old_net getName] $old_net
+    if {$old_net ne "NULL"} {
+      dict set touched_nets [$old_net getName] $old_net
+    }
     dict set touched_nets [$best getName] $best
     incr clock_moves
+  }
+
+  # A release 1.0 register that changes tree is clocked at another time than the registers that feed it, later by a
+  # gate and a leaf where it moves behind a gate. The nets of its other inputs are freed for hold repair.
+  set inst [$iterm getInst]
+  if {$is_clock && ![dict exists $new_inst [$inst getName]]} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] ne [$best getName]} {
+        dict set touched_nets [[$input getNet] getName] [$input getNet]
+      }
+    }
+  }
+  if {$gate ne ""} {
+    dict incr waiting $gate -1
   }
 }
 global_connect

@@ -12,7 +12,8 @@ MASK = (1 << WIDTH) - 1
 
 
 # LIBERTY
-# Only what the patch needs: each cell's pins, their direction and function, and whether the cell holds state.
+# Only what the patch needs: each cell's pins, their direction and function, whether the cell holds state, and the
+# roles of a clock gate's pins.
 class Cell:
     def __init__(self, name):
         self.name = name
@@ -21,6 +22,9 @@ class Cell:
         self.clocks = set()
         self.sequential = False
         self.box = False
+        self.gate = False
+        self.enables = []
+        self.gate_output = None
 
 
 def read_liberty(path, cells, box):
@@ -41,10 +45,12 @@ def read_liberty(path, cells, box):
         elif cell is not None:
             found = re.match(r"pin\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)\s*\{", line)
             if found and pin is None:
-                pin = {"name": found.group(1), "direction": None, "function": None, "clock": False}
+                pin = {"name": found.group(1), "direction": None, "function": None, "clock": False, "role": None}
                 pin_depth = depth
             elif re.match(r"(ff|latch|statetable)\s*\(", line):
                 cell.sequential = True
+            elif re.match(r"clock_gating_integrated_cell\s*:", line):
+                cell.gate = True
             elif pin is not None:
                 found = re.match(r"direction\s*:\s*\"?(\w+)\"?", line)
                 if found and depth == pin_depth + 1:
@@ -54,6 +60,9 @@ def read_liberty(path, cells, box):
                     pin["function"] = found.group(1)
                 if re.match(r"clock\s*:\s*true", line) and depth == pin_depth + 1:
                     pin["clock"] = True
+                found = re.match(r"clock_gate_(enable|test|out)_pin\s*:\s*\"?true", line)
+                if found and depth == pin_depth + 1:
+                    pin["role"] = found.group(1)
         depth += line.count("{") - line.count("}")
         if pin is not None and depth <= pin_depth:
             if pin["direction"] == "input":
@@ -62,8 +71,16 @@ def read_liberty(path, cells, box):
                 cell.outputs[pin["name"]] = pin["function"]
             if pin["clock"]:
                 cell.clocks.add(pin["name"])
+            if pin["role"] in ("enable", "test"):
+                cell.enables.append(pin["name"])
+            elif pin["role"] == "out":
+                cell.gate_output = pin["name"]
             pin = None
         if cell is not None and depth <= cell_depth:
+            # The gate's statetable would make it a register. It is kept apart, so that its output is a leaf named
+            # by its instance and its enable pins are compared as a register's data pins are.
+            if cell.gate:
+                cell.sequential = False
             cell = None
 
 
@@ -310,6 +327,12 @@ def register_key(instance):
     return instance.split("$")[0]
 
 
+def endpoint_pins(cell):
+    if cell.gate:
+        return sorted(cell.clocks) + cell.enables
+    return cell.inputs
+
+
 class Analysis:
     def __init__(self, netlist, cells):
         self.netlist = netlist
@@ -329,12 +352,35 @@ class Analysis:
         cell = self.cells[self.netlist.cell_of[instance]]
         if cell.sequential:
             return "reg:%s/%s" % (register_key(instance), pin)
+        if cell.gate:
+            return "gate:%s/%s" % (instance, pin)
         return "box:%s/%s" % (instance, pin)
 
     def is_combinational(self, instance):
         cell = self.cells[self.netlist.cell_of[instance]]
-        return not cell.sequential and not cell.box and bool(cell.outputs) \
+        return not cell.sequential and not cell.gate and not cell.box and bool(cell.outputs) \
             and all(function is not None for function in cell.outputs.values())
+
+    def clock_gate_of(self, net):
+        """The clock gate whose output reaches this net through buffers and inverters, or None for the root."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            instance, pin = source
+            cell = self.cells[self.netlist.cell_of[instance]]
+            if cell.gate and pin == cell.gate_output:
+                return instance
+            if not self.is_combinational(instance) or len(cell.outputs) != 1:
+                return None
+            inputs = [name for name in cell.inputs if name in self.netlist.pins[instance]]
+            function = re.sub(r"[\s()]", "", cell.outputs[pin])
+            if len(inputs) != 1 or function not in (inputs[0], "!" + inputs[0]):
+                return None
+            net = self.netlist.pins[instance][inputs[0]]
+        return None
 
     def value(self, net):
         if net in self.values:
@@ -534,7 +580,7 @@ def main():
     new_analysis = Analysis(new, cells)
     prover = Prover(cells, {"old": old_analysis, "new": new_analysis})
 
-    # Registers pair by name, other cells by instance name.
+    # Registers pair by name, clock gates and other cells by instance name.
     old_by_key = {}
     for instance in old.pins:
         if cells[old.cell_of[instance]].sequential:
@@ -577,6 +623,21 @@ def main():
 
     created_names = {}
 
+    # A clock pin behind a clock gate names that gate as its target: the routed netlist's instance of the same name,
+    # or the gate that this ECO adds.
+    def clock_target(cell, pin, net):
+        if pin not in cell.clocks:
+            return None
+        gate = new_analysis.clock_gate_of(net)
+        if gate is None:
+            return None
+        if gate in old.cell_of:
+            if not cells[old.cell_of[gate]].gate:
+                raise SystemExit("ECO: clock gate %s is a %s in the routed netlist" % (gate, old.cell_of[gate]))
+        elif created_names.get(gate) != gate:
+            raise SystemExit("ECO: clock gate %s is neither in the routed netlist nor added" % gate)
+        return gate
+
     def add_cell(instance, keep_name):
         if instance in created_names:
             return created_names[instance]
@@ -596,10 +657,10 @@ def main():
             net = new.pins[instance].get(pin)
             if net is None:
                 continue
-            connections.append((name, pin, resolve(net), pin in cell.clocks))
+            connections.append((name, pin, resolve(net), pin in cell.clocks, clock_target(cell, pin, net)))
         return name
 
-    # Endpoints: every input pin of a register, pad, block or macro
+    # Endpoints: every input pin of a register, pad, block or macro, and the clock and enable pins of a clock gate
     changed = []
     compared = 0
     for instance, pins in sorted(new.pins.items()):
@@ -611,7 +672,7 @@ def main():
         if old_instance is None:
             add_cell(instance, keep_name=True)
             continue
-        for pin in cell.inputs:
+        for pin in endpoint_pins(cell):
             net = pins.get(pin)
             if net is None:
                 continue
@@ -621,7 +682,7 @@ def main():
                     and prover.equal(old_net, net):
                 continue
             changed.append((old_instance, pin))
-            connections.append((old_instance, pin, resolve(net), pin in cell.clocks))
+            connections.append((old_instance, pin, resolve(net), pin in cell.clocks, clock_target(cell, pin, net)))
 
     # Old registers that the new synthesis lacks would leave their loads without a driver.
     new_keys = {register_key(instance) if cells[new.cell_of[instance]].sequential else instance
@@ -633,7 +694,7 @@ def main():
                          % " ".join(lost[:20]))
 
     # Loads that stay where they are, diodes aside
-    moved = {(instance, pin) for instance, pin, _, _ in connections}
+    moved = {(instance, pin) for instance, pin, _, _, _ in connections}
 
     def sweep(reused):
         """Combinational cells of the routed netlist that drive nothing once the changed pins are moved."""
@@ -669,18 +730,18 @@ def main():
         return removed
 
     # A data pin takes one existing net, one that lives on without it where there is such a net. A clock pin keeps
-    # every candidate, and the layout stage hangs it on the nearest leaf of the tree.
+    # every candidate, and the layout stage hangs it on the nearest leaf of the tree, or of its gate's own subtree.
     dead = {net for instance in sweep(set()) for net in old.pins[instance].values()
             if old_analysis.driver.get(net, ("",))[0] == instance}
     final_connections = []
     reused = set()
-    for instance, pin, target, is_clock in connections:
+    for instance, pin, target, is_clock, gate in connections:
         if target[0] == "old" and not is_clock:
             alive = [net for net in target[1] if net not in dead]
             target = ("old", (alive or target[1])[:1])
         if target[0] == "old":
             reused.update(target[1])
-        final_connections.append((instance, pin, target, is_clock))
+        final_connections.append((instance, pin, target, is_clock, gate))
     connections = final_connections
     removed = sweep(reused)
     removed_nets = {old.pins[instance][pin] for instance in removed
@@ -702,24 +763,31 @@ def main():
         for name in sorted(removed) + diodes:
             output.write("  %s\n" % quote(name))
         output.write("}\nset eco_connections {\n")
-        for instance, pin, target, is_clock in connections:
+        for instance, pin, target, is_clock, gate in connections:
             kind, value = target
             if kind == "old":
-                choices = " ".join(quote(net) for net in value)
-                output.write("  {%s %s old {%s} %d}\n" % (quote(instance), pin, choices, is_clock))
+                value = "{%s}" % " ".join(quote(net) for net in value)
             else:
-                output.write("  {%s %s new %s %d}\n" % (quote(instance), pin, quote(value), is_clock))
+                value = quote(value)
+            output.write("  {%s %s %s %s %d %s}\n" % (quote(instance), pin, kind, value, is_clock, quote(gate or "")))
         output.write("}\n")
 
     with open(arguments.report, "w") as report:
         report.write("cells added: %d\n" % len(new_cells))
         report.write("registers added: %d\n" % sum(1 for _, cell_type in new_cells if cells[cell_type].sequential))
+        report.write("clock gates added: %d\n" % sum(1 for _, cell_type in new_cells if cells[cell_type].gate))
         report.write("cells removed: %d (and %d diodes)\n" % (len(removed), len(diodes)))
         report.write("endpoint pins compared: %d\n" % compared)
         report.write("equivalences proved or refuted by the solver: %d\n" % prover.checks)
         report.write("pins moved to new drivers: %d\n" % len(changed))
+        report.write("clock gate enable pins moved: %d\n" % sum(1 for instance, pin in changed if pin in
+                                                                  cells[old.cell_of[instance]].enables))
+        report.write("clock pins hung behind a gate: %d\n" % sum(1 for connection in connections if connection[4]))
         for instance, pin in changed:
             report.write("  changed %s/%s\n" % (instance, pin))
+        for instance, pin, _, _, gate in connections:
+            if gate:
+                report.write("  behind %s/%s %s\n" % (instance, pin, gate))
         for name, cell_type in new_cells:
             report.write("  added %s %s\n" % (name, cell_type))
         for name in sorted(removed) + diodes:
