@@ -155,10 +155,12 @@ $(BUILD)/%/equivalence_place.pass: $(BUILD)/%/equivalence_place.inputs
 	@cp $(BUILD)/$*/equivalence_place/verdict.txt $@
 
 # SIGN-OFF
-# A whole run of the level's sign-off on its final layout. SIGNOFF_ONLY=GROUPS narrows it between layouts. The log
-# goes to build/LEVEL/signoff.log and only the verdict is printed, so the target runs well in the background.
+# A whole run of the level's sign-off on its final layout. SIGNOFF_ONLY=GROUPS narrows it between layouts, and
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv. The log goes to build/LEVEL/signoff.log and
+# only the verdict is printed, so the target runs well in the background.
 SIGNOFF_ONLY ?=
-signoff_run = signoff run signoff/$(1).toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+SIGNOFF_FLAGS ?=
+signoff_run = signoff run signoff/$(1).toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_FLAGS)
 
 $(foreach level,$(LEVELS),$(eval signoff-$(level): $(BUILD)/$(level)/final.gds))
 $(addprefix signoff-,$(LEVELS)): signoff-%:

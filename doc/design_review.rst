@@ -15,8 +15,9 @@ scrub's bench, written from it by an engineer who did not write the RTL, and
 the layout of the ECO showed. Rows 49 to 53 are cases of the scrub that no
 bench run can make on their exact edge or in the time a run can take, each
 closed by a proof with SymbiYosys on the RTL (``make scrub-proofs``).
-Rows 54 to 56 came from the new scrub runs and from the power check. No requirement
-was eased. A run named in the last column is a bench run, a project script or
+Rows 54 to 56 came from the new scrub runs and from the power check. Rows 57 to
+61 come from the review of the release 2.0 plan for clock gating by a reviewer
+who was given only the requirements and the plan. No requirement was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
 .. list-table::
@@ -515,3 +516,49 @@ a sign-off check, as the plan's Verification section lists them.
      - The run prints the times of its two marker writes, and every level's
        sign-off takes its power between them.
      - sign-off power at every level
+   * - 57
+     - A gate on the BIST controller opened only for a March test and an SPI
+       access freezes the copy's address and data drivers in a recovery, so
+       the target is not repaired and the replicas disagree again at release.
+       RESYNC_CMD, scrub, program load and injection fail the same way.
+     - high
+     - A gate's enable is the OR of every condition in which any flop behind
+       it loads. The BIST controller's gate opens whenever the sequencer is
+       not idle, and a load word, an injection, a March test or a clear reach
+       the lanes only through a request that takes the sequencer out of idle.
+     - ``resync_a``, ``resync_b``, ``resync_c``, ``scrub``, ``march`` and the
+       program load of every run, on the RTL and the netlists; equiv and rtl
+   * - 58
+     - SCRUB_PERIOD resets to 0, so a gate on the whole scrub timer closes
+       before the first write, the write is lost and no scrub ever starts.
+       Counter clears are lost too.
+     - high
+     - Only the prescaler and the step count sit behind gates.
+       SCRUB_PERIOD, SCRUB_COUNT and REPAIR_COUNT keep their clock and write
+       enables.
+     - ``scrub``, ``scrub_conflicts``, ``scrub_reset``; ``scrub-proof-timer``
+   * - 59
+     - The functional ECO hangs a new flop on the nearest leaf, which may sit
+       behind another group's gate, and misses a change that moves only a
+       gate's enable, since no register's data cone changes.
+     - medium
+     - The ECO netlist traces each new clock pin to its gate and compares
+       gate enables as endpoints, and the ECO stage hangs the pin below that
+       gate only.
+     - scratch cases of the ECO scripts; the next functional ECO's equiv and
+       rtl
+   * - 60
+     - The power check read the whole ``workload`` run, about 80% of which is
+       the program load over SPI, so gating would be judged on the load and
+       not on the program.
+     - medium
+     - Power is judged between the run's marker writes at both levels, and
+       release 1.1 was measured again in that window for the baseline.
+     - sign-off power at both levels
+   * - 61
+     - The outline threshold of 51.5% was checked against the plan's
+       estimate of 52.35% for release 1.1, not the measured 52.47%.
+     - low, not a fault
+     - The plan states the measured start and derives the height again if
+       the cells fall below 51.5%.
+     - the utilisation check on release 2.0's layout

@@ -211,6 +211,11 @@ Both clock pins of a macro take the memory gate's output because the macro's
 Liberty times A_DOUT from A_CLK alone. A read through the BIST port is timed
 only when both pins share one clock.
 
+Behind the core gate, release 2.0 adds 25 gates for the register groups that
+hold in most cycles of a run. Their flops still count as core-gate flops for
+the scan chains, since their clock passes the core gate first. The section
+Release 2.0 gives each gate's flops and enable.
+
 SRAM pins and the BIST path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1292,3 +1297,411 @@ after 255 intervals), are proved with SymbiYosys by k-induction on
 ``scrub_timer``, ``recovery_sequencer`` and the units around them, and each
 proof is seen to fail on mutated copies of the RTL. ``scrub_stuck_bit`` in
 the exit criteria holds every scrub with a stuck SRAM bit to 1,600 cycles.
+
+Release 2.0: low-power revision
+-------------------------------
+
+Release 1.1 spends most of its power in flop clock pins. In the ``workload``
+run's sustained section, between its two marker writes, the replica draws
+17.25 mW at the typical corner: 7.86 mW in its 1,330 flops, 2.15 mW in its
+clock tree, 2.04 mW combinational and 5.20 mW in its two SRAMs. The chip draws
+61.93 mW, 51.74 mW of it in the three replicas and 6.22 mW in the pads. Most
+of those flops hold in almost every cycle: at most one of the register file's
+15 words is written in a cycle, the CSRs and I/O registers change a few times
+in a program, and the top's sequencer, BIST controller, SPI registers and
+counters wait while the program runs. Release 2.0 gates the clock of every
+register group that holds, and is rebuilt from the RTL at both levels. The
+function at the pins is release 1.1's.
+
+Source
+~~~~~~
+
+Release 1.1's RTL and bench changes are part of ``rtl/`` and ``tb/``, so the
+scrub is ordinary RTL now and the bench is release 1.1's bench exactly. The
+scrub's five runs stay the chip configuration's second bench, and its proofs
+(``formal/``) read ``rtl/``. Releases 1.0 and 1.1 are rebuilt from their
+release commits (4a799bf and 5fec29d). The functional ECO scripts stay for the
+next ECO on release 2.0's routed chip.
+
+Power window
+~~~~~~~~~~~~
+
+Power is judged in the sustained part of the ``workload`` run, between the
+two marker writes that the bench prints as ``workload_start_ns`` and
+``workload_end_ns`` (710,575 to 877,175 ns), at the typical corner in
+functional mode. The whole run is about 80% program load over SPI with the
+replicas stopped, which would report the load and not the program. The window,
+the run and the corner are part of the specification's limits at both levels.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every new gate is a ``clock_gate`` wrapper (sg13g2_slgcp_1), written in the
+RTL like release 1.0's four gates.
+
+- A gate's enable is the OR of every condition under which any flop behind it
+  loads a new value, whichever unit causes the load. The flops then lose their
+  hold path, since the clock does the holding. Where the flops of one gate load
+  under different conditions, each keeps a hold for the others' loads.
+- Every replica gate's enable contains ``shift`` (``scan_en | rotate``), so
+  the rotation and a scan shift clock every flop. Every gate's test enable is
+  ``test_mode``.
+- The replica's new gates take ``clk_core``, the core gate's output, so a
+  stopped replica stays stopped, and their flops still count as core-gate flops
+  for the rotated segments, which stay at L = 290.
+- A gate's enable must settle before the rising edge at the gate's clock pin,
+  which comes earlier than its flops' clock. Every enable is a function of reset
+  flops and ports, so no gate latch holds an unknown value after reset, and the
+  four-state run covers every enable.
+- A gate serves about 8 flops or more, since it costs about one flop's power.
+- In a scan capture cycle (``test_mode`` high, ``scan_en`` low) every gate is
+  open, and a flop whose hold path was removed takes its functional next value
+  where release 1.1 held it. A capture cycle therefore differs from release
+  1.1's. Shift is unchanged.
+
+Replica gates
+~~~~~~~~~~~~~
+
+Instance names are given from the replica's top, and each one sits under
+``u_replica_a``, ``u_replica_b`` and ``u_replica_c`` in the chip. Every gate's
+clock is ``clk_core``, and ``shift`` is ``scan_en | rotate``. The 25 gates
+serve 710 of the 1,160 core-gate flops, and 450 stay on ``clk_core`` itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Gate
+     - Flops
+     - Enable
+     - Why the enable covers every load
+   * - ``u_register_file.word[n].u_gate``, n = 1 to 15 (15 gates)
+     - ``u_register_file.word[n].value_q`` (register xn), 32 each, 480 in all
+     - ``shift | (write_enable & (write_index[3:0] == n))``
+     - The write-back port is the register file's only writer. Its
+       ``write_enable`` and ``write_index`` are the memory stage's ``write_w``
+       and ``rd_w``, and no other unit writes a word. Reads do not load.
+   * - ``u_trap.u_scratch_gate``
+     - ``u_trap.scratch_q`` (mscratch), 32
+     - ``shift | scratch_write``, where ``scratch_write`` is a CSR write of
+       index 4 with neither ``trap`` nor ``trap_return`` high
+     - mscratch changes only through a CSR instruction. A trap or an MRET in
+       the same cycle takes precedence over the CSR write, as in release 1.1,
+       so it is left out of ``scratch_write``.
+   * - ``u_trap.u_vector_gate``
+     - ``u_trap.vector_q`` (mtvec[31:2]), 30
+     - ``shift | vector_write`` (CSR write of index 3, no trap, no MRET)
+     - mtvec changes only through a CSR instruction. Trap entry reads it and
+       does not load it.
+   * - ``u_trap.u_epc_gate``
+     - ``u_trap.epc_q`` (mepc[31:2]), 30
+     - ``shift | trap | epc_write`` (CSR write of index 5, no trap, no MRET)
+     - A trap, which the execute stage raises, loads ``trap_pc`` (the
+       execute stage's ``pc_e``), and a CSR write loads the write value. MRET
+       reads mepc and does not load it.
+   * - ``u_trap.u_status_gate``
+     - ``interrupt_enable_q`` (mstatus.MIE), ``previous_enable_q``
+       (mstatus.MPIE), ``irq_enable_q`` (mie[19:16], 4), ``cause_interrupt_q``
+       (mcause[31]), ``cause_code_q`` (mcause[4:0], 5), 12 in all
+     - ``shift | trap | trap_return | status_write | enables_write |
+       cause_write`` (CSR writes of index 0, 2 and 6, no trap, no MRET)
+     - A trap loads mcause, MIE and MPIE, an MRET loads MIE and MPIE, and the
+       three CSR writes load their own fields. When the gate opens for one
+       field, the others hold through the hold paths that this group keeps
+       (mie through a trap, for example).
+   * - ``u_io.u_out_gate``
+     - ``u_io.gpio_out_q`` (GPIO_OUT), 16
+     - ``shift | (write_enable & (address == 0))``
+     - Only a store to the I/O registers writes GPIO_OUT. Its
+       ``write_enable`` is ``valid_m & io_m & store_m`` and its address is
+       ``result_m[3:2]``, both from the execute stage's memory registers. The
+       port stage reads the register every bus edge and does not load it.
+   * - ``u_io.u_enable_gate``
+     - ``u_io.gpio_oe_q`` (GPIO_OE), 16
+     - ``shift | (write_enable & (address == 1))``
+     - As GPIO_OUT, at address 1.
+   * - ``u_bus.u_data_low_gate``
+     - ``u_bus.data_low_q``, 16
+     - ``shift | (bus_phase & low_pending_q)``
+     - The low half of read data is taken only at a bus edge with
+       ``low_pending_q`` set, which the state machine raises after a D1 phase
+       that the board did not stretch. ``bus_phase`` comes from the top's
+       clock and reset unit.
+   * - ``u_memory.u_held_gate``
+     - ``u_memory.held_load_address_q``, 9
+     - ``shift | dsram_read_request``
+     - The execute stage raises ``dsram_read_request`` for every DSRAM load
+       that completes. Replay reads the held address and does not load it.
+   * - ``u_decode.u_hold_gate``
+     - ``u_decode.hold_q``, 32
+     - ``shift | (stall_decode & ~redirect_execute)``
+     - The decode stage keeps its instruction while it stalls and no redirect
+       from the execute stage flushes it. ``stall_decode`` is the memory
+       stage's bus stall or the load-use hazard.
+   * - ``u_copies.u_gate``
+     - ``u_copies.bus_ad_q`` (16), ``bus_wait_n_q`` (1), ``gpio_q`` (16),
+       ``irq_q`` (4), 37 in all
+     - ``shift | ~bus_phase``
+     - The copies take the capture registers at every mid edge, when
+       ``bus_phase`` is low, and at no other edge.
+
+The replica's other flops keep their clock:
+
+- The BIST read registers (``u_isram_read.data_q``, ``u_dsram_read.data_q``)
+  and the instruction and load registers take A_DOUT at every memory edge.
+  Their code has no load condition, and knowing when A_DOUT changes would need
+  a new flop.
+- The port stage (69 flops) and the capture registers (37) reload at every
+  edge of their own gates.
+- The bus state machine (4 flops) and ``u_decode.use_hold_q`` are too few for
+  a gate, and the pipeline registers load in almost every cycle of a run.
+
+The flops behind the new gates choose between the chain and their new value
+with a conditional operator, not an ``if``. Before reset ``shift`` is unknown,
+and an ``if`` would load the new value, where the operator leaves the flop
+unknown, as the four-state run expects of a flop before reset.
+
+Top gates
+~~~~~~~~~
+
+The top's gates take ``clk`` from the pad and sit inside the unit that owns
+their flops. Every enable also contains ``shared_shift`` (``test_mode &
+scan_en``), since shared chains 4 and 5 are written in the RTL and shift
+through these flops. A field that loads on a subset of its gate's conditions
+keeps its own hold (LOAD_ADDR's macro and replica bits, and every field of the
+BIST controller and its lanes). The 13 gates hold 329 of the 420 flops of
+these five units. The rest stay on ``clk``: the sequencer's step, job,
+controls and status (47), the SPI register file's hand-over flops and its
+CONFIG, STATUS and BIST_CTRL bits (10), the mismatch monitor's three live bits,
+and the scrub timer's SCRUB_PERIOD, SCRUB_COUNT, REPAIR_COUNT, cap, stop,
+repair strobes, scrub flag and next target (31). SCRUB_PERIOD keeps its clock
+because a gate in front of the whole timer would be closed at the first
+SCRUB_PERIOD write, and the write would be lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Gate
+     - Flops behind it
+     - Enable
+     - Why it covers every load
+   * - ``u_bist_controller.u_clock_gate``
+     - ``u_bist_controller.state_q`` (5), ``u_lane_i.state_q`` (77) and
+       ``u_lane_d.state_q`` (71), 153 in all
+     - ``sequence_active``, the sequencer in any step but idle
+     - The controller loads only on a start, an abort, a ``complete``, while
+       a lane runs, and in the two edges after a lane stops, when the read
+       pipeline drains into the March results. The sequencer raises start in
+       the step before its BIST step, abort and the repair writes inside it
+       (a copy fault, or a scrub's cap), and ``complete`` in its last closing
+       step. It leaves the BIST step only when both lanes are idle and then
+       spends at least two edges in the closing, replay or rotation steps.
+       A program-load word (LOAD_DATA write), a read back (LOAD_DATA read), a
+       March test, a zeroing and an SRAM injection reach the lanes only as a
+       request that the sequencer accepts, and the edge that accepts it takes
+       the sequencer out of idle. The memory clear after reset leaves idle in
+       the first cycle after reset. The copy of a recovery, of a RESYNC_CMD
+       and of a scrub drives the BIST ports from the BIST step as well. SPI
+       reads of BIST_CTRL, BIST_RESULT and BIST_FAIL_ADDR read the flops
+       without loading them
+   * - ``u_spi_registers.u_command_gate``
+     - ``command_q`` (8)
+     - ``take_write | take_read``
+     - The held command from the SPI side is taken when an armed write toggle
+       change or read request is seen, and at no other edge
+   * - ``u_spi_registers.u_frame_data_gate``
+     - ``frame_data_q`` (32)
+     - ``take_write | readback_done | read_now``
+     - The frame data takes the write data of a frame, the read-back word when
+       the sequencer completes a LOAD_DATA read, or a register value (zero for
+       a refused LOAD_DATA read) when a read is served
+   * - ``u_spi_registers.u_load_gate``
+     - ``load_q`` (13): LOAD_ADDR word, macro and replica
+     - ``load_address_write | load_step``
+     - An accepted LOAD_ADDR write loads all 13 flops. The word also steps
+       when the sequencer completes a program-load word
+       (``complete`` with the load operation)
+   * - ``u_spi_registers.u_inject_gate``
+     - ``inject_q`` (15): INJECT_ADDR position and select
+     - ``inject_address_write``
+     - Only an accepted INJECT_ADDR write loads them
+   * - ``u_recovery_sequencer.u_counter_gate``
+     - ``counter_q`` (10)
+     - ``counter_load``
+     - Set at every assignment of the step counter in the next-state block:
+       the chain injection's first step, the end or cap stop of a copy
+       without a copy fault, every rotation and blank step, and the release
+   * - ``u_recovery_sequencer.u_resync_count_gate``
+     - ``resync_count_q`` (11)
+     - ``resync_count_load``
+     - The sequence length counts in every step but idle until it reaches all
+       ones. In idle it loads only its start value for a flag, an accepted
+       request while running, or a scrub
+   * - ``u_recovery_sequencer.u_resync_cycles_gate``
+     - ``resync_cycles_q`` (11)
+     - ``resync_cycles_load``
+     - RESYNC_CYCLES loads only at the release of a recovery job (flag,
+       RESYNC_CMD or scrub)
+   * - ``u_mismatch_monitor.u_count_a_gate``, ``u_count_b_gate``,
+       ``u_count_c_gate``
+     - ``count_a_q``, ``count_b_q``, ``count_c_q`` (16 each)
+     - ``count_clear[n] | count_step[n]``
+     - A counter loads on an accepted write of its MISMATCH register, or when
+       a watched disagreement of its replica starts below saturation
+   * - ``u_scrub_timer.u_prescaler_gate``
+     - ``prescaler_q`` (20)
+     - ``restart | counting``
+     - The prescaler shifts while the timer counts, and clears on a restart:
+       the release of a sequence that copied and rotated, a scrub start, or a
+       SCRUB_PERIOD write that changes the value outside a scrub
+   * - ``u_scrub_timer.u_elapsed_gate``
+     - ``elapsed_q`` (8)
+     - ``restart | step_end | (|counted_words)``
+     - The step count clears on a restart, adds a step at the prescaler's last
+       state, and during a scrub adds the repaired words of the cycle before
+
+A vector whose parts now sit on different gates is split. The part that stays
+on ``clk`` keeps the name ``state_q`` and is renumbered, and the crossing rows
+of the sign-off configuration name the SPI registers' new parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1
+     - Release 2.0
+   * - ``u_scrub_timer.state_q[58:31]``, ``[30:11]``, ``[10:3]``, ``[2:0]``
+     - ``state_q[30:3]``, ``prescaler_q[19:0]``, ``elapsed_q[7:0]``,
+       ``state_q[2:0]``
+   * - ``u_mismatch_monitor.state_q[50:48]``, ``[47:32]``, ``[31:16]``,
+       ``[15:0]``
+     - ``state_q[2:0]``, ``count_a_q``, ``count_b_q``, ``count_c_q``
+   * - ``u_spi_registers.state_q[77:71]``, ``[70:63]``, ``[62:31]``,
+       ``[30:28]``, ``[27:15]``, ``[14:0]``
+     - ``state_q[9:3]``, ``command_q``, ``frame_data_q``, ``state_q[2:0]``,
+       ``load_q``, ``inject_q``
+   * - ``u_recovery_sequencer.state_q[78:39]``, ``[38:29]``, ``[28:18]``,
+       ``[17:7]``, ``[6:0]``
+     - ``state_q[46:7]``, ``counter_q``, ``resync_count_q``,
+       ``resync_cycles_q``, ``state_q[6:0]``
+
+Gate timing
+~~~~~~~~~~~
+
+A gate's latch samples its enable against the clock at the gate, which
+arrives ahead of the flops behind it by the gated branch's insertion delay.
+The enables are short paths from registers (the write-back index and valid bit
+in the replica, the sequencer's step and the SPI hand-over flops at the top),
+and the enable pin's setup and hold checks, from the cell's Liberty, are timed at both corners in
+every mode. The replica's clock tree script builds the trees behind its gates
+itself. At the top the bus clock gate stays beside the clock roots, the other
+13 gates hang on the top's register tree like its registers, and each gated
+net gets a tree of its own.
+
+Pads and Liberty
+~~~~~~~~~~~~~~~~
+
+The pads draw 6.22 mW in the window, and 6.18 mW of it is ``bus_clk_out``.
+Its 5.45 mW of switching power is the 10 pF board load at 3.3 V and 50 MHz,
+which no pad changes. Every output uses the 16 mA cell, and the 4 mA cell
+was timed in its place for each class of pad at 10 pF, at the slow corner with
+OCV and at the fast corner, in ``func`` and ``resync``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Slack with 16 mA (ns)
+     - Slack with 4 mA (ns)
+     - Window power, 16 / 4 mA (mW)
+     - Decision
+   * - ``bus_clk_out``
+     - bus input setup +0.992, bus output hold +0.139
+     - bus input setup −3.592, bus output hold −1.871
+     - 6.184 / 5.691
+     - stays: its edge comes 4.1 to 4.6 ns later at the slow corner, and
+       every bus budget is timed against it
+   * - ``bus_ad[15:0]``
+     - setup +4.272, hold +0.139
+     - setup −0.629, hold −0.129
+     - 0.0011 / 0.0011 each
+     - stays: misses setup and hold
+   * - ``bus_ale``, ``bus_oe_n``, ``bus_we_n``, ``bus_cs_n[1:0]``
+     - setup +6.675, hold +0.494
+     - setup +2.091, hold +2.486
+     - 0.0007 / 0.0007 each
+     - stays: meets every budget and saves under 0.0001 mW a pad
+   * - ``gpio[15:0]``
+     - setup +0.598, hold +1.807
+     - setup −4.318, hold +1.524
+     - leakage only
+     - stays: misses setup
+   * - ``spi_miso``
+     - setup +47.129, hold +2.303
+     - setup +42.546, hold +4.295
+     - leakage only
+     - stays: never toggles in the window
+   * - ``err``
+     - +4.187 against its 10 ns bound
+     - −0.398
+     - leakage only
+     - stays: misses its bound
+
+The figures come from a timing session per mode and corner on release 1.1's
+routed chip with sign-off's parasitics, which gave sign-off's own slacks
+within 4 ps at every port with the present pads. The 4 mA cells share the
+16 mA cells' footprint. With every bidirectional pad on 4 mA the board
+transition check still passes (2.527 ns against 3.5 ns). The 4 mA output
+cell's own edge into 10 pF is 14.2 ns at the slow corner, longer than
+``bus_clk_out``'s 10 ns high phase. No pad changes in this release.
+
+Synthesis, layout, the views, flat timing, the hand-off and the project's
+checks now read the flow platform's cell Liberty
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), the copy that sign-off reads, in
+place of the kit's. Release 1.1's hand-off reports read the kit's copy and
+differed from sign-off by up to 0.2 ns.
+
+Outline
+~~~~~~~
+
+Release 1.1 stood at 52.47% of the 2,239.68 x 1,050.84 um core. If release
+2.0's cells fell below 51.5%, the chip's height would be derived again from
+52%. The gates remove the hold multiplexers, about 6,600 um2 of cells in each
+replica, while the trees behind the 13 top gates add buffers, and the layout
+holds 51.87% in the same outline, so the outline stays.
+
+ECO with gated clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+Under the new gates most leaves of the south strip's clock tree clock one
+register group only, so a new register hung on the nearest leaf could load on
+another group's writes, and a change that moves only a gate's enable changes no
+register's data cone. The functional ECO scripts therefore treat the gates as
+part of the clock tree.
+
+- The ECO netlist takes a kit clock gate (from its Liberty attributes) as
+  neither register nor logic. Its output is a leaf of the patterns and proofs
+  under its hand-written instance name, so it pairs with the routed gate of the
+  same name. Its GATE and SCE pins are endpoints like a register's data pins,
+  and a changed enable has its cone replaced as a data cone is.
+- Every clock pin that the ECO adds or moves is traced back through buffers
+  and inverters in the new synthesis. Where the trace ends at a gate, the edit
+  list names that gate, the routed one of that name or one that the ECO adds.
+  A pin on the ungated root keeps the rule of release 1.1.
+- The ECO stage hangs a pin with a gate target only below that gate, on a net
+  of the gate's subtree with room under the fanout limit of 8 within 100 um,
+  or on a new leaf buffer under the gate. A new leaf serves only the tree that
+  it was made for. A new gate is placed like any new cell and hung on the
+  nearest leaf of its parent clock. A routed register that moves to another
+  tree frees the nets of its other inputs for hold repair.
+- A gate whose output already drives 8 sinks and no buffer has no room for a
+  leaf, and the stage stops with an error naming the gate.
+
+These rules were run on scratch cases only: a hand-written pair of netlists
+(an enable-only change, a register added behind a routed gate, a new gate, a
+register on the root), the chip's synthesized netlist with its 14 gates
+against edited copies of itself, and the ECO stage on release 1.1's routed
+chip with three new gates, 29 new registers and a changed enable. Each rule
+was seen failing on a damaged copy of the scripts. No ECO has been made on
+release 2.0's routed chip, so the scripts' equivalence, finish stage and
+sign-off with gates are not exercised.
