@@ -391,8 +391,9 @@ if {$rotate_length > $rotate_length_limit} {
 }
 
 # CLOCK GATE CENSUS
-# Each flop's clock is followed back through buffers to its gate. With the chain simulation, which shifts the
-# rotated segments through the core gate alone, the counts show that every core-gate flop is rotated.
+# Each flop's clock is followed back through buffers and the register-group gates to one of the four gates that take
+# the replica's clock pins. With the chain simulation, which shifts the rotated segments with only the core gate
+# opened by rotate, the counts show that every core-gate flop is rotated.
 proc clock_source {inst} {
   global net_sources
   set iterm [$inst findITerm CLK]
@@ -422,6 +423,12 @@ proc clock_source {inst} {
       set master_name [[[$driver getInst] getMaster] getName]
       if {[string match sg13g2_*lgcp_* $master_name]} {
         set source [[$driver getInst] getName]
+        set upstream [clock_source [$driver getInst]]
+        if {[regexp {_gate} $upstream]} {
+          global group_flops
+          dict incr group_flops $source 0
+          set source $upstream
+        }
       } elseif {[regexp {^sg13g2_(buf|inv)_} $master_name]} {
         set iterm [[$driver getInst] findITerm A]
         continue
@@ -436,6 +443,7 @@ proc clock_source {inst} {
 }
 
 set net_sources [dict create]
+set group_flops [dict create]
 set sources [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -445,6 +453,7 @@ foreach inst [$block getInsts] {
   incr flop_count
   dict incr sources [clock_source $inst]
 }
+puts "register-group gates behind the four replica gates: [dict size $group_flops]"
 set core_flops 0
 set gated_flops 0
 dict for {source count} $sources {
