@@ -158,23 +158,27 @@ check-scan-shift-fault:
 	$(call scan_shift,$(CHECKS_DIR)/scan_shift_fault,,$(CHECKS_DIR)/scan_shift_fault/rtl,,^FAIL chain [0-3]: the three replica blocks differ)
 
 # FOUR-STATE RUN
+# A monitor bound into every kit clock gate fails the run on an unknown enable from the reset on.
 FOUR_STATE_RUN = $(if $(2),$(SIMULATE_NETLIST),$(SIMULATE_RTL) -I $(1)) --top four_state_tb \
-  $(if $(2),$(2),$(1)/*.v) $(KIT_MODELS) checks/four_state_tb.sv
+  $(if $(2),$(2),$(1)/*.v) $(KIT_MODELS) checks/four_state_tb.sv checks/gate_enable_monitor.sv
 
 check-four-state:
 	$(call require_files,$(NETLIST) $(if $(NETLIST),$(REPLICA_NETLIST)) $(KIT_MODELS))
 	$(call run_check,check-four-state,$(CHECKS_DIR)/four_state/four_state.log,\
 	  $(call FOUR_STATE_RUN,$(RTL_DIR),$(if $(NETLIST),$(NETLIST) $(REPLICA_NETLIST))),FOUR STATE PASS)
 
-# The port stage's bus_ale flop loses its reset value.
+# The port stage's bus_ale flop loses its reset value, and then a clock gate's enable takes an undriven term.
 FOUR_STATE_FAULT_DIR := $(CHECKS_DIR)/four_state_fault
 
 check-four-state-fault:
 	$(call require_files,$(KIT_MODELS))
 	@mkdir -p $(FOUR_STATE_FAULT_DIR)
 	@tclsh checks/damage.tcl rtl-reset rtl $(FOUR_STATE_FAULT_DIR)/rtl
-	$(call expect_failure,check-four-state-fault,$(FOUR_STATE_FAULT_DIR)/four_state.log,\
+	$(call expect_failure,check-four-state-fault (reset),$(FOUR_STATE_FAULT_DIR)/four_state.log,\
 	  $(call FOUR_STATE_RUN,$(FOUR_STATE_FAULT_DIR)/rtl,),^FAIL bus_ale is X)
+	@tclsh checks/damage.tcl rtl-gate-enable rtl $(FOUR_STATE_FAULT_DIR)/rtl_gate
+	$(call expect_failure,check-four-state-fault (gate enable),$(FOUR_STATE_FAULT_DIR)/four_state_gate.log,\
+	  $(call FOUR_STATE_RUN,$(FOUR_STATE_FAULT_DIR)/rtl_gate,),^FAIL clock gate .*u_count_a_gate.* enable is x)
 
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_DIR := $(CHECKS_DIR)/floorplan
