@@ -29,7 +29,7 @@ proc copy_rtl {source target} {
 }
 
 if {[llength $argv] != 3} {
-  puts stderr "usage: damage.tcl netlist-clock|def-flip|def-pin|def-keepout|rtl-reorder|rtl-reset INPUT OUTPUT"
+  puts stderr "usage: damage.tcl netlist-clock|def-flip|def-pin|def-keepout|rtl-reorder|rtl-reset|rtl-gate-enable INPUT OUTPUT"
   exit 2
 }
 lassign $argv kind input output
@@ -130,6 +130,20 @@ switch $kind {
     set text [read_file $output/port_stage.v]
     write_file $output/port_stage.v [replace_once $text {\n\s*ale_q\s*<= 1'b0;} "" "reset of ale_q"]
     puts "damaged RTL $output: the port stage's ale_q has no reset value, so bus_ale starts unknown"
+  }
+
+  rtl-gate-enable {
+    # UNKNOWN GATE ENABLE
+    # An undriven term in the MISMATCH A counter's gate enable leaves the gate's latch unknown after reset, while
+    # the counter itself stays at its reset value until the enable is sampled.
+    copy_rtl $input $output
+    set text [read_file $output/mismatch_monitor.v]
+    set text [replace_once $text {\.enable\s*\(count_enable\[0\]\)} ".enable     (count_enable\[0\] ^ undriven_term)" \
+      "enable of u_count_a_gate"]
+    set text [replace_once $text {\n(\s*)wire(\s+)count_b_clock;} "\n\\1wire\\2count_b_clock;\n\\1wire\\2undriven_term;" \
+      "declaration of count_b_clock"]
+    write_file $output/mismatch_monitor.v $text
+    puts "damaged RTL $output: the MISMATCH A counter's gate enable takes an undriven term"
   }
 
   default {

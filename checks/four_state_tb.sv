@@ -88,6 +88,7 @@ module four_state_tb;
   integer samples = 0;
   integer failures = 0;
   integer unknown_at_start = 0;
+  integer gates_watched = 0;      // kit clock gates, counted by their bound monitors
   bit     reported [string];
 
   function automatic [CONTROL_PINS-1:0] control_pins();
@@ -215,10 +216,15 @@ module four_state_tb;
     @(negedge clk);
 
     $display("%0d samples of %0d pins", samples, CONTROL_PINS + 32);
+    $display("%0d clock gates watched for an unknown enable", gates_watched);
+    if (gates_watched == 0) begin
+      failures = failures + 1;
+      $display("FAIL no clock gate was watched, so the gate monitor is not bound");
+    end
     if (failures == 0)
       $display("FOUR STATE PASS");
     else
-      $fatal(1, "FOUR STATE FAIL: %0d pin samples unknown, released or off their reset state", failures);
+      $fatal(1, "FOUR STATE FAIL: %0d pin samples or gate enables unknown, released or off their reset state", failures);
     $finish;
   end
 
