@@ -4,18 +4,18 @@ replica,bench_repair_cycles,4
 replica,bench_resync_cycles,1326
 replica,bench_workload_end_ns,877175
 replica,bench_workload_start_ns,710575
-replica,cell_area_um2,157327
+replica,cell_area_um2,152239
 replica,core_area_um2,623246
 replica,die_area_um2,628690
 replica,excepted_endpoints,0
 replica,exceptions,4
-replica,hold_slack_ns,0.13269
+replica,hold_slack_ns,0.123783
 replica,period_ns,10
-replica,power_mw,17.2474
-replica,setup_slack_ns,0.842365
-replica,synth_cells,9482
-replica,timed_endpoints,8942
-replica,wire_length_um,743811
+replica,power_mw,13.2103
+replica,setup_slack_ns,0.930036
+replica,synth_cells,8731
+replica,timed_endpoints,8992
+replica,wire_length_um,686309
 rosefinch,bench_ipc_permille,974
 rosefinch,bench_repair_cycles,4
 rosefinch,bench_resync_cycles,1326
