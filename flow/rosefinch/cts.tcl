@@ -203,6 +203,51 @@ delay_root [dict get $roots flag_clk] $flag_clk_pins [expr {$pin_arrival + $bus_
 foreach pin [concat $replica_clk_pins $replica_bus_clk_pins] {
   puts [format "clock pin %s: %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
+# SPI CLOCK IN SHIFT
+# In shift the SPI domain takes clk through the clock mux straight from the pad, while the top's other registers sit
+# at the end of the register tree or behind the shared logic's gates. Buffers in front of the mux's clk input bring
+# the SPI registers to the others' mean arrival in shift, within the port registers' skew window. The SPI clock of
+# func and resync enters the mux's other input and does not pass them.
+set_mode shift
+set spi_pins {}
+set other_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1" ||
+      $inst eq $forward_register} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL"} {
+    continue
+  }
+  if {[string match u_spi_port.* [$inst getName]]} {
+    lappend spi_pins [$inst getName]/CLK
+  } else {
+    lappend other_pins [$inst getName]/CLK
+  }
+}
+set spi_clk_input [$spi_mux findITerm A1]
+estimate_parasitics -placement
+set spi_aim [mean_arrival $other_pins]
+set spi_delays 0
+while {1} {
+  estimate_parasitics -placement
+  set spi_arrival [mean_arrival $spi_pins]
+  if {$spi_arrival > $spi_aim - 0.06 || $spi_delays >= 30} {
+    break
+  }
+  set load [get_pins [[$spi_clk_input getInst] getName]/[[$spi_clk_input getMTerm] getName]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -location $root_location \
+    -buffer_name spi_shift_delay -net_name spi_shift_delay]
+  set spi_clk_input [[$block findInst [get_full_name $buffer]] findITerm A]
+  lappend delay_buffers [get_full_name $buffer]
+  incr spi_delays
+}
+puts [format "spi clock in shift: %d delay buffers, mean arrival %.3f ns, aim %.3f ns (%d registers, %d others)" \
+  $spi_delays $spi_arrival $spi_aim [llength $spi_pins] [llength $other_pins]]
+set_mode $main_mode
+
 # The root and delay buffers stay as they are through repair.
 foreach name [dict keys $roots] {
   lappend delay_buffers [[dict get $roots $name] getName]
@@ -214,7 +259,10 @@ set_dont_touch [get_cells $delay_buffers]
 # change before the forwarded edge that it must follow. Nothing may stand between a voter and its pad, and the
 # router's hold repair finds no move here, so delay cells go in front of the voter, one on each replica's input,
 # until every output pin meets hold with the margin below at every corner.
+# The placement estimate read a voter input's hold 0.08 ns better than the extracted layout at the fast corner, so
+# the pads are repaired to a wider margin than the rest of the design.
 set hold_margin 0.05
+set pad_hold_margin 0.15
 proc voter_inputs {pad_pin} {
   set front [list [$pad_pin getNet]]
   set seen {}
@@ -268,7 +316,7 @@ foreach pad [$block getInsts] {
     }
     for {set round 0} {$round < 4} {incr round} {
       estimate_parasitics -placement
-      if {[get_property $port slack_min] >= $hold_margin} {
+      if {[get_property $port slack_min] >= $pad_hold_margin} {
         break
       }
       dict for {net pins} [voter_inputs $pad_pin] {
