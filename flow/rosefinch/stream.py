@@ -130,34 +130,32 @@ for number, prefix in metal_layers:
         print("stream: layer %d still above its density limit" % number)
         sys.exit(1)
 
-# METAL OVER THE REPLICAS
+# METAL OVER THE CORE
 # After the kit's fill, windows of 800 um over the replicas read Metal2 at 23% and Metal4 at 24.5%, against the 25%
-# of MFil.h. The metal left free over each replica gets a second pass of the kit's small fill square (1 um on a
-# 1.6 um pitch on one grid for the whole die), kept 0.42 um from drawn metal (MFil.c), including the top's wires
-# along the replica's edge, and 0.6 um from other fill (MFil.b).
-replica_boxes = pya.Region()
-for instance in top.each_inst():
-    if filled.cell(instance.cell_index).name == "replica":
-        replica_boxes.insert(instance.bbox())
-if replica_boxes.is_empty():
+# of MFil.h, and a window over the south strip and two replicas read Metal2 at 24.7% once the strip's clock tree
+# grew. The metal left free over the whole core, 360 um inside the die edge, gets a second pass of the kit's small
+# fill square (1 um on a 1.6 um pitch on one grid for the whole die), kept 0.42 um from drawn metal (MFil.c) and
+# 0.6 um from other fill (MFil.b).
+replica_count = sum(1 for instance in top.each_inst() if filled.cell(instance.cell_index).name == "replica")
+if replica_count == 0:
     print("stream: no replica in the layout")
     sys.exit(1)
+core_inset = round(360.0 / dbu)
+core_box = top.bbox().enlarged(-core_inset, -core_inset)
+core_region = pya.Region(core_box)
 for number in (10, 50):
-    drawn = pya.Region()
-    fill_shapes = pya.Region()
-    for replica_box in replica_boxes.each():
-        box = replica_box.bbox().enlarged(round(2.0 / dbu), round(2.0 / dbu))
-        drawn += pya.Region(top.begin_shapes_rec_overlapping(filled.layer(number, 0), box))
-        drawn += pya.Region(top.begin_shapes_rec_overlapping(filled.layer(number, 2), box))
-        fill_shapes += pya.Region(top.begin_shapes_rec_overlapping(filled.layer(number, 22), box))
-    free_metal = replica_boxes - drawn.sized(round(0.42 / dbu)) - fill_shapes.sized(round(0.6 / dbu))
+    box = core_box.enlarged(round(2.0 / dbu), round(2.0 / dbu))
+    drawn = pya.Region(top.begin_shapes_rec_overlapping(filled.layer(number, 0), box))
+    drawn += pya.Region(top.begin_shapes_rec_overlapping(filled.layer(number, 2), box))
+    fill_shapes = pya.Region(top.begin_shapes_rec_overlapping(filled.layer(number, 22), box))
+    free_metal = core_region - drawn.sized(round(0.42 / dbu)) - fill_shapes.sized(round(0.6 / dbu))
     shape_box = pya.Box(0, 0, round(1.0 / dbu), round(1.0 / dbu))
     fill_cell = filled.create_cell("replica_metal%d_fill" % number)
     fill_cell.shapes(filled.layer(number, 22)).insert(shape_box)
     before = top.child_instances()
     top.fill_region(free_metal, fill_cell.cell_index(), shape_box, pya.Vector(round(1.6 / dbu), 0),
                     pya.Vector(0, round(1.6 / dbu)), pya.Point(0, 0), None, pya.Vector(), None)
-    print("stream: layer %d, %d more fill shapes over the replicas" % (number, top.child_instances() - before))
+    print("stream: layer %d, %d more fill shapes over the core" % (number, top.child_instances() - before))
 
 # ACTIV AND GATPOLY FILL
 # The die outside every cell is tiled with squares near the densest pitch that the kit's fill rules allow (AFil.a and
