@@ -70,6 +70,11 @@ Supplies
   weak at that load.
 - The static IR drop budget of the top is 2.0% (24 mV), counted from the pads
   to the replicas' pins and to the top's own cells.
+- Release 2.0 draws 47.59 mW in the core and the pads at the typical corner
+  while the program runs its sustained loop (each replica 13.21 mW, the
+  pads 6.22 mW, almost all of it ``bus_clk_out`` driving its 10 pF at 3.3 V),
+  against 61.93 mW for release 1.1. The figures are sign-off's, from
+  activity without cell delays, so glitch power is left out.
 
 The specification sets no order or ramp for the two supplies.
 
@@ -220,6 +225,11 @@ bits leaves the chip in the state it had before.
 
 In the mission ``test_mode`` is held low. ``scan_en`` is read only in test
 mode.
+
+Release 2.0 gates the clock of most register groups, and ``test_mode`` opens
+every gate. A capture cycle therefore loads a gated flop's functional next
+value where release 1.1 held it, and test patterns must come from release
+2.0's netlist. Shift and the chain order are unchanged.
 
 Recovery at the pins
 --------------------

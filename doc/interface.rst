@@ -899,3 +899,10 @@ followed by its tail. The bit order is the same in all three replicas.
 While ``scan_en`` is high in test mode no SRAM port makes an access, so SRAM
 contents are kept through a scan shift. A shift that returns every chain its
 own bits leaves the chip in the state it had before.
+
+From release 2.0 most register groups sit behind clock gates of their own,
+which ``test_mode`` opens. A shift is unchanged. In a capture cycle
+(``test_mode`` high, ``scan_en`` low) a gated flop takes its functional next
+value where release 1.1 held it, so capture patterns must be made from release
+2.0's netlist. With ``test_mode`` low the gates change nothing that the pins
+and registers show.

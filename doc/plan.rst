@@ -1668,7 +1668,7 @@ Release 1.1 stood at 52.47% of the 2,239.68 x 1,050.84 um core. If release
 2.0's cells fell below 51.5%, the chip's height would be derived again from
 52%. The gates remove the hold multiplexers, about 6,600 um2 of cells in each
 replica, while the trees behind the 13 top gates add buffers, and the layout
-holds 51.87% in the same outline, so the outline stays.
+holds 51.81% in the same outline, so the outline stays.
 
 ECO with gated clocks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1705,3 +1705,51 @@ chip with three new gates, 29 new registers and a changed enable. Each rule
 was seen failing on a damaged copy of the scripts. No ECO has been made on
 release 2.0's routed chip, so the scripts' equivalence, finish stage and
 sign-off with gates are not exercised.
+
+Power
+~~~~~
+
+Sign-off's power check gives, in the window at the typical corner (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Release 2.0
+     - Goal
+   * - replica
+     - 17.25
+     - 13.21
+     - 13.80
+   * - chip, three replicas included
+     - 61.93
+     - 47.59
+     - 49.5
+
+In the replica the register file fell from 2.77 to 0.45 mW, the CSRs from
+0.55 to 0.04 mW and the clock tree from 2.13 to 1.45 mW, while the 25
+new gates take 0.07 mW. The pipeline registers and SRAMs, which work in
+every cycle, are unchanged. At the top the gated units' flops fell from 2.29 to
+0.53 mW and the clock tree from 0.91 to 0.52 mW. The pads stay at
+6.22 mW (section Pads and Liberty). The run record of the clock gating gives
+the split by group.
+
+Verification
+~~~~~~~~~~~~
+
+- The locked bench passes unchanged on the RTL and, in sign-off's gate-level
+  check, on both levels' netlists, with IPC 974 and resync 1,326 cycles. The
+  scrub's five runs pass on the RTL and on the final and synthesized netlists.
+- Sign-off's equivalence checks prove each level's netlists against its RTL,
+  gates included.
+- The four-state run watches every clock gate's enable and test enable
+  through a monitor bound into the kit's gating cell, and fails on an unknown
+  one from the reset on (101 gates).
+- The chain check and the floorplan and scan targets follow each flop's clock
+  through the register-group gates, and the rotated segments stay at 290.
+- The scrub proofs take the gates as enables, and each of their 23 mutants
+  still fails its proof.
+- The BIST controller's enable relies on the sequencer never being idle while
+  a lane runs or drains. The bench's copy, load, March and injection runs
+  exercise it, and no proof in the project states it.
