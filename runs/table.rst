@@ -144,3 +144,32 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 157,327, 102,276, 111,355
      - 021-scrub-verification-power-window
+   * - replica
+     - GDS, whole sign-off with the register-group gates (PASS, 13.21 mW)
+     - 0 (+0.930)
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 152,239
+     - 023-clock-gating
+   * - rosefinch
+     - GDS, whole sign-off with the top's gates (port skew in shift, bus
+       output hold, 47.53 mW)
+     - 0 (+0.510)
+     - 0
+     - -0.027
+     - 0
+     - 0
+     - 112,470
+     - 023-clock-gating
+   * - rosefinch
+     - GDS, whole sign-off after the SPI shift clock and pad hold fixes
+       (M2Fil.h density, 47.59 mW)
+     - 0 (+0.339)
+     - 0
+     - +0.073
+     - 0
+     - 1 (density)
+     - 111,243
+     - 023-clock-gating
