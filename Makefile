@@ -338,7 +338,7 @@ scrub-bench:
 # by side on one core each.
 NETLIST_JOBS ?= 12
 scrub-netlist-bench:
-	@TB_FILES=tb/files.f RTL_DIR=rtl bash tools/netlist_bench.sh $(BUILD)/scrub-netlist-bench $(NETLIST_JOBS) \
+	@TB_FILES=tb/files.f RTL_DIR=rtl BENCH_PLUSARGS="$(BENCH_PLUSARGS)" bash tools/netlist_bench.sh $(BUILD)/scrub-netlist-bench $(NETLIST_JOBS) \
 	  "$(SCRUB_RUNS)" \
 	  final-random,random:1,$(BUILD)/rosefinch/final.v,$(BUILD)/replica/final.v \
 	  final-ones,1,$(BUILD)/rosefinch/final.v,$(BUILD)/replica/final.v \
