@@ -173,3 +173,13 @@ before the clock tree. The record named in the last column gives the reports.
      - 1 (density)
      - 111,243
      - 023-clock-gating
+   * - replica, rosefinch
+     - GDS, release run of 684046d (chip OPEN on electrical, a fault of the
+       check; the scrub's netlist runs again at 6a8963c)
+     - 0 (+0.930, +0.339)
+     - 0
+     - +0.124, +0.073
+     - 0
+     - 0
+     - 152,239, 111,243
+     - 024-release-2.0-run

@@ -6,29 +6,171 @@ its own 1024x32 instruction SRAM and 512x32 data SRAM. Bitwise majority voters
 at the 70 pads mask an upset at once and flag it. A recovery sequencer then
 copies a healthy replica's SRAMs into the faulty one through the BIST ports,
 rotates the majority of the three replicas' flip-flop state through the scan
-chains at full speed, and releases all three in the same cycle. One March BIST
-controller serves all six SRAMs, and an SPI port holds configuration, mismatch
-counts, BIST results and the resync command. Release 1.1 added a scrub that
-the chip runs on its own at a programmed interval, built as a functional ECO on
-release 1.0's routed chip. Main now holds release 1.1's function in `rtl/` and
-`tb/`, and is being revised into release 2.0, which gates the clock of every
-register group that holds and is rebuilt from the RTL at both levels.
+chains at full speed, and releases all three in the same cycle. A scrub runs
+the same sequence on its own at a programmed interval, so latent upsets are
+cleared before a second one meets them. One March BIST controller serves all
+six SRAMs, and an SPI port holds configuration, mismatch counts, BIST results
+and the resync command.
+
+Release 2.0, on main, is the low-power revision of release 1.1: the clock of
+every register group that holds is gated (25 gates in each replica, 13 at the
+top), and both levels are rebuilt from the RTL. The function at the pins is
+release 1.1's.
 
 ![Chip layout, routed, without fill](runs/rosefinch_final.png)
 
 The replica is hardened once (`replica`, 720 x 873 um) and placed three times
 in the chip top (`rosefinch`, 2,960 x 1,774 um die, seal ring included).
-Release 1.1's chip was `rosefinch-eco`, the same layout with the scrub's cells
-added in the south strip. The picture and the tables below are those of
-releases 1.0 and 1.1, each from its release commit.
 
-**Status: not signed off.** Releases 1.0 and 1.1 give `SIGNOFF PASS` for the
-replica and `SIGNOFF OPEN` for the chip, with one item pending, a fault of
-the check (see below). Release 2.0 is under way on main: its power goals
-(13.80 mW for the replica, 49.5 mW for the chip) are not met yet, and
-`tb/pending` lists its open items.
+**Status: not signed off.** Release 2.0's replica gives `SIGNOFF PASS`, and
+its chip `SIGNOFF OPEN` with one item pending in `tb/pending`, a fault of the
+check (see What is open). Both power goals are met. Only `SIGNOFF PASS` counts
+as signed off, so the chip is released with that item open, as releases 1.0
+and 1.1 were.
 
-## Release 1.0 targets and results
+## Release 2.0 targets and results
+
+Figures from `make signoff` on a clean checkout of commit 684046d, with
+`build/` empty (`runs/024-release-2.0-run.rst`); release 2.0 is 6a8963c.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Power, typical corner, between the workload's marker writes | replica at most 13.80 mW, chip at most 49.5 mW | replica 13.21 mW, chip 47.59 mW (release 1.1: 17.25 and 61.93 mW) |
+| Clock, setup | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns uncertainty, every mode | replica +0.930 ns, chip +0.339 ns (sign-off); flat across both levels +0.281 ns |
+| Hold | 0.05 ns uncertainty, slow and fast corners | replica +0.124 ns, chip +0.073 ns; flat +0.073 ns |
+| Throughput | 900 instructions per 1,000 cycles | 974 (`FIGURE ipc_permille`, run `workload`) |
+| Resync time | within 1,600 cycles of the flag | 1,326 cycles, every resync run and the combined corruption of A, B and C |
+| Size | 8,500 cells per replica, 4,000 shared | 8,731 per replica, 5,946 shared (synthesis) |
+| Utilization | 52% of the chip core within half a point, outline band 5,225,000 to 5,286,000 um2 | 51.81%, die 5,251,040 um2 (release 1.1's outline) |
+| Replica separation | at least 30 um | 39.84 um, all three R0 |
+| Static IR drop | 1.0% in the replica, 2.0% at the top | replica VDD 0.0354% (0.425 mV), VSS 0.0238%; chip top VDD 0.211% (2.53 mV), VSS 0.205% |
+| Electromigration | DC limits of the technology LEF | chip at most 16.48% (VDD, Metal1), replica at most 9.42% (VDD, Metal1) |
+| TM2.bR | 5 um beside TopMetal2 lines over 5 um wide for over 50 um | closest run 5.000 um |
+| Board transition | board driver's edge within the input pad's tables | 2.538 ns at most (slow corner) against 3.5 ns |
+| DRC and LVS | no violation, with fill and seal ring | both levels clean, density rules included at the chip |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (chip 1,118 lines and 660 branches) |
+| Mutants | 26 of 30, 14 of 20 in control | chip 30 and 19, replica 29 and 18 (two more proved equivalent); survivors in `tb/README.rst` |
+| Equivalence | netlists against the RTL | equiv and rtl pass at both levels |
+| Scrub | as release 1.1 | five scrub runs on the RTL and on three netlist starts, three proofs and 23 proof mutants |
+
+The scan shift, four-state, chain, floorplan, separation, pad list and board
+transition checks pass on the final layouts, and so do the exit criteria
+(below). The outline stays release 1.1's, since the cells hold 51.81% of its
+core, above the 51.5% at which the height would be derived again.
+
+## Power
+
+Power is taken at the typical corner between the `workload` run's two marker
+writes (710,575 to 877,175 ns of the run), where the program runs its
+sustained loop. The chip's figure counts each replica with the replica's own
+figure. Split in mW, from sign-off's power check:
+
+| Level | Window | Sequential | Clock | Combinational | Macros | Pads |
+|---|---|---|---|---|---|---|
+| replica, release 1.1 | 17.25 mW | 7.86 | 2.15 | 2.04 | 5.20 | 0 |
+| replica, release 2.0 | 13.21 mW | 4.43 | 1.52 | 2.06 | 5.20 | 0 |
+| chip, release 1.1 | 61.93 mW | 2.33 | 1.23 | 0.40 | 51.74 | 6.22 |
+| chip, release 2.0 | 47.59 mW | 0.57 | 0.77 | 0.40 | 39.63 | 6.22 |
+
+The replica's macros are its two SRAMs, and the chip's are the three replicas.
+By group (`runs/023-clock-gating.rst`), the register file fell from 2.77 to
+0.45 mW, the CSRs from 0.55 to 0.04 mW, the replica's clock tree from
+2.13 to 1.45 mW, and the top's gated units from 2.29 to 0.53 mW. The
+pads stay at 6.22 mW: `bus_clk_out` takes 6.18 mW of it, 5.45 mW of which is
+the 10 pF board load at 3.3 V, and every smaller pad that was timed misses a
+budget or gains nothing (`runs/022-pad-study.rst`).
+
+## What is open
+
+- Sign-off's electrical check at the bidirectional ports (`bus_ad`,
+  `gpio`) holds the board's driving cell, the kit's 30 mA pad, to that
+  cell's own capacitance limit against the 10 pF board load of the
+  specification's limits. No kit cell meets 10 pF within its limit, so the
+  item stays pending in `tb/pending` as a fault of the check, as at releases
+  1.0 and 1.1. The project's own board transition check (`make
+  check-board-transition`) stands in: at every corner the board driver's
+  edge at every bidirectional pin lies inside the input pad's tables (2.54 ns
+  at most, at the slow corner, against 3.5 ns). The row was tried again with
+  the sign-off command's version 1.6d, which fails it the same way.
+- The locked limits give 17,000 cells for the replica and 8,000 for the chip,
+  twice the specification's 8,500 and 4,000. Nothing fails on it.
+- Four mutants cannot be shown by any run of the sign-off simulator: three
+  of the replica's draw and, from release 2.0, one of the chip's control
+  draw, a term of the SPI command register's gate enable that the frame's
+  read request already covers. `tb/README.rst` gives the reasons, which rest
+  on reasoning and were not proved.
+- Release 2.0's replica control draw has a survivor that a run could catch:
+  `jal_e_q` never loading goes unseen because no program runs a JAL to a
+  target at 2 modulo 4, which must trap. The bench and its programs are
+  locked for this release, so the test waits for the next bench revision.
+- The BIST controller's gate opens while the sequencer is not idle. That
+  covers every load of its flops only because the sequencer never goes idle
+  while a lane runs or drains, which the copy, load, March and injection runs
+  exercise and no proof in the project states.
+- In a scan capture cycle the gated flops take their functional next value
+  where release 1.1 held them, so capture patterns must come from release
+  2.0's netlist. Shift and the chain order are unchanged.
+- The functional ECO scripts now follow the gated clocks, but they ran only
+  on scratch cases, not on release 2.0's routed chip, and no ECO has been made
+  with them (section ECO with gated clocks of the plan).
+- The sign-off bench allows twelve runs, which release 1.0's bench fills, so
+  the scrub's five runs stand in a second bench of the chip's sign-off
+  configuration. Its bench and gate-level checks do not run a second bench;
+  its coverage and mutant checks do. The project runs them itself: `make
+  scrub-bench` on the RTL (CI too), and `make scrub-netlist-bench` on the
+  final and synthesized netlists, inside `make signoff`.
+- `scrub` and `scrub_conflicts` simulate four and five real intervals of
+  2^20 cycles and take 21 and 27 s in Verilator, over the 20 s aimed at.
+- Two rules of the scrub are neither proved nor made exactly by a run: the
+  interval of exactly P x 2^20 counted cycles, which the runs measure at the
+  pins (1,048,581 cycles from one scrub's release to the next one's stop, as
+  specified for P = 1) but no proof covers, and that a stale disagreement
+  has left the flag registers by the end of a blank time. The proofs assume
+  how the BIST lanes strobe repairs (at most one every third cycle, only
+  during a copy). The bench's README lists these and the runs' own limits.
+- The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
+  times no path, since the port is the source of the generated clock. The
+  interface specification says so, and the locked limits give every bus port
+  a budget.
+- Power figures come from activity without cell delays, so glitch power is
+  left out, as sign-off notes.
+- CI takes longer than the 20 minutes aimed at: the locked bench's Verilator
+  builds for coverage and mutants of both levels, the scrub's second bench
+  included, dominate it (see Building).
+
+## Exit criteria
+
+`make exit-criteria` runs each criterion and reads its verdict from the run's
+own log:
+
+| Criterion | Runs | Result |
+|---|---|---|
+| March test on all six SRAMs | `march` on the RTL and on the chip's final netlist with the replica's inside | all six pass |
+| March test fails on a stuck bit | `march` with bit 5 of replica B's data SRAM output stuck at 0 | fails naming that macro, on RTL and netlist |
+| One replica's flops and memory corrupted mid-program | `resync_a`, `resync_b`, `resync_c`, RTL and netlists | one recovery each, 1,326 cycles, traffic equal to the model |
+| One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 996, 999, 996, 999, 291 and 224 flops, replicas equal |
+| A stuck SRAM bit with the scrub on | `scrub_stuck_bit`, RTL and netlists | scrubs that read replica B stop at the cap of 34 words after 565 cycles and set STATUS bit 13, the other takes 1,323; 1,048,581 cycles between scrubs |
+| Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the electrical item above |
+
+Release 1.1 (5fec29d) ran the same criteria on its patched RTL and netlists
+with `make eco-exit-criteria`, with the same results.
+
+## Release 2.0
+
+Release 2.0 is commit 6a8963c, whose RTL, constraints and layout scripts are
+those of 684046d. `make signoff` ran once on a clean checkout of 684046d, with
+`build/` empty, in 95 min 39 s (`runs/024-release-2.0-run.rst`): both levels
+rebuilt to GDS, the replica's whole sign-off `SIGNOFF PASS`, the chip's
+`SIGNOFF OPEN` with the electrical item alone pending, and every own check,
+the exit criteria, the scrub's RTL runs, proofs and proof mutants and the
+hand-off passing. The scrub's netlist runs stopped at once on a fault of their
+make rule, which 6a8963c fixed, and `make scrub-netlist-bench` then ran at
+6a8963c on the build of that run: 15 of 15 runs passed, in 32 min 11 s. Its verdicts and figures
+equal those in this README. The clock gating, its power by group and the pad
+study have records of their own (`runs/023-clock-gating.rst`,
+`runs/022-pad-study.rst`).
+
+## Release 1.0 targets and results (4a799bf)
 
 Figures from `make signoff` on a clean checkout of commit 4a799bf, the
 release run, which gave the same figures as the closing run on 86b6010
@@ -60,7 +202,7 @@ The drop follows the power of the window, which is higher than the whole
 run's (0.0123% and 0.0642% on VDD over the whole run at 4a799bf). The I/O
 supplies feed no logic cell, and sign-off does not analyse them.
 
-## Release 1.1 targets and results
+## Release 1.1 targets and results (5fec29d)
 
 Release 1.1 adds the scrub of the interface specification (section Scrub):
 SCRUB_PERIOD, SCRUB_COUNT, REPAIR_COUNT and STATUS bit 13. It is a functional
@@ -90,75 +232,6 @@ the layout figures of the first release run of cd17320
 | Scrub cases | every case of the specification's Scrub and Conflicts sections made by a run or proved | six scrub runs, three complete proofs (see Release 1.1) |
 | Scrub runs on netlists | as on the RTL | `scrub`, `scrub_conflicts`, `scrub_reset`, `scrub_auto_resync`, `scrub_cap_three_way` pass on the final netlist from a random start and from all ones, and on the synthesized netlist from a random start |
 | Power, typical corner | none set | 61.93 mW between the workload's marker writes; 14.27 mW over the whole run (see Power below) |
-
-## What is open
-
-- Sign-off's electrical check at the bidirectional ports (`bus_ad`,
-  `gpio`) holds the board's driving cell, the kit's 30 mA pad, to that
-  cell's own capacitance limit against the 10 pF board load of the
-  specification's limits. No kit cell meets 10 pF within its limit, so the
-  item stays pending as a fault of the check. The project's own board
-  transition check (`make check-board-transition`) stands in: at every corner
-  the board driver's edge at every bidirectional pin lies inside the input
-  pad's tables (2.54 ns at most, at the slow corner, against 3.5 ns).
-- The locked limits give 17,000 cells for the replica and 8,000 for the chip,
-  twice the specification's 8,500 and 4,000. Nothing fails on it.
-- Three replica mutants cannot be shown by any run of the sign-off
-  simulator; `tb/README.rst` gives the reasons, which rest on reasoning and
-  were not proved.
-- Release 1.1's chip has the same electrical item open, on the same 'tool:'
-  row, which `tb/pending` now holds. Both rows were tried again with the
-  sign-off command's version 1.6d, which fails them the same way.
-- The sign-off bench allows twelve runs, which release 1.0's bench fills, so
-  the scrub's five runs stand in a second bench of the chip's sign-off
-  configuration. Its bench and gate-level checks do not run a second bench;
-  its coverage and mutant checks do. The project runs them itself: `make
-  scrub-bench` on the RTL (CI too), and `make scrub-netlist-bench` on the
-  final and synthesized netlists, inside `make signoff`.
-- `scrub` and `scrub_conflicts` simulate four and five real intervals of
-  2^20 cycles and take 21 and 27 s in Verilator, over the 20 s aimed at.
-- Two rules of the scrub are neither proved nor made exactly by a run: the
-  interval of exactly P x 2^20 counted cycles, which the runs measure at the
-  pins (1,048,581 cycles from one scrub's release to the next one's stop, as
-  specified for P = 1) but no proof covers, and that a stale disagreement
-  has left the flag registers by the end of a blank time. The proofs assume how the BIST lanes strobe repairs
-  (at most one every third cycle, only during a copy). The bench's
-  README lists these and the runs' own limits.
-- The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
-  times no path, since the port is the source of the generated clock. The
-  interface specification says so. The constraint itself is release 1.0's and
-  stays, because release 1.0's constraints are not changed and the locked
-  limits give every bus port a budget.
-- The hand-off timing reports read the kit's cell Liberty, which the flow
-  reads, and sign-off the flow platform's older copy. Release 1.0's reports
-  differ from sign-off by 10 to 70 ps, and release 1.1's chip reads +0.184 ns
-  of setup there against +0.386 ns at sign-off.
-- Utilization stands at 52.47%, 0.03 points under the top of its band,
-  after the ECO. A further change of this kind would need room that the
-  band does not leave.
-
-## Exit criteria
-
-`make exit-criteria` runs each criterion and reads its verdict from the run's
-own log:
-
-| Criterion | Runs | Result |
-|---|---|---|
-| March test on all six SRAMs | `march` on the RTL and on the chip's final netlist with the replica's inside | all six pass |
-| March test fails on a stuck bit | `march` with bit 5 of replica B's data SRAM output stuck at 0 | fails naming that macro, on RTL and netlist |
-| One replica's flops and memory corrupted mid-program | `resync_a`, `resync_b`, `resync_c`, RTL and netlists | one recovery each, 1,326 cycles, traffic equal to the model |
-| One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 996, 999, 996, 999, 232 and 224 flops, replicas equal |
-| Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the item above |
-
-At release 1.1 (5fec29d), `make eco-exit-criteria` ran the same criteria on
-release 1.1's patched RTL and its final netlists, and added one, which
-`make exit-criteria` now runs on main:
-
-| Criterion | Runs | Result |
-|---|---|---|
-| The criteria above | March, stuck bit, corruption of A, B and C, scan shift | all pass; chains of 996, 999, 996, 999, 291 and 224 flops |
-| A stuck SRAM bit with the scrub on | `scrub_stuck_bit`, RTL and netlists | scrubs that read replica B stop at the cap of 34 words after 565 cycles and set STATUS bit 13, the other takes 1,323; 1,048,581 cycles between scrubs |
-| Sign-off with seal ring and fill | the ECO's whole sign-off run | OPEN on the electrical item alone |
 
 ## Release 1.0
 
@@ -216,32 +289,16 @@ hand-off step failed on two faults of the hand-off rules that 79e743a fixed.
 Only `SIGNOFF PASS` counts as signed off, so release 1.1 is released with
 the electrical item open, as release 1.0 is.
 
-## Power
-
-Power is taken at the typical corner between the `workload` run's two marker
-writes (710,575 to 877,175 ns of the run), where the program runs its
-sustained loop. Sign-off's power check read the whole run before, about 80%
-of which is the program load over SPI with the replicas stopped. The chip's
-figure counts each replica with the replica's own figure. The split is in
-mW.
-
-| Level | Window | Sequential | Clock | Combinational | Macros | Pads | Whole run |
-|---|---|---|---|---|---|---|---|
-| replica | 17.25 mW | 7.86 | 2.15 | 2.04 | 5.20 | 0 | 3.03 mW |
-| chip, release 1.0 | 61.39 mW | 2.02 | 1.03 | 0.38 | 51.74 | 6.22 | 13.75 mW |
-| chip, release 1.1 | 61.93 mW | 2.33 | 1.23 | 0.40 | 51.74 | 6.22 | 14.27 mW |
-
-Window figures from the release run of 5fec29d; whole-run figures from the
-release run of cd17320, the last one with the whole run as its window. The
-replica's macros are its two SRAMs, and the chip's are the three replicas.
-
 ## RTL freeze
 
 The RTL was frozen at commit c7ec4e4. Every change since names the report,
 review row or failing test that called for it (review rows 25 to 32 in
 `doc/design_review.rst`): the bond pads in the pad wrappers, a kit scan flop
 as each signal synchronizer's first stage, the reset bypass as one kit mux,
-and a blank of five `clk` edges in the recovery sequencer.
+and a blank of five `clk` edges in the recovery sequencer. Release 2.0 is a
+revision from the RTL: the scrub's patches folded in, the clock gates of the
+plan's Release 2.0 section (review rows 57 to 61) and the layout changes that
+its runs called for, each in a commit of its own.
 
 ## Building
 
@@ -257,7 +314,7 @@ each:
 | `make check-chains`, `check-scan-shift`, `check-four-state`, `check-floorplan` | the project's own checks, each with a `-fault` target that shows it failing on a damaged input |
 | `make check-layout` | flat timing, TM2.bR, electromigration, separation and utilization, clock slew, board transition and pad list, each with a `-fault` target (`make check-layout-faults`) |
 | `make exit-criteria` | the exit-criteria runs |
-| `make signoff-replica`, `make signoff-rosefinch` | a whole sign-off run of one level |
+| `make signoff-replica`, `make signoff-rosefinch` | a whole sign-off run of one level; `SIGNOFF_FLAGS=--record` writes its figures into `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, timing reports per mode and corner, and a manifest, in `build/handoff/` |
 | `make scrub-bench`, `make scrub-netlist-bench` | the scrub's five runs on the RTL, and on the chip's final netlist (random and all-ones starts) and synthesized netlist (random start), side by side |
 | `make scrub-proofs`, `scrub-proof-timer`, `scrub-proof-sequencer`, `scrub-proof-monitor`, `scrub-proofs-fault` | the scrub's formal proofs on the RTL, and each proof failing on mutated copies |
@@ -268,7 +325,11 @@ each:
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs four groups of steps side by side (the chip's and the
 replica's bench, coverage and mutants; the scrub's runs and proofs; the flow
-with equivalence and early sign-off).
+with equivalence and early sign-off). A clean clone of 34cbd86 passed its 12
+steps in 59 min 14 s, on a machine that ran two whole sign-off runs at the same
+time. The chip's coverage check took 44 min of it, most of it in the Verilator
+builds of the locked bench for coverage and mutants, which is over the 20 min
+aimed at.
 
 `build/` should be a link to a folder outside the checkout; every result
 is rebuilt from the committed files.
@@ -288,7 +349,8 @@ applies a functional ECO's patches.
 
 - `doc/plan.rst`: the specification, with floorplan, clocking, resets and budgets
 - `doc/interface.rst`: pins, bus protocol, memory map and SPI registers
-- `doc/integration.rst`: notes for the board and the package: supplies, board timing, reset, program load, scan and recovery
-- `doc/design_review.rst`: the review of the plan and of release 1.1's change
+- `doc/integration.rst`: notes for the board and the package: supplies, board
+timing, reset, program load, scan and recovery
+- `doc/design_review.rst`: the review of the plan and of the release 1.1 and 2.0 changes
 - `tb/README.rst`: the bench and its runs
 - `runs/`: the table of runs and a record of each run that decided something
