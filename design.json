@@ -19,6 +19,7 @@
     "rtl/sram_512x32.v",
     "rtl/trap_unit.v",
     "rtl/writeback_stage.v",
+    "rtl/spare_flop.v",
     "rtl/replica.v",
     "rtl/bist_controller.v",
     "rtl/bist_lane.v",
@@ -42,6 +43,7 @@
     "rtl/test_control.v",
     "rtl/voter.v",
     "rtl/scrub_timer.v",
+    "rtl/metal_revision.v",
     "rtl/rosefinch.v"
   ],
   "inc": [
@@ -72,7 +74,9 @@
       "tb/spi_master.sv",
       "tb/rosefinch_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -19,6 +19,7 @@
     "rtl/sram_512x32.v",
     "rtl/trap_unit.v",
     "rtl/writeback_stage.v",
+    "rtl/spare_flop.v",
     "rtl/replica.v"
   ],
   "inc": [
@@ -65,6 +66,7 @@
       "rtl/sync_cell.v",
       "rtl/test_control.v",
       "rtl/voter.v",
+      "rtl/metal_revision.v",
       "rtl/rosefinch.v",
       "checks/bondpad_70x70.v",
       "tb/rv32_model.sv",
@@ -72,7 +74,9 @@
       "tb/spi_master.sv",
       "tb/rosefinch_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -615,7 +615,8 @@ must stay high for at least 100 ns between frames.
      - CHAIN_LENGTH
      - RO
      - L
-     - length of each rotated chain segment
+     - length of each rotated chain segment, 292 from release 2.1 (290
+       before)
    * - 0x16
      - SCRUB_PERIOD
      - RW
@@ -632,6 +633,16 @@ must stay high for at least 100 ns between frames.
      - RO, write clears
      - 0
      - SRAM words repaired by vote in any copy, 8 bits, saturating
+   * - 0x19
+     - REVISION
+     - RO
+     - ``0x0000_0021``
+     - bits 7:0 base revision of the RTL (0x21), bits 15:8 metal revision
+       (0x00 until a metal-only change), bits 31:16 read 0
+
+REVISION was added in release 2.1, and earlier releases read 0 at 0x19. A
+write to it is ignored like a write to any other read-only register, and it
+leaves STATUS bit 12 alone.
 
 A write of ``run`` is a CONFIG write that changes bit 0. A CONFIG write that
 leaves bit 0 as it is only sets ``auto_resync`` and is never refused.
@@ -691,7 +702,7 @@ RESYNC_CYCLES of a RESYNC_CMD recovery counts from two ``clk`` edges before
 the edge at which the write is accepted, and that edge comes at most two
 cycles before ``bus_clk_out`` stops. With the write accepted on a mid edge,
 which is then the stop edge, a RESYNC_CMD recovery with no repaired word reads
-1,325 at L = 290, and ``bus_clk_out`` stays low for 1,323 cycles. A write
+1,327 at L = 292, and ``bus_clk_out`` stays low for 1,325 cycles. A write
 of INJECT_CTRL stops the replicas the same way and flips one SRAM bit,
 or one chain position during a rotation, in the named replica, then releases
 them; the processor sees nothing of it until the flipped bit is used.
@@ -752,7 +763,7 @@ and GPIO pin holds its value, as in a recovery. All three replicas are then
 released together on a mid edge and ``bus_clk_out`` restarts in phase. The
 board sees one stretched bus cycle. ``err`` stays low. RESYNC_CYCLES gives the
 ``clk`` edges from the stop edge to the restart of ``bus_clk_out``, 1,033 + L
-(1,323 at L = 290) when no word is repaired. Repaired words lengthen it while
+(1,325 at L = 292) when no word is repaired. Repaired words lengthen it while
 the copy of the instruction SRAM is the longer one: one repaired instruction
 word adds 4 cycles, two add 10 and three add 14, and a repair in the data
 SRAM adds nothing unless its stream becomes the longer one. STATUS bits
@@ -769,7 +780,7 @@ stages reload one bus cycle after release, and a disagreement that outlasts
 the blank time starts a recovery as usual.
 
 Repair cap. A scrub repairs at most C = floor((1,600 - 1,036 - L) / 8)
-words, 34 at L = 290, so that it ends within 1,600 cycles even where a stuck
+words, 34 at L = 292, so that it ends within 1,600 cycles even where a stuck
 SRAM bit makes hundreds of words differ. A repair pauses the stream of its
 own SRAM for 4 cycles, and the two streams run on their own. The repair write
 that brings the scrub's count of repaired words to C ends the cap cycle, and
@@ -884,17 +895,25 @@ scan chains reach the GPIO pads. Shift runs at up to 25 MHz on ``clk`` while
      - In
      - Out
      - Path
+     - Length
    * - 0 to 3
      - ``gpio[0]`` to ``gpio[3]``
      - ``gpio[6]`` to ``gpio[9]``
      - replica chain k in A, then B, then C
+     - 1,002, 1,005, 1,002, 1,005
    * - 4, 5
      - ``gpio[4]``, ``gpio[5]``
      - ``gpio[10]``, ``gpio[11]``
      - shared logic
+     - 295, 228
 
 In each replica, chain k starts with the L flip-flops of its rotated segment,
 followed by its tail. The bit order is the same in all three replicas.
+
+From release 2.1 the last two flip-flops of every rotated segment, and the last
+four of chains 4 and 5, are spare flip-flops kept for a metal-only change.
+They shift like their neighbours and load 0 at every clock edge that does not
+shift, a capture cycle included. The lengths above include them.
 
 While ``scan_en`` is high in test mode no SRAM port makes an access, so SRAM
 contents are kept through a scan shift. A shift that returns every chain its

@@ -47,7 +47,9 @@ the same chain timing, which one layout gives by construction.
 
 SRAMs, clock gates, the SPI clock mux, synchronizers and pads sit behind
 wrappers (``sram_1024x32``, ``sram_512x32``, ``clock_gate``, ``clock_mux``,
-``sync_cell`` and one per pad type). The top instantiates ``replica`` without a
+``sync_cell`` and one per pad type), and so, from release 2.1, do the spare
+flops and the metal revision's tie cells (``spare_flop``,
+``metal_revision``). The top instantiates ``replica`` without a
 parameter override, so the three copies are one netlist.
 
 Size and register count
@@ -298,6 +300,10 @@ then through a tail to ``scan_out[k]``.
   core-gate flop count. One core gate shifts them together, so a shorter segment
   would end displaced. Up to three padding flops are added to reach equal
   lengths, and for no other reason.
+- From release 2.1 the last two flops of every segment are spare flops, which
+  count in C (section Release 2.1). The elaboration check fails unless each
+  segment holds its share of the other core-gate flops, its two spares and no
+  more than the allowed padding.
 - The shift select of every chain mux in the replica is ``scan_en | rotate``.
 - Every flop has an asynchronous reset, the register file included, so all
   three replicas start from identical state.
@@ -1216,7 +1222,7 @@ they pause the DSRAM stream by 1,024 cycles, of which 512 fall inside the
 ISRAM stream's longer run, so the scrub takes 1,326 + 512 = 1,838 cycles, far
 past 1,600. A scrub therefore repairs at most
 C = floor((1,600 − 1,036 − L) / 8) words, the count of the section on copy
-repair, 34 at L = 290. Counting 8 cycles a word keeps the bound at the
+repair, 34 at L = 290 and still 34 at release 2.1's L = 292. Counting 8 cycles a word keeps the bound at the
 specified worst case, not at the measured cost. The copy stops at the cap,
 the words after it keep the target's own contents, and the sequence rotates
 and releases as usual. The stop takes effect one cycle after the repair write
@@ -1753,3 +1759,162 @@ Verification
 - The BIST controller's enable relies on the sequencer never being idle while
   a lane runs or drains. The bench's copy, load, March and injection runs
   exercise it, and no proof in the project states it.
+
+Release 2.1: ECO-ready revision
+-------------------------------
+
+Release 2.0 leaves a metal-only change nothing to build on: every flop has a
+function, and no register tells the host which mask set it talks to. Release
+2.1 adds spare flops on all six chains and a REVISION register whose upper
+byte comes from tie cells. A later fix can then take a spare flop as a new
+register and change the revision in the metal layers alone, with the chains,
+L and the shift order as they are. Apart from register 0x19 the function at
+the pins is release 2.0's.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare is a ``spare_flop`` wrapper around the kit's scan flop with
+asynchronous reset (sg13g2_sdfrbpq_1). Its SCD pin takes the previous chain
+position and its SCE pin the chain's shift select, as every flop of that chain
+does. Its D pin is driven by a tie-low cell (sg13g2_tielo) of its own inside
+the wrapper, and its Q drives the next chain position and nothing else. In the
+mission a spare therefore loads 0 at every edge of its clock. A metal change
+moves D from the tie to new logic and takes Q.
+
+- In each replica two spares close every rotated segment: for chain k they are
+  positions 291 and 292 of the segment (``scan_chain[k].u_spare_0`` and
+  ``u_spare_1``), after the core-gate flops, and the second one drives
+  ``rot_out[k]``. They are clocked by ``clk_core``, shift
+  with ``scan_en | rotate`` and are reset by ``rst_n``. They count as
+  core-gate flops, so C goes from 1,160 to 1,168 and L = ceil(C / 4) from 290
+  to 292. Every other flop keeps its segment and its place within it.
+- Because the spares sit in the rotated segments, a register made from one is
+  rotated through the majority in every recovery and scrub, like the rest of
+  the core.
+- At the top four spares end each shared chain: chain 4 after the scrub timer
+  (``u_spare_4_0`` to ``u_spare_4_3``) and chain 5 after the SPI register file
+  (``u_spare_5_0`` to ``u_spare_5_3``), ahead of the scan output mux. They are
+  clocked by ``clk``, the ungated root, reset by ``rst_n_core`` and shift with
+  ``shared_shift``. At the chain ends they split no unit's segment, leave the
+  reset synchronizer at the head of chain 5, and sit next to no synchronizer's
+  first stage.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chain
+     - Release 2.0
+     - Release 2.1
+   * - rotated segment, L
+     - 290
+     - 292
+   * - 0 and 2
+     - 996
+     - 1,002
+   * - 1 and 3
+     - 999
+     - 1,005
+   * - 4
+     - 291
+     - 295
+   * - 5
+     - 224
+     - 228
+
+The worst resync becomes 1,036 + L = 1,328 cycles against the limit of 1,600,
+and a scrub without repaired words 1,033 + L = 1,325 cycles. The scrub's repair
+cap stays at floor((1,600 − 1,036 − 292) / 8) = 34 words.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION is a read-only SPI register at 0x19. Bits 7:0 give the base revision
+of the RTL (0x21 for release 2.1), bits 15:8 the metal revision (0x00) and bits
+31:16 read 0. A write is ignored as at the other read-only registers, with
+STATUS bit 12 left alone. Both values are written once in ``revision.vh``:
+
+.. code-block:: verilog
+
+   localparam [7:0] BASE_REVISION  = 8'h21;
+   localparam [7:0] METAL_REVISION = 8'h00;
+
+The SPI register file and the top include it, and so does the testbench,
+which takes the value it expects from there. A metal change edits the
+METAL_REVISION line alone.
+
+The metal revision's bits come from ``metal_revision`` (``u_metal_revision``
+in the top), whose parameter REVISION the top sets from METAL_REVISION. For
+bit n it holds one tie-high cell (sg13g2_tiehi, ``u_high_n``) and one tie-low
+cell (sg13g2_tielo, ``u_low_n``) side by side. A generate on bit n of the
+parameter connects the bit's output to one of the two, with no mux, and the
+other cell's output stays open. A metal change moves the net to the other
+cell of the pair.
+
+Synthesis
+~~~~~~~~~
+
+The synthesis script sets dont_touch on the spare flops, their tie cells, the
+16 revision tie cells and the nets that they drive, and stops when it finds
+none of them. No cell is then removed, no constant is folded through, and the
+spares' D pins stay on their tie nets. In the synthesized netlists each of the
+replica's 8 and the top's 8 sg13g2_sdfrbpq_1 spares has its D pin on its own
+sg13g2_tielo and its Q on the next chain position alone. At the top
+``u_low_0`` to ``u_low_7`` drive the nets of REVISION bits 15:8, which the SPI
+read path reads, and the outputs of ``u_high_0`` to ``u_high_7`` are open.
+
+Cells from the synthesis reports of the release 2.1 RTL, against the same
+synthesis of release 2.0 (a8e0d49):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 2.0
+     - Release 2.1
+     - Spare cells
+     - Release 2.1 without them
+   * - replica, registers
+     - 1,330
+     - 1,338
+     - 8
+     - 1,330
+   * - replica, cells
+     - 8,733
+     - 8,765
+     - 16
+     - 8,749
+   * - top, registers
+     - 515
+     - 523
+     - 8
+     - 515
+   * - top, cells
+     - 6,089
+     - 6,092
+     - 32
+     - 6,060
+
+The other cells move by synthesis alone (+16 in the replica, −29 at the top).
+At the top the estimate's latest path at release 2.0 ran from the SPI register
+file's last chain flop into the scan output mux of ``gpio[11]``, and that flop
+now drives a spare.
+
+Verification
+~~~~~~~~~~~~
+
+- The chain check on the synthesized replica measures rotated segments of 292
+  and chains of 334, 335, 334 and 335 flops.
+- The scan shift on the RTL measures chains of 1,002, 1,005, 1,002, 1,005, 295
+  and 228 flops, with the same bit order in the three replicas.
+- The bench's ``isa``, ``resync_a`` and ``march`` runs pass on the RTL, and
+  ``resync_a`` reads CHAIN_LENGTH 292 and RESYNC_CYCLES 1,328. The bench does
+  not read REVISION yet.
+- The equivalence check proves the synthesized replica against its RTL. The
+  chip's equivalence target stops before its proof, at release 2.0's commit
+  too, because its reference build finds no model of the bond pad, so the
+  chip's synthesized netlist has no proof against this RTL. That netlist,
+  with the synthesized replica, passes the bench's ``isa`` and ``resync_a``
+  runs (RESYNC_CYCLES 1,328).
+- The elaboration check was seen to fail with ROTATE_LENGTH at 291 and 293,
+  and the synthesis script's search for the spare cells on release 2.0's RTL.

@@ -1,1 +1,1 @@
-localparam ROTATE_LENGTH = 290;
+localparam ROTATE_LENGTH = 292;

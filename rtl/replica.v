@@ -70,8 +70,12 @@ module replica #(
   localparam REGISTER_AT = COPY_AT + COPY_BITS;
   localparam CORE_BITS   = REGISTER_AT + REGISTER_BITS;
 
-  localparam ROTATED_BITS = 4 * ROTATE_LENGTH;
-  localparam PADDING_BITS = ROTATED_BITS - CORE_BITS;
+  // Each rotated segment holds its share of the core-gate flops, then its two spare flops.
+  localparam SEGMENT_SPARES = 2;
+  localparam SEGMENT_CORE   = ROTATE_LENGTH - SEGMENT_SPARES;
+  localparam ROTATED_BITS   = 4 * ROTATE_LENGTH;
+  localparam SLOT_BITS      = 4 * SEGMENT_CORE;
+  localparam PADDING_BITS   = ROTATED_BITS - 4 * SEGMENT_SPARES - CORE_BITS;
 
   // Tail flops, off the core gate, in this order from chain 0 onwards.
   localparam PORT_BITS    = 69;
@@ -84,7 +88,7 @@ module replica #(
 
   generate
     if (PADDING_BITS < 0 || PADDING_BITS > 3) begin : chain_length_check
-      $error("ROTATE_LENGTH does not match the core-gate flop count of the replica");
+      $error("ROTATE_LENGTH does not match the core-gate flop count of the replica and two spares a segment");
     end
   endgenerate
 
@@ -124,9 +128,13 @@ module replica #(
   );
 
   // SCAN CHAINS
+  // core_state and core_next hold the core-gate flops and padding in the order above, and rotated_state and
+  // rotated_next the positions of the four rotated segments, spare flops included.
   wire                    shift = scan_en | rotate;
-  wire [ROTATED_BITS-1:0] core_state;
-  wire [ROTATED_BITS-1:0] core_next;
+  wire [SLOT_BITS-1:0]    core_state;
+  wire [SLOT_BITS-1:0]    core_next;
+  wire [ROTATED_BITS-1:0] rotated_state;
+  wire [ROTATED_BITS-1:0] rotated_next;
   wire [TAIL_BITS-1:0]    tail_state;
   wire [TAIL_BITS-1:0]    tail_next;
 
@@ -135,12 +143,34 @@ module replica #(
   generate
     for (chain = 0; chain < 4; chain = chain + 1) begin : scan_chain
       localparam SEGMENT_AT = chain * ROTATE_LENGTH;
+      localparam CORE_AT    = chain * SEGMENT_CORE;
+      localparam SPARE_AT   = SEGMENT_AT + SEGMENT_CORE;
       localparam TAIL_AT    = chain * TAIL_BITS / 4;
       localparam TAIL_END   = (chain + 1) * TAIL_BITS / 4;
 
-      assign core_next[SEGMENT_AT]                             = scan_in[chain];
-      assign core_next[SEGMENT_AT + 1 +: ROTATE_LENGTH - 1]    = core_state[SEGMENT_AT +: ROTATE_LENGTH - 1];
-      assign rot_out[chain]                                    = core_state[SEGMENT_AT + ROTATE_LENGTH - 1];
+      assign rotated_next[SEGMENT_AT]                          = scan_in[chain];
+      assign rotated_next[SEGMENT_AT + 1 +: ROTATE_LENGTH - 1] = rotated_state[SEGMENT_AT +: ROTATE_LENGTH - 1];
+      assign rot_out[chain]                                    = rotated_state[SEGMENT_AT + ROTATE_LENGTH - 1];
+
+      assign core_next[CORE_AT +: SEGMENT_CORE]                = rotated_next[SEGMENT_AT +: SEGMENT_CORE];
+      assign rotated_state[SEGMENT_AT +: SEGMENT_CORE]         = core_state[CORE_AT +: SEGMENT_CORE];
+
+      // The two spares close the segment, on the core gate like the flops ahead of them.
+      spare_flop u_spare_0 (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .scan_shift(shift),
+        .scan_in   (rotated_next[SPARE_AT]),
+        .q         (rotated_state[SPARE_AT])
+      );
+
+      spare_flop u_spare_1 (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .scan_shift(shift),
+        .scan_in   (rotated_next[SPARE_AT + 1]),
+        .q         (rotated_state[SPARE_AT + 1])
+      );
 
       assign tail_next[TAIL_AT]                                = rot_out[chain];
       assign tail_next[TAIL_AT + 1 +: TAIL_END - TAIL_AT - 1]  = tail_state[TAIL_AT +: TAIL_END - TAIL_AT - 1];
@@ -155,10 +185,10 @@ module replica #(
         if (!rst_n)
           padding_q <= {PADDING_BITS{1'b0}};
         else if (shift)
-          padding_q <= core_next[ROTATED_BITS-1:CORE_BITS];
+          padding_q <= core_next[SLOT_BITS-1:CORE_BITS];
       end
 
-      assign core_state[ROTATED_BITS-1:CORE_BITS] = padding_q;
+      assign core_state[SLOT_BITS-1:CORE_BITS] = padding_q;
     end
   endgenerate
 

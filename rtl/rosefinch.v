@@ -21,6 +21,8 @@ module rosefinch (
   output wire        err
 );
 
+`include "revision.vh"
+
   // PAD SIDE NETS
   wire        clk_in;
   wire        rst_n_in;
@@ -549,6 +551,15 @@ module rosefinch (
   wire [7:0]  scrub_count;
   wire [7:0]  repair_count;
   wire        scrub_capped;
+  wire [7:0]  metal_revision;
+  wire        chain_spi_registers;
+
+  // The revision's bits come from tie cells that a metal change can swap.
+  metal_revision #(
+    .REVISION (METAL_REVISION)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
 
   spi_registers u_spi_registers (
     .clk               (clk_in),
@@ -605,10 +616,11 @@ module rosefinch (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .metal_revision    (metal_revision),
     .test_mode         (test_mode_in),
     .scan_shift        (shared_shift),
     .scan_in           (chain_spi_port),
-    .scan_out          (shared_scan_out[1])
+    .scan_out          (chain_spi_registers)
   );
 
   // BIST CONTROLLER
@@ -752,7 +764,9 @@ module rosefinch (
   );
 
   // SCRUB TIMER
-  // Its flops close chain 4, behind the sequencer.
+  // Its flops follow the sequencer on chain 4.
+  wire chain_scrub_timer;
+
   scrub_timer u_scrub_timer (
     .clk               (clk_in),
     .rst_n             (rst_n_core),
@@ -777,7 +791,22 @@ module rosefinch (
     .test_mode         (test_mode_in),
     .scan_shift        (shared_shift),
     .scan_in           (chain_sequencer),
-    .scan_out          (shared_scan_out[0])
+    .scan_out          (chain_scrub_timer)
   );
+
+  // SPARE FLOPS
+  // Four spares end each shared chain, ahead of its scan output, for a later metal-only change.
+  wire [2:0] chain_spare_4;
+  wire [2:0] chain_spare_5;
+
+  spare_flop u_spare_4_0 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_scrub_timer), .q(chain_spare_4[0]));
+  spare_flop u_spare_4_1 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_4[0]), .q(chain_spare_4[1]));
+  spare_flop u_spare_4_2 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_4[1]), .q(chain_spare_4[2]));
+  spare_flop u_spare_4_3 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_4[2]), .q(shared_scan_out[0]));
+
+  spare_flop u_spare_5_0 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spi_registers), .q(chain_spare_5[0]));
+  spare_flop u_spare_5_1 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[0]), .q(chain_spare_5[1]));
+  spare_flop u_spare_5_2 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[1]), .q(chain_spare_5[2]));
+  spare_flop u_spare_5_3 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[2]), .q(shared_scan_out[1]));
 
 endmodule

@@ -66,6 +66,9 @@ module spi_registers (
   input  wire [7:0]  repair_count,
   input  wire        scrub_capped,
 
+  // Revision
+  input  wire [7:0]  metal_revision,
+
   input  wire        test_mode,
   input  wire        scan_shift,
   input  wire        scan_in,
@@ -73,6 +76,7 @@ module spi_registers (
 );
 
 `include "chain_length.vh"
+`include "revision.vh"
 
   // Register addresses
   localparam [6:0] A_ID            = 7'h00;
@@ -100,6 +104,7 @@ module spi_registers (
   localparam [6:0] A_SCRUB_PERIOD  = 7'h16;
   localparam [6:0] A_SCRUB_COUNT   = 7'h17;
   localparam [6:0] A_REPAIR_COUNT  = 7'h18;
+  localparam [6:0] A_REVISION      = 7'h19;
 
   localparam [31:0] ID_VALUE = 32'h5246_5431;
 
@@ -287,6 +292,7 @@ module spi_registers (
       A_SCRUB_PERIOD:  register_value = {24'd0, scrub_period};
       A_SCRUB_COUNT:   register_value = {24'd0, scrub_count};
       A_REPAIR_COUNT:  register_value = {24'd0, repair_count};
+      A_REVISION:      register_value = {16'd0, metal_revision, BASE_REVISION};
       default:         register_value = 32'd0;
     endcase
   end

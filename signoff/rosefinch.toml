@@ -24,6 +24,7 @@ sdc = ["constraints/rosefinch.sdc"]
 [[extra_bench]]
 top = "rosefinch_tb"
 files = ["tb/rv32_model.sv", "tb/bus_model.sv", "tb/spi_master.sv", "tb/rosefinch_tb.sv"]
+inc = ["rtl"]
 plusargs = [
   "+test=scrub +cases=tests/cases/",
   "+test=scrub_conflicts +cases=tests/cases/",
