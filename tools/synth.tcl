@@ -50,6 +50,23 @@ read_rtl {*}$rtl_options rtl/$level.v
 # RESET
 set_reset_inputs rst_n
 
+# SPARE CELLS
+# A metal-only change rewires the spare flops and the metal revision's tie pairs, so every one of these cells stays,
+# the unselected tie of a pair with its output open, and their nets stay under their names with no constant folded
+# through them.
+set spare_cells [get_cells {*u_spare_*.u_flop *u_spare_*.u_tie}]
+set spare_nets [get_nets {*u_spare_*.data_tie}]
+if {$level eq "rosefinch"} {
+  lappend spare_cells {*}[get_cells {u_metal_revision.u_high_* u_metal_revision.u_low_*}]
+  lappend spare_nets {*}[get_nets {u_metal_revision.revision[*]}]
+}
+if {[llength $spare_cells] == 0 || [llength $spare_nets] == 0} {
+  error "no spare cells or nets found in $level"
+}
+puts "SPARE CELLS [llength $spare_cells], NETS [llength $spare_nets]"
+set_dont_touch $spare_cells
+set_dont_touch $spare_nets
+
 # CONSTRAINTS
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
