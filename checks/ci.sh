@@ -52,7 +52,7 @@ group_replica() {
 # The scrub's runs of the chip's second bench, and the proofs of its edge rules
 group_scrub() {
     step scrub-bench make scrub-bench
-    step scrub-proofs make scrub-proofs
+    step proofs make proofs
 }
 
 # The chip's sign-off configuration reads the pad and bond pad views that its

@@ -114,7 +114,7 @@ background_step exit-criteria "$make_command" exit-criteria &
 wait
 cat "$build/checks/signoff/scrub-netlist-bench.log" "$build/checks/signoff/exit-criteria.log"
 step scrub-bench "$make_command" scrub-bench
-step scrub-proofs "$make_command" scrub-proofs
+step proofs "$make_command" proofs
 step scrub-proofs-fault "$make_command" scrub-proofs-fault
 
 # HAND-OFF

@@ -38,3 +38,24 @@ scrub-proof-sequencer-fault:
 
 scrub-proof-monitor-fault:
 	@sh formal/run_faults.sh rtl $(FORMAL_DIR)/faults scrub_monitor
+
+# CLOCK GATE OF THE BIST CONTROLLER
+# The gated controller beside a copy whose gate is held open, both driven by the sequencer. The mutants of the proof
+# are the bist_gate lines of faults.txt, which scrub-proofs-fault runs with the rest.
+ALL_PROOFS := $(FORMAL_PROOFS) bist_gate
+
+.PHONY: bist-gate-proof bist-gate-proof-fault proofs
+
+bist-gate-proof:
+	@sh formal/run_proof.sh bist_gate rtl $(FORMAL_DIR)/bist_gate
+
+bist-gate-proof-fault:
+	@sh formal/run_faults.sh rtl $(FORMAL_DIR)/faults bist_gate
+
+# The scrub's proofs and the gate proof, each run even when one before it fails
+proofs:
+	@failed=""; \
+	for proof in $(ALL_PROOFS); do \
+	  sh formal/run_proof.sh $$proof rtl $(FORMAL_DIR)/$$proof || failed="$$failed $$proof"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "proofs: PASS"; else echo "proofs: FAIL in$$failed"; exit 1; fi

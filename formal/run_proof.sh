@@ -7,7 +7,7 @@ rtl_dir=$2
 work_dir=$3
 expect=${4:-pass}
 here=$(cd "$(dirname "$0")" && pwd)
-label="scrub-proof $proof"
+label="proof $proof"
 [ "$expect" = expect-fail ] && label="scrub-proof-fault ${5:-$proof}"
 
 # STAGE
