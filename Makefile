@@ -41,7 +41,7 @@ finish_output := final.odb
 # A stage reruns when the content of its inputs changes, not their dates: each stage keeps a record of the hashes of
 # its inputs and its command, which is rewritten only when that record differs.
 rtl_files := $(sort $(wildcard rtl/*.v rtl/*.sv rtl/*.vh rtl/*.svh))
-common_files := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common/*.tcl)))
+common_files := $(filter-out flow/common/image.tcl flow/common/metal_eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
 # From the clock tree on, every mode is timed at two corners by the level's scene script.
 scene_files = $(wildcard flow/$(1)/scenes.tcl)
 
@@ -65,11 +65,13 @@ route_inputs = $(BUILD)/$(1)/cts.odb constraints/$(1).sdc $(common_files) $(call
 finish_inputs = $(BUILD)/$(1)/route.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) \
   flow/$(1)/finish.tcl $(PNR_HOOK) \
   $(call block_views,$(1))
-# A functional ECO's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints.
-level_flow = $(if $(filter rosefinch-eco,$(1)),rosefinch,$(1))
-level_sdc = $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,constraints/$(1).sdc)
+# A functional ECO's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints. A
+# metal-only ECO, LEVEL-metal, takes its level's scripts and constraints.
+level_flow = $(if $(filter rosefinch-eco,$(1)),rosefinch,$(patsubst %-metal,%,$(1)))
+level_sdc = $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,\
+  constraints/$(call level_flow,$(1)).sdc)
 views_inputs = $(BUILD)/$(1)/final.odb $(call level_sdc,$(1)) flow/$(call level_flow,$(1))/views.tcl $(PNR_HOOK)
-gds_inputs = $(BUILD)/$(1)/final.odb flow/$(1)/stream.py
+gds_inputs = $(BUILD)/$(1)/final.odb flow/$(call level_flow,$(1))/stream.py
 # A level may bring its own picture script, for instance to read the pad cells.
 image_script = $(firstword $(wildcard flow/$(1)/image.tcl) flow/common/image.tcl)
 image_inputs = $(BUILD)/$(1)/place.odb $(common_files) $(call image_script,$(1))
@@ -124,7 +126,7 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # HAND-OFF VIEWS
 # The abstract and the timing view of each corner, each corner in a session of its own.
-view_run = VIEW_CORNER=$(1) STAGE=views STAGE_SCRIPT=flow/$(call level_flow,$*)/views.tcl RESULTS=$(BUILD)/$* \
+view_run = $(call metal_views,$*) VIEW_CORNER=$(1) STAGE=views STAGE_SCRIPT=flow/$(call level_flow,$*)/views.tcl RESULTS=$(BUILD)/$* \
   THREADS=$(THREADS) $(PNR_RUN)
 
 $(BUILD)/%/views/done: $(BUILD)/%/views.inputs
@@ -135,7 +137,8 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.inputs
 	@touch $@
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs
-	$(call run_stage,gds,$(STREAM_RUN) flow/$*/stream.py -rd def_file=$(BUILD)/$*/final.def -rd gds_file=$@)
+	$(call run_stage,gds,$(call metal_views,$*) $(STREAM_RUN) flow/$(call level_flow,$*)/stream.py \
+	  -rd def_file=$(BUILD)/$*/final.def -rd gds_file=$@)
 
 # PICTURES
 $(BUILD)/%/place.png: $(BUILD)/%/image.inputs
@@ -314,6 +317,72 @@ eco-checks:
 # The ECO's exit criteria, on its patched copy and netlist
 eco-exit-criteria:
 	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco
+
+# METAL-ONLY ECO
+# A change that the spare cells can take is made in metal alone, on a level's routed and filled database. Edit files
+# reconnect pins with the stage's own commands, and the stage routes again only the nets whose pins changed, stops if
+# a cell was added, removed or moved, and writes build/LEVEL-metal/ as the finish stage writes build/LEVEL/. Its views
+# and GDS follow with the level's own scripts (make build/LEVEL-metal/views/done, build/LEVEL-metal/final.gds). A chip
+# ECO reads the replica's views and GDS from METAL_REPLICA_VIEWS and the folder above it, which a replica change
+# points at build/replica-metal/views. METAL_EDITS_LEVEL lists the edit files in their order. The trial of the method
+# on release 2.1 sets them, and stays outside the release's own targets.
+include trial/metal/trial.mk
+METAL_LEVELS := replica rosefinch
+METAL_REPLICA_VIEWS ?= $(REPLICA_VIEWS)
+metal_views = $(if $(filter rosefinch-metal,$(1)),REPLICA_VIEWS=$(METAL_REPLICA_VIEWS))
+metal_block_views = $(if $(filter rosefinch,$(1)),$(METAL_REPLICA_VIEWS)/replica.lef \
+  $(foreach corner,slow typ fast,$(METAL_REPLICA_VIEWS)/replica_$(corner).lib))
+metal_eco_inputs = $(BUILD)/$(1)/final.odb $(METAL_EDITS_$(1)) flow/$(1)/metal_eco.tcl flow/common/metal_eco.tcl \
+  constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) $(PNR_HOOK) $(call metal_block_views,$(1))
+.PHONY: $(addprefix metal-eco-,$(METAL_LEVELS))
+
+# $(1) level
+define metal_eco_level
+$(BUILD)/$(1)-metal/metal_eco.inputs: $$(call metal_eco_inputs,$(1)) FORCE
+	$$(call record_inputs,$$(PNR_RUN) $$(METAL_EDITS_$(1)))
+$(BUILD)/$(1)-metal/final.odb: $(BUILD)/$(1)-metal/metal_eco.inputs
+	@if [ -z "$$(strip $$(METAL_EDITS_$(1)))" ]; then echo "$(1)-metal: METAL_EDITS_$(1) names no edit file"; exit 1; fi
+	$(if $(filter rosefinch,$(1)),@rm -rf $$(@D)/io_views && cp -r $(BUILD)/rosefinch/io_views $$(@D)/io_views)
+	@echo "$(1)-metal metal_eco: running, log in $$(@D)/metal_eco.log"
+	@start=$$$$(date +%s); \
+	if $(call metal_views,$(1)-metal) STAGE=finish STAGE_SCRIPT=flow/$(1)/metal_eco.tcl RESULTS=$$(@D) \
+	  METAL_ECO_START=$(BUILD)/$(1)/final.odb METAL_ECO_EDITS="$$(METAL_EDITS_$(1))" THREADS=$$(THREADS) \
+	  $$(PNR_RUN) > $$(@D)/metal_eco.log 2>&1; then \
+	  grep -h '^metal eco: \(cells\|nets\|antenna\)' $$(@D)/metal_eco.log; \
+	  echo "$(1)-metal metal_eco: done in $$$$(( $$$$(date +%s) - start )) s"; \
+	else tail -n 40 $$(@D)/metal_eco.log; echo "$(1)-metal metal_eco: failed"; exit 1; fi
+metal-eco-$(1): $(BUILD)/$(1)-metal/final.odb
+endef
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_eco_level,$(level))))
+
+# The chip's database holds the replica's abstract of the release, so a replica change must leave it as it was.
+# Its timing views and GDS are the new ones.
+$(BUILD)/rosefinch-metal/metal_eco.inputs: $(BUILD)/rosefinch-metal/replica_abstract.same
+$(BUILD)/rosefinch-metal/replica_abstract.same: $(REPLICA_VIEWS)/replica.lef $(METAL_REPLICA_VIEWS)/replica.lef
+	@mkdir -p $(@D)
+	@if cmp -s $^; then touch $@; else \
+	  echo "rosefinch-metal: the abstract in $(METAL_REPLICA_VIEWS) differs from the release's"; exit 1; fi
+$(BUILD)/rosefinch-metal/views.inputs $(BUILD)/rosefinch-metal/gds.inputs: $(call metal_block_views,rosefinch)
+$(BUILD)/rosefinch-metal/gds.inputs: $(patsubst %/views,%,$(METAL_REPLICA_VIEWS))/final.gds
+$(METAL_REPLICA_VIEWS)/replica.lef: $(METAL_REPLICA_VIEWS)/done ;
+$(METAL_REPLICA_VIEWS)/replica_%.lib: $(METAL_REPLICA_VIEWS)/done ;
+
+# The stage fed an edit file that creates a cell, then one that takes out the wires of an untouched net, each after
+# the trial's replica edits; it must stop on each.
+METAL_FAULT_DIR := $(BUILD)/checks/metal_eco_fault
+.PHONY: metal-eco-fault
+metal-eco-fault: $(BUILD)/replica/final.odb
+	@for fault in added_cell lost_wire; do \
+	  mkdir -p $(METAL_FAULT_DIR)/$$fault; status=0; \
+	  STAGE=finish STAGE_SCRIPT=flow/replica/metal_eco.tcl RESULTS=$(METAL_FAULT_DIR)/$$fault \
+	    METAL_ECO_START=$(BUILD)/replica/final.odb METAL_ECO_EDITS="$(METAL_EDITS_replica) trial/metal/faults/$$fault.tcl" \
+	    THREADS=$(THREADS) $(PNR_RUN) > $(METAL_FAULT_DIR)/$$fault/metal_eco.log 2>&1 || status=$$?; \
+	  case $$fault in added_cell) line='^metal eco: cell added: fault_buffer';; \
+	    lost_wire) line='^metal eco: the edits changed the wires of untouched net';; esac; \
+	  if [ $$status -ne 0 ] && grep -aq "$$line" $(METAL_FAULT_DIR)/$$fault/metal_eco.log; then \
+	    echo "metal-eco-fault ($$fault): PASS, the stage stopped: $$(grep -a "$$line" $(METAL_FAULT_DIR)/$$fault/metal_eco.log | head -n 1)"; \
+	  else echo "metal-eco-fault ($$fault): FAIL, the stage did not stop (status $$status), log $(METAL_FAULT_DIR)/$$fault/metal_eco.log"; exit 1; fi; \
+	done
 
 # SCRUB RUNS
 # The scrub's runs form the chip's second bench, which sign-off's coverage and mutant checks run and its bench and
@@ -667,9 +736,12 @@ check-pad-list-fault:
 .PHONY: check-antenna-strict check-antenna-strict-fault
 ANTENNA_STRICT = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/antenna_strict.py --gds $(1) --top $(2) --work $(3)
 
+# ANTENNA_REPLICA names the replica's layout as CHIP names the chip's, for instance replica-metal.
+ANTENNA_REPLICA ?= replica
+
 check-antenna-strict:
-	$(call layout_check,check-antenna-strict (replica),$(BUILD)/checks/antenna_strict/replica.log,\
-	  $(call ANTENNA_STRICT,$(BUILD)/replica/final.gds,replica,$(BUILD)/checks/antenna_strict/replica),\
+	$(call layout_check,check-antenna-strict ($(ANTENNA_REPLICA)),$(BUILD)/checks/antenna_strict/$(ANTENNA_REPLICA).log,\
+	  $(call ANTENNA_STRICT,$(BUILD)/$(ANTENNA_REPLICA)/final.gds,replica,$(BUILD)/checks/antenna_strict/$(ANTENNA_REPLICA)),\
 	  ANTENNA STRICT PASS)
 	$(call layout_check,check-antenna-strict ($(CHIP)),$(LAYOUT_CHECKS)/antenna_strict/$(CHIP).log,\
 	  $(call ANTENNA_STRICT,$(BUILD)/$(CHIP)/final.gds,rosefinch,$(LAYOUT_CHECKS)/antenna_strict/$(CHIP)),\

@@ -108,12 +108,6 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib = { slow = "build/rosefinch/io_views/bondpad_70x70.lib", typical = "build/rosefinch/io_views/bondpad_70x70.lib", fast = "build/rosefinch/io_views/bondpad_70x70.lib" }
 model = "checks/bondpad_70x70.v"
 
-[[macro]]
-name = "replica"
-lef = "build/replica/views/replica.lef"
-gds = "build/replica/final.gds"
-lib = { slow = "build/replica/views/replica_slow.lib", typical = "build/replica/views/replica_typ.lib", fast = "build/replica/views/replica_fast.lib" }
-
 # PORTS
 # The board drives a bidirectional pin at least as hard as the kit's 30 mA pad,
 # whose edges into the 10 pF board load stay within the input pad's tables.

@@ -6,6 +6,13 @@ synth = "build/rosefinch/synth.v"
 def = "build/rosefinch/final.def"
 gds = "build/rosefinch/final.gds"
 
+# The replica as hardened for this chip
+[[macro]]
+name = "replica"
+lef = "build/replica/views/replica.lef"
+gds = "build/replica/final.gds"
+lib = { slow = "build/replica/views/replica_slow.lib", typical = "build/replica/views/replica_typ.lib", fast = "build/replica/views/replica_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rosefinch.sdc"]
