@@ -166,7 +166,11 @@ foreach row [$block getRows] {
 }
 set bottom_row [tcl::mathfunc::min {*}$strip_rows]
 set top_row [tcl::mathfunc::max {*}$strip_rows]
-set moved 0
+# A cell can lie in the cones of two pads, for instance a voter whose output a compare for another pad's flag reads.
+# Each cell therefore goes under one pad only: a cell on a pad's own net under that pad, any other cell under the
+# first pad whose cone reaches it. When the last cone to reach a cell took it, the 2.1 netlist's bus_ad[1] voter
+# went to the east end of the strip, 2 mm from its pad.
+set pad_seeds {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isPad]} {
     continue
@@ -191,13 +195,32 @@ foreach inst [$block getInsts] {
         lappend seed [$net_iterm getInst]
       }
     }
-    set cluster [pad_cone $seed]
-    foreach cell [lsort -unique $cluster] {
-      $cell setLocation [expr {$pad_x - [[$cell getMaster] getWidth] / 2}] $row_y
-      $cell setPlacementStatus PLACED
-      incr moved
+    lappend pad_seeds [list $pad_x $row_y $seed]
+  }
+}
+set pad_homes [dict create]
+foreach entry $pad_seeds {
+  lassign $entry pad_x row_y seed
+  foreach cell $seed {
+    if {![dict exists $pad_homes $cell]} {
+      dict set pad_homes $cell [list $pad_x $row_y]
     }
   }
+}
+foreach entry $pad_seeds {
+  lassign $entry pad_x row_y seed
+  foreach cell [lsort -unique [pad_cone $seed]] {
+    if {![dict exists $pad_homes $cell]} {
+      dict set pad_homes $cell [list $pad_x $row_y]
+    }
+  }
+}
+set moved 0
+dict for {cell home} $pad_homes {
+  lassign $home pad_x row_y
+  $cell setLocation [expr {$pad_x - [[$cell getMaster] getWidth] / 2}] $row_y
+  $cell setPlacementStatus PLACED
+  incr moved
 }
 puts "cells moved under their pads: $moved"
 
