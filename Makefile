@@ -815,6 +815,11 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef $(BUILD)/si
 	fi
 	cp $$< $$@
 
+# The spare cells, for the next metal-only change: each instance with its cell, place and group.
+$(HANDOFF)/$(1)/$(1)_spares.tsv: $(BUILD)/$(1)/final.def flow/handoff/spares.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) flow/handoff/spares.py --level $(1) --def $$< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --output $$@
+
 $(HANDOFF)/$(1)/timing/slack.tsv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/$(1)/timing/$(mode)_$(corner).rpt))
 	@{ printf 'level\tmode\tcorner\tclock\tsetup_wns_ns\tsetup_tns_ns\tsetup_failing\tsetup_ends\t'; \
@@ -826,7 +831,8 @@ $(HANDOFF)/$(1)/timing/slack.tsv: $(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 handoff_files_$(1) := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/timing/slack.tsv
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/timing/slack.tsv \
+  $(HANDOFF)/$(1)/$(1)_spares.tsv
 handoff-$(1): $$(handoff_files_$(1))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))

@@ -29,7 +29,7 @@ proc copy_rtl {source target} {
 }
 
 if {[llength $argv] != 3} {
-  puts stderr "usage: damage.tcl netlist-clock|def-flip|def-pin|def-keepout|rtl-reorder|rtl-reset|rtl-gate-enable INPUT OUTPUT"
+  puts stderr "usage: damage.tcl netlist-clock|def-flip|def-pin|def-keepout|def-spare-group|def-tie-load|def-revision|rtl-reorder|rtl-reset|rtl-gate-enable INPUT OUTPUT"
   exit 2
 }
 lassign $argv kind input output
@@ -103,6 +103,60 @@ switch $kind {
     regsub -- $cell_entry $entry "\\1$x $y\\3" entry
     write_file $output [string replace $text {*}$span $entry]
     puts "damaged DEF $output: $cell_name moved to ([expr {$x / 1000.0}] [expr {$y / 1000.0}]) um, 2 um east of the data SRAM"
+  }
+
+  def-spare-group {
+    # SPARE GROUP REMOVED
+    # Group 00, which the flow lays out at a corner of its first region, loses its cells and tie nets, so the cells
+    # around that corner are left beyond the reach of every other group. Its cells leave the fence groups too.
+    set text [read_file $input]
+    set components [regsub -all -line {^\s*-\s+spare_00_\S+\s+\S+\s+\+[^;]*;\n} $text {} text]
+    if {$components == 0} {
+      error "def-spare-group: no component of group 00 in $input"
+    }
+    set nets [regsub -all {\n\s*-\s+spare_00_low_[0-9]+\s[^;]*;} $text {} text]
+    regsub -all {\(\s*spare_00_\S+\s+\S+\s*\)\s*} $text {} text
+    if {[regexp -indices {\nGROUPS [0-9]+ ;.*?\nEND GROUPS} $text span]} {
+      set groups [string range $text {*}$span]
+      regsub -all {[ \t]+spare_00_\S+} $groups {} groups
+      set text [string replace $text {*}$span $groups]
+    }
+    foreach {section removed} [list COMPONENTS $components NETS $nets] {
+      if {![regexp -line "^$section (\[0-9\]+) ;" $text -> count]} {
+        error "def-spare-group: no $section count in $input"
+      }
+      set text [replace_once $text "\n$section $count ;" "\n$section [expr {$count - $removed}] ;" $section]
+    }
+    write_file $output $text
+    puts "damaged DEF $output: spare group 00 removed, $components cells and $nets tie nets"
+  }
+
+  def-tie-load {
+    # TIE NET OVER ITS FANOUT
+    # The first load of tie net spare_01_low_1 moves to spare_01_low_0, which then holds nine.
+    set text [read_file $input]
+    set from {(-\s+spare_01_low_1\s+\(\s*spare_01_tie_1\s+L_LO\s*\)\s*)(\(\s*(\S+)\s+(\S+)\s*\)\s*)}
+    if {![regexp -- $from $text -> head pin cell pin_name]} {
+      error "def-tie-load: no load on spare_01_low_1 in $input"
+    }
+    set text [replace_once $text $from {\1} spare_01_low_1]
+    set text [replace_once $text {(-\s+spare_01_low_0\s+\(\s*spare_01_tie_0\s+L_LO\s*\))} "\\1 ( $cell $pin_name )" \
+      spare_01_low_0]
+    write_file $output $text
+    puts "damaged DEF $output: $cell $pin_name moved from spare_01_low_1 to spare_01_low_0"
+  }
+
+  def-revision {
+    # METAL REVISION ROW BROKEN
+    # The tie-low cell of revision bit 3 moves 5 sites east, out of its place beside the tie-high cell.
+    set text [read_file $input]
+    set entry {(-\s+u_metal_revision\.u_low_3\s+sg13g2_tielo\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))}
+    if {![regexp -- $entry $text -> head x tail]} {
+      error "def-revision: no placed u_metal_revision.u_low_3 in $input"
+    }
+    set text [replace_once $text $entry "\\1[expr {$x + 2400}]\\3" u_metal_revision.u_low_3]
+    write_file $output $text
+    puts "damaged DEF $output: u_metal_revision.u_low_3 moved 2.4 um east"
   }
 
   rtl-reorder {

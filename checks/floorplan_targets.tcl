@@ -33,6 +33,32 @@ set rotate_length_limit 540
 set resync_fixed_cycles 1036
 set resync_limit 1600
 
+# Design plan, Release 2.1 (spare groups): every logic cell within 100 um of a spare group's centre, each spare input on a tie
+# net of at most 8 loads (the kit's fanout limit), one diode on a tie net in each group, and the level's spare flops
+# inside groups. The mixes and counts per region are those that the layout scripts derive from the synthesized cell
+# counts and the rows, and a region below its count fails.
+set spare_reach_limit 100.0
+set spare_load_limit 8
+set spare_flop_target 8
+set spare_flop_reach 10.0
+set spare_targets {
+  replica {
+    mix {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+         sg13g2_mux2_1 1 sg13g2_xor2_1 1}
+    regions {south 12 east 10 channel 3}
+  }
+  rosefinch {
+    mix {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+         sg13g2_xor2_1 1 sg13g2_xnor2_1 1}
+    regions {south 17 north 12}
+  }
+}
+
+# Design plan, Release 2.1 (metal revision): the 16 tie cells of u_metal_revision side by side in one row of the south strip,
+# each pair's high cell beside its low cell, within 100 um of the SPI logic that reads them.
+set revision_cells 16
+set revision_reach_limit 100.0
+
 # INPUTS
 set faults 0
 proc fault {text} {
@@ -51,7 +77,18 @@ proc report_verdict {} {
   exit 1
 }
 
-foreach name {CHECK_DEF CHAIN_REPORT FLOW_SCRIPTS PDK_ROOT FLOW_HOME} {
+# CHECK_LEVEL is replica or rosefinch. The chip's layout also needs CHECK_LEFS, its pad, bond pad and replica LEFs.
+set level replica
+if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) ne ""} {
+  set level $::env(CHECK_LEVEL)
+}
+if {![dict exists $spare_targets $level]} {
+  fault "unknown level $level"
+  report_verdict
+}
+set inputs [dict get {replica {CHECK_DEF CHAIN_REPORT FLOW_SCRIPTS PDK_ROOT FLOW_HOME}
+                      rosefinch {CHECK_DEF CHECK_LEFS PDK_ROOT FLOW_HOME}} $level]
+foreach name $inputs {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fault "input $name is not set"
   }
@@ -59,7 +96,13 @@ foreach name {CHECK_DEF CHAIN_REPORT FLOW_SCRIPTS PDK_ROOT FLOW_HOME} {
 if {$faults > 0} {
   report_verdict
 }
-foreach file [concat [list $::env(CHECK_DEF) $::env(CHAIN_REPORT)] $::env(FLOW_SCRIPTS)] {
+set input_files [list $::env(CHECK_DEF)]
+if {$level eq "replica"} {
+  lappend input_files $::env(CHAIN_REPORT) {*}$::env(FLOW_SCRIPTS)
+} else {
+  lappend input_files {*}$::env(CHECK_LEFS)
+}
+foreach file $input_files {
   if {![file readable $file]} {
     fault "cannot read $file"
   }
@@ -73,6 +116,11 @@ if {$faults > 0} {
 set kit_corner slow
 if {[catch {
   source [file join [file dirname [file dirname [file normalize [info script]]]] flow common kit.tcl]
+  if {$level eq "rosefinch"} {
+    foreach lef $::env(CHECK_LEFS) {
+      read_lef $lef
+    }
+  }
   read_def $::env(CHECK_DEF)
 } message]} {
   fault "the layout could not be read: $message"
@@ -91,6 +139,384 @@ puts [format "design %s, die %.2f x %.2f um, core %.2f x %.2f um" [$block getNam
 proc microns {value} {
   global dbu
   return [expr {$value / double($dbu)}]
+}
+
+if {[$block getName] ne $level} {
+  fault "the layout holds design [$block getName], not $level"
+  report_verdict
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc fixed {inst} {
+  return [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}]
+}
+
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# SPARE GROUPS
+# A group is the set of instances named spare_GG_*: the mix, its tie cells spare_GG_tie_N and the diode
+# spare_GG_diode. Its centre is the mean of their centres.
+set mix [list {*}[dict get $spare_targets $level mix]]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> group role]} {
+    dict lappend groups $group $inst
+  }
+}
+set group_names [lsort [dict keys $groups]]
+set centres [dict create]
+set mix_faults 0
+set diode_faults 0
+set fixed_faults 0
+set input_count 0
+set tie_nets [dict create]
+foreach group $group_names {
+  set sum_x 0.0
+  set sum_y 0.0
+  set counts [dict create]
+  set diodes 0
+  set ties {}
+  foreach inst [dict get $groups $group] {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set master_name [[$inst getMaster] getName]
+    if {![fixed $inst]} {
+      incr fixed_faults
+      fault "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {[string match spare_${group}_tie_* [$inst getName]]} {
+      lappend ties $inst
+    } elseif {[string match spare_${group}_diode* [$inst getName]]} {
+      if {$master_name ne "sg13g2_antennanp"} {
+        incr diode_faults
+        fault "spare [$inst getName] is a $master_name, not a diode"
+        continue
+      }
+      set tie [tie_driver [[$inst findITerm A] getNet]]
+      if {$tie eq "NULL" || ![string match spare_${group}_tie_* [$tie getName]]} {
+        incr diode_faults
+        fault "diode [$inst getName] is not on a tie net of group $group"
+      } else {
+        incr diodes
+      }
+    } else {
+      dict incr counts $master_name
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr input_count
+        set net [$iterm getNet]
+        set tie [tie_driver $net]
+        if {$tie eq "NULL"} {
+          fault "spare input [$inst getName]/[[$iterm getMTerm] getName] is not on a tie net"
+        } else {
+          dict set tie_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set members [llength [dict get $groups $group]]
+  dict set centres $group [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+  if {$diodes != 1} {
+    incr diode_faults
+    fault "group $group holds $diodes diodes on its tie nets, one expected"
+  }
+  set expected [dict create {*}$mix]
+  if {[lsort -stride 2 -index 0 $counts] ne [lsort -stride 2 -index 0 $expected]} {
+    incr mix_faults
+    fault "group $group holds [lsort -stride 2 -index 0 $counts], the $level mix is $mix"
+  }
+}
+if {[llength $group_names] == 0} {
+  fault "no spare group in the layout"
+  report_verdict
+}
+if {$mix_faults == 0} {
+  puts "PASS spare mix of the $level in all [llength $group_names] groups: $mix"
+}
+if {$diode_faults == 0} {
+  puts "PASS one diode on a tie net in each of [llength $group_names] groups"
+}
+if {$fixed_faults == 0} {
+  puts "PASS every spare cell fixed"
+}
+
+# Every net that a tie cell of the layout drives, the spares' and the netlist's own, is held to the fanout limit.
+set most_loads 0
+set load_faults 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+dict for {name net} $tie_nets {
+  set loads [load_count $net]
+  set most_loads [expr {max($most_loads, $loads)}]
+  if {$loads > $spare_load_limit} {
+    incr load_faults
+    fault "tie net $name has $loads loads, limit $spare_load_limit"
+  }
+}
+if {$load_faults == 0} {
+  puts [format "PASS %d spare inputs on tie nets, %d tie nets with at most %d loads, limit %d" $input_count \
+    [dict size $tie_nets] $most_loads $spare_load_limit]
+}
+
+# GROUPS BY REGION
+# Replica: south of the SRAM stack, in the channel between the SRAMs, or east of the stack. Chip: south or north of
+# the replicas.
+set macro_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_boxes [[$inst getMaster] getName] [$inst getBBox]
+  }
+}
+proc region_of {x y} {
+  global level macro_boxes dsram_master isram_master
+  if {$level eq "replica"} {
+    if {![dict exists $macro_boxes $isram_master] || ![dict exists $macro_boxes $dsram_master]} {
+      return none
+    }
+    set isram [dict get $macro_boxes $isram_master]
+    set dsram [dict get $macro_boxes $dsram_master]
+    if {$y < [$isram yMin]} {
+      return south
+    }
+    if {$x < [$isram xMax] && $y > [$isram yMax] && $y < [$dsram yMin]} {
+      return channel
+    }
+    return east
+  }
+  if {![dict exists $macro_boxes replica]} {
+    return none
+  }
+  set band [dict get $macro_boxes replica]
+  if {$y < [$band yMin]} {
+    return south
+  }
+  if {$y > [$band yMax]} {
+    return north
+  }
+  return band
+}
+set region_counts [dict create]
+dict for {group position} $centres {
+  dict incr region_counts [region_of {*}$position]
+}
+dict for {region target} [dict get $spare_targets $level regions] {
+  set count [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]
+  if {$count < $target} {
+    fault "$count spare groups $region, at least $target expected"
+  } else {
+    puts "PASS $count spare groups $region, at least $target"
+  }
+  dict unset region_counts $region
+}
+dict for {region count} $region_counts {
+  fault "$count spare groups outside the regions of the $level ($region)"
+}
+
+# SPARE FLOPS
+# Each of the netlist's spare flops stands beside a group of its own, with its D pin on its own tie cell.
+set flop_groups {}
+set farthest_flop 0.0
+set flop_faults 0
+set flops 0
+foreach inst [$block getInsts] {
+  if {![string match *u_spare_*.u_flop [$inst getName]]} {
+    continue
+  }
+  incr flops
+  lassign [centre $inst] x y
+  set nearest {}
+  dict for {group position} $centres {
+    set distance [expr {hypot($x - [lindex $position 0], $y - [lindex $position 1]) / $dbu}]
+    if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+      set nearest [list $group $distance]
+    }
+  }
+  lassign $nearest group distance
+  set farthest_flop [expr {max($farthest_flop, $distance)}]
+  set tie [tie_driver [[$inst findITerm D] getNet]]
+  if {$distance > $spare_flop_reach} {
+    incr flop_faults
+    fault [format "spare flop %s is %.1f um from the nearest group (%s), limit %.0f um" [$inst getName] $distance \
+      $group $spare_flop_reach]
+  } elseif {[lsearch -exact $flop_groups $group] >= 0} {
+    incr flop_faults
+    fault "spare flop [$inst getName] shares group $group with another spare flop"
+  }
+  lappend flop_groups $group
+  if {$tie eq "NULL" || [load_count [[$inst findITerm D] getNet]] != 1} {
+    incr flop_faults
+    fault "spare flop [$inst getName] has no tie cell of its own on D"
+  } elseif {![fixed $inst] || ![fixed $tie]} {
+    incr flop_faults
+    fault "spare flop [$inst getName] or its tie cell is not fixed"
+  }
+}
+if {$flops != $spare_flop_target} {
+  fault "$flops spare flops in the layout, $spare_flop_target expected"
+} elseif {$flop_faults == 0} {
+  puts [format "PASS %d spare flops inside groups of their own, at most %.1f um from the centre, limit %.0f um" \
+    $flops $farthest_flop $spare_flop_reach]
+}
+
+# REACH
+# Logic cells are every placed standard cell but the spares, fill, taps and diodes.
+set farthest {0.0 none}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || ![string match CORE* [$master getType]]
+      || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || ![$inst isPlaced]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match spare_* $name] || [string match *u_spare_*.u_* $name]} {
+    continue
+  }
+  incr logic_cells
+  lassign [centre $inst] x y
+  set nearest {}
+  dict for {group position} $centres {
+    set distance [expr {hypot($x - [lindex $position 0], $y - [lindex $position 1])}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest / $dbu > [lindex $farthest 0]} {
+    set farthest [list [expr {$nearest / $dbu}] $name]
+  }
+}
+set figure [format "largest distance from a logic cell to a spare group %.1f um (%s, of %d cells), limit %.0f um" \
+  {*}$farthest $logic_cells $spare_reach_limit]
+if {$logic_cells == 0} {
+  fault "no placed logic cell in the layout"
+} elseif {[lindex $farthest 0] > $spare_reach_limit} {
+  fault $figure
+} else {
+  puts "PASS $figure"
+}
+
+# METAL REVISION ROW
+if {$level eq "rosefinch"} {
+  set revision {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_metal_revision\.u_(high|low)_([0-9]+)$} [$inst getName] -> kind bit]} {
+      lappend revision [list [[$inst getBBox] xMin] $inst $kind $bit]
+    }
+  }
+  set revision [lsort -integer -index 0 $revision]
+  set row_faults 0
+  if {[llength $revision] != $revision_cells} {
+    incr row_faults
+    fault "[llength $revision] metal revision cells, $revision_cells expected"
+  } else {
+    set first [lindex $revision 0 1]
+    set row_y [[$first getBBox] yMin]
+    set previous {}
+    foreach entry $revision {
+      lassign $entry x inst kind bit
+      set box [$inst getBBox]
+      if {[$box yMin] != $row_y} {
+        incr row_faults
+        fault "metal revision cell [$inst getName] stands off the row of [$first getName]"
+      }
+      if {![fixed $inst]} {
+        incr row_faults
+        fault "metal revision cell [$inst getName] is not fixed"
+      }
+      if {$previous ne {}} {
+        set previous_end $previous
+        if {$x != $previous_end} {
+          incr row_faults
+          fault [format "metal revision cell %s stands %.2f um from its neighbour, not beside it" [$inst getName] \
+            [expr {($x - $previous_end) / double($dbu)}]]
+        }
+      }
+      set previous [$box xMax]
+    }
+    set pairs 0
+    for {set index 0} {$index + 1 < [llength $revision]} {incr index 2} {
+      if {[lindex $revision $index 3] == [lindex $revision [expr {$index + 1}] 3]} {
+        incr pairs
+      }
+    }
+    if {$pairs != $revision_cells / 2} {
+      incr row_faults
+      fault "$pairs of the metal revision's [expr {$revision_cells / 2}] pairs stand side by side"
+    }
+    set row_x0 [[[lindex $revision 0 1] getBBox] xMin]
+    set row_x [expr {($row_x0 + [[[lindex $revision end 1] getBBox] xMax]) / 2.0}]
+    set row_centre [list $row_x [expr {$row_y + [[$first getBBox] getDY] / 2.0}]]
+    if {[region_of {*}$row_centre] ne "south"} {
+      incr row_faults
+      fault "the metal revision row is not in the south strip"
+    }
+    set reader_distance 0.0
+    set readers 0
+    foreach entry $revision {
+      foreach iterm [[lindex $entry 1] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr readers
+            lassign [centre [$load getInst]] x y
+            set reader_distance [expr {max($reader_distance,
+              hypot($x - [lindex $row_centre 0], $y - [lindex $row_centre 1]) / $dbu)}]
+          }
+        }
+      }
+    }
+    if {$readers == 0} {
+      incr row_faults
+      fault "no cell reads the metal revision"
+    } elseif {$reader_distance > $revision_reach_limit} {
+      incr row_faults
+      fault [format "the metal revision row is %.1f um from a cell that reads it, limit %.0f um" $reader_distance \
+        $revision_reach_limit]
+    }
+    if {$row_faults == 0} {
+      puts [format "PASS metal revision row of %d pairs at (%.2f %.2f) um, %d readers within %.1f um" \
+        [expr {$revision_cells / 2}] [expr {$row_x0 / double($dbu)}] \
+        [expr {$row_y / double($dbu)}] $readers $reader_distance]
+    }
+  }
+  report_verdict
 }
 
 # UTILIZATION

@@ -57,6 +57,15 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# SPARE GROUPS
+# The mix follows the synthesized replica's cell counts: inverters, A22OI and O21AI are its most used cells, NAND2 and
+# NOR2 build any small function, and one MUX2 and one XOR2 give a select or a compare in a single cell.
+set spare_mix {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+  sg13g2_mux2_1 1 sg13g2_xor2_1 1}
+set spare_reach 98.0
+set spare_flop_count 8
+source $flow_dir/common/spares.tcl
+
 # PORT BUFFERS AT THE PORTS
 # Each port's buffer is moved into the row at its port and held there. Left to the placer, the buffers of the data
 # SRAM's BIST pins went to the far end of their nets, so that the pins showed the top about 0.23 pF of wire around the

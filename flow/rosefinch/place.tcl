@@ -224,6 +224,88 @@ dict for {cell home} $pad_homes {
 }
 puts "cells moved under their pads: $moved"
 
+# SPARE GROUPS
+# The mix follows the top's synthesized cell counts as the replica's does, except that an XNOR2 takes the MUX2's
+# place: with the disagreement compares, exclusive-or cells are over ten times as common as muxes at the top.
+set spare_mix {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+  sg13g2_xor2_1 1 sg13g2_xnor2_1 1}
+set spare_reach 98.0
+set spare_flop_count 8
+source $flow_dir/common/spares.tcl
+
+# METAL REVISION ROW
+# The eight tie pairs stand side by side in one row of the south strip above the bus voters' rows, bit 0 at the west
+# end, centred on the cells that read them on the nearest row that no spare group takes there, and are fixed before
+# legalization like the spare groups.
+set revision_cells {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  foreach kind {high low} {
+    set inst [$block findInst u_metal_revision.u_${kind}_$bit]
+    if {$inst eq "NULL"} {
+      error "place: no u_metal_revision.u_${kind}_$bit in the netlist"
+    }
+    lappend revision_cells $inst
+  }
+}
+set reader_x 0.0
+set reader_y 0.0
+set readers 0
+foreach inst $revision_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    [$iterm getNet] setDoNotTouch 1
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [[$load getInst] getBBox]
+        set reader_x [expr {$reader_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set reader_y [expr {$reader_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr readers
+      }
+    }
+  }
+}
+if {$readers == 0} {
+  error "place: no cell reads the metal revision"
+}
+set reader_x [expr {round($reader_x / $readers)}]
+set reader_y [expr {$reader_y / $readers}]
+set revision_width 0
+foreach inst $revision_cells {
+  incr revision_width [[$inst getMaster] getWidth]
+}
+set revision_x0 [expr {$reader_x - $revision_width / 2}]
+set revision_x1 [expr {$reader_x + $revision_width / 2}]
+set revision_margin [expr {round(1.0 * $dbu)}]
+set revision_row NULL
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $south_top || [$box yMin] < [$core_box yMin] + round($fence_rows * 3.78 * $dbu)} {
+    continue
+  }
+  set taken 0
+  foreach inst $spare_placed {
+    set spare_box [$inst getBBox]
+    if {[$spare_box yMin] == [$box yMin] && [$spare_box xMin] < $revision_x1 + $revision_margin
+        && [$spare_box xMax] > $revision_x0 - $revision_margin} {
+      set taken 1
+    }
+  }
+  set offset [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $reader_y)}]
+  if {!$taken && ($revision_row eq "NULL" || $offset < $revision_offset)} {
+    set revision_row $row
+    set revision_offset $offset
+  }
+}
+spare_place_row $revision_cells $revision_row $reader_x
+foreach inst $revision_cells {
+  $inst setDoNotTouch 1
+}
+puts [format "metal revision row at (%.2f %.2f) um, %d readers" \
+  [expr {[[[lindex $revision_cells 0] getBBox] xMin] / double($dbu)}] \
+  [expr {[[$revision_row getBBox] yMin] / double($dbu)}] $readers]
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
