@@ -193,18 +193,36 @@ define floorplan_chains
 	fi
 endef
 
-check-floorplan:
+# The level is that of the DEF's folder, so that DEF=build/rosefinch/place.def checks the chip. The chip's layout is
+# read with its pad and bond pad LEFs and the replica's abstract, and has no chain figures of its own.
+FLOORPLAN_LEVEL ?= $(if $(filter rosefinch,$(notdir $(patsubst %/,%,$(dir $(DEF))))),rosefinch,replica)
+CHIP_FLOORPLAN_DEF ?= $(if $(filter rosefinch,$(FLOORPLAN_LEVEL)),$(DEF),$(BUILD)/rosefinch/place.def)
+CHIP_FLOORPLAN_LEFS = $(BUILD)/rosefinch/io_views/sg13g2_io.lef $(BUILD)/rosefinch/io_views/bondpad_70x70.lef \
+  $(REPLICA_VIEWS)/replica.lef
+CHIP_FLOORPLAN_RUN = env CHECK_LEVEL=rosefinch CHECK_LEFS="$(CHIP_FLOORPLAN_LEFS)" $(FLOORPLAN_RUN)
+
+.PHONY: check-floorplan-replica check-floorplan-rosefinch check-floorplan-replica-fault check-floorplan-rosefinch-fault
+check-floorplan: check-floorplan-$(FLOORPLAN_LEVEL)
+check-floorplan-fault: check-floorplan-$(FLOORPLAN_LEVEL)-fault
+
+check-floorplan-replica:
 	$(call require_files,$(DEF) $(CHAIN_NETLIST) $(FLOW_SCRIPTS) $(CELL_MODELS) $(SRAM_MODELS))
 	$(call floorplan_chains,$(FLOORPLAN_DIR))
 	$(call run_check,check-floorplan,$(FLOORPLAN_DIR)/floorplan.log,\
 	  env CHECK_DEF=$(DEF) CHAIN_REPORT=$(FLOORPLAN_DIR)/chains.log FLOW_SCRIPTS="$(FLOW_SCRIPTS)" $(FLOORPLAN_RUN),\
 	  FLOORPLAN TARGETS PASS)
 
-# Three bad layouts, each of which must fail on its own fault: the data SRAM flipped to FS, gpio_in[0] moved to the
-# south edge, and one cell moved into the data SRAM's keep-out.
+check-floorplan-rosefinch:
+	$(call require_files,$(CHIP_FLOORPLAN_DEF) $(CHIP_FLOORPLAN_LEFS))
+	$(call run_check,check-floorplan (rosefinch),$(FLOORPLAN_DIR)/rosefinch.log,\
+	  env CHECK_DEF=$(CHIP_FLOORPLAN_DEF) $(CHIP_FLOORPLAN_RUN),FLOORPLAN TARGETS PASS)
+
+# Five bad layouts, each of which must fail on its own fault: the data SRAM flipped to FS, gpio_in[0] moved to the
+# south edge, one cell moved into the data SRAM's keep-out, spare group 00 removed, and a spare tie net given nine
+# loads.
 FLOORPLAN_FAULT_DIR := $(CHECKS_DIR)/floorplan_fault
 
-check-floorplan-fault:
+check-floorplan-replica-fault:
 	$(call require_files,$(DEF) $(CHAIN_NETLIST) $(FLOW_SCRIPTS) $(CELL_MODELS) $(SRAM_MODELS))
 	$(call floorplan_chains,$(FLOORPLAN_FAULT_DIR))
 	@tclsh checks/damage.tcl def-flip $(DEF) $(FLOORPLAN_FAULT_DIR)/flipped.def
@@ -219,6 +237,28 @@ check-floorplan-fault:
 	$(call expect_failure,check-floorplan-fault (cell in a keep-out),$(FLOORPLAN_FAULT_DIR)/keepout.log,\
 	  env CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/keepout.def CHAIN_REPORT=$(FLOORPLAN_FAULT_DIR)/chains.log \
 	  FLOW_SCRIPTS="$(FLOW_SCRIPTS)" $(FLOORPLAN_RUN),^FAIL 1 cells inside the .* keep-out of u_dsram)
+	@tclsh checks/damage.tcl def-spare-group $(DEF) $(FLOORPLAN_FAULT_DIR)/spare_group.def
+	$(call expect_failure,check-floorplan-fault (spare group removed),$(FLOORPLAN_FAULT_DIR)/spare_group.log,\
+	  env CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/spare_group.def CHAIN_REPORT=$(FLOORPLAN_FAULT_DIR)/chains.log \
+	  FLOW_SCRIPTS="$(FLOW_SCRIPTS)" $(FLOORPLAN_RUN),^FAIL largest distance from a logic cell to a spare group)
+	@tclsh checks/damage.tcl def-tie-load $(DEF) $(FLOORPLAN_FAULT_DIR)/tie_load.def
+	$(call expect_failure,check-floorplan-fault (tie net of nine loads),$(FLOORPLAN_FAULT_DIR)/tie_load.log,\
+	  env CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/tie_load.def CHAIN_REPORT=$(FLOORPLAN_FAULT_DIR)/chains.log \
+	  FLOW_SCRIPTS="$(FLOW_SCRIPTS)" $(FLOORPLAN_RUN),^FAIL tie net spare_01_low_0 has 9 loads)
+
+# Two bad chip layouts: spare group 00 removed from the west end of the south strip, and one cell of the metal
+# revision row moved out of its place.
+check-floorplan-rosefinch-fault:
+	$(call require_files,$(CHIP_FLOORPLAN_DEF) $(CHIP_FLOORPLAN_LEFS))
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	@tclsh checks/damage.tcl def-spare-group $(CHIP_FLOORPLAN_DEF) $(FLOORPLAN_FAULT_DIR)/rosefinch_spare_group.def
+	$(call expect_failure,check-floorplan-fault (chip spare group),$(FLOORPLAN_FAULT_DIR)/rosefinch_spare_group.log,\
+	  env CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/rosefinch_spare_group.def $(CHIP_FLOORPLAN_RUN),\
+	  ^FAIL largest distance from a logic cell to a spare group)
+	@tclsh checks/damage.tcl def-revision $(CHIP_FLOORPLAN_DEF) $(FLOORPLAN_FAULT_DIR)/rosefinch_revision.def
+	$(call expect_failure,check-floorplan-fault (metal revision row),$(FLOORPLAN_FAULT_DIR)/rosefinch_revision.log,\
+	  env CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/rosefinch_revision.def $(CHIP_FLOORPLAN_RUN),\
+	  ^FAIL metal revision cell u_metal_revision.u_(low|high)_[0-9] stands [0-9.]+ um from its neighbour)
 
 # The default goal is cleared, so that the first target of the Makefile after its include line stays the default.
 .DEFAULT_GOAL :=
