@@ -64,6 +64,10 @@ group_flow() {
     step floorplan-targets make check-floorplan DEF=build/replica/place.def
     step top-synthesis make synth-rosefinch
     step top-floorplan make views-replica floorplan-rosefinch
+    step top-placement make place-rosefinch
+    step floorplan-targets-chip make check-floorplan DEF=build/rosefinch/place.def
+    step floorplan-faults make check-floorplan-replica-fault check-floorplan-rosefinch-fault \
+        DEF=build/replica/place.def
     step early-replica signoff_step early-replica run signoff/replica.toml --early build/replica/place.def
     step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
 }
@@ -79,7 +83,7 @@ for group in $groups; do
     cat "build/ci/group-$group.log"
 done
 
-expected=12
+expected=15
 passed=$(grep -c '^pass ' "$results" 2>/dev/null)
 failures=$(awk '$1 == "FAIL" { printf " %s", $2 }' "$results" 2>/dev/null)
 echo

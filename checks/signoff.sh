@@ -92,6 +92,7 @@ step check-scan-shift "$make_command" check-scan-shift NETLIST="$build/rosefinch
 step check-four-state "$make_command" check-four-state NETLIST="$build/rosefinch/final.v" \
     REPLICA_NETLIST="$build/replica/final.v"
 step check-floorplan "$make_command" check-floorplan DEF="$build/replica/final.def"
+step check-floorplan-chip "$make_command" check-floorplan DEF="$build/rosefinch/final.def"
 step check-flat-timing "$make_command" check-flat-timing
 step check-tm2-spacing "$make_command" check-tm2-spacing
 step check-electromigration "$make_command" check-electromigration
