@@ -59,9 +59,13 @@ if top.name != "rosefinch":
     sys.exit(1)
 die = top.dbbox()
 
-# Cell outlines, the keep-out of the device layers' fill below
+# Cell outlines, the keep-out of the device layers' fill below. The routing's vias are instances too, but hold metal
+# and cuts alone, so they are left out: the device fill then follows the cells only, and a metal-only change that
+# moves vias streams the same Activ and GatPoly fill.
 outlines = pya.Region()
 for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith("VIA_"):
+        continue
     outlines.insert(instance.bbox())
 outlines.merge()
 merged_gds = os.path.join(results, "stream_merged.gds")
