@@ -19,8 +19,14 @@ module rosefinch_tb;
   localparam bit [6:0] REG_INJECT_CTRL = 7'h13;
   localparam bit [6:0] REG_ERR_CLEAR = 7'h14;
   localparam bit [6:0] REG_CHAIN_LENGTH = 7'h15;
+  localparam bit [6:0] REG_REVISION = 7'h19;
 
   localparam bit [31:0] ID_VALUE = 32'h5246_5431;
+
+  // An ECO that changes METAL_REVISION changes the value that the bench expects
+`include "revision.vh"
+  localparam bit [31:0] REVISION_VALUE = {16'h0000, METAL_REVISION, BASE_REVISION};
+
   localparam bit [31:0] CONFIG_RESET = 32'h2;
   localparam int STATUS_UNRECOVERABLE = 8;
   localparam int STATUS_READY = 9;
@@ -302,20 +308,75 @@ module rosefinch_tb;
   endfunction
 
   // SPI ACCESS
+  // Every register access is made by the process below, and the tasks only
+  // hand it their request and wait. Verilator builds a task into each place
+  // that calls it, and with over a thousand calls a frame loop in each made
+  // most of the bench's C++. The tasks that many steps share further down
+  // run in processes of their own the same way. Each request is counted in
+  // calls and each answer in returns, on which all of these processes wait,
+  // because every further event that a process waits on costs Verilator
+  // time in every evaluation.
+  int unsigned calls;
+  int unsigned returns;
+
+  typedef enum {ACCESS_READ, ACCESS_WRITE, ACCESS_EXPECT, ACCESS_CHECK} access_kind_t;
+
+  access_kind_t access_kind;
+  bit [6:0] access_register;
+  bit [31:0] access_mask;
+  bit [31:0] access_value;
+  bit [31:0] access_seen;
+  string access_what;
+  int unsigned access_requests;
+  int unsigned access_served;
+
+  initial forever begin
+    string text;
+    while (access_requests == access_served) @(calls);
+    if (access_kind == ACCESS_WRITE)
+      spi.write(access_register, access_value);
+    else begin
+      spi.read(access_register, access_seen);
+      if (access_kind != ACCESS_READ && (access_seen & access_mask) != (access_value & access_mask)) begin
+        text = $sformatf("%s: register %02h reads %h, %h expected under mask %h", access_what, access_register,
+                         access_seen, access_value, access_mask);
+        if (access_kind == ACCESS_EXPECT)
+          bench_fail(text);
+        else
+          check_fail(text);
+      end
+    end
+    access_served++;
+    returns++;
+  end
+
+  task automatic register_access(access_kind_t kind, bit [6:0] register, bit [31:0] mask, bit [31:0] value,
+                                 string what, output bit [31:0] seen);
+    if (access_requests != access_served)
+      bench_fail("two register accesses at once");
+    access_kind = kind;
+    access_register = register;
+    access_mask = mask;
+    access_value = value;
+    access_what = what;
+    access_requests++;
+    calls++;
+    while (access_served != access_requests) @(returns);
+    seen = access_seen;
+  endtask
+
   task automatic spi_read(bit [6:0] register, output bit [31:0] value);
-    spi.read(register, value);
+    register_access(ACCESS_READ, register, 0, 0, "", value);
   endtask
 
   task automatic spi_write(bit [6:0] register, bit [31:0] value);
-    spi.write(register, value);
+    bit [31:0] unused;
+    register_access(ACCESS_WRITE, register, 0, value, "", unused);
   endtask
 
   task automatic expect_register(bit [6:0] register, bit [31:0] mask, bit [31:0] value, string what);
-    bit [31:0] seen;
-    spi_read(register, seen);
-    if ((seen & mask) != (value & mask))
-      bench_fail($sformatf("%s: register %02h reads %h, %h expected under mask %h", what, register,
-                           seen, value, mask));
+    bit [31:0] unused;
+    register_access(ACCESS_EXPECT, register, mask, value, what, unused);
   endtask
 
   task automatic expect_accepted(string what);
@@ -362,7 +423,7 @@ module rosefinch_tb;
       spi_write(REG_LOAD_DATA, image[first + i]);
   endtask
 
-  task automatic load_program(string name);
+  task automatic load_program_body(string name);
     read_image(name);
     load_words(0, 0, image_instructions);
     if (image_data > 0)
@@ -370,12 +431,30 @@ module rosefinch_tb;
     expect_accepted("program load");
   endtask
 
+  string load_program_name;
+  int unsigned load_program_requests;
+  int unsigned load_program_served;
+
+  initial forever begin
+    while (load_program_requests == load_program_served) @(calls);
+    load_program_body(load_program_name);
+    load_program_served++;
+    returns++;
+  end
+
+  task automatic load_program(string name);
+    load_program_name = name;
+    load_program_requests++;
+    calls++;
+    while (load_program_served != load_program_requests) @(returns);
+  endtask
+
   task automatic start_program(string name);
     load_program(name);
     start_loaded(name);
   endtask
 
-  task automatic start_loaded(string name = "");
+  task automatic start_loaded_body(string name = "");
     restart_model();
     board.clear();
     gpio_current.out = 0;
@@ -398,15 +477,51 @@ module rosefinch_tb;
     end
   endtask
 
-  task automatic boot(string name);
+  string start_loaded_name;
+  int unsigned start_loaded_requests;
+  int unsigned start_loaded_served;
+
+  initial forever begin
+    while (start_loaded_requests == start_loaded_served) @(calls);
+    start_loaded_body(start_loaded_name);
+    start_loaded_served++;
+    returns++;
+  end
+
+  task automatic start_loaded(string name = "");
+    start_loaded_name = name;
+    start_loaded_requests++;
+    calls++;
+    while (start_loaded_served != start_loaded_requests) @(returns);
+  endtask
+
+  task automatic boot_body(string name);
     chip_reset(100);
     wait_ready();
     start_program(name);
   endtask
 
+  string boot_name;
+  int unsigned boot_requests;
+  int unsigned boot_served;
+
+  initial forever begin
+    while (boot_requests == boot_served) @(calls);
+    boot_body(boot_name);
+    boot_served++;
+    returns++;
+  end
+
+  task automatic boot(string name);
+    boot_name = name;
+    boot_requests++;
+    calls++;
+    while (boot_served != boot_requests) @(returns);
+  endtask
+
   // PROGRAM HANDSHAKE
 
-  task automatic wait_marker(bit [31:0] value, realtime timeout = 2_000_000);
+  task automatic wait_marker_body(bit [31:0] value, realtime timeout = 2_000_000);
     realtime limit;
     limit = $realtime + timeout;
     while (marker_value.size() <= markers_taken && $realtime < limit)
@@ -420,6 +535,26 @@ module rosefinch_tb;
     if (marker_value[markers_taken] != value)
       bench_fail($sformatf("marker %0d reached where %0d was due", marker_value[markers_taken], value));
     markers_taken++;
+  endtask
+
+  bit [31:0] wait_marker_value;
+  realtime wait_marker_timeout;
+  int unsigned wait_marker_requests;
+  int unsigned wait_marker_served;
+
+  initial forever begin
+    while (wait_marker_requests == wait_marker_served) @(calls);
+    wait_marker_body(wait_marker_value, wait_marker_timeout);
+    wait_marker_served++;
+    returns++;
+  end
+
+  task automatic wait_marker(bit [31:0] value, realtime timeout = 2_000_000);
+    wait_marker_value = value;
+    wait_marker_timeout = timeout;
+    wait_marker_requests++;
+    calls++;
+    while (wait_marker_served != wait_marker_requests) @(returns);
   endtask
 
   // Toggles the go line (gpio[15]) with a command on gpio[14:12].
@@ -506,12 +641,30 @@ module rosefinch_tb;
   realtime last_next_start;
   string recovery_log[$];
 
-  task automatic take_snapshot(output snapshot_t snapshot);
+  task automatic take_snapshot_body(output snapshot_t snapshot);
     for (int replica = 0; replica < 3; replica++)
       spi_read(REG_MISMATCH_A + replica, snapshot.mismatch[replica]);
     spi_read(REG_RESYNC_CYCLES, snapshot.resync_cycles);
     spi_read(REG_STATUS, snapshot.status);
     snapshot.err_count = err_rises.size();
+  endtask
+
+  snapshot_t take_snapshot_snapshot;
+  int unsigned take_snapshot_requests;
+  int unsigned take_snapshot_served;
+
+  initial forever begin
+    while (take_snapshot_requests == take_snapshot_served) @(calls);
+    take_snapshot_body(take_snapshot_snapshot);
+    take_snapshot_served++;
+    returns++;
+  end
+
+  task automatic take_snapshot(output snapshot_t snapshot);
+    take_snapshot_requests++;
+    calls++;
+    while (take_snapshot_served != take_snapshot_requests) @(returns);
+    snapshot = take_snapshot_snapshot;
   endtask
 
   function automatic string replica_name(int replica);
@@ -522,7 +675,8 @@ module rosefinch_tb;
   // of the bus cycle in which the disagreement arrived. RESYNC_CYCLES counts
   // from the first cycle of the disagreement, three clk edges before err
   // rises, to the restart of bus_clk_out.
-  task automatic check_recovery(int replica, snapshot_t earlier, snapshot_t later, int repairs, output string phase);
+  task automatic check_recovery_body(int replica, snapshot_t earlier, snapshot_t later, int repairs,
+                                     output string phase);
     int resync, low, high, last, limit;
     realtime rise;
     for (int other = 1; other <= 3; other++) begin
@@ -576,12 +730,39 @@ module rosefinch_tb;
       resync_maximum = resync;
   endtask
 
+  int check_recovery_replica;
+  snapshot_t check_recovery_earlier;
+  snapshot_t check_recovery_later;
+  int check_recovery_repairs;
+  string check_recovery_phase;
+  int unsigned check_recovery_requests;
+  int unsigned check_recovery_served;
+
+  initial forever begin
+    while (check_recovery_requests == check_recovery_served) @(calls);
+    check_recovery_body(check_recovery_replica, check_recovery_earlier, check_recovery_later, check_recovery_repairs,
+                        check_recovery_phase);
+    check_recovery_served++;
+    returns++;
+  end
+
+  task automatic check_recovery(int replica, snapshot_t earlier, snapshot_t later, int repairs, output string phase);
+    check_recovery_replica = replica;
+    check_recovery_earlier = earlier;
+    check_recovery_later = later;
+    check_recovery_repairs = repairs;
+    check_recovery_requests++;
+    calls++;
+    while (check_recovery_served != check_recovery_requests) @(returns);
+    phase = check_recovery_phase;
+  endtask
+
   // FAULT PROGRAM STEPS
   // The program waits at checkpoint 1. The bench writes INJECT_ADDR, lets the
   // program run its traffic loop and writes INJECT_CTRL meanwhile, then lets
   // it run table A (command 1) or table B (command 2) and its dump, and finds
   // it back at checkpoint 1.
-  task automatic fault_step(bit [31:0] inject_address, bit [31:0] inject_control, int command);
+  task automatic fault_step_body(bit [31:0] inject_address, bit [31:0] inject_control, int command);
     spi_write(REG_INJECT_ADDR, inject_address);
     go(1);
     spi_write(REG_INJECT_CTRL, inject_control);
@@ -589,6 +770,28 @@ module rosefinch_tb;
     wait_marker(2);
     go(command);
     wait_marker(1);
+  endtask
+
+  bit [31:0] fault_step_inject_address;
+  bit [31:0] fault_step_inject_control;
+  int fault_step_command;
+  int unsigned fault_step_requests;
+  int unsigned fault_step_served;
+
+  initial forever begin
+    while (fault_step_requests == fault_step_served) @(calls);
+    fault_step_body(fault_step_inject_address, fault_step_inject_control, fault_step_command);
+    fault_step_served++;
+    returns++;
+  end
+
+  task automatic fault_step(bit [31:0] inject_address, bit [31:0] inject_control, int command);
+    fault_step_inject_address = inject_address;
+    fault_step_inject_control = inject_control;
+    fault_step_command = command;
+    fault_step_requests++;
+    calls++;
+    while (fault_step_served != fault_step_requests) @(returns);
   endtask
 
   task automatic sram_fault(int replica, bit data_macro, int word, int bit_number, int command,
@@ -746,6 +949,12 @@ module rosefinch_tb;
       end
     end
     expect_register(REG_LOAD_ADDR, 32'hFFFF_FFFF, 0, "LOAD_ADDR after a LOAD_DATA refused before ready");
+
+    // REVISION, and writes that change neither it nor STATUS bit 12, set here by the refused LOAD_DATA
+    expect_register(REG_REVISION, 32'hFFFF_FFFF, REVISION_VALUE, "REVISION after reset");
+    spi_write(REG_REVISION, ~REVISION_VALUE);
+    expect_register(REG_REVISION, 32'hFFFF_FFFF, REVISION_VALUE, "REVISION after a write");
+    expect_register(REG_STATUS, 1 << STATUS_REFUSED, 1 << STATUS_REFUSED, "STATUS bit 12 after a write of REVISION");
     for (int replica = 1; replica <= 3; replica++)
       for (int macro = 0; macro < 2; macro++)
         foreach (macro_words[i]) begin
@@ -807,6 +1016,9 @@ module rosefinch_tb;
         bench_fail("data word after the program is not zero after the clear");
     end
     $display("program read back from all three replicas");
+    spi_write(REG_REVISION, 32'h0000_0000);
+    expect_register(REG_STATUS, 1 << STATUS_REFUSED, 0, "STATUS bit 12 after a write of REVISION");
+    expect_register(REG_REVISION, 32'hFFFF_FFFF, REVISION_VALUE, "REVISION after a write of 0");
     start_loaded();
     wait_end(1_000_000);
     final_checks();
@@ -1046,7 +1258,7 @@ module rosefinch_tb;
     $display("every bus_ad bit and gpio bits 7 to 0 of every replica were flagged alone");
   endtask
 
-  task automatic expect_unrecoverable(int replicas_outvoted[$], snapshot_t earlier);
+  task automatic expect_unrecoverable_body(int replicas_outvoted[$], snapshot_t earlier);
     snapshot_t later;
     bit [31:0] status;
     for (int poll = 0; poll < 10; poll++) begin
@@ -1073,9 +1285,29 @@ module rosefinch_tb;
     board.abandon_allowed = 0;
   endtask
 
+  int expect_unrecoverable_replicas_outvoted[$];
+  snapshot_t expect_unrecoverable_earlier;
+  int unsigned expect_unrecoverable_requests;
+  int unsigned expect_unrecoverable_served;
+
+  initial forever begin
+    while (expect_unrecoverable_requests == expect_unrecoverable_served) @(calls);
+    expect_unrecoverable_body(expect_unrecoverable_replicas_outvoted, expect_unrecoverable_earlier);
+    expect_unrecoverable_served++;
+    returns++;
+  end
+
+  task automatic expect_unrecoverable(int replicas_outvoted[$], snapshot_t earlier);
+    expect_unrecoverable_replicas_outvoted = replicas_outvoted;
+    expect_unrecoverable_earlier = earlier;
+    expect_unrecoverable_requests++;
+    calls++;
+    while (expect_unrecoverable_served != expect_unrecoverable_requests) @(returns);
+  endtask
+
   // Stops the replicas by clearing run, reads one SRAM word (macro 0
   // instruction, 1 data) from every replica and starts them again.
-  task automatic expect_words(int macro, int word, bit [31:0] expected[3], string what);
+  task automatic expect_words_body(int macro, int word, bit [31:0] expected[3], string what);
     bit [31:0] value;
     spi_write(REG_CONFIG, 2);
     expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was cleared");
@@ -1087,6 +1319,30 @@ module rosefinch_tb;
                              expected[replica - 1]));
     end
     spi_write(REG_CONFIG, 3);
+  endtask
+
+  int expect_words_macro;
+  int expect_words_word;
+  bit [31:0] expect_words_expected[3];
+  string expect_words_what;
+  int unsigned expect_words_requests;
+  int unsigned expect_words_served;
+
+  initial forever begin
+    while (expect_words_requests == expect_words_served) @(calls);
+    expect_words_body(expect_words_macro, expect_words_word, expect_words_expected, expect_words_what);
+    expect_words_served++;
+    returns++;
+  end
+
+  task automatic expect_words(int macro, int word, bit [31:0] expected[3], string what);
+    expect_words_macro = macro;
+    expect_words_word = word;
+    expect_words_expected = expected;
+    expect_words_what = what;
+    expect_words_requests++;
+    calls++;
+    while (expect_words_served != expect_words_requests) @(returns);
   endtask
 
   task automatic run_repair_unrecoverable();
@@ -1810,6 +2066,18 @@ module rosefinch_tb;
   // err high. Setting auto_resync then ends the event as unrecoverable. The
   // write is made at both clk phases, so that the sequencer takes it once in
   // a cycle that ends on a bus edge and once in one that does not.
+  // Waits for the first rise of clk at or after this time step. The SPI
+  // access process hands a task back behind the clk edge of its own time
+  // step, where a plain @(posedge clk) would take the next one.
+  realtime clk_rise = -1;
+
+  always @(posedge clk) clk_rise = $realtime;
+
+  task automatic rise_from_now();
+    if (clk_rise != $realtime)
+      @(posedge clk);
+  endtask
+
   task automatic two_replicas_without_resync(int phase);
     snapshot_t earlier, later;
     int outvoted[$];
@@ -1834,7 +2102,7 @@ module rosefinch_tb;
     if (err !== 1'b1 || !later.status[STATUS_RUNNING] || later.status[STATUS_UNRECOVERABLE])
       bench_fail($sformatf("err %b, STATUS %h while B and C disagree with auto_resync clear", err, later.status));
     $display("B and C disagree with auto_resync clear: counted, err high, replicas running");
-    @(posedge clk);
+    rise_from_now();
     #(1 + phase * period);
     board.abandon_allowed = 1;
     spi_write(REG_CONFIG, 3);
@@ -1963,7 +2231,7 @@ module rosefinch_tb;
   // is accepted at edge E.
   int spi_latency = -1;
 
-  task automatic write_at(longint accept_edge, bit [6:0] register, bit [31:0] value);
+  task automatic write_at_body(longint accept_edge, bit [6:0] register, bit [31:0] value);
     realtime start;
     start = edge_time(accept_edge - spi_latency) + 1.0;
     if (spi_latency < 0 || start < $realtime)
@@ -1971,6 +2239,28 @@ module rosefinch_tb;
                            accept_edge, edge_at($realtime)));
     #(start - $realtime);
     spi_write(register, value);
+  endtask
+
+  longint write_at_accept_edge;
+  bit [6:0] write_at_register;
+  bit [31:0] write_at_value;
+  int unsigned write_at_requests;
+  int unsigned write_at_served;
+
+  initial forever begin
+    while (write_at_requests == write_at_served) @(calls);
+    write_at_body(write_at_accept_edge, write_at_register, write_at_value);
+    write_at_served++;
+    returns++;
+  end
+
+  task automatic write_at(longint accept_edge, bit [6:0] register, bit [31:0] value);
+    write_at_accept_edge = accept_edge;
+    write_at_register = register;
+    write_at_value = value;
+    write_at_requests++;
+    calls++;
+    while (write_at_served != write_at_requests) @(returns);
   endtask
 
   task automatic write_soon(bit [6:0] register, bit [31:0] value, output longint accept_edge);
@@ -2090,10 +2380,12 @@ module rosefinch_tb;
     dumps_asked = 0;
     dumps_done = 0;
     burst_edge = -1;
-    fork
-      pacer();
-    join_none
   endtask
+
+  initial forever begin
+    while (pacer_stopped) @(pacer_stopped);
+    pacer();
+  end
 
   task automatic stop_pacer();
     pacer_on = 0;
@@ -2145,7 +2437,7 @@ module rosefinch_tb;
     take_snapshot(expected);
   endtask
 
-  task automatic check_expected(string what);
+  task automatic check_expected_body(string what);
     snapshot_t now;
     take_snapshot(now);
     for (int replica = 0; replica < 3; replica++)
@@ -2158,27 +2450,61 @@ module rosefinch_tb;
       check_fail($sformatf("%s: STATUS bits 5:4 are %0d, %0d expected", what, now.status[5:4], expected.status[5:4]));
   endtask
 
+  string check_expected_what;
+  int unsigned check_expected_requests;
+  int unsigned check_expected_served;
+
+  initial forever begin
+    while (check_expected_requests == check_expected_served) @(calls);
+    check_expected_body(check_expected_what);
+    check_expected_served++;
+    returns++;
+  end
+
+  task automatic check_expected(string what);
+    check_expected_what = what;
+    check_expected_requests++;
+    calls++;
+    while (check_expected_served != check_expected_requests) @(returns);
+  endtask
+
   // Like expect_register, but the run goes on, so that the later cases are
   // still made.
   task automatic check_register(bit [6:0] register, bit [31:0] mask, bit [31:0] value, string what);
-    bit [31:0] seen;
-    spi_read(register, seen);
-    if ((seen & mask) != (value & mask))
-      check_fail($sformatf("%s: register %02h reads %h, %h expected under mask %h", what, register, seen, value, mask));
+    bit [31:0] unused;
+    register_access(ACCESS_CHECK, register, mask, value, what, unused);
   endtask
 
-  task automatic check_counters(string what);
+  task automatic check_counters_body(string what);
     check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, scrub_state.scrub_count, {what, ": SCRUB_COUNT"});
     check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, scrub_state.repair_count, {what, ": REPAIR_COUNT"});
     check_register(REG_STATUS, 1 << STATUS_CAPPED, scrub_state.capped << STATUS_CAPPED, {what, ": STATUS bit 13"});
+  endtask
+
+  string check_counters_what;
+  int unsigned check_counters_requests;
+  int unsigned check_counters_served;
+
+  initial forever begin
+    while (check_counters_requests == check_counters_served) @(calls);
+    check_counters_body(check_counters_what);
+    check_counters_served++;
+    returns++;
+  end
+
+  task automatic check_counters(string what);
+    check_counters_what = what;
+    check_counters_requests++;
+    calls++;
+    while (check_counters_served != check_counters_requests) @(returns);
   endtask
 
   // INJECTIONS
   // INJECT_CTRL accepted at accept_edge, or soon when it is negative. The
   // injection stops bus_clk_out as a request does and releases the replicas
   // on a mid edge, whose number it returns.
-  task automatic inject_at(longint accept_edge, int replica, bit chain, int macro, int location, int select,
-                           output longint release_edge);
+  task automatic inject_at_body(longint accept_edge, int replica, bit chain, int macro, int location, int select,
+                                output longint release_edge);
     stop_t stop;
     spi_write(REG_INJECT_ADDR, (select << 16) | location);
     if (accept_edge < 0)
@@ -2196,6 +2522,38 @@ module rosefinch_tb;
     end
   endtask
 
+  longint inject_at_accept_edge;
+  int inject_at_replica;
+  bit inject_at_chain;
+  int inject_at_macro;
+  int inject_at_location;
+  int inject_at_select;
+  longint inject_at_release_edge;
+  int unsigned inject_at_requests;
+  int unsigned inject_at_served;
+
+  initial forever begin
+    while (inject_at_requests == inject_at_served) @(calls);
+    inject_at_body(inject_at_accept_edge, inject_at_replica, inject_at_chain, inject_at_macro, inject_at_location,
+                   inject_at_select, inject_at_release_edge);
+    inject_at_served++;
+    returns++;
+  end
+
+  task automatic inject_at(longint accept_edge, int replica, bit chain, int macro, int location, int select,
+                           output longint release_edge);
+    inject_at_accept_edge = accept_edge;
+    inject_at_replica = replica;
+    inject_at_chain = chain;
+    inject_at_macro = macro;
+    inject_at_location = location;
+    inject_at_select = select;
+    inject_at_requests++;
+    calls++;
+    while (inject_at_served != inject_at_requests) @(returns);
+    release_edge = inject_at_release_edge;
+  endtask
+
   // SCRUB AGAINST THE MODEL
   longint last_scrub_restart = -1;
   int scrub_resync_maximum;
@@ -2208,8 +2566,8 @@ module rosefinch_tb;
   // model. With capped_repairs set, the copy is expected to stop at the cap
   // after that many repairs, before the words that the model tracks, and the
   // length is held to 1,600 cycles only.
-  task automatic check_scrub(string what, longint earliest, longint latest, output stop_t stop,
-                             input int capped_repairs = -1);
+  task automatic check_scrub_body(string what, longint earliest, longint latest, output stop_t stop,
+                                  input int capped_repairs = -1);
     int target, source, length, expected_length;
     int repairs[2];
     bit [31:0] resync;
@@ -2276,6 +2634,34 @@ module rosefinch_tb;
       $display("FIGURE scrub_interval_cycles %0d", stop.fall - last_restart_before - not_counted);
   endtask
 
+  string check_scrub_what;
+  longint check_scrub_earliest;
+  longint check_scrub_latest;
+  stop_t check_scrub_stop;
+  int check_scrub_capped_repairs;
+  int unsigned check_scrub_requests;
+  int unsigned check_scrub_served;
+
+  initial forever begin
+    while (check_scrub_requests == check_scrub_served) @(calls);
+    check_scrub_body(check_scrub_what, check_scrub_earliest, check_scrub_latest, check_scrub_stop,
+                     check_scrub_capped_repairs);
+    check_scrub_served++;
+    returns++;
+  end
+
+  task automatic check_scrub(string what, longint earliest, longint latest, output stop_t stop,
+                             input int capped_repairs = -1);
+    check_scrub_what = what;
+    check_scrub_earliest = earliest;
+    check_scrub_latest = latest;
+    check_scrub_capped_repairs = capped_repairs;
+    check_scrub_requests++;
+    calls++;
+    while (check_scrub_served != check_scrub_requests) @(returns);
+    stop = check_scrub_stop;
+  endtask
+
   // Waits until shortly before the mid edge at which the model starts the
   // next scrub, with no stop on the way. With rest set, the program is left
   // at checkpoint 1 first. With traffic set as well, it is commanded 300
@@ -2293,7 +2679,7 @@ module rosefinch_tb;
   endtask
 
   // Boots a program for a scrub run and measures the SPI latency once.
-  task automatic scrub_boot(string name);
+  task automatic scrub_boot_body(string name);
     if (!pacer_stopped)
       stop_pacer();
     chip_reset(100);
@@ -2313,6 +2699,24 @@ module rosefinch_tb;
       scrub_state.reset();
     if (spi_latency < 0)
       measure_spi_latency();
+  endtask
+
+  string scrub_boot_name;
+  int unsigned scrub_boot_requests;
+  int unsigned scrub_boot_served;
+
+  initial forever begin
+    while (scrub_boot_requests == scrub_boot_served) @(calls);
+    scrub_boot_body(scrub_boot_name);
+    scrub_boot_served++;
+    returns++;
+  end
+
+  task automatic scrub_boot(string name);
+    scrub_boot_name = name;
+    scrub_boot_requests++;
+    calls++;
+    while (scrub_boot_served != scrub_boot_requests) @(returns);
   endtask
 
   // LATENT FLOP UPSETS
@@ -2842,10 +3246,10 @@ module rosefinch_tb;
     rst_n = 1;
   endtask
 
-  // Every address up to REPAIR_COUNT is read once STATUS.ready is set. The
+  // Every address up to REVISION is read once STATUS.ready is set. The
   // memory clear after reset leaves BIST_CTRL reading done, so the values of
   // a plain reset are the reference, besides the reset values of the table.
-  localparam int LAST_REGISTER = 7'h18;
+  localparam int LAST_REGISTER = REG_REVISION;
   bit [31:0] plain_reset_values[LAST_REGISTER + 1];
 
   task automatic read_plain_reset_values();
@@ -2873,6 +3277,7 @@ module rosefinch_tb;
     check_register(REG_SCRUB_PERIOD, 32'hFFFF_FFFF, 0, {what, ": SCRUB_PERIOD"});
     check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 0, {what, ": SCRUB_COUNT"});
     check_register(REG_REPAIR_COUNT, 32'hFFFF_FFFF, 0, {what, ": REPAIR_COUNT"});
+    check_register(REG_REVISION, 32'hFFFF_FFFF, REVISION_VALUE, {what, ": REVISION"});
     for (int address = 0; address <= LAST_REGISTER; address++) begin
       spi_read(address, value);
       if (value != plain_reset_values[address])
@@ -3137,8 +3542,8 @@ module rosefinch_tb;
   // RUN SELECTION
   string test;
   realtime watchdog;
-  bit scrub_selected;
-  bit scrub_done;
+  bit run_selected;
+  bit run_done;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -3165,71 +3570,148 @@ module rosefinch_tb;
         bench_fail($sformatf("watchdog: run %s still busy after %t", test, watchdog));
       end
     join_none
-    scrub_selected = 1;
     case (test)
-      "isa": run_isa();
-      "workload": run_workload();
-      "bus": run_bus();
-      "irq": run_irq();
-      "march": run_march();
-      "resync_a": run_resync(1);
-      "resync_b": run_resync(2);
-      "resync_c": run_resync(3);
-      "flag_phases": run_flag_phases();
-      "repair_unrecoverable": run_repair_unrecoverable();
-      "resets": run_resets();
-      "spin": run_spin();
-      "scrub", "scrub_conflicts", "scrub_stuck_bit", "scrub_reset", "scrub_auto_resync", "scrub_cap_three_way":
-        wait (scrub_done);
+      "isa", "workload", "bus", "irq",
+      "march", "resync_a", "resync_b", "resync_c",
+      "flag_phases", "repair_unrecoverable", "resets", "spin",
+      "scrub", "scrub_conflicts", "scrub_stuck_bit", "scrub_reset",
+      "scrub_auto_resync", "scrub_cap_three_way":
+        run_selected = 1;
       default: bench_fail({"unknown run ", test});
     endcase
+    while (!run_done) @(run_done);
     pass();
   end
 
-  // SCRUB RUNS
-  // Each scrub run starts from an initial block of its own. Verilator inlines every task into the block that calls
-  // it, and one block with all runs gave C++ that took its compiler over 20 minutes.
+  // RUNS
+  // Each run starts from an initial block of its own. Verilator builds every task into the block that calls it, and
+  // one block with all runs gave a single C++ function that took its compiler eight minutes.
 
   initial begin
-    wait (scrub_selected);
-    if (test == "scrub" || test == "scrub_stuck_bit") begin
-      if (test == "scrub")
-        run_scrub();
-      else
-        run_scrub_stuck_bit();
-      scrub_done = 1;
+    wait (run_selected);
+    if (test == "isa") begin
+      run_isa();
+      run_done = 1;
     end
   end
 
   initial begin
-    wait (scrub_selected);
+    wait (run_selected);
+    if (test == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "bus") begin
+      run_bus();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "irq") begin
+      run_irq();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "march") begin
+      run_march();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "resync_a" || test == "resync_b" || test == "resync_c") begin
+      run_resync(test == "resync_a" ? 1 : test == "resync_b" ? 2 : 3);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "flag_phases") begin
+      run_flag_phases();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "repair_unrecoverable") begin
+      run_repair_unrecoverable();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "spin") begin
+      run_spin();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test == "scrub") begin
+      run_scrub();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
     if (test == "scrub_conflicts") begin
       run_scrub_conflicts();
-      scrub_done = 1;
+      run_done = 1;
     end
   end
 
   initial begin
-    wait (scrub_selected);
+    wait (run_selected);
+    if (test == "scrub_stuck_bit") begin
+      run_scrub_stuck_bit();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
     if (test == "scrub_reset") begin
       run_scrub_reset();
-      scrub_done = 1;
+      run_done = 1;
     end
   end
 
   initial begin
-    wait (scrub_selected);
+    wait (run_selected);
     if (test == "scrub_auto_resync") begin
       run_scrub_auto_resync();
-      scrub_done = 1;
+      run_done = 1;
     end
   end
 
   initial begin
-    wait (scrub_selected);
+    wait (run_selected);
     if (test == "scrub_cap_three_way") begin
       run_scrub_cap_three_way();
-      scrub_done = 1;
+      run_done = 1;
     end
   end
 

@@ -558,6 +558,20 @@ def program_isa():
     a.csrr(6, "mstatus")
     emit_result(a, 6)
 
+    # A JAL to a target at 2 modulo 4 traps at the JAL and writes no link,
+    # also when it waits in execute behind a bus store
+    for offset in (6, -2):
+        for behind_store in (False, True):
+            label = "misaligned_jal_return_%d_%d" % (offset % 4096, behind_store)
+            a.la(5, label)
+            a.csrw("mscratch", 5)
+            a.li(1, 0x5A5A_0000 + 2 * (offset % 4096) + behind_store)
+            if behind_store:
+                a.sw(1, 0, RESULT)
+            a.jal(1, a.here + offset)
+            a.label(label)
+            emit_result(a, 1)
+
     # fetch faults far outside the instruction SRAM, by a jump and by MRET
     for target in FAR_TARGETS:
         label = "far_jump_return_%08x" % target
