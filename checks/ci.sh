@@ -30,23 +30,27 @@ step() {
 # PARTIAL (a run limited by --only or --early).
 signoff_step() {
     local name="$1"
+    local jobs="$2"
     local log="build/ci/$name.log"
-    shift
-    signoff "$@" --out "build/ci/signoff-$name" -j 4 2>&1 | tee "$log"
+    shift 2
+    signoff "$@" --out "build/ci/signoff-$name" -j "$jobs" 2>&1 | tee "$log"
     [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 # GROUPS
-# The four groups share no build folder, so they run side by side, each on
-# about four cores. Within a group the steps run in order, and every step runs
-# even when one before it failed.
+# The four groups share no build folder, so they run side by side. Within a
+# group the steps run in order, and every step runs even when one before it
+# failed. The chip's mutants, which run its bench and the scrub's second bench
+# for every mutant, take longest, so its run gets most of the cores, and the
+# replica's run, the scrub and the flow about four each.
 group_rosefinch() {
-    step signoff-rosefinch signoff_step rosefinch run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants
+    step signoff-rosefinch signoff_step rosefinch 8 run signoff/rosefinch.toml \
+        --only lock,design,bench,coverage,mutants
 }
 
 group_replica() {
-    step signoff-replica signoff_step replica run signoff/replica.toml --only lock,design,bench,coverage,mutants
+    step signoff-replica signoff_step replica 4 run signoff/replica.toml --only lock,design,bench,coverage,mutants
 }
 
 # The scrub's runs of the chip's second bench, and the proofs of its edge rules
@@ -68,8 +72,8 @@ group_flow() {
     step floorplan-targets-chip make check-floorplan DEF=build/rosefinch/place.def
     step floorplan-faults make check-floorplan-replica-fault check-floorplan-rosefinch-fault \
         DEF=build/replica/place.def
-    step early-replica signoff_step early-replica run signoff/replica.toml --early build/replica/place.def
-    step early-rosefinch signoff_step early-rosefinch run signoff/rosefinch.toml --early build/rosefinch/synth.v
+    step early-replica signoff_step early-replica 4 run signoff/replica.toml --early build/replica/place.def
+    step early-rosefinch signoff_step early-rosefinch 4 run signoff/rosefinch.toml --early build/rosefinch/synth.v
 }
 
 groups="rosefinch replica scrub flow"
