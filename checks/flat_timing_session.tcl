@@ -115,8 +115,26 @@ proc annotation {} {
     fail "$mode $corner: the annotation report counts [dict get $counts unannotated] unannotated drivers and lists\
       [llength [dict get $names unannotated]]"
   }
-  return [dict create unannotated [dict get $counts unannotated] partial [dict get $counts partial] \
-    unannotated_names [dict get $names unannotated] partial_names [dict get $names partial]]
+  # An output pin that drives nothing, on no net or alone on its net with no port (a spare gate's, or the unselected
+  # tie of a metal revision pair), has no wire and nothing to annotate, so it is counted apart.
+  set open_names {}
+  set wired_names {}
+  foreach name [dict get $names unannotated] {
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : "none"}]
+    set alone 0
+    if {$net ne "" && $net ne "NULL" && $net ne "none"} {
+      set others [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]]
+      set alone [expr {$others == 1 && [llength [get_ports -quiet -of_objects $net]] == 0}]
+    }
+    if {$net eq "" || $net eq "NULL" || $alone} {
+      lappend open_names $name
+    } else {
+      lappend wired_names $name
+    }
+  }
+  return [dict create unannotated [llength $wired_names] partial [dict get $counts partial] \
+    unannotated_names $wired_names partial_names [dict get $names partial] open [llength $open_names]]
 }
 
 # NETS WITHOUT WIRES
@@ -227,6 +245,7 @@ set partial [dict get $after partial]
 puts [format "PARASITICS %s %s: %d drivers unannotated after extraction, %d nets without wires took empty parasitics (%s)" \
   $mode $corner [dict get $before unannotated] [llength $filled] $empty_spef]
 puts [format "PARASITICS %s %s: %d drivers without parasitics, %d with only part of them" $mode $corner $unannotated $partial]
+puts [format "PARASITICS %s %s: %d output pins that drive nothing left out, with nothing to annotate" $mode $corner [dict get $after open]]
 if {$unannotated > 0} {
   puts "UNANNOTATED $mode $corner: [join [lrange [dict get $after unannotated_names] 0 9] " "]"
 }
