@@ -17,7 +17,9 @@ bench run can make on their exact edge or in the time a run can take, each
 closed by a proof with SymbiYosys on the RTL (``make scrub-proofs``).
 Rows 54 to 56 came from the new scrub runs and from the power check. Rows 57 to
 61 come from the review of the release 2.0 plan for clock gating by a reviewer
-who was given only the requirements and the plan. No requirement was eased. A run named in the last column is a bench run, a project script or
+who was given only the requirements and the plan, and rows 62 to 66 from the
+review of the release 2.1 plan for spare cells and metal-only changes, made
+the same way. No requirement was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
 .. list-table::
@@ -562,3 +564,51 @@ a sign-off check, as the plan's Verification section lists them.
      - The plan states the measured start and derives the height again if
        the cells fall below 51.5%.
      - the utilisation check on release 2.0's layout
+   * - 62
+     - One tie-low cell per spare group holds the inputs of two NAND2, two
+       NOR2, two INV, a MUX2, an A21OI, an O21AI and an XOR2, 21 loads against
+       the kit's fanout limit of 8, so every group fails the electrical check,
+       and the fixed cells keep the flow from splitting the net.
+     - high
+     - Each group has as many tie cells as its inputs need at 8 loads each.
+     - the floorplan check (loads of every spare tie net), sign-off electrical
+       at both levels
+   * - 63
+     - The trial's metal revision change moves bit 8 of REVISION to the
+       tie-high cell, so the netlist reads 0x0121 while the RTL gives 0x0021,
+       and equiv, rtl and the bench's REVISION read fail.
+     - medium
+     - The metal revision is a parameter of ``metal_revision``, set from the
+       revision header, which the ECO's patch changes and from which the bench
+       takes the value it expects.
+     - the metal-only trial's equiv and rtl, and its REVISION read on the
+       trial netlist
+   * - 64
+     - The chip database holds the replica as its abstract, so the replica's
+       spare inverters are not instances there, and wiring two inverters in
+       front of a load moves a pin of an existing cell, which a stage limited
+       to tie and spare pins refuses.
+     - medium
+     - The metal-only stage may reconnect any pin and adds, removes and moves
+       no cell. A replica change runs on the replica's routed database with
+       its own configuration, and the chip reads the new views.
+     - the metal-only trial at both levels ([frozen] base_layers)
+   * - 65
+     - Sixteen top groups, split 11 and 5 between the strips, leave top cells
+       126 um (south) and 224 um (north) from a group, since a group on a
+       strip's centre line reaches about 68 um along the south strip and 99 um
+       along the north.
+     - medium
+     - At least 17 groups in the south strip and 12 in the north, laid out
+       strip by strip, and in the replica as many as its cell area needs.
+     - the floorplan check (largest distance from a logic cell to a group at
+       each level)
+   * - 66
+     - Both levels repair antennas with new diodes only, and a metal-only
+       change can add none. A new net of about 900 um on Metal3 to a spare
+       INV_1 input reaches a ratio of about 740.
+     - medium
+     - One antenna diode in each group on a tie net, moved onto a new net when
+       layer changes alone do not repair it.
+     - the trial's antenna check, and ``make check-antenna-strict`` on the
+       trial

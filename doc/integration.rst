@@ -210,15 +210,17 @@ with a quarter of the shift period (10 ns) on each side.
      - ``gpio[0]`` to ``gpio[3]``
      - ``gpio[6]`` to ``gpio[9]``
      - replica chain k in A, then B, then C
-     - 3 × (L + tail k)
+     - 3 × (L + tail k): 1,002, 1,005, 1,002, 1,005
    * - 4, 5
      - ``gpio[4]``, ``gpio[5]``
      - ``gpio[10]``, ``gpio[11]``
      - the shared logic
-     - set by the RTL
+     - 295, 228
 
-L is the length of a rotated chain segment, 290 in the current RTL, and the
-CHAIN_LENGTH register (0x15) reads it. The bit order is the same in all three
+L is the length of a rotated chain segment, 292 from release 2.1 (290
+before), and the CHAIN_LENGTH register (0x15) reads it. The lengths include
+the spare flip-flops of release 2.1, two at the end of every rotated segment
+and four at the end of chains 4 and 5, which load 0 in a capture cycle. The bit order is the same in all three
 replicas. While ``scan_en`` is high in test mode no SRAM port makes an access,
 so SRAM contents survive a shift, and a shift that returns every chain its own
 bits leaves the chip in the state it had before.
@@ -250,7 +252,8 @@ which the board sees as one long bus cycle:
 - The recovery takes at most 1,036 + L ``clk`` cycles with no repaired SRAM
   word, and each repaired word adds at most 8. It must end within 1,600
   cycles, which is 16 us at 100 MHz. Bench runs ``resync_a``, ``resync_b``
-  and ``resync_c`` measured 1,326 cycles (L = 290).
+  and ``resync_c`` measured 1,328 cycles (L = 292; 1,326 before release
+  2.1).
 - RESYNC_CYCLES (0x06) holds the length of the last recovery. At the pins it
   equals the ``clk`` edges from the rise of ``err`` to the restart of
   ``bus_clk_out``, plus three.
@@ -293,6 +296,24 @@ event shows latent upsets that the scrub has cleared. STATUS bit 13 set means
 that a scrub reached its cap, which a stuck SRAM bit causes: the host should
 then stop the replicas and run a March test (BIST_CTRL), which names the
 macro. A write of SCRUB_COUNT clears the bit.
+
+Revisions and metal-only changes
+--------------------------------
+
+From release 2.1 the REVISION register (0x19) tells software and test which
+layout it talks to. Bits 7:0 give the base revision, 0x21 for release 2.1,
+and bits 15:8 the metal revision, 0 for the base layers as released. A later
+fix made in metal alone moves the metal revision, keeps the base revision and
+needs new metal masks only.
+
+Such a fix changes neither the outline, the pads, the pin positions nor the
+replica's abstract, so the package, the board and the chip's floorplan carry
+over. Its hand-off gives a new GDS, netlist, parasitics and timing views, and
+timing reports per mode as for a release. The spare cells that a fix may use
+are listed per level in the hand-off (``build/handoff/LEVEL/LEVEL_spares.tsv``:
+instance, cell, location and group). Test patterns must come from the netlist
+of the metal revision that they test, since a spare flip-flop taken into use
+captures its new logic in a capture cycle.
 
 What is open
 ------------

@@ -1758,7 +1758,8 @@ Verification
   still fails its proof.
 - The BIST controller's enable relies on the sequencer never being idle while
   a lane runs or drains. The bench's copy, load, March and injection runs
-  exercise it, and no proof in the project states it.
+  exercise it, and from release 2.1 a proof covers it (section Release 2.1,
+  Verification).
 
 Release 2.1: ECO-ready revision
 -------------------------------
@@ -1900,21 +1901,262 @@ At the top the estimate's latest path at release 2.0 ran from the SPI register
 file's last chain flop into the scan output mux of ``gpio[11]``, and that flop
 now drives a spare.
 
+Spare groups
+~~~~~~~~~~~~
+
+A metal-only change needs gates beside the logic that it changes, as well as
+the spare flops. After global placement the layout of each level places groups
+of spare gates over its rows, so that every logic cell has a group within
+100 um, from the cell's centre to the mean of the group's cell centres.
+
+.. list-table:: Group mix
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Inputs
+     - Tie cells
+   * - replica
+     - 2 INV, 2 NAND2, NOR2, A22OI, O21AI, A21OI, MUX2, XOR2
+     - 23
+     - 3
+   * - top
+     - 2 INV, 2 NAND2, NOR2, A22OI, O21AI, A21OI, XOR2, XNOR2
+     - 22
+     - 3
+
+The mix follows the synthesized netlists of release 2.1. A22OI, the inverter
+and O21AI are the most used cells of both levels (1,603, 1,358 and 983 in the
+replica, 739, 697 and 833 at the top), and NAND2 and NOR2 build any small
+function. The replica's MUX2 and XOR2 give a select or a compare in one cell.
+At the top the disagreement compares make exclusive-or cells over ten times as
+common as muxes (410 against 36), so an XNOR2 takes the mux's place.
+
+- Every gate has drive strength 1, and its output is left open.
+- A tie-low cell (sg13g2_tielo) holds at most 8 loads, the kit's fanout
+  limit, with the group's diode counted as a load on its last tie net.
+- One diode (sg13g2_antennanp) sits on a tie net of each group, so that a
+  metal change can move it onto a long new net.
+- Instances are named ``spare_GG_FUNCTION_N``, their tie cells
+  ``spare_GG_tie_N`` on nets ``spare_GG_low_N``, and the diode
+  ``spare_GG_diode``, where GG is the group.
+
+The groups are laid out region by region:
+
+- Row pieces of one x range that stack without a gap form a region. The
+  replica has four (south of the SRAM stack, east of the instruction SRAM, the
+  channel between the SRAMs and east of the data SRAM), the top two (the south
+  and north strips).
+- Regions are taken largest first. The row positions that earlier groups leave
+  over 98 um away span a box, which is cut into the fewest tiles whose half
+  diagonal is at most 98 um, and each tile that holds such a position gets a
+  group on the row boundary nearest its centre. The 2 um below the limit is
+  kept for the spread of a group's own cells.
+- A group fills about 16 um of the two rows at its centre. Its cells are fixed
+  on their sites and set dont_touch with their tie nets before legalization,
+  which moves the design's cells off those sites. A group left to the
+  legalizer spread over four rows and 20 um.
+- Each spare flop goes with its own tie cell to the free group nearest to
+  where global placement put it, on the row below the group, and is fixed. The
+  flops are not dont_touch, because the top's clock tree stage buffers in
+  front of clock pins, and their clock, reset and scan nets stay open to
+  repair.
+- The metal revision's 16 tie cells stand side by side in one row of the south
+  strip, each bit's tie-high cell beside its tie-low cell, centred on the SPI
+  logic that reads them, on the nearest row above the bus voters that no group
+  takes. They are fixed and dont_touch with their nets.
+
+.. list-table:: Groups by region
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Groups
+   * - replica
+     - south of the SRAM stack
+     - 12
+   * - replica
+     - east of the SRAM stack
+     - 10
+   * - replica
+     - channel between the SRAMs
+     - 3
+   * - top
+     - south strip
+     - 17
+   * - top
+     - north strip
+     - 12
+
+The channel between the SRAMs (four rows) lies over 100 um from every group
+south and east of the stack along its west 420 um and needs three groups of
+its own, so the replica takes 25. A regular grid over the whole block, swept
+over pitch and offset, needed 26.
+
+.. list-table:: Spare area, um2
+   :header-rows: 1
+
+   * - Level
+     - Gates and ties
+     - Diodes
+     - Spare flops and their ties
+     - Revision ties
+   * - replica
+     - 2,903.0
+     - 136.1
+     - 566.1
+     - none
+   * - top
+     - 3,262.3
+     - 157.9
+     - 566.1
+     - 116.1
+   * - chip, three replicas included
+     - 11,971.3
+     - 566.2
+     - 2,264.4
+     - 116.1
+
+Diodes are antenna cells and are left out of utilization. In the layout runs
+of the release 2.1 RTL the chip's utilization is 51.86% without the groups and
+52.31% with them. The largest distance from a logic cell to a group is 94.0 um
+in the replica's final layout and 96.2 um in the chip's.
+
+The floorplan check (``make check-floorplan``, with ``DEF=`` a replica or a
+chip layout) prints the mix of every group, the diode of every group, that
+every spare cell is fixed, the loads of every tie net, the groups per region,
+the spare flops within 10 um of a group of their own, the largest distance
+against 100 um and, at the chip, the revision row. ``make
+check-floorplan-fault`` shows it failing with a group removed (both levels), a
+tie net of nine loads, and a revision cell moved out of its row.
+
+Chip placement
+~~~~~~~~~~~~~~
+
+The chip's placement script puts every cell of a pad's cone under that pad.
+With release 2.1's netlist a voter lay in the cones of two pads, because a
+compare for another pad's flag reads its output, and the last cone to reach
+it won: the ``bus_ad[1]`` voter went to the east end of the south strip, 2 mm
+from its pad, and placement missed setup by 4.7 ns. A cell on a pad's own net
+now stays under that pad, and any other cell goes under the first cone that
+reaches it.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+From release 2.1 on, a change that the spare groups can take is made in metal
+alone on a level's routed and filled database. The change is an edit file of
+pin reconnections (``eco_connect``, ``eco_disconnect``, ``eco_net``), one
+short file per change. The stage opens an incremental routing session, makes
+the edits, takes out the wires of every net whose pins changed and routes only
+those nets again. Antenna violations are cured by changes of layer first.
+Where that is not enough, a spare group's diode leaves its tie net for the
+violating net. The stage compares every cell and every net's wires with the
+start, and stops if a cell was added, removed or moved, or if an untouched net
+lost or gained wires. The router's moves of neighbouring nets are counted in
+its report. Views and GDS follow with the level's own scripts. A replica
+change keeps the replica's abstract, which the chip's database holds, and
+gives the chip new timing views and a new GDS. Each change has its own sign-
+off configuration, with a frozen table that keeps the base layers, ports,
+pins, pin order and outline of the release.
+
+The stage is ``flow/LEVEL/metal_eco.tcl`` with ``flow/common/metal_eco.tcl``,
+and ``make metal-eco-LEVEL`` runs it on ``build/LEVEL/final.odb`` with the
+edit files that ``METAL_EDITS_LEVEL`` names, into ``build/LEVEL-metal/``.
+``make metal-eco-fault`` feeds it an edit that creates a cell and one that
+takes out an untouched net's wires, and passes only when the stage stops on
+each. The chip's GDS script keeps its Activ and GatPoly fill out of the cell
+outlines only, not out of the routing's vias, so that a change of vias leaves
+the device-layer fill as it was. ``make metal-trial-gds-compare`` compares the
+base and trial GDS cell by cell and fails on any difference off the metal
+layers.
+
+The method was tried on release 2.1's routed databases before the release.
+The trial's patch, edit files and sign-off configurations stay in
+``trial/metal/``, which ``make signoff`` does not read, so the release carries
+no ECO and ``eco/`` holds no patch. ``make metal-trial`` rebuilds it:
+
+- Replica: spare_01's two inverters wired in series in front of ``_09356_/A``,
+  on a path with 7.19 ns of setup slack, with the logic unchanged.
+- Chip: the metal revision moved from 0 to 1 by ``trial/metal/revision.patch``
+  (bit 8 of REVISION from ``u_metal_revision.u_low_0`` to ``u_high_0``), and
+  spare_09's two inverters in front of ``_05956_/A`` (2.38 ns of slack). The
+  chip reads the trial replica's timing views and GDS, whose abstract equals
+  the release's.
+
+.. list-table:: Trial of the metal-only stage (runs/026)
+   :header-rows: 1
+
+   * - Item
+     - Replica
+     - Chip
+   * - cells added, removed, moved
+     - 0, 0, 0
+     - 0, 0, 0 in the layout (the frozen check counts the open tie cell
+       as removed, a fault listed in ``tb/pending``)
+   * - nets rerouted, of them moved by the router alone
+     - 4, 0
+     - 22, 16
+   * - frozen, equiv, rtl
+     - pass
+     - pass, against the RTL with metal revision 1
+   * - routing, antenna, DRC, LVS
+     - pass
+     - pass
+   * - setup, hold at sign-off
+     - +0.916, +0.111 ns
+     - +0.894, +0.074 ns
+   * - REVISION on the trial's netlists
+     - (not read at this level)
+     - 0x0000_0121, gate-level runs pass
+
+No net of the trial needed a diode, so moving a group's diode was not
+exercised. The router moved 16 neighbouring nets at the chip to make way for
+the five that changed, in metal alone.
+
 Verification
 ~~~~~~~~~~~~
 
-- The chain check on the synthesized replica measures rotated segments of 292
-  and chains of 334, 335, 334 and 335 flops.
-- The scan shift on the RTL measures chains of 1,002, 1,005, 1,002, 1,005, 295
-  and 228 flops, with the same bit order in the three replicas.
-- The bench's ``isa``, ``resync_a`` and ``march`` runs pass on the RTL, and
-  ``resync_a`` reads CHAIN_LENGTH 292 and RESYNC_CYCLES 1,328. The bench does
-  not read REVISION yet.
-- The equivalence check proves the synthesized replica against its RTL. The
-  chip's equivalence target stops before its proof, at release 2.0's commit
-  too, because its reference build finds no model of the bond pad, so the
-  chip's synthesized netlist has no proof against this RTL. That netlist,
-  with the synthesized replica, passes the bench's ``isa`` and ``resync_a``
-  runs (RESYNC_CYCLES 1,328).
-- The elaboration check was seen to fail with ROTATE_LENGTH at 291 and 293,
-  and the synthesis script's search for the spare cells on release 2.0's RTL.
+The bench is the project's own again, and every run of release 2.0 keeps
+what it checked. It adds:
+
+- ``isa``: a JAL with offset 6 and one with offset -2, each alone and behind
+  a bus store, must trap with mcause 0 and mepc at the JAL, with no jump and
+  the link register unchanged. The second catches a ``jal_e_q`` that never
+  loads, which release 2.0's replica mutants showed no run made.
+- ``march`` reads REVISION after reset and writes it twice, and
+  ``scrub_reset`` reads it among the reset values. The value expected comes
+  from ``revision.vh``, so the trial's patch changes it too.
+- The resync runs measure 1,036 + L = 1,328 cycles, and the scan shift check
+  the chains of 1,002, 1,005, 1,002, 1,005, 295 and 228 flops.
+
+We prove the BIST controller's gate with SymbiYosys by k-induction (``make
+bist-gate-proof``). The recovery sequencer and the controller are wired as in
+the chip top, beside a second controller with the same inputs and
+``test_mode`` high, whose gate is therefore open at every edge. With
+``test_mode`` and scan shift low and every other input free from reset, the
+state of the controller and of both lanes (153 flops) equals that of the
+ungated copy in every state, so no flop behind the gate would load while the
+sequencer is idle. Two invariants are proved with it: the controller is active
+exactly in the BIST step, and both lanes are in their idle phase outside that
+step. The induction closes at depth 3, over the two closing steps after a BIST
+operation, the idle state and the edge after it, and the run takes under 10 s.
+The script fails if any gate is not taken as a clock enable, because its flops
+would otherwise be modelled as ungated. The proof fails on five mutants in
+``formal/faults.txt``: a BIST request that leaves its closing steps one edge
+early, the gate open only in the BIST step, a capped scrub that does not abort
+the copy, an enable of start and the controller's active flag, and a lane
+reset taken on the gated clock. Two of them give a counterexample from reset.
+The other three are caught only because the induction no longer closes, since
+every run first goes through the memory clear of over 1,024 cycles.
+
+The project's equivalence target proves the synthesized and placed replica
+against the RTL. At the chip it stops before its proof for want of a model of
+the bond pad, as it did at release 2.0, and sign-off's equiv and rtl checks
+prove the chip's netlists.
+
+The bench's register accesses all run through one process, and its shared
+tasks each in a process of their own, so the simulator builds each once. The
+bench generated 19.6 MB of C++ when every call site carried its own copy of
+the SPI frame loop, which took over 8 minutes to compile, and generates
+5.6 MB now (30 s at four jobs), with the same output and figures.
