@@ -183,3 +183,41 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 152,239, 111,243
      - 024-release-2.0-run
+   * - replica, rosefinch
+     - routed, release 2.1 RTL without spares (chip pad cones as before)
+     - 0 (+0.961, +0.247)
+     - 0
+     - +0.119, +0.075
+     - 0
+     - 0
+     - 152,542, 110,276 (finish stage)
+     - 025-spare-groups
+   * - replica, rosefinch
+     - routed, spare groups and pad cones fixed (release 2.1 layout)
+     - 0 (+0.969, +0.817)
+     - 0
+     - +0.119, +0.073
+     - 0
+     - 0
+     - 155,544, 114,182
+     - 025-spare-groups
+   * - replica-metal, rosefinch-metal
+     - metal-only trial, routed and streamed (chip electrical 'tool:' row and
+       the frozen count of the open tie cell pending)
+     - 0 (+0.916, +0.894)
+     - 0
+     - +0.111, +0.074
+     - 0
+     - 0
+     - 155,544, 114,182
+     - 026-metal-only-trial
+   * - replica, rosefinch
+     - GDS, release run of de98304 (chip OPEN on electrical; flat timing
+       check fixed in 717e29b and run again on that build)
+     - 0 (+0.916, +0.871)
+     - 0
+     - +0.111, +0.074
+     - 0
+     - 0
+     - 155,544, 114,182
+     - 028-release-2.1-run
