@@ -68,8 +68,8 @@ finish_inputs = $(BUILD)/$(1)/route.odb constraints/$(1).sdc $(common_files) $(c
 # A functional ECO's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints. A
 # metal-only ECO, LEVEL-metal, takes its level's scripts and constraints.
 level_flow = $(if $(filter rosefinch-eco,$(1)),rosefinch,$(patsubst %-metal,%,$(1)))
-level_sdc = $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,\
-  constraints/$(call level_flow,$(1)).sdc)
+level_sdc = $(strip $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,\
+  constraints/$(call level_flow,$(1)).sdc))
 views_inputs = $(BUILD)/$(1)/final.odb $(call level_sdc,$(1)) flow/$(call level_flow,$(1))/views.tcl $(PNR_HOOK)
 gds_inputs = $(BUILD)/$(1)/final.odb flow/$(call level_flow,$(1))/stream.py
 # A level may bring its own picture script, for instance to read the pad cells.
