@@ -128,6 +128,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 }
 set bare 0
 set pad_joints 0
+set open_outputs 0
 foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
@@ -135,6 +136,13 @@ foreach line [lrange [split $annotation \n] 1 end] {
   }
   set pin [get_pins -quiet $name]
   set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  # An output that drives nothing, on no net or alone on its net (a spare gate, the unselected tie of a metal
+  # revision pair), has no wire to annotate.
+  if {[llength $pin] == 1 && ($net eq "" || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] == 1
+      && [llength [get_ports -quiet -of_objects $net]] == 0))} {
+    incr open_outputs
+    continue
+  }
   set pad_only [expr {[llength $net] == 1}]
   if {$pad_only} {
     foreach net_pin [get_pins -quiet -of_objects $net] {
@@ -294,7 +302,7 @@ close $channel
 set report [open $stem.rpt w]
 puts $report "$level, mode $mode, corner $corner"
 puts $report "netlist $::env(HANDOFF_NETLIST)"
-puts $report "parasitics $::env(HANDOFF_SPEF), $pad_joints pad joints without"
+puts $report "parasitics $::env(HANDOFF_SPEF), $pad_joints pad joints without, $open_outputs outputs that drive nothing"
 puts $report "constraints $::env(HANDOFF_SDC), propagated clocks"
 puts $report "libraries [join $::env(HANDOFF_LIBERTY) {, }]"
 puts $report "untimed ends [expr {[llength $untimed] ? [join $untimed { }] : {none}}]"
