@@ -43,9 +43,10 @@ signoff_step() {
 # group the steps run in order, and every step runs even when one before it
 # failed. The chip's mutants, which run its bench and the scrub's second bench
 # for every mutant, take longest, so its run gets most of the cores, and the
-# replica's run, the scrub and the flow about four each.
+# replica's run, the scrub and the flow about four each. The scrub and the
+# flow end within ten minutes, and the cores they leave go to the chip.
 group_rosefinch() {
-    step signoff-rosefinch signoff_step rosefinch 8 run signoff/rosefinch.toml \
+    step signoff-rosefinch signoff_step rosefinch 12 run signoff/rosefinch.toml \
         --only lock,design,bench,coverage,mutants
 }
 
