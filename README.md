@@ -12,23 +12,220 @@ cleared before a second one meets them. One March BIST controller serves all
 six SRAMs, and an SPI port holds configuration, mismatch counts, BIST results
 and the resync command.
 
-Release 2.0, on main, is the low-power revision of release 1.1: the clock of
-every register group that holds is gated (25 gates in each replica, 13 at the
-top), and both levels are rebuilt from the RTL. The function at the pins is
-release 1.1's.
+Release 2.1, on main, is the ECO-ready revision of release 2.0, rebuilt from
+the RTL at both levels. Two spare scan flops close every rotated chain
+segment of each replica and four end each shared chain, groups of spare gates
+lie within 100 um of every logic cell (25 in each replica, 29 at the top), and
+a read-only REVISION register gives the base revision and a metal revision
+that a change in metal alone can move. A metal-only ECO stage was tried on the
+release layouts at both levels. The function at the pins is release 2.0's,
+with REVISION added.
 
 ![Chip layout, routed, without fill](runs/rosefinch_final.png)
 
 The replica is hardened once (`replica`, 720 x 873 um) and placed three times
 in the chip top (`rosefinch`, 2,960 x 1,774 um die, seal ring included).
 
-**Status: not signed off.** Release 2.0's replica gives `SIGNOFF PASS`, and
+**Status: not signed off.** Release 2.1's replica gives `SIGNOFF PASS`, and
 its chip `SIGNOFF OPEN` with one item pending in `tb/pending`, a fault of the
-check (see What is open). Both power goals are met. Only `SIGNOFF PASS` counts
-as signed off, so the chip is released with that item open, as releases 1.0
-and 1.1 were.
+check (see What is open). Both power goals are met. Only `SIGNOFF PASS`
+counts as signed off, so the chip is released with that item open, as
+releases 1.0, 1.1 and 2.0 were.
 
-## Release 2.0 targets and results
+## Release 2.1 targets and results
+
+Figures from `make signoff` on a clean checkout of commit de98304, with
+`build/` empty (`runs/028-release-2.1-run.rst`); release 2.1 is 8a138c7,
+which fixes the flat timing check and the hand-off rules that failed in this
+run, and whose RTL, constraints and layout scripts are de98304's.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Power, typical corner, between the workload's marker writes | replica at most 13.80 mW, chip at most 49.5 mW | replica 13.25 mW, chip 47.83 mW (release 2.0: 13.21 and 47.59 mW) |
+| Clock, setup | 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns uncertainty, every mode | replica +0.916 ns, chip +0.871 ns (sign-off); flat across both levels +0.862 ns |
+| Hold | 0.05 ns uncertainty, slow and fast corners | replica +0.111 ns, chip +0.074 ns; flat +0.073 ns |
+| Throughput | 900 instructions per 1,000 cycles | 974 (`FIGURE ipc_permille`, run `workload`) |
+| Resync time | within 1,600 cycles of the flag | 1,328 cycles (1,036 + L at L = 292), every resync run and the corruption of A, B and C |
+| Size | 8,500 cells per replica, 4,000 shared | 8,763 per replica, 5,949 shared (synthesis; 16 and 32 of them spare flops and ties) |
+| Utilization | 52% of the chip core within half a point, outline band 5,225,000 to 5,286,000 um2 | 52.31%, die 5,251,040 um2 (release 2.0's outline) |
+| Replica separation | at least 30 um | 39.84 um, all three R0 |
+| Static IR drop | 1.0% in the replica, 2.0% at the top | replica 0.0303% (0.364 mV), chip top 0.212% (2.54 mV) |
+| Electromigration | DC limits of the technology LEF | chip at most 21.08% (VDD, Metal1), replica at most 9.00% (VSS, Metal1) |
+| TM2.bR | 5 um beside TopMetal2 lines over 5 um wide for over 50 um | closest run 5.000 um |
+| Board transition | board driver's edge within the input pad's tables | 2.538 ns at most (slow corner) against 3.5 ns |
+| DRC and LVS | no violation, with fill and seal ring | both levels clean, density rules included at the chip |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels |
+| Mutants | 26 of 30, 14 of 20 in control | chip 30 and 19, replica 29 and 19; survivors in `tb/README.rst` |
+| Equivalence | netlists against the RTL | equiv and rtl pass at both levels |
+| Spare groups | a group within 100 um of every logic cell | 94.0 um (replica), 96.2 um (chip); every spare tie net at 8 loads or fewer |
+| Proofs | the scrub's rules, the BIST controller's gate | four complete proofs, 28 proof mutants caught |
+
+The scan shift, four-state, chain, floorplan, separation, pad list and board
+transition checks pass on the final layouts, and so do the exit criteria
+(below). The outline stays release 2.0's, since the spares leave the core at
+52.31%.
+
+## Spares and metal-only changes
+
+| Item | Replica | Top |
+|---|---|---|
+| Spare flops on the chains | 8 (two closing each rotated segment, L 290 to 292) | 8 (four ending each of chains 4 and 5) |
+| Spare gate groups | 25: 2 INV, 2 NAND2, NOR2, A22OI, O21AI, A21OI, MUX2, XOR2 | 29 (17 south strip, 12 north strip), XNOR2 for the MUX2 |
+| Each group | 3 tie-low cells of at most 8 loads, one diode on a tie net, outputs open, fixed | the same |
+| Spare area | 3,605 um2 with the flops | 4,102 um2 with the flops and the revision ties |
+| REVISION (0x19) | | bits 7:0 base revision 0x21, bits 15:8 metal revision from 8 tie-high and tie-low pairs in one row |
+
+The metal-only ECO stage (`make metal-eco-LEVEL`) reconnects pins on a
+level's routed database, adds, removes and moves no cell, and routes only the
+nets whose pins changed. It was tried on release 2.1's layouts from
+`trial/metal/`, which `make signoff` does not read (`runs/026-metal-only-trial.rst`):
+
+| Trial | Replica: two spare inverters before one load | Chip: metal revision 1 and two spare inverters |
+|---|---|---|
+| Cells added, removed, moved | 0, 0, 0 | 0, 0, 0 in the layout (see What is open) |
+| Nets rerouted | 4 | 22, 16 of them neighbours moved by the router |
+| frozen, equiv, rtl | pass | pass, against the RTL with metal revision 1 |
+| Routing, antenna, DRC, LVS | pass | pass |
+| Strict antenna deck | worst 199.2 against 200 | worst 199.2 against 200 |
+| Setup, hold | +0.916, +0.111 ns | +0.894, +0.074 ns |
+| Base layers of the GDS | equal | equal |
+| REVISION on the trial netlists | | 0x0000_0121, bench and gate-level runs pass |
+
+## Power
+
+Power is taken at the typical corner between the `workload` run's two marker
+writes (710,575 to 877,175 ns of the run), where the program runs its
+sustained loop. The chip's figure counts each replica with the replica's own
+figure. Split in mW, from sign-off's power check:
+
+| Level | Window | Sequential | Clock | Combinational | Macros | Pads |
+|---|---|---|---|---|---|---|
+| replica, release 1.1 | 17.25 mW | 7.86 | 2.15 | 2.04 | 5.20 | 0 |
+| replica, release 2.0 | 13.21 mW | 4.43 | 1.52 | 2.06 | 5.20 | 0 |
+| replica, release 2.1 | 13.25 mW | 4.46 | 1.53 | 2.06 | 5.21 | 0 |
+| chip, release 1.1 | 61.93 mW | 2.33 | 1.23 | 0.40 | 51.74 | 6.22 |
+| chip, release 2.0 | 47.59 mW | 0.57 | 0.77 | 0.40 | 39.63 | 6.22 |
+| chip, release 2.1 | 47.83 mW | 0.60 | 0.83 | 0.43 | 39.75 | 6.22 |
+
+The replica's macros are its two SRAMs, and the chip's are the three replicas.
+Release 2.1's spare flops, which load 0 at every edge of their clock, and the
+spare gates add 0.04 mW to each replica and 0.24 mW to the chip. By group (`runs/023-clock-gating.rst`), the register file fell from 2.77 to
+0.45 mW, the CSRs from 0.55 to 0.04 mW, the replica's clock tree from
+2.13 to 1.45 mW, and the top's gated units from 2.29 to 0.53 mW. The
+pads stay at 6.22 mW: `bus_clk_out` takes 6.18 mW of it, 5.45 mW of which is
+the 10 pF board load at 3.3 V, and every smaller pad that was timed misses a
+budget or gains nothing (`runs/022-pad-study.rst`).
+
+## What is open
+
+- Sign-off's electrical check at the bidirectional ports (`bus_ad`,
+  `gpio`) holds the board's driving cell, the kit's 30 mA pad, to that
+  cell's own capacitance limit against the 10 pF board load of the
+  specification's limits. No kit cell meets 10 pF within its limit, so the
+  item stays pending in `tb/pending` as a fault of the check, as at releases
+  1.0 to 2.0, and for the chip's metal-only trial too. The project's own board
+  transition check (`make check-board-transition`) stands in: at every corner
+  the board driver's edge at every bidirectional pin lies inside the input
+  pad's tables (2.54 ns at most, at the slow corner, against 3.5 ns).
+- The chip's metal-only trial: sign-off's frozen check counts one cell removed
+  where the layout removed none. Its own instance lists of the start and the
+  trial are equal line for line and base_layers reads no change; the count
+  takes the metal revision's tie-low cell of bit 8, whose one pin is open once
+  the bit moved to the tie-high cell, as removed. The item stands in
+  `tb/pending` for the trial's configuration, with the stage's comparison of
+  every cell and the GDS comparison of base layers standing in.
+- In the chip's trial the router moved 16 neighbouring nets, in metal alone,
+  to route the five nets that changed. The stage counts such nets and refuses
+  none. No net of the trial needed a diode, so the stage's step that moves a
+  group's diode onto a net has not run on a real case.
+- The trial's sign-off runs covered the logic, timing, layout and deck
+  groups, and at the chip the bench and gate-level runs; coverage and mutants
+  were not run on the trial (`runs/026-metal-only-trial.rst`).
+- The locked limits give 17,000 cells for the replica and 8,000 for the chip,
+  twice the specification's 8,500 and 4,000. Nothing fails on it.
+- Three mutants cannot be shown by any run of the sign-off simulator: two of
+  the replica's draw and one of the chip's control draw, a term of the SPI
+  command register's gate enable that the frame's read request already
+  covers. `tb/README.rst` gives the reasons, which rest on reasoning and were
+  not proved. Release 2.0's replica survivor (`jal_e_q` never loading) is now
+  caught by the JAL to a target at 2 modulo 4 in `isa`.
+- The BIST controller's gate is proved to cover every load of its flops in
+  functional mode on the RTL (`make bist-gate-proof`); three of the proof's
+  five mutants are caught only by a failed induction, not by a trace from
+  reset.
+- In a scan capture cycle the gated flops take their functional next value
+  where release 1.1 held them, and the spare flops load 0, so capture patterns
+  must come from the netlist of the revision that they test. Shift and the
+  chain order hold.
+- The project's equivalence target proves the replica's netlists. At the chip
+  it stops before its proof for want of a model of the bond pad, as at release
+  2.0; sign-off's equiv and rtl prove the chip's netlists.
+- The functional ECO scripts follow the gated clocks, but they ran only on
+  scratch cases, and no functional ECO has been made with them.
+- The sign-off bench allows twelve runs, so the scrub's five runs stand in a
+  second bench of the chip's sign-off configuration. Its bench and gate-level
+  checks do not run a second bench; its coverage and mutant checks do. The
+  project runs them itself: `make scrub-bench` on the RTL (CI too), and `make
+  scrub-netlist-bench` on the final and synthesized netlists, inside `make
+  signoff`.
+- Two rules of the scrub are neither proved nor made exactly by a run: the
+  interval of exactly P x 2^20 counted cycles, which the runs measure at the
+  pins (1,048,581 cycles from one scrub's release to the next one's stop, as
+  specified for P = 1) but no proof covers, and that a stale disagreement
+  has left the flag registers by the end of a blank time. The proofs assume
+  how the BIST lanes strobe repairs (at most one every third cycle, only
+  during a copy). The bench's README lists these and the runs' own limits.
+- The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
+  times no path, since the port is the source of the generated clock. The
+  interface specification says so, and the locked limits give every bus port
+  a budget.
+- Power figures come from activity without cell delays, so glitch power is
+  left out, as sign-off notes.
+- CI takes 20 min 22 s on a clean clone of 8a138c7 (15 of 15 steps), 22 s
+  over the 20 minutes aimed at, down from 58 min 53 s at release 2.0. Its
+  last ten minutes run the chip's one surviving mutant through every run of
+  both benches, one after the other (`runs/027-ci-time.rst`).
+
+## Exit criteria
+
+`make exit-criteria` runs each criterion and reads its verdict from the run's
+own log:
+
+| Criterion | Runs | Result |
+|---|---|---|
+| March test on all six SRAMs | `march` on the RTL and on the chip's final netlist with the replica's inside | all six pass |
+| March test fails on a stuck bit | `march` with bit 5 of replica B's data SRAM output stuck at 0 | fails naming that macro, on RTL and netlist |
+| One replica's flops and memory corrupted mid-program | `resync_a`, `resync_b`, `resync_c`, RTL and netlists | one recovery each, 1,328 cycles, traffic equal to the model (1,004 bus accesses) |
+| One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 1,002, 1,005, 1,002, 1,005, 295 and 228 flops, replicas equal |
+| A stuck SRAM bit with the scrub on | `scrub_stuck_bit`, RTL and netlists | scrubs that read replica B stop at the cap of 34 words after 567 cycles and set STATUS bit 13, the other takes 1,325; 1,048,581 cycles between scrubs |
+| Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the electrical item above |
+
+Release 2.0 (6a8963c) gave the same results at L = 290 (1,326 cycles, chains
+of 996, 999, 996, 999, 291 and 224 flops, 565 and 1,323 cycles for the stuck
+bit's scrubs). Release 1.1 (5fec29d) ran the same criteria on its patched RTL
+and netlists with `make eco-exit-criteria`, with release 2.0's results.
+
+## Release 2.1
+
+Release 2.1 is commit 8a138c7, whose RTL, constraints and layout scripts
+are those of de98304. `make signoff` ran once on a clean checkout of de98304,
+with `build/` empty, in 99 min 51 s (`runs/028-release-2.1-run.rst`): both
+levels rebuilt to GDS, the replica's whole sign-off `SIGNOFF PASS`, the chip's
+`SIGNOFF OPEN` with the electrical item alone pending, and the exit criteria,
+the scrub's runs on the RTL and on netlists, the proofs and their mutants and
+every own check but flat timing passing. Flat timing and the hand-off failed
+on faults of the project's own scripts that the spare cells showed: the flat timing check counted the
+spare gates' open outputs as drivers without parasitics, and the hand-off
+rule read a constraints path with a leading space. Both were fixed
+(717e29b, 03380c7, 3c9cef1), and both steps then passed at 3c9cef1 on that
+run's build, which 8a138c7 differs from in CI's job counts alone:
+`FLAT TIMING PASS` (setup +0.862, hold +0.073 ns) and a hand-off of 109
+manifest lines. Its verdicts and figures equal those in this README. The
+spare groups, the chip's pad cones and the metal-only trial have records of
+their own (`runs/025-spare-groups.rst`, `runs/026-metal-only-trial.rst`), and
+so does the CI time (`runs/027-ci-time.rst`).
+
+## Release 2.0 targets and results (6a8963c)
 
 Figures from `make signoff` on a clean checkout of commit 684046d, with
 `build/` empty (`runs/024-release-2.0-run.rst`); release 2.0 is 6a8963c.
@@ -57,103 +254,6 @@ The scan shift, four-state, chain, floorplan, separation, pad list and board
 transition checks pass on the final layouts, and so do the exit criteria
 (below). The outline stays release 1.1's, since the cells hold 51.81% of its
 core, above the 51.5% at which the height would be derived again.
-
-## Power
-
-Power is taken at the typical corner between the `workload` run's two marker
-writes (710,575 to 877,175 ns of the run), where the program runs its
-sustained loop. The chip's figure counts each replica with the replica's own
-figure. Split in mW, from sign-off's power check:
-
-| Level | Window | Sequential | Clock | Combinational | Macros | Pads |
-|---|---|---|---|---|---|---|
-| replica, release 1.1 | 17.25 mW | 7.86 | 2.15 | 2.04 | 5.20 | 0 |
-| replica, release 2.0 | 13.21 mW | 4.43 | 1.52 | 2.06 | 5.20 | 0 |
-| chip, release 1.1 | 61.93 mW | 2.33 | 1.23 | 0.40 | 51.74 | 6.22 |
-| chip, release 2.0 | 47.59 mW | 0.57 | 0.77 | 0.40 | 39.63 | 6.22 |
-
-The replica's macros are its two SRAMs, and the chip's are the three replicas.
-By group (`runs/023-clock-gating.rst`), the register file fell from 2.77 to
-0.45 mW, the CSRs from 0.55 to 0.04 mW, the replica's clock tree from
-2.13 to 1.45 mW, and the top's gated units from 2.29 to 0.53 mW. The
-pads stay at 6.22 mW: `bus_clk_out` takes 6.18 mW of it, 5.45 mW of which is
-the 10 pF board load at 3.3 V, and every smaller pad that was timed misses a
-budget or gains nothing (`runs/022-pad-study.rst`).
-
-## What is open
-
-- Sign-off's electrical check at the bidirectional ports (`bus_ad`,
-  `gpio`) holds the board's driving cell, the kit's 30 mA pad, to that
-  cell's own capacitance limit against the 10 pF board load of the
-  specification's limits. No kit cell meets 10 pF within its limit, so the
-  item stays pending in `tb/pending` as a fault of the check, as at releases
-  1.0 and 1.1. The project's own board transition check (`make
-  check-board-transition`) stands in: at every corner the board driver's
-  edge at every bidirectional pin lies inside the input pad's tables (2.54 ns
-  at most, at the slow corner, against 3.5 ns). The row was tried again with
-  the sign-off command's version 1.6d, which fails it the same way.
-- The locked limits give 17,000 cells for the replica and 8,000 for the chip,
-  twice the specification's 8,500 and 4,000. Nothing fails on it.
-- Four mutants cannot be shown by any run of the sign-off simulator: three
-  of the replica's draw and, from release 2.0, one of the chip's control
-  draw, a term of the SPI command register's gate enable that the frame's
-  read request already covers. `tb/README.rst` gives the reasons, which rest
-  on reasoning and were not proved.
-- Release 2.0's replica control draw has a survivor that a run could catch:
-  `jal_e_q` never loading goes unseen because no program runs a JAL to a
-  target at 2 modulo 4, which must trap. The bench and its programs are
-  locked for this release, so the test waits for the next bench revision.
-- The BIST controller's gate opens while the sequencer is not idle. That
-  covers every load of its flops only because the sequencer never goes idle
-  while a lane runs or drains, which the copy, load, March and injection runs
-  exercise and no proof in the project states.
-- In a scan capture cycle the gated flops take their functional next value
-  where release 1.1 held them, so capture patterns must come from release
-  2.0's netlist. Shift and the chain order are unchanged.
-- The functional ECO scripts now follow the gated clocks, but they ran only
-  on scratch cases, not on release 2.0's routed chip, and no ECO has been made
-  with them (section ECO with gated clocks of the plan).
-- The sign-off bench allows twelve runs, which release 1.0's bench fills, so
-  the scrub's five runs stand in a second bench of the chip's sign-off
-  configuration. Its bench and gate-level checks do not run a second bench;
-  its coverage and mutant checks do. The project runs them itself: `make
-  scrub-bench` on the RTL (CI too), and `make scrub-netlist-bench` on the
-  final and synthesized netlists, inside `make signoff`.
-- `scrub` and `scrub_conflicts` simulate four and five real intervals of
-  2^20 cycles and take 21 and 27 s in Verilator, over the 20 s aimed at.
-- Two rules of the scrub are neither proved nor made exactly by a run: the
-  interval of exactly P x 2^20 counted cycles, which the runs measure at the
-  pins (1,048,581 cycles from one scrub's release to the next one's stop, as
-  specified for P = 1) but no proof covers, and that a stale disagreement
-  has left the flag registers by the end of a blank time. The proofs assume
-  how the BIST lanes strobe repairs (at most one every third cycle, only
-  during a copy). The bench's README lists these and the runs' own limits.
-- The constraints give `bus_clk_out` a 2 ns output delay against `clk` that
-  times no path, since the port is the source of the generated clock. The
-  interface specification says so, and the locked limits give every bus port
-  a budget.
-- Power figures come from activity without cell delays, so glitch power is
-  left out, as sign-off notes.
-- CI takes longer than the 20 minutes aimed at: the locked bench's Verilator
-  builds for coverage and mutants of both levels, the scrub's second bench
-  included, dominate it (see Building).
-
-## Exit criteria
-
-`make exit-criteria` runs each criterion and reads its verdict from the run's
-own log:
-
-| Criterion | Runs | Result |
-|---|---|---|
-| March test on all six SRAMs | `march` on the RTL and on the chip's final netlist with the replica's inside | all six pass |
-| March test fails on a stuck bit | `march` with bit 5 of replica B's data SRAM output stuck at 0 | fails naming that macro, on RTL and netlist |
-| One replica's flops and memory corrupted mid-program | `resync_a`, `resync_b`, `resync_c`, RTL and netlists | one recovery each, 1,326 cycles, traffic equal to the model |
-| One bit order in all three replicas | scan shift through the six chains at 25 MHz on the final netlists | chains of 996, 999, 996, 999, 291 and 224 flops, replicas equal |
-| A stuck SRAM bit with the scrub on | `scrub_stuck_bit`, RTL and netlists | scrubs that read replica B stop at the cap of 34 words after 565 cycles and set STATUS bit 13, the other takes 1,323; 1,048,581 cycles between scrubs |
-| Sign-off in every mode with seal ring and fill | both whole sign-off runs | replica PASS, chip OPEN on the electrical item above |
-
-Release 1.1 (5fec29d) ran the same criteria on its patched RTL and netlists
-with `make eco-exit-criteria`, with the same results.
 
 ## Release 2.0
 
@@ -298,7 +398,11 @@ as each signal synchronizer's first stage, the reset bypass as one kit mux,
 and a blank of five `clk` edges in the recovery sequencer. Release 2.0 is a
 revision from the RTL: the scrub's patches folded in, the clock gates of the
 plan's Release 2.0 section (review rows 57 to 61) and the layout changes that
-its runs called for, each in a commit of its own.
+its runs called for, each in a commit of its own. Release 2.1 is a base-layer
+revision of release 2.0 from the RTL: the spare flops and the REVISION
+register in the RTL, the spare groups in the layout (review rows 62 to 66),
+and the fixes that its runs called for, again each in a commit of its own. Its
+outline is release 2.0's, since the cells hold 52.31% of the core.
 
 ## Building
 
@@ -311,25 +415,29 @@ each:
 | the same with `-rosefinch` | the chip top's stages, in `build/rosefinch/` |
 | `make ci-flow`, `make equivalence` | the replica through placement, and its equivalence with the RTL |
 | `make bench RUN=name`, `make bench-all` | one run or all twelve runs of the chip testbench |
-| `make check-chains`, `check-scan-shift`, `check-four-state`, `check-floorplan` | the project's own checks, each with a `-fault` target that shows it failing on a damaged input |
+| `make check-chains`, `check-scan-shift`, `check-four-state`, `check-floorplan` | the project's own checks, each with a `-fault` target that shows it failing on a damaged input; `check-floorplan` takes a replica or a chip layout (`DEF=`) and holds the spare groups |
 | `make check-layout` | flat timing, TM2.bR, electromigration, separation and utilization, clock slew, board transition and pad list, each with a `-fault` target (`make check-layout-faults`) |
 | `make exit-criteria` | the exit-criteria runs |
 | `make signoff-replica`, `make signoff-rosefinch` | a whole sign-off run of one level; `SIGNOFF_FLAGS=--record` writes its figures into `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, timing reports per mode and corner, and a manifest, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, timing reports per mode and corner, the spare cell list per level, and a manifest, in `build/handoff/` |
 | `make scrub-bench`, `make scrub-netlist-bench` | the scrub's five runs on the RTL, and on the chip's final netlist (random and all-ones starts) and synthesized netlist (random start), side by side |
-| `make scrub-proofs`, `scrub-proof-timer`, `scrub-proof-sequencer`, `scrub-proof-monitor`, `scrub-proofs-fault` | the scrub's formal proofs on the RTL, and each proof failing on mutated copies |
+| `make proofs`, `scrub-proofs`, `bist-gate-proof`, `scrub-proofs-fault`, `bist-gate-proof-fault` | the formal proofs on the RTL (the scrub's three and the BIST controller's gate), and each proof failing on mutated copies |
 | `make check-antenna-strict` | the kit's antenna deck with only diodes as protection, on the replica and the chip |
+| `make metal-eco-replica`, `make metal-eco-rosefinch` | the metal-only ECO stage on a level's routed database, with the edit files that `METAL_EDITS_LEVEL` names, into `build/LEVEL-metal/`; `make metal-eco-fault` shows it stopping on an added cell and on a rewired untouched net |
+| `make metal-trial`, `metal-trial-signoff-replica`, `metal-trial-signoff-rosefinch`, `metal-trial-gds-compare`, `metal-trial-antenna` | the trial of the metal-only stage on release 2.1 from `trial/metal/` (not run by `make signoff`), its sign-off runs, the GDS comparison of base layers and the strict antenna deck |
 | `make eco`, `eco-source` to `eco-gds`, `signoff-rosefinch-eco`, `eco-checks`, `eco-exit-criteria`, `eco-picture`, `eco-frozen-except` | a functional ECO on the routed chip from patches in `eco/`, with its configuration `signoff/rosefinch-eco.toml`; main has no patch, and these targets were last run at release 1.1 (5fec29d) |
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs, every own check, the scrub's runs on netlists and its proofs, the exit criteria and the hand-off |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs four groups of steps side by side (the chip's and the
-replica's bench, coverage and mutants; the scrub's runs and proofs; the flow
-with equivalence and early sign-off). A clean clone of 34cbd86 passed its 12
-steps in 59 min 14 s, on a machine that ran two whole sign-off runs at the same
-time. The chip's coverage check took 44 min of it, most of it in the Verilator
-builds of the locked bench for coverage and mutants, which is over the 20 min
-aimed at.
+replica's bench, coverage and mutants; the scrub's runs and the proofs; the
+flow with equivalence, the floorplan checks of both levels with their fault
+cases and early sign-off). A clean clone of 8a138c7, run by `.ci/run` with an
+empty HOME on an otherwise idle machine, passed its 15 steps in 20 min 22 s
+(`runs/027-ci-time.rst`): the chip's group took 1,221 s, most of it the
+mutant check, whose last ten minutes run its one survivor through both benches
+one run at a time. The bench's build fell from 502 s to 30 s at release 2.1,
+which took CI from 58 min 53 s at release 2.0 to this.
 
 `build/` should be a link to a folder outside the checkout; every result
 is rebuilt from the committed files.
@@ -351,6 +459,6 @@ applies a functional ECO's patches.
 - `doc/interface.rst`: pins, bus protocol, memory map and SPI registers
 - `doc/integration.rst`: notes for the board and the package: supplies, board
 timing, reset, program load, scan and recovery
-- `doc/design_review.rst`: the review of the plan and of the release 1.1 and 2.0 changes
+- `doc/design_review.rst`: the review of the plan and of the release 1.1, 2.0 and 2.1 changes
 - `tb/README.rst`: the bench and its runs
 - `runs/`: the table of runs and a record of each run that decided something
