@@ -285,7 +285,7 @@ rewrite its configuration freely: a write of the value already in
 SCRUB_PERIOD does not restart the timer.
 
 At the pins a scrub looks like a RESYNC_CMD recovery: ``bus_clk_out`` stops
-low for 1,033 + L cycles (1,323 at L = 290) plus a few cycles for each word
+low for 1,033 + L cycles (1,325 at L = 292) plus a few cycles for each word
 that the copy repairs, ``err`` stays low, and the board sees one stretched bus
 cycle. A scrub never runs past 1,600 cycles, since its copy stops at a cap of
 repaired words, so the board's allowance for a recovery covers it.

@@ -88,7 +88,8 @@ include the four clock gates and the two SRAMs.
 
 The plan was first made for 32 registers, about 1,700 flops per replica of which
 about 1,550 are on the core gate, so L is about 390. The chosen 16 registers
-give L = 290. Every figure below that depends on L says so.
+give L = 290, and release 2.1's eight spare flops make it 292. Every figure
+below that depends on L says so.
 
 Replica
 -------
@@ -1142,7 +1143,7 @@ macros. That the controller reports a failure is left to mutation testing.
    * - ``resync_cycles``
      - ``resync_a``, ``resync_b``, ``resync_c``
      - at most 1,600, and 1,036 + L by design
-     - 1,326 (L = 290)
+     - 1,328 (L = 292; 1,326 at L = 290 before release 2.1)
    * - cycles per repaired word
      - ``repair_unrecoverable``
      - at most 8
