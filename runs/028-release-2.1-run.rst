@@ -123,3 +123,37 @@ of 1,002, 1,005, 1,002, 1,005, 295 and 228 flops with one bit order, and the
 stuck bit's scrubs within 1,600 cycles (567 cycles at the cap of 34 words,
 1,325 for the scrub of B, 1,048,581 cycles apart). The scrub's 15 netlist
 runs passed, and so did the four proofs and their 28 mutants.
+
+Second run at the release commit
+--------------------------------
+
+``make signoff`` then ran on a clean clone of 8a138c7, with ``build/`` empty,
+in 105 min 11 s. Its layouts equal the first run's (the same ``final.def`` at both
+levels), and so do its sign-off verdicts and figures. Every step passed but
+the chip's, which reads FAIL on ``SIGNOFF OPEN``::
+
+    build-replica                pass       57 s
+    build-rosefinch              pass      638 s
+    signoff-replica              pass      794 s  SIGNOFF PASS replica
+    signoff-rosefinch            FAIL     1261 s  SIGNOFF OPEN rosefinch (not signed off)
+    check-chains                 pass        1 s
+    check-scan-shift             pass       10 s
+    check-four-state             pass        1 s
+    check-floorplan              pass        7 s
+    check-floorplan-chip         pass        2 s
+    check-flat-timing            pass       94 s
+    check-tm2-spacing            pass        3 s
+    check-electromigration       pass       11 s
+    check-separation-utilisation pass        3 s
+    check-clock-slew             pass        0 s
+    check-board-transition       pass        7 s
+    check-pad-list               pass        1 s
+    exit-criteria                pass     1593 s
+    scrub-netlist-bench          pass     2318 s
+    scrub-bench                  pass      314 s
+    proofs                       pass       92 s
+    scrub-proofs-fault           pass      502 s
+    handoff                      pass      194 s
+    SIGN-OFF FAIL: 1 of 22 steps failed
+
+The hand-off wrote 109 manifest lines with the spare lists of both levels.

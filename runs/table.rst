@@ -221,3 +221,13 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 155,544, 114,182
      - 028-release-2.1-run
+   * - replica, rosefinch
+     - GDS, release run of 8a138c7 (chip OPEN on electrical, every other step
+       passing)
+     - 0 (+0.916, +0.871)
+     - 0
+     - +0.111, +0.074
+     - 0
+     - 0
+     - 155,544, 114,182
+     - 028-release-2.1-run

@@ -34,10 +34,10 @@ releases 1.0, 1.1 and 2.0 were.
 
 ## Release 2.1 targets and results
 
-Figures from `make signoff` on a clean checkout of commit de98304, with
-`build/` empty (`runs/028-release-2.1-run.rst`); release 2.1 is 8a138c7,
-which fixes the flat timing check and the hand-off rules that failed in this
-run, and whose RTL, constraints and layout scripts are de98304's.
+Figures from `make signoff` on a clean checkout of commit 8a138c7, release
+2.1, with `build/` empty (`runs/028-release-2.1-run.rst`). They equal those of
+the first release run, on de98304, whose RTL, constraints and layout scripts
+are 8a138c7's.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -207,8 +207,15 @@ and netlists with `make eco-exit-criteria`, with release 2.0's results.
 
 ## Release 2.1
 
-Release 2.1 is commit 8a138c7, whose RTL, constraints and layout scripts
-are those of de98304. `make signoff` ran once on a clean checkout of de98304,
+Release 2.1 is commit 8a138c7. `make signoff` ran on a clean checkout of it,
+with `build/` empty, in 105 min 11 s: both levels rebuilt to GDS, the replica's whole
+sign-off `SIGNOFF PASS`, the chip's `SIGNOFF OPEN` with the electrical item
+alone pending, and every own check, the exit criteria, the scrub's runs on
+the RTL and on netlists, the proofs and their mutants and the hand-off
+passing (21 of 22 steps; the other is the chip's `SIGNOFF OPEN` verdict).
+
+The first release run was on a clean checkout of de98304, whose RTL,
+constraints and layout scripts are 8a138c7's,
 with `build/` empty, in 99 min 51 s (`runs/028-release-2.1-run.rst`): both
 levels rebuilt to GDS, the replica's whole sign-off `SIGNOFF PASS`, the chip's
 `SIGNOFF OPEN` with the electrical item alone pending, and the exit criteria,
