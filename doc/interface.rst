@@ -181,7 +181,7 @@ net. The supply domain and board budget columns are not checked.
      - scan shift enable, read only in test mode
    * - ``err``
      - out
-     - error flag
+     - error flag, a level (see Error output)
    * - VDD, VSS
      - supply
      - 1.2 V core, one pair on each edge
@@ -610,7 +610,8 @@ must stay high for at least 100 ns between frames.
      - ERR_CLEAR
      - WO
      -
-     - bit 0 clears the unrecoverable state and ``err``
+     - bit 0 clears the unrecoverable state and the sequencer's hold on
+       ``err``
    * - 0x15
      - CHAIN_LENGTH
      - RO
@@ -636,11 +637,12 @@ must stay high for at least 100 ns between frames.
    * - 0x19
      - REVISION
      - RO
-     - ``0x0000_0021``
+     - ``0x0000_0121``
      - bits 7:0 base revision of the RTL (0x21), bits 15:8 metal revision
-       (0x00 until a metal-only change), bits 31:16 read 0
+       (0x01 from release 2.2), bits 31:16 read 0
 
-REVISION was added in release 2.1, and earlier releases read 0 at 0x19. A
+REVISION was added in release 2.1, which reads ``0x0000_0021``, and earlier
+releases read 0 at 0x19. Release 2.2 is metal revision 1 of the same base. A
 write to it is ignored like a write to any other read-only register, and it
 leaves STATUS bit 12 alone.
 
@@ -696,6 +698,51 @@ idle and the replicas stopped, when two or three replicas disagree in one
 event, or when all three replicas hold different values in one SRAM word.
 ERR_CLEAR drops ``err`` and clears STATUS bit 8. The sequencer stays halted,
 and the replicas run again only after a reset.
+
+Error output
+------------
+
+``err`` is a level. It is high while the recovery sequencer holds it or while
+STATUS bit 13 is set, and low when neither holds it. The sequencer holds it
+from the edge at which it rises in a recovery (above) until release, and in
+the unrecoverable state until ERR_CLEAR. ``err`` is registered on ``clk`` and
+changes at the same edge as the flag that moves it, so every event of release
+2.1 keeps its cycle timing at the pin, and the pin never glitches. Reset drops
+it with both holders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Sequencer's hold
+     - STATUS bit 13
+   * - Disagreement that starts a recovery, or an unrecoverable event
+     - set
+     - unchanged
+   * - Release of a recovery
+     - cleared
+     - unchanged
+   * - ERR_CLEAR write, bit 0 set
+     - cleared
+     - unchanged
+   * - Scrub stopped at its repair cap
+     - unchanged
+     - set at the edge that ends the cap cycle
+   * - SCRUB_COUNT write
+     - unchanged
+     - cleared, unless a scrub caps at the same edge, which then sets it
+
+When one holder takes over from the other at one edge, ``err`` stays high and
+gives no new edge. A host that takes ``err`` as an interrupt must therefore
+read STATUS after each acknowledgement (ERR_CLEAR or a SCRUB_COUNT write) and
+repeat its service while ``err`` is still high. For example, if a SCRUB_COUNT
+write clears bit 13 at the edge at which a disagreement raises the
+sequencer's hold, ``err`` stays high through both, and the STATUS read that
+follows the write reports the recovery.
+
+In release 2.1 and before, ``err`` follows the sequencer alone, and a capped
+scrub shows only in STATUS bit 13. With ``test_mode`` high, in scan shift and
+scan capture, the value of ``err`` is not specified.
 
 A write of RESYNC_CMD runs the same sequence with the given source and target.
 RESYNC_CYCLES of a RESYNC_CMD recovery counts from two ``clk`` edges before
@@ -790,7 +837,8 @@ stream writes a repaired word at most every third cycle, so a word that the
 other SRAM's copy repairs in the cap cycle or the one after counts too, and
 the scrub then repairs C + 1 words. Words that the copy has not reached keep
 the target's own contents. The sequence releases as usual. STATUS bit 13 is
-set at the edge that ends the cap cycle, to ask the host for a March test. A recovery after a disagreement
+set at the edge that ends the cap cycle, to ask the host for a March test, and
+``err`` rises with it (see Error output). A recovery after a disagreement
 and a RESYNC_CMD sequence have no cap.
 
 Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
