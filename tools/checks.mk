@@ -195,7 +195,7 @@ endef
 
 # The level is that of the DEF's folder, so that DEF=build/rosefinch/place.def checks the chip. The chip's layout is
 # read with its pad and bond pad LEFs and the replica's abstract, and has no chain figures of its own.
-FLOORPLAN_LEVEL ?= $(if $(filter rosefinch,$(notdir $(patsubst %/,%,$(dir $(DEF))))),rosefinch,replica)
+FLOORPLAN_LEVEL ?= $(if $(filter rosefinch rosefinch-eco,$(notdir $(patsubst %/,%,$(dir $(DEF))))),rosefinch,replica)
 CHIP_FLOORPLAN_DEF ?= $(if $(filter rosefinch,$(FLOORPLAN_LEVEL)),$(DEF),$(BUILD)/rosefinch/place.def)
 CHIP_FLOORPLAN_LEFS = $(BUILD)/rosefinch/io_views/sg13g2_io.lef $(BUILD)/rosefinch/io_views/bondpad_70x70.lef \
   $(REPLICA_VIEWS)/replica.lef
