@@ -4,10 +4,8 @@ import sys
 
 import klayout.db as db
 
-# LAYERS
-# The kit's metal and via layers, every datatype (drawing, pin, text and fill). Everything else is a base layer.
-METAL_LAYERS = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
-                66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
+from gds_layers import METAL_LAYERS
+
 FILL_DATATYPE = 22
 
 parser = argparse.ArgumentParser()
