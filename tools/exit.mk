@@ -79,7 +79,8 @@ exit-march-netlist:
 # MARCH TEST WITH A STUCK BIT
 # Bit 5 of replica B's data SRAM (macro 3) reads 0, on the RTL and on the final netlists. Each run must end failed,
 # with the bench's own line naming that macro and the BIST_RESULT read at the pins showing macro 3 alone failing.
-EXIT_STUCK_BIT := tb/march_stuck_bit.sv
+# It is the bench's own, beside the RTL folder that the runs read, so that a patched copy brings its own.
+EXIT_STUCK_BIT = $(dir $(patsubst %/,%,$(RTL_DIR)))tb/march_stuck_bit.sv
 EXIT_STUCK_MACRO := 3
 EXIT_STUCK_NAME := replica B data SRAM (macro 3)
 
