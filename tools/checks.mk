@@ -50,7 +50,7 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify -I $(RTL_DIR) checks/bondpad_70x70.v
 
 # Lines of the checks themselves, and the simulator's own errors, are copied to the terminal. When a check fails, the
 # first lines of the tools' errors follow.
-CHECK_LINES := ^(CHAIN|block|SCAN|FOUR|FLOORPLAN|FAIL|PASS|NOT CHECKED|START|STATUS|ID |SHIFT|flops|design|[0-9]+ samples|ERROR|FATAL|Error)
+CHECK_LINES := ^(CHAIN|block|SCAN|FOUR|FLOORPLAN|FAIL|PASS|USED|NOT CHECKED|START|STATUS|ID |SHIFT|flops|design|[0-9]+ samples|ERROR|FATAL|Error)
 TOOL_ERRORS := : error:|^\[ERROR|^Error
 
 # LAYOUT READER
@@ -199,7 +199,9 @@ FLOORPLAN_LEVEL ?= $(if $(filter rosefinch rosefinch-eco,$(notdir $(patsubst %/,
 CHIP_FLOORPLAN_DEF ?= $(if $(filter rosefinch,$(FLOORPLAN_LEVEL)),$(DEF),$(BUILD)/rosefinch/place.def)
 CHIP_FLOORPLAN_LEFS = $(BUILD)/rosefinch/io_views/sg13g2_io.lef $(BUILD)/rosefinch/io_views/bondpad_70x70.lef \
   $(REPLICA_VIEWS)/replica.lef
-CHIP_FLOORPLAN_RUN = env CHECK_LEVEL=rosefinch CHECK_LEFS="$(CHIP_FLOORPLAN_LEFS)" $(FLOORPLAN_RUN)
+# SPARES_USED names the spares that a metal-only change took.
+SPARES_USED ?=
+CHIP_FLOORPLAN_RUN = env CHECK_LEVEL=rosefinch CHECK_LEFS="$(CHIP_FLOORPLAN_LEFS)" SPARES_USED="$(SPARES_USED)" $(FLOORPLAN_RUN)
 
 .PHONY: check-floorplan-replica check-floorplan-rosefinch check-floorplan-replica-fault check-floorplan-rosefinch-fault
 check-floorplan: check-floorplan-$(FLOORPLAN_LEVEL)
