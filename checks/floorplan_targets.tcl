@@ -192,6 +192,21 @@ set centres [dict create]
 set mix_faults 0
 set diode_faults 0
 set fixed_faults 0
+# A metal-only change takes spares by moving their pins off the tie nets. SPARES_USED names those instances, which the
+# tie rules below then leave out; each must be a spare of the layout.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)]} {
+  set spares_used $::env(SPARES_USED)
+}
+foreach name $spares_used {
+  if {[$block findInst $name] eq "NULL"} {
+    fault "used spare $name is not in the layout"
+  }
+}
+if {[llength $spares_used] > 0} {
+  puts "USED [llength $spares_used] spares taken by a metal-only change, left out of the tie rules: [join $spares_used]"
+}
+
 set input_count 0
 set tie_nets [dict create]
 foreach group $group_names {
@@ -227,7 +242,7 @@ foreach group $group_names {
     } else {
       dict incr counts $master_name
       foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [$inst getName] in $spares_used} {
           continue
         }
         incr input_count
@@ -378,7 +393,12 @@ foreach inst [$block getInsts] {
     fault "spare flop [$inst getName] shares group $group with another spare flop"
   }
   lappend flop_groups $group
-  if {$tie eq "NULL" || [load_count [[$inst findITerm D] getNet]] != 1} {
+  if {[$inst getName] in $spares_used} {
+    if {![fixed $inst]} {
+      incr flop_faults
+      fault "spare flop [$inst getName] is not fixed"
+    }
+  } elseif {$tie eq "NULL" || [load_count [[$inst findITerm D] getNet]] != 1} {
     incr flop_faults
     fault "spare flop [$inst getName] has no tie cell of its own on D"
   } elseif {![fixed $inst] || ![fixed $tie]} {
