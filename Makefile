@@ -76,8 +76,9 @@ gds_inputs = $(BUILD)/$(1)/final.odb flow/$(call level_flow,$(1))/stream.py
 image_script = $(firstword $(wildcard flow/$(1)/image.tcl) flow/common/image.tcl)
 image_inputs = $(BUILD)/$(1)/place.odb $(common_files) $(call image_script,$(1))
 image_final_inputs = $(BUILD)/$(1)/final.odb $(common_files) $(call image_script,$(1))
-equivalence_synth_inputs = $(BUILD)/$(1)/synth.v $(rtl_files) $(EQUIVALENCE_SCRIPT)
-equivalence_place_inputs = $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v $(rtl_files) $(EQUIVALENCE_SCRIPT)
+equivalence_synth_inputs = $(BUILD)/$(1)/synth.v $(rtl_files) checks/bondpad_70x70.v $(EQUIVALENCE_SCRIPT)
+equivalence_place_inputs = $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v $(rtl_files) checks/bondpad_70x70.v \
+  $(EQUIVALENCE_SCRIPT)
 
 define record_inputs
 	@mkdir -p $(@D)
@@ -195,20 +196,43 @@ equivalence-synth: equivalence-synth-$(LEVEL)
 ci-flow: place-replica
 	@grep -h "mode .*: setup WNS" $(BUILD)/replica/place.log
 
-# FUNCTIONAL ECO
-# A functional ECO on the routed chip keeps the frozen design's RTL and scripts, so that make rebuilds its database.
-# Its RTL, bench and constraint changes are patches in eco/ that apply to a copy. A synthesis of that copy gives the new
-# cones, the ECO netlist script patches them into the routed netlist, and the ECO stage applies the result to the
-# routed database. Fill, final timing and the GDS then follow with the chip's own scripts. The ECO's sign-off
-# configuration, signoff/rosefinch-eco.toml, comes with its patches. These targets are not run by make signoff.
+# METAL-ONLY ECO
+# A change that the spare cells can take is made in metal alone, on a level's routed and filled database. Edit files
+# reconnect pins with the stage's own commands, and the stage routes again only the nets whose pins changed, stops if
+# a cell was added, removed or moved, and writes the ECO's folder as the finish stage writes build/LEVEL/. Its views
+# and GDS follow with the level's own scripts. A chip ECO reads the replica's views and GDS from the views folder that
+# it is given and the folder above it.
+metal_block_views = $(if $(filter rosefinch,$(1)),$(2)/replica.lef $(foreach corner,slow typ fast,$(2)/replica_$(corner).lib))
+metal_eco_inputs = $(BUILD)/$(1)/final.odb flow/$(1)/metal_eco.tcl flow/common/metal_eco.tcl constraints/$(1).sdc \
+  $(common_files) $(call scene_files,$(1)) $(PNR_HOOK) $(call metal_block_views,$(1),$(2))
+
+# $(1) result folder, $(2) level, $(3) edit files in their order, $(4) replica views
+define metal_eco_stage
+$(1)/metal_eco.inputs: $$(call metal_eco_inputs,$(2),$(4)) $(3) FORCE
+	$$(call record_inputs,$$(PNR_RUN) $(3))
+$(1)/final.odb: $(1)/metal_eco.inputs
+	@if [ -z "$(strip $(3))" ]; then echo "$(1): no edit file"; exit 1; fi
+	$(if $(filter rosefinch,$(2)),@rm -rf $$(@D)/io_views && cp -r $(BUILD)/rosefinch/io_views $$(@D)/io_views)
+	@echo "$(notdir $(1)) metal_eco: running, log in $$(@D)/metal_eco.log"
+	@start=$$$$(date +%s); \
+	if $(if $(filter rosefinch,$(2)),REPLICA_VIEWS=$(4)) STAGE=finish STAGE_SCRIPT=flow/$(2)/metal_eco.tcl \
+	  RESULTS=$$(@D) METAL_ECO_START=$(BUILD)/$(2)/final.odb METAL_ECO_EDITS="$(3)" THREADS=$$(THREADS) \
+	  $$(PNR_RUN) > $$(@D)/metal_eco.log 2>&1; then \
+	  grep -h '^metal eco: \(cells\|nets\|antenna\)' $$(@D)/metal_eco.log; \
+	  echo "$(notdir $(1)) metal_eco: done in $$$$(( $$$$(date +%s) - start )) s"; \
+	else tail -n 40 $$(@D)/metal_eco.log; echo "$(notdir $(1)) metal_eco: failed"; exit 1; fi
+endef
+
+# RELEASE 2.2
+# err also high while a scrub is capped, and metal revision 1: a metal-only ECO on release 2.1's routed chip, which
+# make rebuilds from release 2.1's RTL and scripts. The RTL and bench change is a patch in eco/ that applies to a copy,
+# whose synthesis is the reference of the ECO's equivalence checks. The chip reads release 2.1's replica.
 ECO_DIR := $(BUILD)/rosefinch-eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_EDITS := eco/rosefinch_err.tcl
 ECO_COPIED := rtl tb tests constraints design.json
-ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ECO_BLOCK_LIBERTY := $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(REPLICA_VIEWS)/replica_slow.lib \
-  $(BUILD)/rosefinch/io_views/bondpad_70x70.lib
-.PHONY: eco-source eco-synth eco-netlist eco-route eco-finish eco-gds eco eco-picture
+.PHONY: eco-source eco-synth eco-base-layers eco-layout eco-equivalence eco eco-picture
 
 eco_source_inputs = $(ECO_PATCHES) eco/design.py $(sort $(shell find $(ECO_COPIED) -type f)) checks/bondpad_70x70.v
 $(ECO_DIR)/source.inputs: $(eco_source_inputs) FORCE
@@ -224,6 +248,7 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.inputs
 	@echo "eco source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 	@touch $@
 eco-source: $(ECO_DIR)/source.done
+$(ECO_SOURCE)/constraints/rosefinch.sdc $(ECO_DIR)/files.f: $(ECO_DIR)/source.done ;
 
 # The synthesis script runs unchanged in the patched copy, which holds every path that it reads.
 $(ECO_DIR)/synth.inputs: $(ECO_DIR)/source.done $(SYNTH_SCRIPT) FORCE
@@ -237,72 +262,97 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
 	  || { tail -n 40 $(abspath $(ECO_DIR))/synth.log; exit 1; }
 eco-synth: $(ECO_DIR)/synth/synth.v
 
-# The routed netlist of the frozen chip is the one that its finish stage wrote from the same database as route.odb.
-$(ECO_DIR)/netlist.inputs: $(BUILD)/rosefinch/final.v $(BUILD)/rosefinch/route.odb $(ECO_DIR)/synth/synth.v \
-  flow/rosefinch/eco_netlist.py $(ECO_BLOCK_LIBERTY) FORCE
-	$(call record_inputs,netlist)
-$(ECO_DIR)/edits.tcl: $(ECO_DIR)/netlist.inputs
-	@$(PYTHON_EXE) flow/rosefinch/eco_netlist.py --old $(BUILD)/rosefinch/final.v --new $(ECO_DIR)/synth/synth.v \
-	  --liberty $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib --blocks $(ECO_BLOCK_LIBERTY) \
-	  --output $@ --report $(ECO_DIR)/netlist.rpt
-eco-netlist: $(ECO_DIR)/edits.tcl
+# BASE LAYERS
+# The ECO's metal masks must fit the base masks made from release 2.1's release run, while make rebuilds release 2.1
+# with the installed placer and router. So the rebuilt chip's base layers are held to the committed digest of the
+# release run's GDS before any edit, and a difference stops the ECO.
+BASE_LAYER_DIGEST := eco/release_2_1_base_layers.txt
+BASE_LAYER_SCRIPTS := checks/base_layer_digest.py checks/gds_layers.py
+BASE_LAYERS = $(KLAYOUT_PYTHON) checks/base_layer_digest.py compare $(1) --digest $(or $(2),$(BASE_LAYER_DIGEST))
+ECO_BASE_GDS ?= $(BUILD)/rosefinch/final.gds
 
-# ECO stage, then the chip's finish stage on the ECO's database. The pad views come from the frozen chip's floorplan.
-# The ECO stage ends routed, so the stage hook holds it to the finish stage's checks.
-$(ECO_DIR)/route.inputs: $(BUILD)/rosefinch/route.odb $(ECO_DIR)/edits.tcl flow/rosefinch/eco.tcl \
-  constraints/rosefinch.sdc $(common_files) flow/rosefinch/scenes.tcl $(PNR_HOOK) $(call block_views,rosefinch) FORCE
-	$(call record_inputs,$(PNR_RUN))
-$(ECO_DIR)/route.odb: $(ECO_DIR)/route.inputs
-	@rm -rf $(ECO_DIR)/io_views && cp -r $(BUILD)/rosefinch/io_views $(ECO_DIR)/io_views
-	@echo "rosefinch-eco eco: running, log in $(ECO_DIR)/eco.log"
-	@start=$$(date +%s); \
-	if STAGE=finish STAGE_SCRIPT=flow/rosefinch/eco.tcl RESULTS=$(ECO_DIR) ECO_START=$(BUILD)/rosefinch/route.odb \
-	  ECO_EDITS=$(ECO_DIR)/edits.tcl THREADS=$(THREADS) $(PNR_RUN) > $(ECO_DIR)/eco.log 2>&1; then \
-	  echo "rosefinch-eco eco: done in $$(( $$(date +%s) - start )) s"; \
-	else tail -n 40 $(ECO_DIR)/eco.log; echo "rosefinch-eco eco: failed"; exit 1; fi
-eco-route: $(ECO_DIR)/route.odb
+$(ECO_DIR)/base_layers.pass: $(ECO_BASE_GDS) $(BASE_LAYER_DIGEST) $(BASE_LAYER_SCRIPTS)
+	$(call layout_check,eco-base-layers,$(ECO_DIR)/base_layers.log,$(call BASE_LAYERS,$(ECO_BASE_GDS)),BASE LAYERS PASS)
+	@touch $@
+eco-base-layers: $(ECO_DIR)/base_layers.pass
 
-$(ECO_DIR)/finish.inputs: $(ECO_DIR)/route.odb constraints/rosefinch.sdc $(common_files) flow/rosefinch/scenes.tcl \
-  flow/rosefinch/finish.tcl $(PNR_HOOK) $(call block_views,rosefinch) FORCE
-	$(call record_inputs,$(PNR_RUN))
-$(ECO_DIR)/final.odb: $(ECO_DIR)/finish.inputs
-	@echo "rosefinch-eco finish: running, log in $(ECO_DIR)/finish.log"
-	@start=$$(date +%s); \
-	if STAGE=finish STAGE_SCRIPT=flow/rosefinch/finish.tcl RESULTS=$(ECO_DIR) THREADS=$(THREADS) \
-	  $(PNR_RUN) > $(ECO_DIR)/finish.log 2>&1; then \
-	  echo "rosefinch-eco finish: done in $$(( $$(date +%s) - start )) s"; \
-	else tail -n 40 $(ECO_DIR)/finish.log; echo "rosefinch-eco finish: failed"; exit 1; fi
-eco-finish: $(ECO_DIR)/final.odb
+# The ECO's own GDS against the same digest: a metal-only change leaves every base layer as it was.
+eco-base-layers-final: $(ECO_DIR)/final.gds $(BASE_LAYER_DIGEST) $(BASE_LAYER_SCRIPTS)
+	$(call layout_check,eco-base-layers-final,$(ECO_DIR)/base_layers_final.log,$(call BASE_LAYERS,$(ECO_DIR)/final.gds),\
+	  BASE LAYERS PASS)
 
-$(ECO_DIR)/gds.inputs: $(ECO_DIR)/final.odb flow/rosefinch/stream.py $(BUILD)/replica/final.gds FORCE
-	$(call record_inputs,$(STREAM_RUN))
-$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
-	@echo "rosefinch-eco gds: running, log in $(ECO_DIR)/gds.log"
-	@$(STREAM_RUN) flow/rosefinch/stream.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
-	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 40 $(ECO_DIR)/gds.log; exit 1; }
-eco-gds: $(ECO_DIR)/final.gds
-eco: eco-gds
+# The ECO's layout target on the chip with one GatPoly shape of the NAND2 master 10 nm to the east, and on the chip with
+# one inverter of the replica one site to the east: it must stop at the comparison, before the stage. Then the
+# comparison alone against digests with a layer line left out, with a line for a layer that the chip does not have,
+# and with a line that it cannot read.
+BASE_LAYERS_FAULT_DIR := $(BUILD)/checks/base_layers_fault
+BASE_LAYERS_DAMAGE = $(KLAYOUT_PYTHON) checks/base_layer_digest.py damage $(BUILD)/rosefinch/final.gds --top rosefinch
+ECO_STOPS = $(MAKE) --no-print-directory eco-layout ECO_BASE_GDS=$(1) ECO_DIR=$(BASE_LAYERS_FAULT_DIR)/$(2)
+.PHONY: eco-base-layers-fault eco-base-layers-final
 
-# The changed area of the south strip: the frozen chip's cells in grey, the ECO's new cells in red.
+eco-base-layers-fault: $(BUILD)/rosefinch/final.gds $(BASE_LAYER_DIGEST)
+	@rm -rf $(BASE_LAYERS_FAULT_DIR) && mkdir -p $(BASE_LAYERS_FAULT_DIR)
+	@$(BASE_LAYERS_DAMAGE) --shape sg13g2_nand2_1 5/0 --east 0.01 --output $(BASE_LAYERS_FAULT_DIR)/shape.gds
+	$(call layout_fault,eco-base-layers-fault (moved shape),$(BASE_LAYERS_FAULT_DIR)/shape.log,\
+	  $(call ECO_STOPS,$(BASE_LAYERS_FAULT_DIR)/shape.gds,shape),^FAIL base layer GatPoly.drawing \(5/0\): digest differs)
+	@test ! -e $(BASE_LAYERS_FAULT_DIR)/shape/metal_eco.log
+	@$(BASE_LAYERS_DAMAGE) --placement replica sg13g2_inv_1 --east 0.48 --output $(BASE_LAYERS_FAULT_DIR)/placement.gds
+	$(call layout_fault,eco-base-layers-fault (moved inverter),$(BASE_LAYERS_FAULT_DIR)/placement.log,\
+	  $(call ECO_STOPS,$(BASE_LAYERS_FAULT_DIR)/placement.gds,placement),^FAIL base layer Activ.drawing \(1/0\): digest differs)
+	@test ! -e $(BASE_LAYERS_FAULT_DIR)/placement/metal_eco.log
+	@grep -v '^layer 1/22 ' $(BASE_LAYER_DIGEST) > $(BASE_LAYERS_FAULT_DIR)/missing.txt
+	$(call layout_fault,eco-base-layers-fault (layer left out),$(BASE_LAYERS_FAULT_DIR)/missing.log,\
+	  $(call BASE_LAYERS,$(BUILD)/rosefinch/final.gds,$(BASE_LAYERS_FAULT_DIR)/missing.txt),\
+	  ^FAIL base layer Activ.filler \(1/22\): in the GDS)
+	@{ cat $(BASE_LAYER_DIGEST); echo "layer 7/0 nSD.drawing shapes 1 sha256 $$(printf '0%.0s' $$(seq 64))"; } \
+	  > $(BASE_LAYERS_FAULT_DIR)/extra.txt
+	$(call layout_fault,eco-base-layers-fault (layer not in the chip),$(BASE_LAYERS_FAULT_DIR)/extra.log,\
+	  $(call BASE_LAYERS,$(BUILD)/rosefinch/final.gds,$(BASE_LAYERS_FAULT_DIR)/extra.txt),\
+	  ^FAIL base layer nSD.drawing \(7/0\): in the digest file)
+	@sed '/^layer 6\/0 /s/ sha256 / md5 /' $(BASE_LAYER_DIGEST) > $(BASE_LAYERS_FAULT_DIR)/unread.txt
+	$(call layout_fault,eco-base-layers-fault (line not understood),$(BASE_LAYERS_FAULT_DIR)/unread.log,\
+	  $(call BASE_LAYERS,$(BUILD)/rosefinch/final.gds,$(BASE_LAYERS_FAULT_DIR)/unread.txt),\
+	  ^FAIL digest file line [0-9]+ not understood: layer 6/0)
+
+$(eval $(call metal_eco_stage,$(ECO_DIR),rosefinch,$(ECO_EDITS),$(REPLICA_VIEWS)))
+$(ECO_DIR)/metal_eco.inputs: $(ECO_DIR)/base_layers.pass
+$(ECO_DIR)/gds.inputs: $(BUILD)/replica/final.gds
+$(ECO_DIR)/views.inputs $(ECO_DIR)/gds.inputs: $(call metal_block_views,rosefinch,$(REPLICA_VIEWS))
+eco-layout: $(ECO_DIR)/final.odb
+
+# The ECO's final netlist against the patched RTL. The equivalence script reads the RTL of the folder it runs in.
+$(ECO_DIR)/equivalence.pass: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v $(EQUIVALENCE_SCRIPT) checks/bondpad_70x70.v
+	@echo "rosefinch-eco equivalence: running, log in $(ECO_DIR)/equivalence.log"
+	@cd $(ECO_SOURCE) && THREADS=$(THREADS) bash $(CURDIR)/$(EQUIVALENCE_SCRIPT) rosefinch $(abspath $(ECO_DIR))/final.v \
+	  $(abspath $(ECO_DIR))/synth/synth_stages $(abspath $(ECO_DIR))/equivalence > $(abspath $(ECO_DIR))/equivalence.log 2>&1 \
+	  || { tail -n 20 $(abspath $(ECO_DIR))/equivalence.log; echo "rosefinch-eco equivalence: failed"; exit 1; }
+	@cp $(ECO_DIR)/equivalence/verdict.txt $@
+	@echo "rosefinch-eco equivalence: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $@)"
+eco-equivalence: $(ECO_DIR)/equivalence.pass
+eco: $(ECO_DIR)/views/done $(ECO_DIR)/final.gds $(ECO_DIR)/synth/synth.v
+
+# The changed area of the south strip, with the spares that the ECO took and the nets that it routed again
 $(ECO_DIR)/eco_area.png: $(ECO_DIR)/final.odb flow/rosefinch/eco_picture.py
-	@$(PYTHON_EXE) flow/rosefinch/eco_picture.py --start $(BUILD)/rosefinch/final.def --def $(ECO_DIR)/final.def \
-	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --png $@ --top-limit 600
+	@$(PYTHON_EXE) flow/rosefinch/eco_picture.py --def $(ECO_DIR)/final.def --report $(ECO_DIR)/metal_eco.rpt \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --png $@
 eco-picture: $(ECO_DIR)/eco_area.png
-
-# The frozen table lists the cells of the frozen chip that the ECO netlist removed. This rewrites that list in the ECO's
-# sign-off configuration from the report of the last ECO netlist.
-.PHONY: eco-frozen-except
-eco-frozen-except: $(ECO_DIR)/edits.tcl
-	@$(PYTHON_EXE) eco/frozen_except.py $(ECO_DIR)/netlist.rpt signoff/rosefinch-eco.toml
 
 # The ECO's whole sign-off run, its project checks on the ECO's netlist and layout, and its exit criteria.
 ECO_CHECKS := RTL_DIR=$(ECO_SOURCE)/rtl TB_FILES=$(ECO_DIR)/files.f CHECKS_DIR=$(BUILD)/checks-eco
-.PHONY: signoff-rosefinch-eco eco-checks eco-exit-criteria
-signoff-rosefinch-eco: $(ECO_DIR)/final.gds
+# The spares that the ECO took, from the stage's report of its edits
+ECO_SPARES_USED = $(sort $(shell sed -n 's#^edit \(dis\)\{0,1\}connect \(\(u_\)\{0,1\}spare_[^/]*\)/.*#\2#p' \
+  $(ECO_DIR)/metal_eco.rpt 2>/dev/null))
+.PHONY: signoff-rosefinch-eco eco-floorplan eco-checks eco-exit-criteria eco-scrub-bench eco-scrub-netlist-bench
+signoff-rosefinch-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/synth.v
 	@echo "rosefinch-eco signoff: running, log in $(ECO_DIR)/signoff.log"
 	@start=$$(date +%s); status=0; signoff run signoff/rosefinch-eco.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
-	  > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
+	  $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
 	tail -n 1 $(ECO_DIR)/signoff.log; echo "rosefinch-eco signoff: ended in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The floorplan targets on the ECO's layout, with the spares that it took left out of the tie rules
+eco-floorplan:
+	@$(MAKE) --no-print-directory check-floorplan DEF=$(ECO_DIR)/final.def CHECKS_DIR=$(BUILD)/checks-eco \
+	  SPARES_USED="$(ECO_SPARES_USED)"
 
 eco-checks:
 	@failed=""; \
@@ -310,6 +360,8 @@ eco-checks:
 	  $(MAKE) --no-print-directory -s $$target $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v \
 	    REPLICA_NETLIST=$(BUILD)/replica/final.v || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) --no-print-directory -s eco-floorplan || failed="$$failed eco-floorplan"; \
+	$(MAKE) --no-print-directory -s eco-base-layers-final || failed="$$failed eco-base-layers-final"; \
 	$(MAKE) --no-print-directory -s check-layout CHIP=rosefinch-eco CHIP_SDC=$(ECO_SOURCE)/constraints/rosefinch.sdc \
 	  || failed="$$failed check-layout"; \
 	if [ -z "$$failed" ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL in$$failed"; exit 1; fi
@@ -318,42 +370,27 @@ eco-checks:
 eco-exit-criteria:
 	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco
 
-# METAL-ONLY ECO
-# A change that the spare cells can take is made in metal alone, on a level's routed and filled database. Edit files
-# reconnect pins with the stage's own commands, and the stage routes again only the nets whose pins changed, stops if
-# a cell was added, removed or moved, and writes build/LEVEL-metal/ as the finish stage writes build/LEVEL/. Its views
-# and GDS follow with the level's own scripts (make build/LEVEL-metal/views/done, build/LEVEL-metal/final.gds). A chip
-# ECO reads the replica's views and GDS from METAL_REPLICA_VIEWS and the folder above it, which a replica change
-# points at build/replica-metal/views. METAL_EDITS_LEVEL lists the edit files in their order. The trial of the method
-# on release 2.1 sets them, and stays outside the release's own targets.
+# The scrub's runs of the patched bench on the patched RTL, and on the ECO's netlists
+eco-scrub-bench: $(ECO_DIR)/source.done
+	@$(MAKE) --no-print-directory scrub-bench $(ECO_CHECKS)
+
+eco-scrub-netlist-bench: $(ECO_DIR)/source.done
+	@TB_FILES=$(ECO_DIR)/files.f RTL_DIR=$(ECO_SOURCE)/rtl BENCH_PLUSARGS="$(BENCH_PLUSARGS)" bash tools/netlist_bench.sh \
+	  $(BUILD)/scrub-netlist-bench-eco $(NETLIST_JOBS) "$(SCRUB_RUNS)" \
+	  final-random,random:1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
+	  final-ones,1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
+	  synth-random,random:2,$(ECO_DIR)/synth/synth.v,$(BUILD)/replica/synth.v
+
+# TRIAL
+# The trial of the method on release 2.1, which stays outside the release's own targets: build/LEVEL-metal/ at each
+# level, with METAL_EDITS_LEVEL, and a chip that reads the trial's replica from METAL_REPLICA_VIEWS.
 include trial/metal/trial.mk
 METAL_LEVELS := replica rosefinch
 METAL_REPLICA_VIEWS ?= $(REPLICA_VIEWS)
 metal_views = $(if $(filter rosefinch-metal,$(1)),REPLICA_VIEWS=$(METAL_REPLICA_VIEWS))
-metal_block_views = $(if $(filter rosefinch,$(1)),$(METAL_REPLICA_VIEWS)/replica.lef \
-  $(foreach corner,slow typ fast,$(METAL_REPLICA_VIEWS)/replica_$(corner).lib))
-metal_eco_inputs = $(BUILD)/$(1)/final.odb $(METAL_EDITS_$(1)) flow/$(1)/metal_eco.tcl flow/common/metal_eco.tcl \
-  constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) $(PNR_HOOK) $(call metal_block_views,$(1))
 .PHONY: $(addprefix metal-eco-,$(METAL_LEVELS))
-
-# $(1) level
-define metal_eco_level
-$(BUILD)/$(1)-metal/metal_eco.inputs: $$(call metal_eco_inputs,$(1)) FORCE
-	$$(call record_inputs,$$(PNR_RUN) $$(METAL_EDITS_$(1)))
-$(BUILD)/$(1)-metal/final.odb: $(BUILD)/$(1)-metal/metal_eco.inputs
-	@if [ -z "$$(strip $$(METAL_EDITS_$(1)))" ]; then echo "$(1)-metal: METAL_EDITS_$(1) names no edit file"; exit 1; fi
-	$(if $(filter rosefinch,$(1)),@rm -rf $$(@D)/io_views && cp -r $(BUILD)/rosefinch/io_views $$(@D)/io_views)
-	@echo "$(1)-metal metal_eco: running, log in $$(@D)/metal_eco.log"
-	@start=$$$$(date +%s); \
-	if $(call metal_views,$(1)-metal) STAGE=finish STAGE_SCRIPT=flow/$(1)/metal_eco.tcl RESULTS=$$(@D) \
-	  METAL_ECO_START=$(BUILD)/$(1)/final.odb METAL_ECO_EDITS="$$(METAL_EDITS_$(1))" THREADS=$$(THREADS) \
-	  $$(PNR_RUN) > $$(@D)/metal_eco.log 2>&1; then \
-	  grep -h '^metal eco: \(cells\|nets\|antenna\)' $$(@D)/metal_eco.log; \
-	  echo "$(1)-metal metal_eco: done in $$$$(( $$$$(date +%s) - start )) s"; \
-	else tail -n 40 $$(@D)/metal_eco.log; echo "$(1)-metal metal_eco: failed"; exit 1; fi
-metal-eco-$(1): $(BUILD)/$(1)-metal/final.odb
-endef
-$(foreach level,$(METAL_LEVELS),$(eval $(call metal_eco_level,$(level))))
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_eco_stage,$(BUILD)/$(level)-metal,$(level),$(METAL_EDITS_$(level)),$(METAL_REPLICA_VIEWS))))
+$(foreach level,$(METAL_LEVELS),$(eval metal-eco-$(level): $(BUILD)/$(level)-metal/final.odb))
 
 # The chip's database holds the replica's abstract of the release, so a replica change must leave it as it was.
 # Its timing views and GDS are the new ones.
@@ -362,7 +399,7 @@ $(BUILD)/rosefinch-metal/replica_abstract.same: $(REPLICA_VIEWS)/replica.lef $(M
 	@mkdir -p $(@D)
 	@if cmp -s $^; then touch $@; else \
 	  echo "rosefinch-metal: the abstract in $(METAL_REPLICA_VIEWS) differs from the release's"; exit 1; fi
-$(BUILD)/rosefinch-metal/views.inputs $(BUILD)/rosefinch-metal/gds.inputs: $(call metal_block_views,rosefinch)
+$(BUILD)/rosefinch-metal/views.inputs $(BUILD)/rosefinch-metal/gds.inputs: $(call metal_block_views,rosefinch,$(METAL_REPLICA_VIEWS))
 $(BUILD)/rosefinch-metal/gds.inputs: $(patsubst %/views,%,$(METAL_REPLICA_VIEWS))/final.gds
 $(METAL_REPLICA_VIEWS)/replica.lef: $(METAL_REPLICA_VIEWS)/done ;
 $(METAL_REPLICA_VIEWS)/replica_%.lib: $(METAL_REPLICA_VIEWS)/done ;
@@ -668,8 +705,10 @@ SLEW_CHIP_slow_1p08V_125C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_
 SLEW_CHIP_typ_1p20V_25C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(REPLICA_VIEWS)/replica_typ.lib
 SLEW_CHIP_fast_1p32V_m40C = $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(REPLICA_VIEWS)/replica_fast.lib
 
-# $(1) level, $(2) SDC, $(3) mode, $(4) corner, $(5) parasitics folder, $(6) work folder
-CLOCK_SLEW = env SLEW_TOP=$(1) SLEW_NETLIST=$(BUILD)/$(1)/final.v SLEW_SPEF=$(strip $(5))/$(4).spef SLEW_SDC=$(2) \
+# The chip's layout is the one that CHIP names. $(1) level, $(2) SDC, $(3) mode, $(4) corner, $(5) parasitics folder,
+# $(6) work folder
+slew_layout = $(if $(filter rosefinch,$(1)),$(CHIP),$(1))
+CLOCK_SLEW = env SLEW_TOP=$(1) SLEW_NETLIST=$(BUILD)/$(call slew_layout,$(1))/final.v SLEW_SPEF=$(strip $(5))/$(4).spef SLEW_SDC=$(2) \
   SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_REPORT=$(strip $(6))/$(1)_$(3)_$(4).tsv \
   SLEW_LIBERTY="$(SLEW_LIBERTY_$(4)) $(if $(filter rosefinch,$(1)),$(SLEW_CHIP_$(4)) \
     $(BUILD)/rosefinch/io_views/bondpad_70x70.lib)" \
@@ -678,7 +717,8 @@ CLOCK_SLEW = env SLEW_TOP=$(1) SLEW_NETLIST=$(BUILD)/$(1)/final.v SLEW_SPEF=$(st
 define clock_slew_target
 check-clock-slew-$(1)-$(2)-$(3):
 	$$(call layout_check,check-clock-slew $(1) $(2) $(3),$$(LAYOUT_CHECKS)/clock_slew/$(1)_$(2)_$(3).log,\
-	  $$(call CLOCK_SLEW,$(1),constraints/$(1).sdc,$(2),$(3),$$(BUILD)/signoff/$(1)/parasitics,$$(LAYOUT_CHECKS)/clock_slew),\
+	  $$(call CLOCK_SLEW,$(1),$$(if $$(filter rosefinch,$(1)),$$(CHIP_SDC),constraints/$(1).sdc),$(2),$(3),\
+	    $$(BUILD)/signoff/$$(call slew_layout,$(1))/parasitics,$$(LAYOUT_CHECKS)/clock_slew),\
 	  PASS clock slew)
 SLEW_TARGETS += check-clock-slew-$(1)-$(2)-$(3)
 endef
@@ -759,7 +799,8 @@ check-antenna-strict-fault:
 # last whole sign-off run, which must have read the level's final layout. The chip is timed with the replica's
 # timing views as they are handed off.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := replica rosefinch
+# Release 2.2 hands off the replica of release 2.1 and the chip of the metal-only ECO.
+HANDOFF_LEVELS := replica rosefinch-eco
 HANDOFF_MODES := func resync shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -775,6 +816,7 @@ handoff_pad_typ_1p20V_25C := typ_1p2V_3p3V_25C
 handoff_pad_fast_1p32V_m40C := fast_1p32V_3p6V_m40C
 handoff_liberty_replica = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(call handoff_sram_corner,$(1)).lib)
+handoff_liberty_rosefinch-eco = $(call handoff_liberty_rosefinch,$(1))
 handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
   $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(handoff_pad_$(1)).lib $(BUILD)/rosefinch/io_views/bondpad_70x70.lib \
   $(HANDOFF)/replica/replica_$(1).lib
@@ -782,6 +824,7 @@ handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
 # In shift, test_mode turns off the output drivers of gpio[5:0], which carry the scan inputs, so their output delays
 # time nothing there. As in the chip's layout flow, these six ends may stay untimed in shift and no other end may.
 handoff_untimed_rosefinch_shift := gpio[0] gpio[1] gpio[2] gpio[3] gpio[4] gpio[5]
+handoff_untimed_rosefinch-eco_shift := $(handoff_untimed_rosefinch_shift)
 
 # The chip's views are timed through the replica's, so they are written again when those change.
 $(BUILD)/rosefinch/views.inputs: $(REPLICA_VIEWS)/replica.lef \
@@ -818,7 +861,8 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef $(BUILD)/si
 # The spare cells, for the next metal-only change: each instance with its cell, place and group.
 $(HANDOFF)/$(1)/$(1)_spares.tsv: $(BUILD)/$(1)/final.def flow/handoff/spares.py
 	@mkdir -p $$(@D)
-	@$(PYTHON_EXE) flow/handoff/spares.py --level $(1) --def $$< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --output $$@
+	@$(PYTHON_EXE) flow/handoff/spares.py --level $(call level_flow,$(1)) --def $$< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --output $$@
 
 $(HANDOFF)/$(1)/timing/slack.tsv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/$(1)/timing/$(mode)_$(corner).rpt))

@@ -78,6 +78,42 @@ for flop in flops:
     rows.append((flop, group))
     rows.append((tie, group))
 
+# USED SPARES
+# A metal-only change takes a spare by moving its pins off the tie nets. A spare gate is free while every input is on
+# a net that a tie cell drives and its output on none, a diode while it is on a tie net, and a spare flop while its
+# data input is on its own tie cell. Used spares leave the list, a used flop with its tie cell.
+nets_section = re.search(r"^NETS\s+[0-9]+\s*;(.*?)^END\s+NETS", layout, re.M | re.S)
+if not nets_section:
+    stop("%s has no NETS section" % arguments.def_file)
+pin_nets = {}
+net_pins = {}
+for net, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", nets_section.group(1), re.M | re.S):
+    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0]):
+        instance = instance.replace("\\", "")
+        if instance in cells:
+            pin_nets[(instance, pin)] = net
+            net_pins.setdefault(net, []).append((instance, pin))
+tie_masters = {"sg13g2_tielo", "sg13g2_tiehi"}
+tie_nets = {net for net, pins in net_pins.items() if any(cells[instance][0] in tie_masters for instance, pin in pins)}
+
+
+def used(name):
+    master = cells[name][0]
+    if master in tie_masters:
+        return False
+    pins = [(pin, net) for (instance, pin), net in pin_nets.items() if instance == name]
+    if re.search(r"u_spare_[^.]*\.u_flop$", name):
+        data = [net for pin, net in pins if pin == "D"]
+        return not data or data[0] not in tie_nets
+    return any(net not in tie_nets for pin, net in pins)
+
+
+taken = sorted(name for name, group in rows if used(name))
+taken += [name[: -len("u_flop")] + "u_tie" for name in taken if name.endswith("u_flop")]
+rows = [(name, group) for name, group in rows if name not in taken]
+for name in taken:
+    print("spare used by a metal-only change: %s (%s)" % (name, cells[name][0]))
+
 if arguments.level == "rosefinch":
     revision = [name for name in cells if re.match(r"^u_metal_revision\.u_(high|low)_[0-9]+$", name)]
     if len(revision) != 16:
@@ -94,5 +130,5 @@ with open(arguments.output, "w") as target:
     for name, group in rows:
         master, status, x, y, orientation = cells[name]
         target.write("%s\t%s\t%.2f\t%.2f\t%s\t%s\n" % (name, master, x, y, orientation, group))
-print("spares of %s: %d groups, %d spare flops, %d lines in %s" % (arguments.level, len(groups), len(flops), len(rows),
-                                                                     arguments.output))
+print("spares of %s: %d groups, %d spare flops, %d used, %d lines in %s" % (arguments.level, len(groups), len(flops),
+                                                                              len(taken), len(rows), arguments.output))

@@ -1,100 +1,110 @@
-"""Draws the changed area of the ECO: release 1.0's cells in grey, the ECO's new cells in red."""
-
 import argparse
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            found = re.match(r"\s*MACRO\s+(\S+)", line)
-            if found:
-                macro = found.group(1)
-            found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if found and macro:
-                sizes[macro] = (float(found.group(1)), float(found.group(2)))
-    return sizes
+def stop(text):
+    print("FAIL eco picture: " + text)
+    sys.exit(1)
 
 
-def read_components(path):
-    components = {}
-    units = 1000.0
-    inside = False
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True, help="the ECO's final DEF")
+parser.add_argument("--report", required=True, help="the metal-only stage's report")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--png", required=True)
+arguments = parser.parse_args()
+
+# STAGE REPORT
+nets = []
+cells = set()
+for line in open(arguments.report):
+    found = re.match(r"nets rerouted: [0-9]+ (.*)$", line)
+    if found:
+        nets = found.group(1).split()
+    found = re.match(r"edit (?:connect|disconnect) (\S+)/", line)
+    if found:
+        cells.add(found.group(1).replace("\\", ""))
+if not nets:
+    stop("no rerouted nets in %s" % arguments.report)
+
+# CELLS
+sizes = {}
+for path in arguments.lef:
+    macro = None
     for line in open(path):
-        found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        found = re.match(r"\s*MACRO\s+(\S+)", line)
         if found:
-            units = float(found.group(1))
-        if line.startswith("COMPONENTS"):
-            inside = True
-            continue
-        if line.startswith("END COMPONENTS"):
-            break
-        found = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
-        if inside and found:
-            name, master, x, y = found.groups()
-            components[name] = (master, int(x) / units, int(y) / units)
-    return components
+            macro = found.group(1)
+        found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+        if found and macro:
+            sizes[macro] = (float(found.group(1)), float(found.group(2)))
 
+text = open(arguments.def_file).read()
+units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)", text, re.M).group(1))
+components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S).group(0)
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("eco")
+cell_layer = layout.layer(1, 0)
+spare_layer = layout.layer(2, 0)
+wire_layer = layout.layer(3, 0)
+for name, master, x, y in re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                     components, re.M):
+    if master.startswith("sg13g2_fill") or master not in sizes:
+        continue
+    width, height = sizes[master]
+    left, bottom = int(x) / units, int(y) / units
+    box = db.DBox(left, bottom, left + width, bottom + height)
+    if name.replace("\\", "") in cells:
+        # A spare is a few um wide, so it is drawn with a margin to be seen at this scale.
+        top.shapes(spare_layer).insert(box.enlarged(4.0, 4.0))
+    else:
+        top.shapes(cell_layer).insert(box)
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="release 1.0's final DEF")
-    parser.add_argument("--def", dest="def_file", required=True, help="the ECO's final DEF")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--png", required=True)
-    parser.add_argument("--top-limit", type=float, default=None, help="draw only cells below this y (um)")
-    arguments = parser.parse_args()
+# WIRES OF THE REROUTED NETS
+nets_section = re.search(r"^NETS.*?^END NETS", text, re.M | re.S).group(0)
+wanted = set(nets)
+window = None
+segments = 0
+for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", nets_section, re.M | re.S):
+    if name not in wanted:
+        continue
+    for route in re.split(r"\+\s*ROUTED|\bNEW\b", body)[1:]:
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+            last = points[-1] if points else (None, None)
+            px = last[0] if x == "*" else int(x) / units
+            py = last[1] if y == "*" else int(y) / units
+            points.append((px, py))
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            box = db.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(1.0, 1.0)
+            top.shapes(wire_layer).insert(box)
+            window = box if window is None else window + box
+            segments += 1
+if window is None:
+    stop("none of the %d rerouted nets has a wire in %s" % (len(nets), arguments.def_file))
+window = window.enlarged(20.0, 20.0)
 
-    sizes = read_sizes(arguments.lef)
-    start = read_components(arguments.start)
-    final = read_components(arguments.def_file)
-
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("eco")
-    old_layer = layout.layer(1, 0)
-    new_layer = layout.layer(2, 0)
-    new_boxes = []
-    for name, (master, x, y) in final.items():
-        if master.startswith("sg13g2_fill") or master not in sizes:
-            continue
-        width, height = sizes[master]
-        box = db.DBox(x, y, x + width, y + height)
-        is_new = name not in start
-        if is_new and (arguments.top_limit is None or y < arguments.top_limit):
-            new_boxes.append(box)
-        top.shapes(new_layer if is_new else old_layer).insert(box)
-    if not new_boxes:
-        raise SystemExit("eco_picture: no new cells in the window")
-    window = new_boxes[0]
-    for box in new_boxes[1:]:
-        window = window + box
-    window = window.enlarged(20.0, 20.0)
-
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
-    for layer, color in ((old_layer, 0xb0b0b0), (new_layer, 0xd02020)):
-        properties = lay.LayerPropertiesNode()
-        properties.source = "%d/0@%d" % (layout.get_info(layer).layer, index + 1)
-        properties.fill_color = color
-        properties.frame_color = color
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(window)
-    width = 900
-    height = max(200, int(width * window.height() / window.width()))
-    view.save_image(arguments.png, width, height)
-    print("eco_picture: %d new cells drawn, window %.0f x %.0f um at (%.0f, %.0f)" %
-          (len(new_boxes), window.width(), window.height(), window.left, window.bottom))
-
-
-if __name__ == "__main__":
-    main()
+# PICTURE
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.show_layout(layout, False)
+for layer, color in ((cell_layer, 0xc8c8c8), (wire_layer, 0x2040d0), (spare_layer, 0xd02020)):
+    properties = lay.LayerPropertiesNode()
+    properties.source = "%d/0@%d" % (layout.get_info(layer).layer, index + 1)
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_box(window)
+width = 1200
+height = max(200, int(width * window.height() / window.width()))
+view.save_image(arguments.png, width, height)
+print("eco picture: %d nets (%d wire segments), %d cells, window %.0f x %.0f um at (%.0f, %.0f)" %
+      (len(nets), segments, len(cells), window.width(), window.height(), window.left, window.bottom))
