@@ -8,7 +8,7 @@ METAL_EDITS_rosefinch ?= $(TRIAL_DIR)/rosefinch_revision.tcl $(TRIAL_DIR)/rosefi
 METAL_REPLICA_VIEWS ?= $(BUILD)/replica-metal/views
 .PHONY: metal-trial metal-trial-replica metal-trial-rosefinch metal-trial-pick-replica metal-trial-pick-rosefinch \
         metal-trial-source metal-trial-synth metal-trial-gds-compare metal-trial-gds-compare-fault metal-trial-antenna \
-        metal-trial-signoff-replica metal-trial-signoff-rosefinch
+        metal-trial-signoff-replica metal-trial-signoff-rosefinch metal-trial-diode
 
 # EDIT FILES OF THE INVERTERS
 # Each level's load is picked once on the release's routed database, and the edit file that this writes is committed
@@ -91,6 +91,24 @@ metal-trial-gds-compare-fault: $(BUILD)/replica/final.gds
 # STRICT ANTENNA DECK ON THE TRIAL
 metal-trial-antenna: $(BUILD)/replica-metal/final.gds $(BUILD)/rosefinch-metal/final.gds
 	@$(MAKE) --no-print-directory check-antenna-strict CHIP=rosefinch-metal ANTENNA_REPLICA=replica-metal
+
+# DIODE STEP
+# The stage on the release's routed chip with a scratch edit that layer changes cannot cure, into a folder of its own.
+# It passes only when the stage moved exactly one spare diode and left no antenna violation in the layout.
+DIODE_TRIAL := $(BUILD)/rosefinch-diode
+METAL_DIODE_EDITS ?= $(TRIAL_DIR)/diode_case.tcl
+metal-trial-diode: $(BUILD)/rosefinch/final.odb $(call block_views,rosefinch)
+	@rm -rf $(DIODE_TRIAL) && mkdir -p $(DIODE_TRIAL) && cp -r $(BUILD)/rosefinch/io_views $(DIODE_TRIAL)/io_views
+	@echo "metal-trial-diode: running, log in $(DIODE_TRIAL)/metal_eco.log"
+	@start=$$(date +%s); status=0; \
+	STAGE=finish STAGE_SCRIPT=flow/rosefinch/metal_eco.tcl RESULTS=$(DIODE_TRIAL) \
+	  METAL_ECO_START=$(BUILD)/rosefinch/final.odb METAL_ECO_EDITS="$(METAL_DIODE_EDITS)" THREADS=$(THREADS) \
+	  $(PNR_RUN) > $(DIODE_TRIAL)/metal_eco.log 2>&1 || status=$$?; \
+	grep -ah '^metal eco: \(touched\|connect spare_[0-9]*_diode\|antenna\|cells\|nets\)' $(DIODE_TRIAL)/metal_eco.log; \
+	if [ $$status -eq 0 ] && grep -aqx 'diodes moved: 1' $(DIODE_TRIAL)/metal_eco.rpt \
+	    && grep -aqx 'antenna violations in the layout: 0' $(DIODE_TRIAL)/metal_eco.rpt; then \
+	  echo "metal-trial-diode: PASS, one spare diode moved and no antenna violation left, in $$(( $$(date +%s) - start )) s"; \
+	else echo "metal-trial-diode: FAIL with status $$status, log $(DIODE_TRIAL)/metal_eco.log"; exit 1; fi
 
 # SIGN-OFF
 # Whole runs of the trial's configurations, the replica's first, since the chip's levels check reads its verdict.
