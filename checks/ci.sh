@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: sources, bench, coverage and mutants, the
 # scrub's runs and proofs, the replica flow through placement, equivalence,
-# early sign-off of both levels and floorplan targets.
+# early sign-off of both levels and floorplan targets, and the bench of the
+# metal-only ECO's patched copy.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,12 +40,11 @@ signoff_step() {
 }
 
 # GROUPS
-# The four groups share no build folder, so they run side by side. Within a
-# group the steps run in order, and every step runs even when one before it
-# failed. The chip's mutants, which run its bench and the scrub's second bench
-# for every mutant, take longest, so its run gets most of the cores, and the
-# replica's run, the scrub and the flow about four each. The scrub and the
-# flow end within ten minutes, and the cores they leave go to the chip.
+# The groups share no build folder, so they run side by side. Within a group
+# the steps run in order, and every step runs even when one before it failed.
+# The chip's mutants, which run its bench and the scrub's second bench for
+# every mutant, take longest, so its run gets most of the cores and the other
+# groups run at a lower priority, on the cores that it leaves.
 group_rosefinch() {
     step signoff-rosefinch signoff_step rosefinch 12 run signoff/rosefinch.toml \
         --only lock,design,bench,coverage,mutants
@@ -70,6 +70,7 @@ group_flow() {
     step top-synthesis make synth-rosefinch
     step top-floorplan make views-replica floorplan-rosefinch
     step top-placement make place-rosefinch
+    step equivalence-chip make equivalence-rosefinch
     step floorplan-targets-chip make check-floorplan DEF=build/rosefinch/place.def
     step floorplan-faults make check-floorplan-replica-fault check-floorplan-rosefinch-fault \
         DEF=build/replica/place.def
@@ -77,10 +78,20 @@ group_flow() {
     step early-rosefinch signoff_step early-rosefinch 4 run signoff/rosefinch.toml --early build/rosefinch/synth.v
 }
 
-groups="rosefinch replica scrub flow"
+# The release's metal-only ECO: its patched copy, and the lock, design and
+# bench of its sign-off configuration
+group_eco() {
+    step eco-source make eco-source
+    step signoff-rosefinch-eco signoff_step rosefinch-eco 4 run signoff/rosefinch-eco.toml --only lock,design,bench
+}
+
+groups="rosefinch replica scrub flow eco"
 started=$SECONDS
 for group in $groups; do
-    "group_$group" > "build/ci/group-$group.log" 2>&1 &
+    (
+        [ "$group" = rosefinch ] || renice -n 10 "$BASHPID" > /dev/null
+        "group_$group"
+    ) > "build/ci/group-$group.log" 2>&1 &
 done
 wait
 
@@ -88,7 +99,7 @@ for group in $groups; do
     cat "build/ci/group-$group.log"
 done
 
-expected=15
+expected=18
 passed=$(grep -c '^pass ' "$results" 2>/dev/null)
 failures=$(awk '$1 == "FAIL" { printf " %s", $2 }' "$results" 2>/dev/null)
 echo
