@@ -705,10 +705,11 @@ Error output
 ``err`` is a level. It is high while the recovery sequencer holds it or while
 STATUS bit 13 is set, and low when neither holds it. The sequencer holds it
 from the edge at which it rises in a recovery (above) until release, and in
-the unrecoverable state until ERR_CLEAR. ``err`` is registered on ``clk`` and
-changes at the same edge as the flag that moves it, so every event of release
-2.1 keeps its cycle timing at the pin, and the pin never glitches. Reset drops
-it with both holders.
+the unrecoverable state until ERR_CLEAR. With ``auto_resync`` clear it holds
+``err`` while the flag registers show a disagreement (see Conflicts). ``err``
+is registered on ``clk`` and changes at the same edge as the flag that moves
+it, so every event of release 2.1 keeps its cycle timing at the pin, and the
+pin never glitches. Reset drops it with both holders.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +723,7 @@ it with both holders.
    * - Release of a recovery
      - cleared
      - unchanged
-   * - ERR_CLEAR write, bit 0 set
+   * - ERR_CLEAR write, bit 0 set, in the unrecoverable state
      - cleared
      - unchanged
    * - Scrub stopped at its repair cap
@@ -808,7 +809,8 @@ Sequence. The start edge is also the stop edge: ``bus_clk_out``, which rose at
 the bus edge before, falls there and stays low until release, and every bus
 and GPIO pin holds its value, as in a recovery. All three replicas are then
 released together on a mid edge and ``bus_clk_out`` restarts in phase. The
-board sees one stretched bus cycle. ``err`` stays low. RESYNC_CYCLES gives the
+board sees one stretched bus cycle. ``err`` stays low unless the scrub stops
+at its repair cap (see Error output). RESYNC_CYCLES gives the
 ``clk`` edges from the stop edge to the restart of ``bus_clk_out``, 1,033 + L
 (1,325 at L = 292) when no word is repaired. Repaired words lengthen it while
 the copy of the instruction SRAM is the longer one: one repaired instruction
@@ -838,7 +840,8 @@ other SRAM's copy repairs in the cap cycle or the one after counts too, and
 the scrub then repairs C + 1 words. Words that the copy has not reached keep
 the target's own contents. The sequence releases as usual. STATUS bit 13 is
 set at the edge that ends the cap cycle, to ask the host for a March test, and
-``err`` rises with it (see Error output). A recovery after a disagreement
+``err`` rises with it (see Error output). That edge comes L + 4 or L + 5
+``clk`` edges before the release edge. A recovery after a disagreement
 and a RESYNC_CMD sequence have no cap.
 
 Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
@@ -961,7 +964,9 @@ followed by its tail. The bit order is the same in all three replicas.
 From release 2.1 the last two flip-flops of every rotated segment, and the last
 four of chains 4 and 5, are spare flip-flops kept for a metal-only change.
 They shift like their neighbours and load 0 at every clock edge that does not
-shift, a capture cycle included. The lengths above include them.
+shift, a capture cycle included. The lengths above include them. From release
+2.2 the last flip-flop of chain 5 is the ``err`` register, which loads the
+next value of ``err`` at an edge that does not shift.
 
 While ``scan_en`` is high in test mode no SRAM port makes an access, so SRAM
 contents are kept through a scan shift. A shift that returns every chain its
