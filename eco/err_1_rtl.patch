@@ -66,7 +66,15 @@ diff -ruN a/rtl/revision.vh b/rtl/revision.vh
 diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
 --- a/rtl/rosefinch.v
 +++ b/rtl/rosefinch.v
-@@ -198,7 +198,7 @@
+@@ -46,6 +46,7 @@
+   wire        test_mode_in;
+   wire        scan_en_in;
+   wire        err_out;
++  wire        err_pin;
+ 
+   // CLOCKS, RESET AND MODES
+   wire        rst_n_core;
+@@ -198,7 +199,7 @@
    // EAST EDGE, SOUTH TO NORTH
    pad_input u_pad_test_mode (.pad(test_mode), .data_in(test_mode_in));
    pad_input u_pad_scan_en (.pad(scan_en), .data_in(scan_en_in));
@@ -75,7 +83,7 @@ diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
    (* keep *) pad_core_vss u_pad_east_vss ();
    (* keep *) pad_core_vdd u_pad_east_vdd ();
    (* keep *) pad_io_vss u_pad_east_iovss ();
-@@ -520,6 +520,7 @@
+@@ -520,6 +521,7 @@
    wire        request_macro;
    wire        auto_resync;
    wire        err_clear;
@@ -83,7 +91,7 @@ diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
    wire        accept;
    wire [2:0]  state_code;
    wire [1:0]  last_faulty;
-@@ -551,6 +552,7 @@
+@@ -551,6 +553,7 @@
    wire [7:0]  scrub_count;
    wire [7:0]  repair_count;
    wire        scrub_capped;
@@ -91,7 +99,7 @@ diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
    wire [7:0]  metal_revision;
    wire        chain_spi_registers;
  
-@@ -750,6 +752,7 @@
+@@ -750,6 +753,7 @@
      .inject_b          (inject_b),
      .inject_c          (inject_c),
      .err               (err_out),
@@ -99,7 +107,7 @@ diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
      .state_code        (state_code),
      .last_faulty       (last_faulty),
      .unrecoverable     (unrecoverable),
-@@ -788,6 +791,7 @@
+@@ -788,6 +792,7 @@
      .scrub_count       (scrub_count),
      .repair_count      (repair_count),
      .scrub_capped      (scrub_capped),
@@ -107,7 +115,7 @@ diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
      .test_mode         (test_mode_in),
      .scan_shift        (shared_shift),
      .scan_in           (chain_sequencer),
-@@ -807,6 +811,12 @@
+@@ -807,6 +812,11 @@
    spare_flop u_spare_5_0 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spi_registers), .q(chain_spare_5[0]));
    spare_flop u_spare_5_1 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[0]), .q(chain_spare_5[1]));
    spare_flop u_spare_5_2 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[1]), .q(chain_spare_5[2]));
@@ -115,7 +123,6 @@ diff -ruN a/rtl/rosefinch.v b/rtl/rosefinch.v
 +  // The last spare of chain 5 drives err: high while the sequencer's flag or the scrub's cap flag is set, registered
 +  // on the same edge as the two flags.
 +  wire err_pin_next = err_next | scrub_capped_next;
-+  wire err_pin;
 +
 +  error_flop u_spare_5_3 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[2]), .data(err_pin_next), .q(shared_scan_out[1]));
 +  assign err_pin = shared_scan_out[1];
