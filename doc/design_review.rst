@@ -19,7 +19,8 @@ Rows 54 to 56 came from the new scrub runs and from the power check. Rows 57 to
 61 come from the review of the release 2.0 plan for clock gating by a reviewer
 who was given only the requirements and the plan, and rows 62 to 66 from the
 review of the release 2.1 plan for spare cells and metal-only changes, made
-the same way. No requirement was eased. A run named in the last column is a bench run, a project script or
+the same way. Rows 67 to 70 come from the review of the release 2.2 change
+request and its metal-only ECO, made the same way. No requirement was eased. A run named in the last column is a bench run, a project script or
 a sign-off check, as the plan's Verification section lists them.
 
 .. list-table::
@@ -612,3 +613,48 @@ a sign-off check, as the plan's Verification section lists them.
        layer changes alone do not repair it.
      - the trial's antenna check, and ``make check-antenna-strict`` on the
        trial
+   * - 67
+     - A host that takes ``err`` as an edge-triggered interrupt misses a
+       recovery stop when a SCRUB_COUNT write clears STATUS bit 13 at the
+       edge at which two replicas are outvoted: ``err`` stays high through
+       both and gives no new edge.
+     - high
+     - The specification defines ``err`` as a level, and a host that takes it
+       as an interrupt reads STATUS after each acknowledgement and repeats
+       while ``err`` is high.
+     - the patched bench's ``scrub_stuck_bit`` run (an exit criterion, on
+       the RTL and the ECO's netlist): a SCRUB_COUNT clear on the edge at
+       which a disagreement raises the sequencer's hold, with that host
+       sequence
+   * - 68
+     - The [frozen] table compares the ECO with make's rebuild of release
+       2.1, not with the base masks of its release run. A changed placer or
+       router would pass frozen, equiv, DRC and LVS against a rebuild whose
+       base layers differ from the masks already made.
+     - high
+     - A digest of each base layer of release 2.1's release GDS is committed
+       with its generator, and the ECO stops before its edits when the
+       rebuild differs.
+     - ``make eco-base-layers`` before every ECO, and
+       ``make eco-base-layers-fault``, in which the ECO's layout target stops
+       on a damaged GatPoly shape and on a moved inverter
+   * - 69
+     - A scrub that caps at the edge at which a SCRUB_COUNT write's clear
+       lands could lose bit 13 under clear-before-set coding, leaving neither
+       bit 13 nor ``err`` set.
+     - low
+     - None needed: the specification of release 1.1 gives the set priority,
+       so bit 13 and ``err`` rise.
+     - the patched bench's ``scrub_stuck_bit`` run: a SCRUB_COUNT clear on
+       the edge at which the scrub of C caps
+   * - 70
+     - With ``test_mode`` high a flag can load through its test path while the
+       spare flop's next value follows the functional one, so the pin can
+       differ from the OR of the flags in a capture cycle.
+     - low
+     - The specification gives the equality in functional mode only, and
+       ``err`` is not specified in test mode. Both flags' clocks happen to be
+       ungated, and the spare flop takes what both flops load, so in this
+       netlist the pin follows the OR in capture as well.
+     - sign-off's equiv and rtl and the project's equivalence target on the
+       ECO netlist against the patched RTL

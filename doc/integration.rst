@@ -315,6 +315,24 @@ instance, cell, location and group). Test patterns must come from the netlist
 of the metal revision that they test, since a spare flip-flop taken into use
 captures its new logic in a capture cycle.
 
+Release 2.2 is the first such fix: metal revision 1 of base 0x21, so
+REVISION reads ``0x0000_0121``. It changes one thing at the pins: ``err``
+also stays high while STATUS bit 13 is set, that is after a scrub stopped at
+its repair cap, until the host writes SCRUB_COUNT. ERR_CLEAR clears only the
+recovery sequencer's part. A board that wires ``err`` to an edge-triggered
+interrupt must read STATUS after each acknowledgement and serve again while
+``err`` is still high, because a second event that arrives while the first
+holds the pin gives no new edge (Interface specification, Error output).
+Software written for release 2.1 that polls STATUS needs no change. The
+pinout, the pad cells, the board budgets and the replica are release 2.1's.
+
+Its hand-off is ``build/handoff/rosefinch-eco/`` beside the replica's
+``build/handoff/replica/``, and its spare list leaves out the cells that the
+change took: the last spare flop of shared chain 5 (``u_spare_5_3``), which
+now drives ``err``, with its tie cell, and the NOR2 of group 06 and an
+inverter each of groups 08, 10 and 12. In test mode ``err`` is not specified,
+so test patterns must not compare it.
+
 What is open
 ------------
 

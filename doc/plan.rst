@@ -2074,8 +2074,8 @@ layers.
 
 The method was tried on release 2.1's routed databases before the release.
 The trial's patch, edit files and sign-off configurations stay in
-``trial/metal/``, which ``make signoff`` does not read, so the release carries
-no ECO and ``eco/`` holds no patch. ``make metal-trial`` rebuilds it:
+``trial/metal/``, which ``make signoff`` does not read, so release 2.1
+carries no ECO. ``make metal-trial`` rebuilds it:
 
 - Replica: spare_01's two inverters wired in series in front of ``_09356_/A``,
   on a path with 7.19 ns of setup slack, with the logic unchanged.
@@ -2161,3 +2161,144 @@ tasks each in a process of their own, so the simulator builds each once. The
 bench generated 19.6 MB of C++ when every call site carried its own copy of
 the SPI frame loop, which took over 8 minutes to compile, and generates
 5.6 MB now (30 s at four jobs), with the same output and figures.
+
+Release 2.2: first metal-only ECO, ERR on a capped scrub
+---------------------------------------------------------
+
+A capped scrub (STATUS bit 13) means that a scrub found more bad words than it
+may repair, most likely a stuck SRAM bit, and the host should run a March
+test. Up to release 2.1 the host learns of it only by polling STATUS. Release
+2.2 also raises ``err`` for it: ``err`` is high while the recovery sequencer
+holds it, with release 2.1's cycle timing for every event, or while bit 13 is
+set. ERR_CLEAR clears the sequencer's part, and a SCRUB_COUNT write clears
+bit 13 as before, a cap at the same edge winning. REVISION reads
+``0x0000_0121``. Nothing else changes at the pins, and the replica is
+untouched. The change is the first metal-only ECO on release 2.1's routed
+chip, and the release is that ECO with its own sign-off.
+
+Logic
+~~~~~
+
+``err`` must not glitch, because a glitch on a level flag is a false event,
+and a combinational OR of the two flags in front of the pad can glitch when
+one holder takes over from the other at one edge. The pad is therefore driven
+by a spare flop on ``clk`` whose next value is the OR of what the two flag
+flops load at the same edge. Both flags are bits of state registers on the
+ungated ``clk`` (the sequencer's ``state_q[4]`` and the scrub timer's
+``state_q[27]``), both reset by ``rst_n_core`` like the spare, so in
+functional mode the spare equals the OR of the flags in every cycle. The
+flags' D pins carry their shift path too, which the spare ignores in shift
+since it then takes its chain input.
+
+We take the last spare of shared chain 5, ``u_spare_5_3``, the spare nearest
+the ``err`` pad on the east edge. The patched RTL instantiates it as
+``error_flop`` under the same instance name, with a data input, so equiv and
+rtl pair it register to register. The sequencer and the scrub timer export
+what their flag flops load (``err_next``, ``scrub_capped_next``), and the top
+ORs them into the spare. The chains, their order and L are unchanged, and the
+spare's output stays the scan output of chain 5.
+
+Layout
+~~~~~~
+
+The edit file ``eco/rosefinch_err.tcl`` finds the two flags' flops from the
+``err`` pad's net and the cap flag's net, and reconnects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Group, x
+     - Inputs
+     - Output
+   * - ``spare_06_nor2_0``
+     - 06, 1,221 um
+     - D nets of the two flag flops, about 60 um away
+     - ``err_pin_next_n``
+   * - ``spare_08_inv_0``
+     - 08, 1,485 um
+     - ``err_pin_next_n``
+     - ``err_pin_next``, the OR
+   * - ``spare_10_inv_0``, ``spare_12_inv_0``
+     - 10 and 12, 1,748 and 2,011 um
+     - ``err_pin_next``
+     - ``err_pin_next_repeat``, a repeated copy
+   * - ``u_spare_5_3.u_flop``
+     - south strip, 2,394 um
+     - D from ``err_pin_next_repeat``
+     - chain 5's scan output, now also ``u_pad_err.u_io/c2p``
+
+The flags lie at x = 1,175 to 1,190 um in the south strip, and the spare
+flop 1,170 um east of them, so the OR's output is repeated by an inverter
+pair, which keeps each stage under 400 um of wire and every slew under
+1 ns at the slow corner. The spare's own tie-low cell is left with an open
+output, and bit 8 of REVISION moves from ``u_metal_revision.u_low_0`` to
+``u_high_0`` as in the trial. The stage reroutes 13 nets: the two D nets, the
+four new nets, the four tie nets whose inputs it took, the pad's old and new
+nets and the revision bit.
+
+Base layers
+~~~~~~~~~~~
+
+The ECO's metal masks must fit the base masks made from release 2.1's release
+run, and make rebuilds release 2.1 with whatever placer and router are
+installed. ``eco/release_2_1_base_layers.txt`` holds a digest of every base
+layer (every layer but metal, via and their fill) of the release run's chip
+GDS, written by ``checks/base_layer_digest.py``. The digest of a layer is a
+SHA-256 built bottom up over the hierarchy: each cell's own merged shapes on
+the layer, and each placement of a child that holds the layer, with the
+child's digest and its transformation. Cell names, order, texts and dates are
+left out. ``make eco-base-layers`` compares the rebuilt chip with it before
+the ECO's edits, and the ECO's layout target depends on it.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rosefinch-eco.toml`` includes the chip's limits unchanged and reads
+the patched copy's design description, constraints and bench, the ECO's
+layout and release 2.1's replica. Its [frozen] table keeps base layers,
+ports, pins, pin order and outline against release 2.1's ``final.def``, and
+its goals are no cell added, removed or moved and at most 39 nets rerouted:
+the 13 that the edits touch, and two neighbours for each that the router may
+move to make way (the trial moved 16 for 6 touched nets). equiv and rtl take
+the patched copy's synthesis as reference.
+
+Verification
+~~~~~~~~~~~~
+
+The bench of release 2.2 is release 2.1's with ``eco/err_2_bench.patch``,
+written from the Interface specification's Error output section, and make
+applies it to the copy with the RTL patch. Its model of ``err`` has both
+holders, so every run of release 2.1 keeps what it checked, and a capped scrub
+now leaves ``err`` high until SCRUB_COUNT is written:
+
+- After every scrub ``err`` equals the model's STATUS bit 13, and a capped
+  scrub that finds bit 13 clear raises ``err`` once, L + 4 or L + 5 edges
+  before its release.
+- ``scrub_cap_three_way``: ERR_CLEAR leaves ``err`` high on bit 13, and the
+  SCRUB_COUNT write drops it at its own edge.
+- ``scrub_stuck_bit``: the rise in the capped scrub of A, ERR_CLEAR that leaves
+  ``err`` and bit 13 set, the fall at the SCRUB_COUNT write, and the two
+  coincidences of the review. A SCRUB_COUNT clear on the edge at which the
+  scrub of C caps must leave bit 13 and ``err`` set. A SCRUB_COUNT clear on the
+  edge at which a disagreement raises the sequencer's hold must keep ``err``
+  high throughout, and the host's STATUS read after the write must report the
+  recovery. On the RTL a probe fails the run when the two events of a
+  coincidence miss their edge, so a late write cannot pass unnoticed.
+- ``march`` and ``scrub_reset`` read REVISION as ``0x0000_0121`` from the
+  patched ``revision.vh``.
+
+``scrub_stuck_bit`` is an exit-criterion run, made on the patched RTL and on
+the ECO's final netlist (``make eco-exit-criteria``). The scrub runs go through
+the patched copy on the RTL (``make eco-scrub-bench``) and on the ECO's
+netlists (``make eco-scrub-netlist-bench``), and sign-off's bench, coverage and
+mutants read the patched copy. The proofs of ``make proofs`` read release
+2.1's RTL, to which the patch adds only outputs in the sequencer and the scrub
+timer, so ``err`` in them is the sequencer's hold.
+
+From this release the project's equivalence target proves the chip as well:
+the bond pad is a black box with the simulator's empty model, each bit of an
+inout bus gets a port of its own through a wrapper, and the supply bond pads'
+pins are opened in the checker's copy. ``make eco-equivalence`` proves the
+ECO's final netlist against the patched RTL, register to register through the
+same spare flop name.
