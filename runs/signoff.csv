@@ -34,3 +34,21 @@ rosefinch,setup_slack_ns,0.871395
 rosefinch,synth_cells,5949
 rosefinch,timed_endpoints,4555
 rosefinch,wire_length_um,1.26139e+06
+rosefinch-eco,bench_ipc_permille,974
+rosefinch-eco,bench_repair_cycles,4
+rosefinch-eco,bench_resync_cycles,1328
+rosefinch-eco,bench_workload_end_ns,877175
+rosefinch-eco,bench_workload_start_ns,710575
+rosefinch-eco,cell_area_um2,114182
+rosefinch-eco,core_area_um2,2.35355e+06
+rosefinch-eco,die_area_um2,5.25104e+06
+rosefinch-eco,excepted_endpoints,1728
+rosefinch-eco,exceptions,15
+rosefinch-eco,hold_slack_ns,0.073538
+rosefinch-eco,max_delays_ns,100
+rosefinch-eco,period_ns,10
+rosefinch-eco,power_mw,47.8326
+rosefinch-eco,setup_slack_ns,0.666857
+rosefinch-eco,synth_cells,5990
+rosefinch-eco,timed_endpoints,4558
+rosefinch-eco,wire_length_um,1.2615e+06
