@@ -231,3 +231,33 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 155,544, 114,182
      - 028-release-2.1-run
+   * - rosefinch
+     - metal-only diode step on a scratch edit of release 2.1's chip, routed
+       (not streamed by make; strict deck equal to release 2.1's)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 114,182
+     - 029-diode-step
+   * - rosefinch-eco
+     - release 2.2 ECO, GDS; first whole sign-off FAIL on coverage and mutants
+       (release 2.1's bench), electrical and cells_removed
+     - +0.667
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 114,182
+     - 030-release-2.2-eco
+   * - rosefinch-eco
+     - release 2.2 ECO, GDS; whole sign-off with the bench patch, OPEN on the
+       electrical and cells_removed 'tool:' rows
+     - +0.667
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 114,182
+     - 030-release-2.2-eco
