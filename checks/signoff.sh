@@ -72,8 +72,11 @@ background_step() {
     local name="$1"
     step "$@" > "$build/checks/signoff/$name.log" 2>&1
 }
+# The ECO's make takes release 2.1's finished files as they are (-o), so that it never rewrites their input records
+# while the sign-off runs' make reads them.
 if [ "$chip_built" -eq 1 ]; then
-    background_step build-rosefinch-eco "$make_command" eco &
+    background_step build-rosefinch-eco "$make_command" eco -o "$build/rosefinch/final.gds" \
+        -o "$build/rosefinch/final.odb" -o "$build/replica/final.gds" -o "$build/replica/views/done" &
     eco_job=$!
 fi
 
