@@ -873,10 +873,18 @@ $(HANDOFF)/$(1)/timing/slack.tsv: $(foreach mode,$(HANDOFF_MODES),$(foreach corn
 	  printf 'hold_slack_ns\tmet\n'; \
 	  cat $$(patsubst $(HANDOFF)/$(1)/timing/%.rpt,$(HANDOFF)/logs/$(1)/%.ports.tsv,$$^); } > $$(@D)/ports.tsv
 
+# The chip's pad list with its pinout, from its final layout, written only when it matches the interface's pad table
+$(HANDOFF)/$(1)/$(1)_pads.tsv: $(BUILD)/$(1)/final.def $(PAD_TABLE) checks/pad_list.py flow/rosefinch/floorplan.tcl
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) checks/pad_list.py check --table $(PAD_TABLE) --floorplan flow/rosefinch/floorplan.tcl --def $$< \
+	  --lef $(BUILD)/$(1)/io_views/sg13g2_io.lef $(BUILD)/$(1)/io_views/bondpad_70x70.lef --write $$@ > $(HANDOFF)/$(1)_pads.log \
+	  || { tail -n 20 $(HANDOFF)/$(1)_pads.log; exit 1; }
+	@grep '^pad list:' $(HANDOFF)/$(1)_pads.log
+
 handoff_files_$(1) := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/timing/slack.tsv \
-  $(HANDOFF)/$(1)/$(1)_spares.tsv
+  $(HANDOFF)/$(1)/$(1)_spares.tsv $(if $(filter rosefinch%,$(1)),$(HANDOFF)/$(1)/$(1)_pads.tsv)
 handoff-$(1): $$(handoff_files_$(1))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))

@@ -408,6 +408,16 @@ def check(arguments):
         fault("nothing to compare: %d pads in the table, %d in the layout" % (len(rows), len(pads)))
         verdict()
     compare(rows, pads, layout)
+    # The pad list of the hand-off is written only from a layout that matches the table.
+    if arguments.write and not faults:
+        with open(arguments.write, "w") as target:
+            target.write("edge\torder\tposition_um\tcell\tsignal\tdirection\tdrive\tinstance\n")
+            for pad in pads:
+                strength = re.search(r"(\d+)mA$", pad["cell"])
+                target.write("%s\t%d\t%.2f\t%s\t%s\t%s\t%s\t%s\n" % (
+                    pad["edge"], pad["order"], pad["position"], pad["cell"], pad["signal"], pad["direction"],
+                    "%s mA" % strength.group(1) if strength else "", pad["name"]))
+        print("pad list: %d pads written to %s" % (len(pads), arguments.write))
     verdict(len(rows))
 
 
@@ -451,6 +461,7 @@ checking.add_argument("--table", required=True, help="the document that holds th
 checking.add_argument("--floorplan", required=True, help="the chip's floorplan script, which holds the pinout")
 checking.add_argument("--def", dest="def_file", required=True, help="the chip's DEF")
 checking.add_argument("--lef", nargs="+", required=True, help="LEFs of the pad, corner and bond pad cells")
+checking.add_argument("--write", help="write the placed pads, edge by edge from the first corner, to this TSV")
 swapping = commands.add_parser("swap", help="copy a DEF with two components trading places")
 swapping.add_argument("source")
 swapping.add_argument("target")
