@@ -73,7 +73,7 @@ level_sdc = $(strip $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src
 views_inputs = $(BUILD)/$(1)/final.odb $(call level_sdc,$(1)) flow/$(call level_flow,$(1))/views.tcl $(PNR_HOOK)
 gds_inputs = $(BUILD)/$(1)/final.odb flow/$(call level_flow,$(1))/stream.py
 # A level may bring its own picture script, for instance to read the pad cells.
-image_script = $(firstword $(wildcard flow/$(1)/image.tcl) flow/common/image.tcl)
+image_script = $(firstword $(wildcard flow/$(call level_flow,$(1))/image.tcl) flow/common/image.tcl)
 image_inputs = $(BUILD)/$(1)/place.odb $(common_files) $(call image_script,$(1))
 image_final_inputs = $(BUILD)/$(1)/final.odb $(common_files) $(call image_script,$(1))
 equivalence_synth_inputs = $(BUILD)/$(1)/synth.v $(rtl_files) checks/bondpad_70x70.v $(EQUIVALENCE_SCRIPT)
