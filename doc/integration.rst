@@ -336,25 +336,28 @@ so test patterns must not compare it.
 What is open
 ------------
 
-This section gives the state of the run records at release 1.0. The replica
-is signed off (``SIGNOFF PASS``). The chip's whole run ends ``SIGNOFF OPEN``
-with 30 checks passing and one item pending, a fault of the check. Release
-1.1's chip ends ``SIGNOFF OPEN`` on the same item:
+At release 2.2 the replica is signed off (``SIGNOFF PASS``). Release 2.1's
+chip and the ECO chip of release 2.2 end ``SIGNOFF OPEN``, each only on items
+pending in ``tb/pending`` as faults of the check:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - electrical (board driver)
+   * - electrical (board driver), both chips
      - Sign-off holds the board's driving cell at each bidirectional port
        (``bus_ad``, ``gpio``), the kit's 30 mA pad, to that cell's own
        capacitance limit against the 10 pF board load, and no kit cell
        drives 10 pF within its limits. The chip's own pads meet the load,
        input timing at 10 pF passes, and the project's board transition check
        passes at every corner.
+   * - cells removed (frozen), ECO chip
+     - The frozen check counts the two tie cells whose one pin each the ECO
+       left open as removed. The layout removed none, and the ECO's base
+       layers equal release 2.1's.
 
-Every own check of the project passes on the final layouts (chains, scan
-shift, four-state, floorplan, flat timing, TM2.bR, electromigration,
-separation and utilization, board transition, pad list), and so do the
-exit-criteria runs.
+Every own check of the project passes on the replica's and the ECO chip's
+final layouts (chains, scan shift, four-state, floorplan, flat timing,
+TM2.bR, electromigration, separation and utilization, board transition, pad
+list, equivalence, base layers), and so do the exit-criteria runs.

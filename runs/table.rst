@@ -261,3 +261,14 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 114,182
      - 030-release-2.2-eco
+   * - replica, rosefinch, rosefinch-eco
+     - GDS, release run of ea88d35 (release 2.1 rebuilt, the release 2.2 ECO
+       made on it; both chips OPEN on their 'tool:' rows, every other step
+       passing)
+     - 0 (+0.916, +0.871, +0.667)
+     - 0
+     - +0.111, +0.074, +0.074
+     - 0
+     - 0
+     - 155,544, 114,182, 114,182
+     - 032-release-2.2-run
