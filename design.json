@@ -44,6 +44,7 @@
     "rtl/voter.v",
     "rtl/scrub_timer.v",
     "rtl/metal_revision.v",
+    "rtl/error_register.v",
     "rtl/rosefinch.v"
   ],
   "inc": [

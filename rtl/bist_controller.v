@@ -9,6 +9,7 @@ module bist_controller (
   input  wire [2:0]  operation,
   input  wire        macro,            // 0 instruction, 1 data; for load, read and flip
   input  wire        abort,
+  input  wire        repair_hold,      // past the repair cap
   input  wire        complete,         // the sequencer has closed the port after an operation
   input  wire        sequence_active,  // the sequencer is in any step but idle
   input  wire [2:0]  source,
@@ -104,6 +105,7 @@ module bist_controller (
     .start       (start_i),
     .operation   (operation),
     .abort       (abort),
+    .repair_hold (repair_hold),
     .source      (source),
     .target      (target),
     .word_address(word_address),
@@ -144,6 +146,7 @@ module bist_controller (
     .start       (start_d),
     .operation   (operation),
     .abort       (abort),
+    .repair_hold (repair_hold),
     .source      (source),
     .target      (target),
     .word_address(word_address[8:0]),

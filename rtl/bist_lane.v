@@ -8,6 +8,7 @@ module bist_lane #(
   input  wire                 start,
   input  wire [2:0]           operation,
   input  wire                 abort,
+  input  wire                 repair_hold,     // a copy past its repair cap writes only the words that agree
   input  wire [2:0]           source,          // one-hot, copy source
   input  wire [2:0]           target,          // one-hot, copy or flip target
   input  wire [ADDR_BITS-1:0] word_address,
@@ -126,7 +127,7 @@ module bist_lane #(
 
   wire copy_phase  = in_stream | in_drain;
   wire copy_write  = copy_phase & pipe2_copy_q & copy_equal;
-  wire copy_repair = copy_phase & pipe2_copy_q & ~copy_equal;
+  wire copy_repair = copy_phase & pipe2_copy_q & ~copy_equal & ~repair_hold;
 
   // PORT CONTROLS
   wire all_access = in_clear | in_march | in_repair_read | in_repair_write | in_load | in_read;

@@ -28,6 +28,8 @@ module recovery_sequencer (
   input  wire [2:0]  scrub_target,       // one-hot
   input  wire        copy_stop,
   output wire        scrub_start,
+  output wire        recovery_start,
+  output wire        copying,
   output wire        copy_release,
 
   // BIST controller
@@ -56,7 +58,7 @@ module recovery_sequencer (
   output wire [3:0]  inject_a,
   output wire [3:0]  inject_b,
   output wire [3:0]  inject_c,
-  output wire        err,
+  output wire        err_next,
 
   // Status
   output reg  [2:0]  state_code,
@@ -611,8 +613,10 @@ module recovery_sequencer (
   assign active             = (step_q != S_IDLE);
 
   // SCRUB TIMER
-  assign scrub_start  = scrub_ready & idle_running & ~accept;
-  assign copy_release = release_now & (job_q == J_RECOVER);
+  assign scrub_start    = scrub_ready & idle_running & ~accept;
+  assign recovery_start = watch & (trigger_recover | (accept & (request_code == REQ_RESYNC)));
+  assign copying        = (job_q == J_RECOVER);
+  assign copy_release   = release_now & (job_q == J_RECOVER);
 
   // CHAIN FAULT INJECTION
   wire       inject_now = rotate_q & (job_q == J_INJECT_CHAIN) & (counter_q == position_q);
@@ -630,7 +634,7 @@ module recovery_sequencer (
   assign bist_en        = bist_en_q;
   assign bus_idle       = bus_idle_q;
   assign forward_enable = forward_q;
-  assign err            = err_q;
+  assign err_next       = err_d;
   assign last_faulty    = last_faulty_q;
   assign unrecoverable  = unrecoverable_q;
   assign ready          = ready_q;

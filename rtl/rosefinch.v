@@ -46,6 +46,8 @@ module rosefinch (
   wire        test_mode_in;
   wire        scan_en_in;
   wire        err_out;
+  wire        err_next;
+  wire        capped_next;
 
   // CLOCKS, RESET AND MODES
   wire        rst_n_core;
@@ -635,6 +637,7 @@ module rosefinch (
   wire        bist_done;
   wire        copy_fault;
   wire [1:0]  repair;
+  wire        repair_hold;
   wire        sequence_active;
   wire        chain_bist;
 
@@ -648,6 +651,7 @@ module rosefinch (
     .operation      (bist_operation),
     .macro          (bist_macro),
     .abort          (bist_abort),
+    .repair_hold    (repair_hold),
     .complete       (complete),
     .sequence_active(sequence_active),
     .source         (bist_source),
@@ -700,6 +704,8 @@ module rosefinch (
   wire [2:0]  scrub_target;
   wire        copy_stop;
   wire        scrub_start;
+  wire        recovery_start;
+  wire        copying;
   wire        copy_release;
   wire        chain_sequencer;
 
@@ -725,6 +731,8 @@ module rosefinch (
     .scrub_target      (scrub_target),
     .copy_stop         (copy_stop),
     .scrub_start       (scrub_start),
+    .recovery_start    (recovery_start),
+    .copying           (copying),
     .copy_release      (copy_release),
     .bist_start        (bist_start),
     .bist_operation    (bist_operation),
@@ -749,7 +757,7 @@ module rosefinch (
     .inject_a          (inject_a),
     .inject_b          (inject_b),
     .inject_c          (inject_c),
-    .err               (err_out),
+    .err_next          (err_next),
     .state_code        (state_code),
     .last_faulty       (last_faulty),
     .unrecoverable     (unrecoverable),
@@ -777,9 +785,12 @@ module rosefinch (
     .scrub_source      (scrub_source),
     .scrub_target      (scrub_target),
     .scrub_start       (scrub_start),
+    .recovery_start    (recovery_start),
+    .copying           (copying),
     .copy_release      (copy_release),
     .repair            (repair),
     .copy_stop         (copy_stop),
+    .repair_hold       (repair_hold),
     .period_write      (period_write),
     .period_value      (period_value),
     .scrub_count_clear (scrub_count_clear),
@@ -788,6 +799,7 @@ module rosefinch (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .capped_next       (capped_next),
     .test_mode         (test_mode_in),
     .scan_shift        (shared_shift),
     .scan_in           (chain_sequencer),
@@ -795,7 +807,7 @@ module rosefinch (
   );
 
   // SPARE FLOPS
-  // Four spares end each shared chain, ahead of its scan output, for a later metal-only change.
+  // Four spares end chain 4 and three chain 5, ahead of the err register, for a later metal-only change.
   wire [2:0] chain_spare_4;
   wire [2:0] chain_spare_5;
 
@@ -807,6 +819,19 @@ module rosefinch (
   spare_flop u_spare_5_0 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spi_registers), .q(chain_spare_5[0]));
   spare_flop u_spare_5_1 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[0]), .q(chain_spare_5[1]));
   spare_flop u_spare_5_2 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[1]), .q(chain_spare_5[2]));
-  spare_flop u_spare_5_3 (.clk(clk_in), .rst_n(rst_n_core), .scan_shift(shared_shift), .scan_in(chain_spare_5[2]), .q(shared_scan_out[1]));
+
+  // ERR PIN
+  // High while the sequencer holds err or STATUS bit 13 is set, registered on the edge that moves either.
+  error_register u_error_register (
+    .clk           (clk_in),
+    .rst_n         (rst_n_core),
+    .sequencer_next(err_next),
+    .capped_next   (capped_next),
+    .scan_shift    (shared_shift),
+    .scan_in       (chain_spare_5[2]),
+    .err           (err_out)
+  );
+
+  assign shared_scan_out[1] = err_out;
 
 endmodule

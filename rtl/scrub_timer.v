@@ -12,9 +12,12 @@ module scrub_timer (
   output wire [2:0]  scrub_source,       // one-hot A, B, C
   output wire [2:0]  scrub_target,       // one-hot A, B, C
   input  wire        scrub_start,
+  input  wire        recovery_start,     // start of a recovery after a disagreement or of a RESYNC_CMD sequence
+  input  wire        copying,            // a sequence that copies and rotates is under way
   input  wire        copy_release,       // release of a sequence that copied and rotated
   input  wire [1:0]  repair,             // repair write of the instruction and the data lane
   output wire        copy_stop,
+  output wire        repair_hold,
 
   // SPI registers
   input  wire        period_write,
@@ -25,6 +28,7 @@ module scrub_timer (
   output wire [7:0]  scrub_count,
   output wire [7:0]  repair_count,
   output wire        scrub_capped,
+  output wire        capped_next,
 
   input  wire        test_mode,
   input  wire        scan_shift,
@@ -39,25 +43,27 @@ module scrub_timer (
 
   localparam WIDTH = 1 + 2 + 1 + 8 + 8 + 8 + 1 + 2;
 
-  wire        stop_q;                    // the cap was reached in the last cycle
+  wire        stop_q;                    // the cap was reached in this copy
   wire [1:0]  repair_q;                  // repair writes of the last cycle, counted at this edge
   wire        capped_q;
   wire [7:0]  scrub_count_q;
   wire [7:0]  repair_count_q;
   wire [7:0]  period_q;
   reg  [19:0] prescaler_q;
-  reg  [7:0]  elapsed_q;                 // steps of 2^20 counted cycles, or words repaired while a scrub runs
+  reg  [7:0]  elapsed_q;                 // steps of 2^20 counted cycles, or words repaired while a copy runs
   wire        scrubbing_q;
   wire [1:0]  turn_q;                    // next target: 0 A, 1 B, 2 C
 
   // INTERVAL
-  // The timer stands still from the start of a scrub to its release, which restarts it in any case, so its step count
-  // holds the scrub's repaired words in that time and a period write then only takes the new value.
+  // The timer stands still from the start of every sequence that copies to its release, which restarts it in any
+  // case, so its step count holds the copy's repaired words in that time and a period write then only takes the new
+  // value.
+  wire copy_start          = scrub_start | recovery_start;
   wire armed               = (period_q != 8'd0);
   wire due                 = armed & (elapsed_q == period_q);
   wire counting            = sequencer_idle & run_enable & auto_resync & armed & ~due;
   wire period_write_change = period_write & (period_value != period_q);
-  wire restart             = copy_release | scrub_start | (period_write_change & ~scrubbing_q);
+  wire restart             = copy_release | copy_start | (period_write_change & ~copying);
 
   // The prescaler is a shift register counter (x^20 + x^17 + 1 with the all-zero state added) of exactly 2^20 states.
   // It shifts the way the scan chain does and needs no adder. 20'h80000 is its last state before zero.
@@ -68,9 +74,9 @@ module scrub_timer (
   // Repair writes are counted one cycle after they happen, since the strobes come late in the cycle from the BIST
   // lanes. A step end needs the sequencer idle and a repair needs it copying, so the two never add in the same cycle.
   wire [1:0] repairs       = {repair[0] & repair[1], repair[0] ^ repair[1]};
-  wire [1:0] scrub_words   = repairs & {2{scrubbing_q}};
+  wire [1:0] copy_words    = repairs & {2{copying}};
   wire [1:0] counted       = {repair_q[0] & repair_q[1], repair_q[0] ^ repair_q[1]};
-  wire [1:0] counted_words = counted & {2{scrubbing_q}};
+  wire [1:0] counted_words = counted & {2{copying}};
   wire [7:0] elapsed_next  = elapsed_q + {6'd0, counted_words[1], counted_words[0] | step_end};
 
   wire [7:0] period_d  = period_write ? period_value : period_q;
@@ -100,15 +106,18 @@ module scrub_timer (
 
   // REPAIR CAP
   // The cap is decided from the registered count with the last cycle's writes added, so only the final gate waits for
-  // this cycle's strobes. The stop reaches the sequencer one cycle later, which keeps the strobes out of its next
-  // state. A lane writes a repaired word at most every third cycle, so the scrub repairs at most C + 1 words.
+  // this cycle's strobes. The stop reaches the sequencer and the lanes one cycle later, which keeps the strobes out of
+  // their next state. A scrub then leaves the copy, and any other copy goes on without repairs until its end. A lane
+  // writes a repaired word at most every third cycle, so a copy repairs at most C + 1 words.
   wire one_short = (elapsed_next >= REPAIR_CAP[7:0] - 8'd1);
   wire two_short = (elapsed_next >= REPAIR_CAP[7:0] - 8'd2);
-  wire cap_now   = (scrub_words[1] & two_short) | (scrub_words[0] & one_short);
+  wire cap_now   = (copy_words[1] & two_short) | (copy_words[0] & one_short);
+  wire stop_d    = cap_now | (stop_q & ~copy_start);
 
-  assign copy_stop = stop_q;
+  assign copy_stop   = stop_q & scrubbing_q;
+  assign repair_hold = stop_q;
 
-  wire capped_d = cap_now | (capped_q & ~scrub_count_clear);
+  wire capped_d = (cap_now & scrubbing_q) | (capped_q & ~scrub_count_clear);
 
   // TARGET ORDER
   // Target A with source B, then B with C, then C with A.
@@ -132,7 +141,7 @@ module scrub_timer (
 
   // STATE AND CHAIN
   // The chain runs through the target and scrubbing flops, the step count, the prescaler and then the rest.
-  wire [WIDTH-1:0] state_d = {cap_now, repair, capped_d, scrub_count_d, repair_count_d,
+  wire [WIDTH-1:0] state_d = {stop_d, repair, capped_d, scrub_count_d, repair_count_d,
                               period_d, scrubbing_d, turn_d};
   reg  [WIDTH-1:0] state_q;
 
@@ -172,5 +181,6 @@ module scrub_timer (
   assign scrub_count  = scrub_count_q;
   assign repair_count = repair_count_q;
   assign scrub_capped = capped_q;
+  assign capped_next  = capped_d;
 
 endmodule
