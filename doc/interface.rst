@@ -637,14 +637,15 @@ must stay high for at least 100 ns between frames.
    * - 0x19
      - REVISION
      - RO
-     - ``0x0000_0121``
-     - bits 7:0 base revision of the RTL (0x21), bits 15:8 metal revision
-       (0x01 from release 2.2), bits 31:16 read 0
+     - ``0x0000_0023``
+     - bits 7:0 base revision of the RTL (0x23), bits 15:8 metal revision
+       (0), bits 31:16 read 0
 
 REVISION was added in release 2.1, which reads ``0x0000_0021``, and earlier
-releases read 0 at 0x19. Release 2.2 is metal revision 1 of the same base. A
-write to it is ignored like a write to any other read-only register, and it
-leaves STATUS bit 12 alone.
+releases read 0 at 0x19. Release 2.2 is metal revision 1 of that base and
+reads ``0x0000_0121``. Release 2.3 is a new base, 0x23. A write to it is
+ignored like a write to any other read-only register, and it leaves STATUS
+bit 12 alone.
 
 A write of ``run`` is a CONFIG write that changes bit 0. A CONFIG write that
 leaves bit 0 as it is only sets ``auto_resync`` and is never refused.
@@ -691,11 +692,19 @@ During the copy the source is compared word by word with the other healthy
 replica. Where they differ, the faulty replica's old word decides: the word
 that two of the three hold is written into the third, so a single unnoticed
 SRAM upset in a healthy replica is repaired rather than copied. Each repaired
-word adds at most 8 cycles to the sequence.
+word adds at most 8 cycles to the sequence, so every copy repairs at most C
+words (see Scrub, Repair cap). Past that cap a recovery after a disagreement,
+and a RESYNC_CMD sequence, copy on to the last word without repairs. A word
+in which the source and the other healthy replica agree is written into the
+faulty replica, and a word in which they differ is left as the faulty replica
+holds it, so that an upset in the source is never copied into a second
+replica. The sequence therefore ends within 1,036 + L + 8 x C cycles, 1,600
+at L = 292, however many words differ.
 
 The recovery ends as unrecoverable, with ``err`` held high, the bus outputs
 idle and the replicas stopped, when two or three replicas disagree in one
-event, or when all three replicas hold different values in one SRAM word.
+event, or when all three replicas hold different values in an SRAM word that
+the copy repairs.
 ERR_CLEAR drops ``err`` and clears STATUS bit 8. The sequencer stays halted,
 and the replicas run again only after a reset.
 
@@ -828,21 +837,26 @@ during a scrub as during a RESYNC_CMD sequence, is neither counted nor shown on
 stages reload one bus cycle after release, and a disagreement that outlasts
 the blank time starts a recovery as usual.
 
-Repair cap. A scrub repairs at most C = floor((1,600 - 1,036 - L) / 8)
+Repair cap. Every copy, in a scrub, a recovery after a disagreement or a
+RESYNC_CMD sequence, repairs at most C = floor((1,600 - 1,036 - L) / 8)
 words, 34 at L = 292, so that it ends within 1,600 cycles even where a stuck
 SRAM bit makes hundreds of words differ. A repair pauses the stream of its
 own SRAM for 4 cycles, and the two streams run on their own. The repair write
-that brings the scrub's count of repaired words to C ends the cap cycle, and
-the copy stops one cycle later: every write of those two cycles is made, and
-the rotation starts at the edge after them, as it does after the last word. A
-stream writes a repaired word at most every third cycle, so a word that the
-other SRAM's copy repairs in the cap cycle or the one after counts too, and
-the scrub then repairs C + 1 words. Words that the copy has not reached keep
-the target's own contents. The sequence releases as usual. STATUS bit 13 is
-set at the edge that ends the cap cycle, to ask the host for a March test, and
-``err`` rises with it (see Error output). That edge comes L + 4 or L + 5
-``clk`` edges before the release edge. A recovery after a disagreement
-and a RESYNC_CMD sequence have no cap.
+that brings the copy's count of repaired words to C ends the cap cycle. A
+scrub's copy stops one cycle later: every write of those two cycles is made,
+and the rotation starts at the edge after them, as it does after the last
+word. Words that the scrub's copy has not reached keep the target's own
+contents. A recovery after a disagreement and a RESYNC_CMD sequence go on
+copying (see Replicas, voting and recovery): from the edge that ends the cap
+cycle no new repair starts, and a repair that has started is completed. A
+stream writes a repaired word at most every third cycle, so at most one more
+word, in the other SRAM, is written after the cap write. It counts too, and a
+copy repairs at most C + 1 words. The sequence releases as usual. When a scrub reaches
+the cap, STATUS bit 13 is set at the edge that ends the cap cycle, to ask the
+host for a March test, and ``err`` rises with it (see Error output). That
+edge comes L + 4 or L + 5 ``clk`` edges before the release edge. A recovery
+after a disagreement or a RESYNC_CMD sequence that reaches the cap leaves
+STATUS bit 13 and ``err`` as they are, and REPAIR_COUNT shows its repairs.
 
 Counters. SCRUB_COUNT adds one at the release of every scrub, capped ones
 included. REPAIR_COUNT adds one for each SRAM word that a copy writes by
@@ -850,7 +864,7 @@ vote, in a recovery, a RESYNC_CMD sequence or a scrub, and two when both SRAMs
 write such a word in the same cycle, at the edge one cycle after the write.
 A word that all three replicas hold differently is written by the same step
 before the sequence ends unrecoverable, so it is counted too, and it counts
-toward a scrub's cap. Both stop at 255. A write to either clears it, and an increment at the
+toward the cap. Both stop at 255. A write to either clears it, and an increment at the
 edge of that write is lost. A write of
 SCRUB_COUNT also clears STATUS bit 13, unless a scrub sets the bit at the
 same edge.
@@ -961,12 +975,13 @@ scan chains reach the GPIO pads. Shift runs at up to 25 MHz on ``clk`` while
 In each replica, chain k starts with the L flip-flops of its rotated segment,
 followed by its tail. The bit order is the same in all three replicas.
 
-From release 2.1 the last two flip-flops of every rotated segment, and the last
-four of chains 4 and 5, are spare flip-flops kept for a metal-only change.
-They shift like their neighbours and load 0 at every clock edge that does not
-shift, a capture cycle included. The lengths above include them. From release
-2.2 the last flip-flop of chain 5 is the ``err`` register, which loads the
-next value of ``err`` at an edge that does not shift.
+The last two flip-flops of every rotated segment, the last four of chain 4
+and the three before the last of chain 5 are spare flip-flops kept for a
+metal-only change. They shift like their neighbours and load 0 at every clock
+edge that does not shift, a capture cycle included. The lengths above include
+them. The last flip-flop of chain 5 is the ``err`` register, which loads the
+next value of ``err`` at an edge that does not shift. In release 2.1 it is a
+fourth spare.
 
 While ``scan_en`` is high in test mode no SRAM port makes an access, so SRAM
 contents are kept through a scan shift. A shift that returns every chain its
