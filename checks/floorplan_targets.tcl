@@ -39,7 +39,7 @@ set resync_limit 1600
 # counts and the rows, and a region below its count fails.
 set spare_reach_limit 100.0
 set spare_load_limit 8
-set spare_flop_target 8
+set spare_flop_targets {replica 8 rosefinch 7}
 set spare_flop_reach 10.0
 set spare_targets {
   replica {
@@ -406,6 +406,7 @@ foreach inst [$block getInsts] {
     fault "spare flop [$inst getName] or its tie cell is not fixed"
   }
 }
+set spare_flop_target [dict get $spare_flop_targets $level]
 if {$flops != $spare_flop_target} {
   fault "$flops spare flops in the layout, $spare_flop_target expected"
 } elseif {$flop_faults == 0} {

@@ -230,7 +230,8 @@ puts "cells moved under their pads: $moved"
 set spare_mix {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
   sg13g2_xor2_1 1 sg13g2_xnor2_1 1}
 set spare_reach 98.0
-set spare_flop_count 8
+# Seven spare flops: the eighth place at the end of chain 5 holds the err register.
+set spare_flop_count 7
 source $flow_dir/common/spares.tcl
 
 # METAL REVISION ROW
