@@ -236,7 +236,7 @@ Resets
        contents and a write already taken over by the core side are kept.
 
 After ``rst_n`` rises the chip writes zeros to all six SRAMs. STATUS.ready is
-set 1,031 ``clk`` cycles after the pin rises. Program load, fault injection, the March test and the ``run``
+set at the 1,032nd rising ``clk`` edge after the pin rises. Program load, fault injection, the March test and the ``run``
 bit are refused until STATUS.ready is set. SPI reads are served at once.
 
 The clock domain of ``clk`` accepts an SPI frame only if ``spi_cs_n`` was high
@@ -518,7 +518,9 @@ A frame is 48 rising edges of ``spi_sck``, most significant bit first:
      - read data, bits 31 to 0, at edges 17 to 48
 
 A read frame returns the register as read after edge 8. A write frame also
-returns that value, then writes the new one after edge 48. A frame with fewer
+returns that value, then writes the new one after edge 48. The ``clk`` side
+applies it at the fourth or fifth ``clk`` edge after edge 48, as the
+synchronizer resolves. A frame with fewer
 than 48 edges writes nothing; edges after the 48th are ignored. ``spi_cs_n``
 must stay high for at least 100 ns between frames.
 
@@ -539,15 +541,16 @@ must stay high for at least 100 ns between frames.
      - CONFIG
      - RW
      - 2
-     - bit 0 ``run``, bit 1 ``auto_resync``
+     - bit 0 ``run``, bit 1 ``auto_resync``; an unrecoverable event clears
+       bit 0 (``run``)
    * - 0x02
      - STATUS
      - RO
      - 0
-     - bits 2:0 sequencer state, bits 5:4 last faulty replica (1 A, 2 B, 3 C),
-       bit 8 unrecoverable, bit 9 ready, bit 10 BIST busy, bit 11 replicas
-       running, bit 12 last write refused, bit 13 a scrub stopped at its
-       repair cap
+     - bits 2:0 sequencer state, bits 5:4 last faulty replica (1 A, 2 B, 3 C;
+       an event of two or three replicas leaves them as they were), bit 8
+       unrecoverable, bit 9 ready, bit 10 BIST busy, bit 11 replicas running,
+       bit 12 last write refused, bit 13 a scrub stopped at its repair cap
    * - 0x03, 0x04, 0x05
      - MISMATCH_A, _B, _C
      - RO, write clears
@@ -558,7 +561,8 @@ must stay high for at least 100 ns between frames.
      - RESYNC_CYCLES
      - RO
      - 0
-     - length of the last recovery in ``clk`` cycles
+     - length of the last recovery in ``clk`` cycles; an injection, and a
+       sequence that ends unrecoverable, leave it as it was
    * - 0x07
      - RESYNC_CMD
      - WO
@@ -569,8 +573,9 @@ must stay high for at least 100 ns between frames.
      - RW
      - 0
      - write bit 0 to start a March test, bit 1 to zero all SRAMs; reads bit 0
-       busy, bit 1 done, which the zeroing after every reset also sets, so the
-       register reads 2 from STATUS.ready on
+       busy (a March test or a zeroing, the one after reset included), bit 1
+       done, which the zeroing after every reset also sets, so the register
+       reads 1 until STATUS.ready and 2 from then on
    * - 0x09
      - BIST_RESULT
      - RO
@@ -640,6 +645,10 @@ must stay high for at least 100 ns between frames.
      - ``0x0000_0023``
      - bits 7:0 base revision of the RTL (0x23), bits 15:8 metal revision
        (0), bits 31:16 read 0
+
+Bits that the table does not name read 0, and writes to them are ignored.
+Any write to a writable register that is not refused clears STATUS bit 12.
+Writes to read-only or unused addresses leave it as it is.
 
 REVISION was added in release 2.1, which reads ``0x0000_0021``, and earlier
 releases read 0 at 0x19. Release 2.2 is metal revision 1 of that base and
@@ -714,11 +723,13 @@ Error output
 ``err`` is a level. It is high while the recovery sequencer holds it or while
 STATUS bit 13 is set, and low when neither holds it. The sequencer holds it
 from the edge at which it rises in a recovery (above) until release, and in
-the unrecoverable state until ERR_CLEAR. With ``auto_resync`` clear it holds
-``err`` while the flag registers show a disagreement (see Conflicts). ``err``
-is registered on ``clk`` and changes at the same edge as the flag that moves
-it, so every event of release 2.1 keeps its cycle timing at the pin, and the
-pin never glitches. Reset drops it with both holders.
+the unrecoverable state until ERR_CLEAR. With ``auto_resync`` clear ``err``
+follows the flag registers one ``clk`` cycle later. It rises at the third
+``clk`` edge after the bus edge at which the outputs start to disagree and
+falls at the third ``clk`` edge after the bus edge at which they agree again
+(see Conflicts). ``err`` is registered on ``clk`` and changes at the same edge
+as the holder that moves it, so every event of release 2.1 keeps its cycle
+timing at the pin, and the pin never glitches. Reset drops it with both holders.
 
 .. list-table::
    :header-rows: 1
@@ -794,6 +805,10 @@ The timer restarts from zero and a due scrub is dropped:
 - on a write of SCRUB_PERIOD that changes its value (a write of 0 turns the
   scrub off);
 - at reset.
+
+A SCRUB_PERIOD write that changes the value restarts the timer at the edge W
+at which it is applied. The scrub is then due at W + P x 2^20 and starts at
+the first mid edge after it.
 
 A write of SCRUB_PERIOD with its present value changes nothing, so software
 that rewrites its configuration does not delay the scrub. The release of an
@@ -890,6 +905,9 @@ Conflicts
        latched when it was accepted
    * - RESYNC_CMD or INJECT_CTRL while the replicas are stopped, or with source
        equal to target
+     - refused
+   * - RESYNC_CMD with source or target 0, and INJECT_CTRL with replica 0 or
+       with neither or both of bits 8 and 9
      - refused
    * - Disagreement in the same cycle as an accepted RESYNC_CMD or INJECT_CTRL
      - the disagreement wins and the command is refused
