@@ -65,15 +65,10 @@ route_inputs = $(BUILD)/$(1)/cts.odb constraints/$(1).sdc $(common_files) $(call
 finish_inputs = $(BUILD)/$(1)/route.odb constraints/$(1).sdc $(common_files) $(call scene_files,$(1)) \
   flow/$(1)/finish.tcl $(PNR_HOOK) \
   $(call block_views,$(1))
-# A functional ECO's chip, rosefinch-eco, is written with the chip's scripts and its own patched constraints. A
-# metal-only ECO, LEVEL-metal, takes its level's scripts and constraints.
-level_flow = $(if $(filter rosefinch-eco,$(1)),rosefinch,$(patsubst %-metal,%,$(1)))
-level_sdc = $(strip $(if $(filter rosefinch-eco,$(1)),$(BUILD)/rosefinch-eco/src/constraints/rosefinch.sdc,\
-  constraints/$(call level_flow,$(1)).sdc))
-views_inputs = $(BUILD)/$(1)/final.odb $(call level_sdc,$(1)) flow/$(call level_flow,$(1))/views.tcl $(PNR_HOOK)
-gds_inputs = $(BUILD)/$(1)/final.odb flow/$(call level_flow,$(1))/stream.py
+views_inputs = $(BUILD)/$(1)/final.odb constraints/$(1).sdc flow/$(1)/views.tcl $(PNR_HOOK)
+gds_inputs = $(BUILD)/$(1)/final.odb flow/$(1)/stream.py
 # A level may bring its own picture script, for instance to read the pad cells.
-image_script = $(firstword $(wildcard flow/$(call level_flow,$(1))/image.tcl) flow/common/image.tcl)
+image_script = $(firstword $(wildcard flow/$(1)/image.tcl) flow/common/image.tcl)
 image_inputs = $(BUILD)/$(1)/place.odb $(common_files) $(call image_script,$(1))
 image_final_inputs = $(BUILD)/$(1)/final.odb $(common_files) $(call image_script,$(1))
 equivalence_synth_inputs = $(BUILD)/$(1)/synth.v $(rtl_files) checks/bondpad_70x70.v $(EQUIVALENCE_SCRIPT)
@@ -127,7 +122,7 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # HAND-OFF VIEWS
 # The abstract and the timing view of each corner, each corner in a session of its own.
-view_run = $(call metal_views,$*) VIEW_CORNER=$(1) STAGE=views STAGE_SCRIPT=flow/$(call level_flow,$*)/views.tcl RESULTS=$(BUILD)/$* \
+view_run = VIEW_CORNER=$(1) STAGE=views STAGE_SCRIPT=flow/$*/views.tcl RESULTS=$(BUILD)/$* \
   THREADS=$(THREADS) $(PNR_RUN)
 
 $(BUILD)/%/views/done: $(BUILD)/%/views.inputs
@@ -138,7 +133,7 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.inputs
 	@touch $@
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs
-	$(call run_stage,gds,$(call metal_views,$*) $(STREAM_RUN) flow/$(call level_flow,$*)/stream.py \
+	$(call run_stage,gds,$(STREAM_RUN) flow/$*/stream.py \
 	  -rd def_file=$(BUILD)/$*/final.def -rd gds_file=$@)
 
 # PICTURES
@@ -196,231 +191,6 @@ equivalence-synth: equivalence-synth-$(LEVEL)
 ci-flow: place-replica
 	@grep -h "mode .*: setup WNS" $(BUILD)/replica/place.log
 
-# METAL-ONLY ECO
-# A change that the spare cells can take is made in metal alone, on a level's routed and filled database. Edit files
-# reconnect pins with the stage's own commands, and the stage routes again only the nets whose pins changed, stops if
-# a cell was added, removed or moved, and writes the ECO's folder as the finish stage writes build/LEVEL/. Its views
-# and GDS follow with the level's own scripts. A chip ECO reads the replica's views and GDS from the views folder that
-# it is given and the folder above it.
-metal_block_views = $(if $(filter rosefinch,$(1)),$(2)/replica.lef $(foreach corner,slow typ fast,$(2)/replica_$(corner).lib))
-metal_eco_inputs = $(BUILD)/$(1)/final.odb flow/$(1)/metal_eco.tcl flow/common/metal_eco.tcl constraints/$(1).sdc \
-  $(common_files) $(call scene_files,$(1)) $(PNR_HOOK) $(call metal_block_views,$(1),$(2))
-
-# $(1) result folder, $(2) level, $(3) edit files in their order, $(4) replica views
-define metal_eco_stage
-$(1)/metal_eco.inputs: $$(call metal_eco_inputs,$(2),$(4)) $(3) FORCE
-	$$(call record_inputs,$$(PNR_RUN) $(3))
-$(1)/final.odb: $(1)/metal_eco.inputs
-	@if [ -z "$(strip $(3))" ]; then echo "$(1): no edit file"; exit 1; fi
-	$(if $(filter rosefinch,$(2)),@rm -rf $$(@D)/io_views && cp -r $(BUILD)/rosefinch/io_views $$(@D)/io_views)
-	@echo "$(notdir $(1)) metal_eco: running, log in $$(@D)/metal_eco.log"
-	@start=$$$$(date +%s); \
-	if $(if $(filter rosefinch,$(2)),REPLICA_VIEWS=$(4)) STAGE=finish STAGE_SCRIPT=flow/$(2)/metal_eco.tcl \
-	  RESULTS=$$(@D) METAL_ECO_START=$(BUILD)/$(2)/final.odb METAL_ECO_EDITS="$(3)" THREADS=$$(THREADS) \
-	  $$(PNR_RUN) > $$(@D)/metal_eco.log 2>&1; then \
-	  grep -h '^metal eco: \(cells\|nets\|antenna\)' $$(@D)/metal_eco.log; \
-	  echo "$(notdir $(1)) metal_eco: done in $$$$(( $$$$(date +%s) - start )) s"; \
-	else tail -n 40 $$(@D)/metal_eco.log; echo "$(notdir $(1)) metal_eco: failed"; exit 1; fi
-endef
-
-# RELEASE 2.2
-# err also high while a scrub is capped, and metal revision 1: a metal-only ECO on release 2.1's routed chip, which
-# make rebuilds from release 2.1's RTL and scripts. The RTL and bench change is a patch in eco/ that applies to a copy,
-# whose synthesis is the reference of the ECO's equivalence checks. The chip reads release 2.1's replica.
-ECO_DIR := $(BUILD)/rosefinch-eco
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_EDITS := eco/rosefinch_err.tcl
-ECO_COPIED := rtl tb tests constraints design.json
-.PHONY: eco-source eco-synth eco-base-layers eco-layout eco-equivalence eco eco-picture
-
-eco_source_inputs = $(ECO_PATCHES) eco/design.py $(sort $(shell find $(ECO_COPIED) -type f)) checks/bondpad_70x70.v
-$(ECO_DIR)/source.inputs: $(eco_source_inputs) FORCE
-	$(call record_inputs,patch)
-$(ECO_DIR)/source.done: $(ECO_DIR)/source.inputs
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/checks
-	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && cp checks/bondpad_70x70.v $(ECO_SOURCE)/checks/
-	@for patch_file in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; \
-	done
-	@$(PYTHON_EXE) eco/design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $(ECO_DIR)/design.json
-	@sed -e 's#^-Irtl#-I$(ECO_SOURCE)/rtl#' -e 's#^tb/#$(ECO_SOURCE)/tb/#' $(ECO_SOURCE)/tb/files.f > $(ECO_DIR)/files.f
-	@echo "eco source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
-	@touch $@
-eco-source: $(ECO_DIR)/source.done
-$(ECO_SOURCE)/constraints/rosefinch.sdc $(ECO_DIR)/files.f: $(ECO_DIR)/source.done ;
-
-# The synthesis script runs unchanged in the patched copy, which holds every path that it reads.
-$(ECO_DIR)/synth.inputs: $(ECO_DIR)/source.done $(SYNTH_SCRIPT) FORCE
-	$(call record_inputs,$(SYNTH_RUN) $$(find $(addprefix $(ECO_SOURCE)/,rtl constraints checks) -type f | sort \
-	  | xargs sha256sum | sha256sum))
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs
-	@mkdir -p $(@D)
-	@echo "rosefinch-eco synth: running, log in $(ECO_DIR)/synth.log"
-	@cd $(ECO_SOURCE) && LEVEL=rosefinch RESULTS=$(abspath $(@D)) THREADS=$(THREADS) \
-	  $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) > $(abspath $(ECO_DIR))/synth.log 2>&1 \
-	  || { tail -n 40 $(abspath $(ECO_DIR))/synth.log; exit 1; }
-eco-synth: $(ECO_DIR)/synth/synth.v
-
-# BASE LAYERS
-# The ECO's metal masks must fit the base masks made from release 2.1's release run, while make rebuilds release 2.1
-# with the installed placer and router. So the rebuilt chip's base layers are held to the committed digest of the
-# release run's GDS before any edit, and a difference stops the ECO.
-BASE_LAYER_DIGEST := eco/release_2_1_base_layers.txt
-BASE_LAYER_SCRIPTS := checks/base_layer_digest.py checks/gds_layers.py
-BASE_LAYERS = $(KLAYOUT_PYTHON) checks/base_layer_digest.py compare $(1) --digest $(or $(2),$(BASE_LAYER_DIGEST))
-ECO_BASE_GDS ?= $(BUILD)/rosefinch/final.gds
-
-$(ECO_DIR)/base_layers.pass: $(ECO_BASE_GDS) $(BASE_LAYER_DIGEST) $(BASE_LAYER_SCRIPTS)
-	$(call layout_check,eco-base-layers,$(ECO_DIR)/base_layers.log,$(call BASE_LAYERS,$(ECO_BASE_GDS)),BASE LAYERS PASS)
-	@touch $@
-eco-base-layers: $(ECO_DIR)/base_layers.pass
-
-# The ECO's own GDS against the same digest: a metal-only change leaves every base layer as it was.
-eco-base-layers-final: $(ECO_DIR)/final.gds $(BASE_LAYER_DIGEST) $(BASE_LAYER_SCRIPTS)
-	$(call layout_check,eco-base-layers-final,$(ECO_DIR)/base_layers_final.log,$(call BASE_LAYERS,$(ECO_DIR)/final.gds),\
-	  BASE LAYERS PASS)
-
-# The ECO's layout target on the chip with one GatPoly shape of the NAND2 master 10 nm to the east, and on the chip with
-# one inverter of the replica one site to the east: it must stop at the comparison, before the stage. Then the
-# comparison alone against digests with a layer line left out, with a line for a layer that the chip does not have,
-# and with a line that it cannot read.
-BASE_LAYERS_FAULT_DIR := $(BUILD)/checks/base_layers_fault
-BASE_LAYERS_DAMAGE = $(KLAYOUT_PYTHON) checks/base_layer_digest.py damage $(BUILD)/rosefinch/final.gds --top rosefinch
-ECO_STOPS = $(MAKE) --no-print-directory eco-layout ECO_BASE_GDS=$(1) ECO_DIR=$(BASE_LAYERS_FAULT_DIR)/$(2)
-.PHONY: eco-base-layers-fault eco-base-layers-final
-
-eco-base-layers-fault: $(BUILD)/rosefinch/final.gds $(BASE_LAYER_DIGEST)
-	@rm -rf $(BASE_LAYERS_FAULT_DIR) && mkdir -p $(BASE_LAYERS_FAULT_DIR)
-	@$(BASE_LAYERS_DAMAGE) --shape sg13g2_nand2_1 5/0 --east 0.01 --output $(BASE_LAYERS_FAULT_DIR)/shape.gds
-	$(call layout_fault,eco-base-layers-fault (moved shape),$(BASE_LAYERS_FAULT_DIR)/shape.log,\
-	  $(call ECO_STOPS,$(BASE_LAYERS_FAULT_DIR)/shape.gds,shape),^FAIL base layer GatPoly.drawing \(5/0\): digest differs)
-	@test ! -e $(BASE_LAYERS_FAULT_DIR)/shape/metal_eco.log
-	@$(BASE_LAYERS_DAMAGE) --placement replica sg13g2_inv_1 --east 0.48 --output $(BASE_LAYERS_FAULT_DIR)/placement.gds
-	$(call layout_fault,eco-base-layers-fault (moved inverter),$(BASE_LAYERS_FAULT_DIR)/placement.log,\
-	  $(call ECO_STOPS,$(BASE_LAYERS_FAULT_DIR)/placement.gds,placement),^FAIL base layer Activ.drawing \(1/0\): digest differs)
-	@test ! -e $(BASE_LAYERS_FAULT_DIR)/placement/metal_eco.log
-	@grep -v '^layer 1/22 ' $(BASE_LAYER_DIGEST) > $(BASE_LAYERS_FAULT_DIR)/missing.txt
-	$(call layout_fault,eco-base-layers-fault (layer left out),$(BASE_LAYERS_FAULT_DIR)/missing.log,\
-	  $(call BASE_LAYERS,$(BUILD)/rosefinch/final.gds,$(BASE_LAYERS_FAULT_DIR)/missing.txt),\
-	  ^FAIL base layer Activ.filler \(1/22\): in the GDS)
-	@{ cat $(BASE_LAYER_DIGEST); echo "layer 7/0 nSD.drawing shapes 1 sha256 $$(printf '0%.0s' $$(seq 64))"; } \
-	  > $(BASE_LAYERS_FAULT_DIR)/extra.txt
-	$(call layout_fault,eco-base-layers-fault (layer not in the chip),$(BASE_LAYERS_FAULT_DIR)/extra.log,\
-	  $(call BASE_LAYERS,$(BUILD)/rosefinch/final.gds,$(BASE_LAYERS_FAULT_DIR)/extra.txt),\
-	  ^FAIL base layer nSD.drawing \(7/0\): in the digest file)
-	@sed '/^layer 6\/0 /s/ sha256 / md5 /' $(BASE_LAYER_DIGEST) > $(BASE_LAYERS_FAULT_DIR)/unread.txt
-	$(call layout_fault,eco-base-layers-fault (line not understood),$(BASE_LAYERS_FAULT_DIR)/unread.log,\
-	  $(call BASE_LAYERS,$(BUILD)/rosefinch/final.gds,$(BASE_LAYERS_FAULT_DIR)/unread.txt),\
-	  ^FAIL digest file line [0-9]+ not understood: layer 6/0)
-
-$(eval $(call metal_eco_stage,$(ECO_DIR),rosefinch,$(ECO_EDITS),$(REPLICA_VIEWS)))
-$(ECO_DIR)/metal_eco.inputs: $(ECO_DIR)/base_layers.pass
-$(ECO_DIR)/gds.inputs: $(BUILD)/replica/final.gds
-$(ECO_DIR)/views.inputs $(ECO_DIR)/gds.inputs: $(call metal_block_views,rosefinch,$(REPLICA_VIEWS))
-eco-layout: $(ECO_DIR)/final.odb
-
-# The ECO's final netlist against the patched RTL. The equivalence script reads the RTL of the folder it runs in.
-$(ECO_DIR)/equivalence.pass: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v $(EQUIVALENCE_SCRIPT) checks/bondpad_70x70.v
-	@echo "rosefinch-eco equivalence: running, log in $(ECO_DIR)/equivalence.log"
-	@cd $(ECO_SOURCE) && THREADS=$(THREADS) bash $(CURDIR)/$(EQUIVALENCE_SCRIPT) rosefinch $(abspath $(ECO_DIR))/final.v \
-	  $(abspath $(ECO_DIR))/synth/synth_stages $(abspath $(ECO_DIR))/equivalence > $(abspath $(ECO_DIR))/equivalence.log 2>&1 \
-	  || { tail -n 20 $(abspath $(ECO_DIR))/equivalence.log; echo "rosefinch-eco equivalence: failed"; exit 1; }
-	@cp $(ECO_DIR)/equivalence/verdict.txt $@
-	@echo "rosefinch-eco equivalence: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $@)"
-eco-equivalence: $(ECO_DIR)/equivalence.pass
-eco: $(ECO_DIR)/views/done $(ECO_DIR)/final.gds $(ECO_DIR)/synth/synth.v
-
-# The changed area of the south strip, with the spares that the ECO took and the nets that it routed again
-$(ECO_DIR)/eco_area.png: $(ECO_DIR)/final.odb flow/rosefinch/eco_picture.py
-	@$(PYTHON_EXE) flow/rosefinch/eco_picture.py --def $(ECO_DIR)/final.def --report $(ECO_DIR)/metal_eco.rpt \
-	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --png $@
-eco-picture: $(ECO_DIR)/eco_area.png
-
-# The ECO's whole sign-off run, its project checks on the ECO's netlist and layout, and its exit criteria.
-ECO_CHECKS := RTL_DIR=$(ECO_SOURCE)/rtl TB_FILES=$(ECO_DIR)/files.f CHECKS_DIR=$(BUILD)/checks-eco
-# The spares that the ECO took, from the stage's report of its edits
-ECO_SPARES_USED = $(sort $(shell sed -n 's#^edit \(dis\)\{0,1\}connect \(\(u_\)\{0,1\}spare_[^/]*\)/.*#\2#p' \
-  $(ECO_DIR)/metal_eco.rpt 2>/dev/null))
-.PHONY: signoff-rosefinch-eco eco-floorplan eco-checks eco-exit-criteria eco-scrub-bench eco-scrub-netlist-bench
-signoff-rosefinch-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/synth.v
-	@echo "rosefinch-eco signoff: running, log in $(ECO_DIR)/signoff.log"
-	@start=$$(date +%s); status=0; signoff run signoff/rosefinch-eco.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
-	  $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
-	tail -n 1 $(ECO_DIR)/signoff.log; echo "rosefinch-eco signoff: ended in $$(( $$(date +%s) - start )) s"; exit $$status
-
-# The floorplan targets on the ECO's layout, with the spares that it took left out of the tie rules
-eco-floorplan:
-	@$(MAKE) --no-print-directory check-floorplan DEF=$(ECO_DIR)/final.def CHECKS_DIR=$(BUILD)/checks-eco \
-	  SPARES_USED="$(ECO_SPARES_USED)"
-
-eco-checks:
-	@failed=""; \
-	for target in check-scan-shift check-four-state; do \
-	  $(MAKE) --no-print-directory -s $$target $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v \
-	    REPLICA_NETLIST=$(BUILD)/replica/final.v || failed="$$failed $$target"; \
-	done; \
-	$(MAKE) --no-print-directory -s eco-floorplan || failed="$$failed eco-floorplan"; \
-	$(MAKE) --no-print-directory -s eco-base-layers-final || failed="$$failed eco-base-layers-final"; \
-	$(MAKE) --no-print-directory -s check-layout CHIP=rosefinch-eco CHIP_SDC=$(ECO_SOURCE)/constraints/rosefinch.sdc \
-	  || failed="$$failed check-layout"; \
-	if [ -z "$$failed" ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL in$$failed"; exit 1; fi
-
-# The ECO's exit criteria, on its patched copy and netlist
-eco-exit-criteria:
-	@$(MAKE) --no-print-directory exit-criteria $(ECO_CHECKS) NETLIST=$(ECO_DIR)/final.v EXIT_DIR=$(BUILD)/exit-eco
-
-# The scrub's runs of the patched bench on the patched RTL, and on the ECO's netlists
-eco-scrub-bench: $(ECO_DIR)/source.done
-	@$(MAKE) --no-print-directory scrub-bench $(ECO_CHECKS)
-
-eco-scrub-netlist-bench: $(ECO_DIR)/source.done
-	@TB_FILES=$(ECO_DIR)/files.f RTL_DIR=$(ECO_SOURCE)/rtl BENCH_PLUSARGS="$(BENCH_PLUSARGS)" bash tools/netlist_bench.sh \
-	  $(BUILD)/scrub-netlist-bench-eco $(NETLIST_JOBS) "$(SCRUB_RUNS)" \
-	  final-random,random:1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
-	  final-ones,1,$(ECO_DIR)/final.v,$(BUILD)/replica/final.v \
-	  synth-random,random:2,$(ECO_DIR)/synth/synth.v,$(BUILD)/replica/synth.v
-
-# TRIAL
-# The trial of the method on release 2.1, which stays outside the release's own targets: build/LEVEL-metal/ at each
-# level, with METAL_EDITS_LEVEL, and a chip that reads the trial's replica from METAL_REPLICA_VIEWS.
-include trial/metal/trial.mk
-METAL_LEVELS := replica rosefinch
-METAL_REPLICA_VIEWS ?= $(REPLICA_VIEWS)
-metal_views = $(if $(filter rosefinch-metal,$(1)),REPLICA_VIEWS=$(METAL_REPLICA_VIEWS))
-.PHONY: $(addprefix metal-eco-,$(METAL_LEVELS))
-$(foreach level,$(METAL_LEVELS),$(eval $(call metal_eco_stage,$(BUILD)/$(level)-metal,$(level),$(METAL_EDITS_$(level)),$(METAL_REPLICA_VIEWS))))
-$(foreach level,$(METAL_LEVELS),$(eval metal-eco-$(level): $(BUILD)/$(level)-metal/final.odb))
-
-# The chip's database holds the replica's abstract of the release, so a replica change must leave it as it was.
-# Its timing views and GDS are the new ones.
-$(BUILD)/rosefinch-metal/metal_eco.inputs: $(BUILD)/rosefinch-metal/replica_abstract.same
-$(BUILD)/rosefinch-metal/replica_abstract.same: $(REPLICA_VIEWS)/replica.lef $(METAL_REPLICA_VIEWS)/replica.lef
-	@mkdir -p $(@D)
-	@if cmp -s $^; then touch $@; else \
-	  echo "rosefinch-metal: the abstract in $(METAL_REPLICA_VIEWS) differs from the release's"; exit 1; fi
-$(BUILD)/rosefinch-metal/views.inputs $(BUILD)/rosefinch-metal/gds.inputs: $(call metal_block_views,rosefinch,$(METAL_REPLICA_VIEWS))
-$(BUILD)/rosefinch-metal/gds.inputs: $(patsubst %/views,%,$(METAL_REPLICA_VIEWS))/final.gds
-$(METAL_REPLICA_VIEWS)/replica.lef: $(METAL_REPLICA_VIEWS)/done ;
-$(METAL_REPLICA_VIEWS)/replica_%.lib: $(METAL_REPLICA_VIEWS)/done ;
-
-# The stage fed an edit file that creates a cell, then one that takes out the wires of an untouched net, each after
-# the trial's replica edits; it must stop on each.
-METAL_FAULT_DIR := $(BUILD)/checks/metal_eco_fault
-.PHONY: metal-eco-fault
-metal-eco-fault: $(BUILD)/replica/final.odb
-	@for fault in added_cell lost_wire; do \
-	  mkdir -p $(METAL_FAULT_DIR)/$$fault; status=0; \
-	  STAGE=finish STAGE_SCRIPT=flow/replica/metal_eco.tcl RESULTS=$(METAL_FAULT_DIR)/$$fault \
-	    METAL_ECO_START=$(BUILD)/replica/final.odb METAL_ECO_EDITS="$(METAL_EDITS_replica) trial/metal/faults/$$fault.tcl" \
-	    THREADS=$(THREADS) $(PNR_RUN) > $(METAL_FAULT_DIR)/$$fault/metal_eco.log 2>&1 || status=$$?; \
-	  case $$fault in added_cell) line='^metal eco: cell added: fault_buffer';; \
-	    lost_wire) line='^metal eco: the edits changed the wires of untouched net';; esac; \
-	  if [ $$status -ne 0 ] && grep -aq "$$line" $(METAL_FAULT_DIR)/$$fault/metal_eco.log; then \
-	    echo "metal-eco-fault ($$fault): PASS, the stage stopped: $$(grep -a "$$line" $(METAL_FAULT_DIR)/$$fault/metal_eco.log | head -n 1)"; \
-	  else echo "metal-eco-fault ($$fault): FAIL, the stage did not stop (status $$status), log $(METAL_FAULT_DIR)/$$fault/metal_eco.log"; exit 1; fi; \
-	done
-
 # SCRUB RUNS
 # The scrub's runs form the chip's second bench, which sign-off's coverage and mutant checks run and its bench and
 # gate-level checks do not. Each runs here in the simulator on the RTL.
@@ -467,8 +237,7 @@ ci:
 # Each target prints its check's lines and one verdict, and fails on a fault, a missing input or a tool error. Each
 # -fault target feeds its check a damaged copy of an input and passes only when the check fails with that fault's line.
 PYTHON_EXE ?= python3
-# CHIP names the chip layout that the checks read: rosefinch, or rosefinch-eco for a functional ECO with CHIP_SDC set
-# to the ECO's constraints.
+# CHIP names the chip layout that the checks read, with CHIP_SDC its constraints.
 CHIP ?= rosefinch
 CHIP_SDC ?= constraints/rosefinch.sdc
 LAYOUT_CHECKS := $(BUILD)/$(if $(filter rosefinch,$(CHIP)),checks,checks-$(CHIP))
@@ -799,8 +568,7 @@ check-antenna-strict-fault:
 # last whole sign-off run, which must have read the level's final layout. The chip is timed with the replica's
 # timing views as they are handed off.
 HANDOFF := $(BUILD)/handoff
-# Release 2.2 hands off the replica of release 2.1 and the chip of the metal-only ECO.
-HANDOFF_LEVELS := replica rosefinch-eco
+HANDOFF_LEVELS := replica rosefinch
 HANDOFF_MODES := func resync shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -816,7 +584,6 @@ handoff_pad_typ_1p20V_25C := typ_1p2V_3p3V_25C
 handoff_pad_fast_1p32V_m40C := fast_1p32V_3p6V_m40C
 handoff_liberty_replica = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(call handoff_sram_corner,$(1)).lib)
-handoff_liberty_rosefinch-eco = $(call handoff_liberty_rosefinch,$(1))
 handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
   $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(handoff_pad_$(1)).lib $(BUILD)/rosefinch/io_views/bondpad_70x70.lib \
   $(HANDOFF)/replica/replica_$(1).lib
@@ -824,7 +591,6 @@ handoff_liberty_rosefinch = $(HANDOFF_STDCELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
 # In shift, test_mode turns off the output drivers of gpio[5:0], which carry the scan inputs, so their output delays
 # time nothing there. As in the chip's layout flow, these six ends may stay untimed in shift and no other end may.
 handoff_untimed_rosefinch_shift := gpio[0] gpio[1] gpio[2] gpio[3] gpio[4] gpio[5]
-handoff_untimed_rosefinch-eco_shift := $(handoff_untimed_rosefinch_shift)
 
 # The chip's views are timed through the replica's, so they are written again when those change.
 $(BUILD)/rosefinch/views.inputs: $(REPLICA_VIEWS)/replica.lef \
@@ -844,10 +610,10 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
 	cp $$< $$@
 $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/done
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(call level_flow,$(1)).lef $$@
+	cp $(BUILD)/$(1)/views/$(1).lef $$@
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/done
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(call level_flow,$(1))_$$(call handoff_view,$$*).lib $$@
+	cp $(BUILD)/$(1)/views/$(1)_$$(call handoff_view,$$*).lib $$@
 $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef $(BUILD)/signoff/$(1)/report.json \
   $(BUILD)/$(1)/final.def
 	@mkdir -p $$(@D)
@@ -861,7 +627,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef $(BUILD)/si
 # The spare cells, for the next metal-only change: each instance with its cell, place and group.
 $(HANDOFF)/$(1)/$(1)_spares.tsv: $(BUILD)/$(1)/final.def flow/handoff/spares.py
 	@mkdir -p $$(@D)
-	@$(PYTHON_EXE) flow/handoff/spares.py --level $(call level_flow,$(1)) --def $$< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	@$(PYTHON_EXE) flow/handoff/spares.py --level $(1) --def $$< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  --output $$@
 
 $(HANDOFF)/$(1)/timing/slack.tsv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -891,11 +657,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # One session for each mode, with every corner loaded, writes the mode's SDC. $(1) level, $(2) mode
 define handoff_constraints
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(call level_sdc,$(1)) flow/handoff/constraints.tcl \
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v constraints/$(1).sdc flow/handoff/constraints.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_liberty_$(1),$(corner)))
 	@mkdir -p $(HANDOFF)/logs/$(1)
-	@env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(call level_flow,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC=$(call level_sdc,$(1)) HANDOFF_OUTPUT=$$@ \
+	@env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUTPUT=$$@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty_$(1),$(corner))" \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 	  $(HANDOFF_STA) flow/handoff/constraints.tcl > $(HANDOFF)/logs/$(1)/$(2).sdc.log 2>&1 \
@@ -906,11 +672,11 @@ endef
 # One session for each mode and corner, from the final netlist, the corner's parasitics and the level's SDC.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_timing
-$(HANDOFF)/$(1)/timing/$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef $(call level_sdc,$(1)) \
+$(HANDOFF)/$(1)/timing/$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
   flow/handoff/timing.tcl $(call handoff_liberty_$(1),$(3))
 	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
-	@env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(call level_flow,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(call level_sdc,$(1)) \
+	@env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1).sdc \
 	  HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(3))" HANDOFF_UNTIMED="$(handoff_untimed_$(1)_$(2))" \
 	  HANDOFF_WORK=$(HANDOFF)/logs/$(1) \
 	  $(HANDOFF_STA) flow/handoff/timing.tcl > $(HANDOFF)/logs/$(1)/$(2)_$(3).log 2>&1 \

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: sources, bench, coverage and mutants, the
 # scrub's runs and proofs, the replica flow through placement, equivalence,
-# early sign-off of both levels and floorplan targets, and the bench of the
-# metal-only ECO's patched copy.
+# early sign-off of both levels and floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -78,14 +77,7 @@ group_flow() {
     step early-rosefinch signoff_step early-rosefinch 4 run signoff/rosefinch.toml --early build/rosefinch/synth.v
 }
 
-# The release's metal-only ECO: its patched copy, and the lock, design and
-# bench of its sign-off configuration
-group_eco() {
-    step eco-source make eco-source
-    step signoff-rosefinch-eco signoff_step rosefinch-eco 4 run signoff/rosefinch-eco.toml --only lock,design,bench
-}
-
-groups="rosefinch replica scrub flow eco"
+groups="rosefinch replica scrub flow"
 started=$SECONDS
 for group in $groups; do
     (
@@ -99,7 +91,7 @@ for group in $groups; do
     cat "build/ci/group-$group.log"
 done
 
-expected=18
+expected=16
 passed=$(grep -c '^pass ' "$results" 2>/dev/null)
 failures=$(awk '$1 == "FAIL" { printf " %s", $2 }' "$results" 2>/dev/null)
 echo
