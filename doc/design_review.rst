@@ -658,3 +658,35 @@ a sign-off check, as the plan's Verification section lists them.
        netlist the pin follows the OR in capture as well.
      - sign-off's equiv and rtl and the project's equivalence target on the
        ECO netlist against the patched RTL
+   * - 71
+     - A flagged recovery, or a RESYNC_CMD sequence, repairs every word in
+       which the source and the other healthy replica differ, and only a
+       scrub counted repairs toward the cap. With 100 latent upsets in the
+       compare replica's instruction SRAM, a recovery of A releases 1,825
+       cycles after the flag against the limit of 1,600.
+     - high
+     - Every copy counts its repairs toward the cap C. Past it a recovery and
+       a RESYNC_CMD sequence copy on without repairs, writing only the words
+       in which source and compare agree, so they end within
+       1,036 + L + 8 x C cycles however many words differ.
+     - the bench's runs of a recovery and a RESYNC_CMD sequence with 100
+       latent upsets, and the scrub timer's proof of the cap in every copy
+   * - 72
+     - The pending rows for the chip's capacitance items match every pin of
+       the chip in each mode and corner, while their reason and the stand-in
+       check cover only the board's driver at the 32 bidirectional ports. Any
+       other net over its limit would pass as the same open item.
+     - medium
+     - The stand-in check lists every pin over its limit in every mode and
+       corner and fails on any pin but the board driver's.
+     - the project's capacitance check on the final layout and its fault
+       target
+   * - 73
+     - The replica's budget for ``gpio_out`` and ``gpio_oe`` counts from the
+       forwarded clock at the pad, 5.7 ns later than the internal bus clock
+       that the chip's constraints use, so a replica change could pass its
+       own sign-off with a GPIO output 5.7 ns too slow.
+     - medium
+     - The replica's GPIO output budget counts from the internal bus clock
+       edge in its constraints and its sign-off configuration.
+     - the replica's sign-off (port budgets) and the chip's sign-off

@@ -6,6 +6,133 @@ release come from ``make signoff`` on a clean checkout with ``build/`` empty,
 and each release names the run. Only ``SIGNOFF PASS`` counts as signed off.
 Releases are given newest first.
 
+Release 2.2 (ea88d35)
+---------------------
+
+Release 2.2 is the first metal-only ECO of release 2.1 (8a138c7): ``err``
+also stays high while a scrub is capped (STATUS bit 13) until the host writes
+SCRUB_COUNT, and REVISION reads ``0x0000_0121``. Release 2.1's RTL and scripts
+are unchanged, and make rebuilds its routed chip, holds its base layers to the
+digest of release 2.1's release GDS, and applies the change in metal from
+spare cells. The ECO's patches, edit file, base-layer digest and sign-off
+configuration are in ``eco/`` and run with the Makefile of commit ea88d35.
+
+Release 2.2 targets and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from ``make signoff`` on a clean checkout of commit ea88d35 with
+``build/`` empty, 136 min 31 s (``runs/032-release-2.2-run.rst``). The replica
+is release 2.1's. "Chip" is the ECO chip of release 2.2, ``rosefinch-eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+   * - Power, typical corner, between the workload's marker writes
+     - replica at most 13.80 mW, chip at most 49.5 mW
+     - replica 13.25 mW, chip 47.83 mW
+   * - Clock, setup
+     - 100 MHz at 1.08 V, 125 C, 5% OCV, 0.3 ns uncertainty, every mode
+     - replica +0.916 ns, chip +0.667 ns (sign-off); flat across both levels +0.667 ns
+   * - Hold
+     - 0.05 ns uncertainty, slow and fast corners
+     - replica +0.111 ns, chip +0.074 ns; flat +0.073 ns
+   * - Throughput
+     - 900 instructions per 1,000 cycles
+     - 974 (``FIGURE ipc_permille``, run ``workload``)
+   * - Resync time
+     - within 1,600 cycles of the flag
+     - 1,328 cycles (1,036 + L at L = 292)
+   * - Size
+     - 8,500 cells per replica, 4,000 shared
+     - 8,763 per replica, 5,949 shared in release 2.1's synthesis, whose layout the ECO keeps (5,990 in the patched copy's, the equivalence reference)
+   * - Utilization
+     - 52% of the chip core within half a point, outline band 5,225,000 to 5,286,000 um2
+     - 52.31%, die 5,251,040 um2
+   * - Replica separation
+     - at least 30 um
+     - 39.84 um, all three R0
+   * - Static IR drop
+     - 1.0% in the replica, 2.0% at the top
+     - replica 0.0303% (0.364 mV), chip top 0.212% (2.54 mV)
+   * - Electromigration
+     - DC limits of the technology LEF
+     - chip at most 21.13% (VDD, Metal1), replica at most 9.00% (VSS, Metal1)
+   * - TM2.bR
+     - 5 um beside TopMetal2 lines over 5 um wide for over 50 um
+     - closest run 5.000 um
+   * - Board transition
+     - board driver's edge within the input pad's tables
+     - 2.538 ns at most (slow corner) against 3.5 ns
+   * - DRC and LVS
+     - no violation, with fill and seal ring
+     - both levels clean
+   * - Antennas
+     - the kit's rules; the strict deck up to 220
+     - no violation; strict deck worst 199.2 at the chip, as at release 2.1
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100% at both levels (the chip's own bench alone, without the scrub bench, 99.4% and 99.4%)
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - chip 30 and 19 (29 and 19 by its own bench alone), replica 29 and 19; survivors in ``tb/README.rst``
+   * - Equivalence
+     - netlists against the RTL
+     - equiv and rtl pass at both levels; the project's target proves the ECO netlist against the patched RTL
+   * - Metal-only change
+     - no cell added, removed or moved; base layers of release 2.1
+     - 0, 0, 0 in the layout; 33 nets rerouted (at most 39); 20 base layers equal to release 2.1's digest
+
+The project's own checks, the exit criteria, the scrub's netlist runs, the
+proofs and the hand-off pass on the ECO chip: 25 of the run's 27 steps pass,
+and the other two are the chips' ``SIGNOFF OPEN``. The ECO itself is recorded in
+``runs/030-release-2.2-eco.rst``, with a picture of the
+changed area.
+
+Status
+~~~~~~
+
+Release 2.2 is not signed off. The replica gives ``SIGNOFF PASS``. Release
+2.1's chip and the ECO chip give ``SIGNOFF OPEN``, each only on items pending in
+``tb/pending`` as faults of the check. Only ``SIGNOFF PASS`` counts as signed off.
+
+- The chip's electrical check holds the board's 30 mA driver at ``bus_ad`` and
+  ``gpio`` to its own capacitance limit against the 10 pF board load, which no
+  kit cell meets. Board transition stands in.
+- The ECO's frozen check counts 2 cells removed where the layout removed none:
+  the spare flop's tie-low and bit 8's tie-low, whose one pin each is now
+  open. The stage's comparison of every cell and the base-layer digest of the
+  ECO's GDS stand in.
+- Size is over the specification's 8,500 and 4,000 cells, within the locked
+  limits of 17,000 and 8,000.
+- The coincidences of the release 2.2 review run in ``scrub_stuck_bit``, an
+  exit-criterion run on the patched RTL and the ECO netlist; sign-off's
+  coverage and mutants do not run it.
+- Chip survivor 90 and replica survivors 9 and 108 are argued, not proved,
+  to be beyond any run.
+- Three of the BIST gate proof's mutants are caught only by a failed
+  induction, and two rules of the scrub are neither proved nor made exactly
+  by a run.
+- ``err`` is not specified in test mode, and capture patterns must come from
+  the netlist of the revision that they test.
+- The supply bond pads' nets are left to LVS by the project's equivalence
+  target.
+- Power leaves out glitch power, and the 2 ns output delay of ``bus_clk_out``
+  times no path.
+- CI took 19 min 18 s on a clean clone, 42 s under the 20 minutes aimed at; a
+  slower machine can take longer, since the chip's mutant check alone runs
+  19 minutes.
+
+Found after the release and mended in release 2.3: a recovery after a
+disagreement, or a RESYNC_CMD sequence, repairs every word in which the source
+and the other healthy replica differ, with no cap, so with about 55 or more
+such words it releases later than 1,600 cycles after the flag (1,825 cycles
+with 100). The resync figure above holds only without repairs. The chip's
+capacitance rows cover every pin, while their stand-in covers only the board
+driver, and the replica's GPIO output budget counts from the forwarded clock.
+
 Release 2.1 (8a138c7)
 ---------------------
 
