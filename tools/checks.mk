@@ -277,7 +277,8 @@ bench:
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log; \
 	tail -n 1 $(CHECKS_DIR)/bench_$(RUN).log | grep -q '^BENCH PASS'
 
-BENCH_RUNS := isa workload bus irq march resync_a resync_b resync_c flag_phases repair_unrecoverable resets spin
+BENCH_RUNS := isa workload bus irq march resync_a resync_b resync_c flag_phases repair_unrecoverable resets spin \
+  repair_cap_a repair_cap_b repair_cap_c repair_cap_command
 bench-all:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
