@@ -88,11 +88,11 @@
       "+test=bus",
       "+test=irq",
       "+test=march",
-      "+test=resync_a",
-      "+test=resync_b",
-      "+test=resync_c",
+      "+test=resync_a +then=repair_cap_a",
+      "+test=resync_b +then=repair_cap_b",
+      "+test=resync_c +then=repair_cap_c",
       "+test=flag_phases",
-      "+test=repair_unrecoverable",
+      "+test=repair_unrecoverable +then=repair_cap_command",
       "+test=resets",
       "+test=spin"
     ],

@@ -89,6 +89,7 @@ module rosefinch_tb;
   int unsigned step_budget = 2_000_000;
   int unsigned markers_taken;
   bit verbose;
+  string following_test;                 // run that +then starts after this one
 
   task automatic read_image(string name);
     string cases = "tests/cases/";
@@ -838,7 +839,7 @@ module rosefinch_tb;
     go(0);
     wait_end(200_000);
     final_checks();
-    if (resync_maximum > 0)
+    if (resync_maximum > 0 && following_test == "")
       $display("FIGURE resync_cycles %0d", resync_maximum);
   endtask
 
@@ -3762,11 +3763,401 @@ module rosefinch_tb;
     expect_no_stop("end of the run with SCRUB_PERIOD 0");
   endtask
 
+  // REPAIR CAP OF EVERY COPY
+  // The repair program reads only data word 0 and its own code, so upsets
+  // elsewhere raise no flag and make the source and the other healthy
+  // replica differ in many words. An upset of data word 0 in one replica
+  // then starts a recovery, or a RESYNC_CMD starts a copy. The bench keeps
+  // the words of A, B and C that may differ from the image.
+  replica_words_t held[bit [31:0]];      // by macro (bit 16) and word
+  replica_words_t seen_words[bit [31:0]];
+  int vote_index[bit [31:0]];            // place of a word among the votes of its SRAM
+  int vote_count[2];
+  bit [31:0] read_keys[$];
+  bit passes_wanted;
+  bit passes_running;
+
+  function automatic int repair_cap();
+    return (RESYNC_LIMIT - RESYNC_BASE - chain_length) / REPAIR_COST;
+  endfunction
+
+  function automatic bit [31:0] loaded_word(bit [31:0] key);
+    int word;
+    word = key[15:0];
+    if (key[16])
+      return word < image_data ? image[1024 + word] : 0;
+    return word < image_instructions ? image[word] : 0;
+  endfunction
+
+  function automatic string word_name(bit [31:0] key);
+    return $sformatf("%s word %0d", key[16] ? "data" : "instruction", key[15:0]);
+  endfunction
+
+  // The value is taken into a variable first, because the Verilator build
+  // of the bench filled only the first element of '{f(x), f(x), f(x)}.
+  function automatic replica_words_t all_three(bit [31:0] value);
+    replica_words_t words;
+    words = '{value, value, value};
+    return words;
+  endfunction
+
+  function automatic bit same_words(replica_words_t first, replica_words_t second);
+    return first[0] == second[0] && first[1] == second[1] && first[2] == second[2];
+  endfunction
+
+  function automatic void note_upset(int replica, int macro, int word, int bit_number);
+    bit [31:0] key;
+    replica_words_t words;
+    key = (macro << 16) | word;
+    words = held.exists(key) ? held[key] : all_three(loaded_word(key));
+    words[replica - 1] ^= 32'h1 << bit_number;
+    held[key] = words;
+  endfunction
+
+  // PASSES OF THE REPAIR PROGRAM
+  // Each go at checkpoint 1 runs a set of passes. A process of its own
+  // answers the checkpoint until the run asks for the end.
+  task automatic answer_checkpoints();
+    forever begin
+      while (marker_value.size() <= markers_taken)
+        #200;
+      markers_taken++;
+      if (!passes_wanted) begin
+        go(0);
+        break;
+      end
+      go(1);
+    end
+    passes_running = 0;
+  endtask
+
+  initial forever begin
+    while (!passes_running) @(passes_running);
+    answer_checkpoints();
+  end
+
+  task automatic end_passes();
+    passes_wanted = 0;
+    wait_end(200_000);
+    final_checks();
+  endtask
+
+  // UPSETS WHILE THE PROGRAM RUNS
+  // Each injection must stop bus_clk_out once and raise no err.
+  task automatic upset_words(int replica, int macro, int first, int step, int count, string what);
+    int stops, rises;
+    stops = stretch_start.size();
+    rises = err_rises.size();
+    for (int index = 0; index < count; index++) begin
+      int word, bit_number;
+      word = first + step * index;
+      bit_number = (7 * index + 11 * replica + 5 * macro) % 32;
+      spi_write(REG_INJECT_ADDR, (bit_number << 16) | word);
+      spi_write(REG_INJECT_CTRL, (1 << 8) | (macro << 4) | replica);
+      note_upset(replica, macro, word, bit_number);
+    end
+    #1000;
+    $display("%s: %s SRAM of %s upset in %0d word%s from word %0d in steps of %0d, %0d stops of bus_clk_out, err rose %0d times",
+             what, macro == 0 ? "instruction" : "data", replica_name(replica), count, count == 1 ? "" : "s", first, step,
+             stretch_start.size() - stops, err_rises.size() - rises);
+    if (stretch_start.size() != stops + count || err_rises.size() != rises)
+      check_fail($sformatf("%s: %0d injections stopped bus_clk_out %0d times and raised err %0d times, %0d stops and no err expected",
+                           what, count, stretch_start.size() - stops, err_rises.size() - rises, count));
+  endtask
+
+  // RECOVERY PAST THE CAP
+  // A bit of data word 0 in the target reaches the bus at the next store of
+  // the word. The recovery at the pins is checked as every other, with the
+  // limit of C repairs, and its pin length against 1,600 as well. STATUS
+  // bit 13 and SCRUB_COUNT are read first, since a hold of err by bit 13
+  // stops the run in the recovery check.
+  task automatic outvote_at_word_zero(int target, int bit_number, snapshot_t earlier);
+    snapshot_t later;
+    string phase;
+    int rises, stops, pins;
+    rises = err_rises.size();
+    stops = stretch_end.size();
+    spi_write(REG_INJECT_ADDR, bit_number << 16);
+    spi_write(REG_INJECT_CTRL, (1 << 8) | (1 << 4) | target);
+    note_upset(target, 1, 0, bit_number);
+    for (int step = 0; step < 400 && (err_rises.size() == rises || stretch_end.size() < stops + 2); step++)
+      #500;
+    if (err_rises.size() == rises)
+      bench_fail($sformatf("no disagreement after data word 0 of %s was upset", replica_name(target)));
+    if (stretch_end.size() < stops + 2)
+      bench_fail($sformatf("bus_clk_out not restarted 200 us after data word 0 of %s was upset", replica_name(target)));
+    #(20 * period);
+    check_register(REG_STATUS, 1 << STATUS_CAPPED, 0, "STATUS bit 13 after a recovery past the cap");
+    check_register(REG_SCRUB_COUNT, 32'hFFFF_FFFF, 0, "SCRUB_COUNT after a recovery past the cap");
+    take_snapshot(later);
+    check_recovery(target, earlier, later, repair_cap(), phase);
+    pins = cycles(last_restart - last_err_rise) + 3;
+    $display("recovery of %s past the cap: flag in %s, RESYNC_CYCLES %0d, %0d cycles at the pins", replica_name(target),
+             phase, later.resync_cycles, pins);
+    if (pins > RESYNC_LIMIT)
+      check_fail($sformatf("recovery of %0d cycles at the pins, over %0d", pins, RESYNC_LIMIT));
+  endtask
+
+  // RESYNC_CMD PAST THE CAP
+  // The accepting edge is not seen at the pins, so RESYNC_CYCLES must lie two
+  // or three cycles above the time that bus_clk_out stays low.
+  task automatic command_copy(int target, int source, snapshot_t earlier);
+    snapshot_t later;
+    int stops, low;
+    stops = stretch_end.size();
+    spi_write(REG_RESYNC_CMD, (target << 4) | source);
+    expect_accepted("RESYNC_CMD");
+    for (int step = 0; step < 400 && stretch_end.size() == stops; step++)
+      #500;
+    if (stretch_end.size() != stops + 1) begin
+      bit [31:0] status;
+      spi_read(REG_STATUS, status);
+      bench_fail($sformatf("RESYNC_CMD into %s: bus_clk_out restarted %0d times in 200 us, once expected (STATUS %h, err %b)",
+                           replica_name(target), stretch_end.size() - stops, status, err));
+    end
+    #(20 * period);
+    take_snapshot(later);
+    low = cycles(stretch_end[$] - stretch_start[$]);
+    $display("RESYNC_CMD from %s into %s past the cap: RESYNC_CYCLES %0d, bus_clk_out low %0d cycles",
+             replica_name(source), replica_name(target), later.resync_cycles, low);
+    for (int replica = 0; replica < 3; replica++)
+      if (later.mismatch[replica] != earlier.mismatch[replica])
+        check_fail($sformatf("MISMATCH_%s went from %0d to %0d over a RESYNC_CMD", replica_name(replica + 1),
+                             earlier.mismatch[replica], later.mismatch[replica]));
+    if (later.err_count != earlier.err_count)
+      check_fail($sformatf("err rose %0d times over a RESYNC_CMD", later.err_count - earlier.err_count));
+    if (later.status[5:4] != target || later.status[2:0] != 0 || later.status[STATUS_UNRECOVERABLE]
+        || !later.status[STATUS_RUNNING])
+      check_fail($sformatf("STATUS %h after a RESYNC_CMD into %s", later.status, replica_name(target)));
+    if (later.resync_cycles < low + 2 || later.resync_cycles > low + 3)
+      check_fail($sformatf("RESYNC_CYCLES %0d after a RESYNC_CMD that stopped bus_clk_out for %0d cycles",
+                           later.resync_cycles, low));
+    if (later.resync_cycles > RESYNC_LIMIT)
+      check_fail($sformatf("RESYNC_CYCLES %0d after a RESYNC_CMD, over %0d", later.resync_cycles, RESYNC_LIMIT));
+    check_register(REG_STATUS, 1 << STATUS_CAPPED, 0, "STATUS bit 13 after a RESYNC_CMD past the cap");
+  endtask
+
+  // EXPECTED SPLIT AT THE CAP
+  // The votes of a copy are the words in which source and the other replica
+  // differ. Both streams run from word 0 at one word a cycle, and every vote
+  // delays the rest of its own stream by 4 to 8 cycles. Where the votes of
+  // one stream up to the cap, or all of them, end 8 cycles before the first
+  // vote of the other, the repairs of each stream are known. Otherwise this
+  // returns 0 and only the bounds of the cap rule hold.
+  function automatic bit cap_split(int target, int source, output int split[2]);
+    int other, cap;
+    longint earliest[2][$];
+    longint latest[2][$];
+    other = 6 - target - source;
+    cap = repair_cap();
+    vote_index.delete();
+    vote_count = '{0, 0};
+    foreach (held[key]) begin
+      replica_words_t words;
+      int stream, votes;
+      words = held[key];
+      if (words[source - 1] == words[other - 1])
+        continue;
+      stream = key[16];
+      votes = vote_count[stream];
+      vote_index[key] = votes;
+      vote_count[stream] = votes + 1;
+      earliest[stream].push_back(longint'(key[15:0]) + 4 * votes);
+      latest[stream].push_back(longint'(key[15:0]) + 8 * votes);
+    end
+    split = vote_count;
+    if (vote_count[0] + vote_count[1] <= cap)
+      return 1;
+    for (int stream = 0; stream < 2; stream++) begin
+      int first;
+      first = vote_count[stream] < cap ? vote_count[stream] : cap;
+      if (vote_count[1 - stream] == 0) begin
+        split[stream] = cap;
+        return 1;
+      end
+      if (first > 0 && latest[stream][first - 1] + 8 < earliest[1 - stream][0]) begin
+        split[stream] = first;
+        split[1 - stream] = cap - first;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // READ BACK AFTER THE COPY
+  // An SPI read back takes two frames for each word of each replica, so a
+  // settled copy is read at its first two votes, the two on each side of the
+  // cap and its last vote in each SRAM. An open split is read at every vote.
+  // Every other kept word and 12 samples of the rest are read too.
+  task automatic read_back_held(bit settled, int split[2]);
+    read_keys.delete();
+    foreach (held[key]) begin
+      int index, last;
+      if (!vote_index.exists(key)) begin
+        read_keys.push_back(key);
+        continue;
+      end
+      index = vote_index[key];
+      last = vote_count[key[16]] - 1;
+      if (!settled || index < 2 || index == last || (index >= split[key[16]] - 2 && index <= split[key[16]] + 1))
+        read_keys.push_back(key);
+    end
+    for (int word = 0; word < 1024; word += 128)
+      if (!held.exists(word))
+        read_keys.push_back(word);
+    for (int word = 0; word < 512; word += 128)
+      if (!held.exists((1 << 16) | word))
+        read_keys.push_back((1 << 16) | word);
+
+    spi_write(REG_CONFIG, 2);
+    expect_register(REG_STATUS, 1 << STATUS_RUNNING, 0, "STATUS after run was cleared");
+    seen_words.delete();
+    foreach (read_keys[i]) begin
+      replica_words_t words;
+      for (int replica = 1; replica <= 3; replica++)
+        read_back(replica, read_keys[i][16], read_keys[i][15:0], words[replica - 1]);
+      seen_words[read_keys[i]] = words;
+    end
+  endtask
+
+  // Judges the copy into target from source by the words read back. Where
+  // source and the other replica agree, all three must hold their word. A
+  // vote must be repaired in all three replicas to the word of the target,
+  // which two of them hold, up to the cap, and keep all three words from the
+  // cap on. REPAIR_COUNT must count the repairs: the settled split exactly,
+  // else C, or C + 1 with a repair in each SRAM.
+  task automatic check_copy(int target, int source, string what);
+    int other, cap, total, repaired[2], split[2];
+    bit left[2];
+    bit settled;
+    bit [31:0] repair_count;
+    other = 6 - target - source;
+    cap = repair_cap();
+    repaired = '{0, 0};
+    left = '{0, 0};
+    settled = cap_split(target, source, split);
+    read_back_held(settled, split);
+    foreach (seen_words[key]) begin
+      replica_words_t kept, found, copied;
+      bit repaired_now;
+      int stream;
+      found = seen_words[key];
+      kept = held.exists(key) ? held[key] : all_three(loaded_word(key));
+      stream = key[16];
+      if (kept[source - 1] == kept[other - 1]) begin
+        copied = all_three(kept[source - 1]);
+        if (!same_words(found, copied))
+          check_fail($sformatf("%s: %s reads %h %h %h in A, B and C, %h in all three expected", what, word_name(key),
+                               found[0], found[1], found[2], copied[0]));
+        continue;
+      end
+      copied = all_three(kept[target - 1]);
+      repaired_now = same_words(found, copied);
+      if (!repaired_now && !same_words(found, kept)) begin
+        check_fail($sformatf("%s: %s reads %h %h %h in A, B and C, neither repaired by vote to %h nor left as %h %h %h",
+                             what, word_name(key), found[0], found[1], found[2], copied[0], kept[0], kept[1],
+                             kept[2]));
+        continue;
+      end
+      if (settled && repaired_now != (vote_index[key] < split[stream]))
+        check_fail($sformatf("%s: %s %s, vote %0d of %0d in its SRAM, where the first %0d are repaired", what,
+                             word_name(key), repaired_now ? "repaired by vote" : "left", vote_index[key] + 1,
+                             vote_count[stream], split[stream]));
+      if (repaired_now && left[stream])
+        check_fail($sformatf("%s: %s repaired by vote after a word of its SRAM was left", what, word_name(key)));
+      if (repaired_now)
+        repaired[stream]++;
+      else
+        left[stream] = 1;
+    end
+
+    if (settled)
+      repaired = split;
+    spi_read(REG_REPAIR_COUNT, repair_count);
+    total = repaired[0] + repaired[1];
+    $display("%s: %0d instruction and %0d data words differ between %s and %s, %0d words read back, REPAIR_COUNT %0d",
+             what, vote_count[0], vote_count[1], replica_name(source), replica_name(other), seen_words.size(),
+             repair_count);
+    if (settled)
+      $display("%s: %0d instruction and %0d data words repaired before the cap, as the order of the votes gives",
+               what, split[0], split[1]);
+    else
+      $display("%s: %0d instruction and %0d data words read back repaired, where the order of the votes leaves the split open",
+               what, repaired[0], repaired[1]);
+    if (repair_count != total)
+      check_fail($sformatf("%s: REPAIR_COUNT %0d, %0d repaired words expected", what, repair_count, total));
+    if (vote_count[0] + vote_count[1] > cap
+        && (total < cap || total > cap + 1 || (total == cap + 1 && (repaired[0] == 0 || repaired[1] == 0))))
+      check_fail($sformatf("%s: %0d instruction and %0d data words repaired by vote, where the cap allows %0d, or %0d with one in each SRAM",
+                           what, repaired[0], repaired[1], cap, cap + 1));
+  endtask
+
+  // REPAIR CAP RUNS
+  // A, B and C as the target of a recovery, with 0, 1 and 2 wait states, and
+  // a RESYNC_CMD from C into B with the changing wait pattern.
+  // - A from B, with 100 instruction words of C upset
+  // - B from A, with 40 instruction words of the source A, which B must not
+  //   take past the cap
+  // - C from A, with 40 data and 8 instruction words of B, so that the data
+  //   SRAM reaches the cap long before the first instruction word
+  // - B from C, with 20 instruction words of A and 20 data words of C met in
+  //   turn, one word of B in each SRAM, and one word past the cap that
+  //   differs in all three replicas and is left as it is
+  task automatic run_repair_cap(string name);
+    snapshot_t earlier;
+    int target, source;
+    target = name == "repair_cap_a" ? 1 : name == "repair_cap_c" ? 3 : 2;
+    source = name == "repair_cap_b" ? 1 : name == "repair_cap_c" ? 1 : name == "repair_cap_a" ? 2 : 3;
+    board.wait_mode = name == "repair_cap_command" ? 1 : 3;
+    board.fixed_waits = name == "repair_cap_b" ? 1 : name == "repair_cap_c" ? 2 : 0;
+    held.delete();
+    boot("repair");
+    read_chain_length();
+    passes_wanted = 1;
+    passes_running = 1;
+    take_snapshot(earlier);
+
+    case (name)
+      "repair_cap_a": upset_words(3, 0, 520, 5, 100, name);
+      "repair_cap_b": upset_words(1, 0, 200, 16, 40, name);
+      "repair_cap_c": begin
+        upset_words(2, 1, 2, 1, 40, name);
+        upset_words(2, 0, 600, 48, 8, name);
+      end
+      default: begin
+        upset_words(1, 0, 100, 2, 20, name);
+        upset_words(3, 1, 101, 2, 20, name);
+        upset_words(2, 0, 900, 1, 1, name);
+        upset_words(2, 1, 400, 1, 1, name);
+        for (int replica = 1; replica <= 3; replica++)
+          upset_words(replica, 0, 950, 1, 1, name);
+      end
+    endcase
+
+    if (name == "repair_cap_command")
+      command_copy(target, source, earlier);
+    else
+      outvote_at_word_zero(target, name == "repair_cap_a" ? 3 : name == "repair_cap_b" ? 19 : 12, earlier);
+    end_passes();
+    check_copy(target, source, name);
+    if (name != "repair_cap_command")
+      $display("FIGURE resync_cycles %0d", resync_maximum);
+  endtask
+
   // RUN SELECTION
+  // Sign-off takes twelve runs at most, so +then=NAME starts a repair cap run
+  // after the run of +test in the same simulation. A resync run followed by
+  // a recovery past the cap leaves FIGURE resync_cycles to it, which prints
+  // the largest of both.
   string test;
   realtime watchdog;
   bit run_selected;
   bit run_done;
+  bit following;
+
+  function automatic bit repair_cap_run(string name);
+    return name == "repair_cap_a" || name == "repair_cap_b" || name == "repair_cap_c" || name == "repair_cap_command";
+  endfunction
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -3774,8 +4165,9 @@ module rosefinch_tb;
     board.trace = $test$plusargs("trace_bus");
     if (!$value$plusargs("test=%s", test))
       test = "isa";
+    void'($value$plusargs("then=%s", following_test));
     void'($value$plusargs("period_ns=%f", period));
-    $display("run %s, clk period %0.2f ns", test, period);
+    $display("run %s%s, clk period %0.2f ns", test, following_test == "" ? "" : {" then ", following_test}, period);
     watchdog = 20_000_000;
     if (test == "scrub" || test == "scrub_stuck_bit")
       watchdog = 70_000_000;
@@ -3798,11 +4190,20 @@ module rosefinch_tb;
       "march", "resync_a", "resync_b", "resync_c",
       "flag_phases", "repair_unrecoverable", "resets", "spin",
       "scrub", "scrub_conflicts", "scrub_stuck_bit", "scrub_reset",
-      "scrub_auto_resync", "scrub_cap_three_way":
+      "scrub_auto_resync", "scrub_cap_three_way",
+      "repair_cap_a", "repair_cap_b", "repair_cap_c", "repair_cap_command":
         run_selected = 1;
       default: bench_fail({"unknown run ", test});
     endcase
+    if (following_test != "" && !repair_cap_run(following_test))
+      bench_fail({"run ", following_test, " cannot follow another run"});
     while (!run_done) @(run_done);
+    if (following_test != "") begin
+      $display("run %s ended at %t, run %s follows", test, $realtime, following_test);
+      run_done = 0;
+      following = 1;
+      while (!run_done) @(run_done);
+    end
     pass();
   end
 
@@ -3934,6 +4335,19 @@ module rosefinch_tb;
     wait (run_selected);
     if (test == "scrub_cap_three_way") begin
       run_scrub_cap_three_way();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (repair_cap_run(test)) begin
+      run_repair_cap(test);
+      run_done = 1;
+    end
+    else if (following_test != "") begin
+      wait (following);
+      run_repair_cap(following_test);
       run_done = 1;
     end
   end
