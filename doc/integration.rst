@@ -250,10 +250,12 @@ which the board sees as one long bus cycle:
 - At the release ``bus_clk_out`` restarts in phase, and the stretched cycle ends
   normally. The board never sees a new cycle start during a recovery.
 - The recovery takes at most 1,036 + L ``clk`` cycles with no repaired SRAM
-  word, and each repaired word adds at most 8. It must end within 1,600
-  cycles, which is 16 us at 100 MHz. Bench runs ``resync_a``, ``resync_b``
-  and ``resync_c`` measured 1,328 cycles (L = 292; 1,326 before release
-  2.1).
+  word, and each repaired word adds at most 8. From release 2.3 a copy
+  repairs at most C = 34 words and copies the rest without repairs, so a
+  recovery ends within 1,036 + L + 8 x C = 1,600 cycles, which is 16 us at
+  100 MHz, however many words differ. Bench runs ``resync_a``, ``resync_b``
+  and ``resync_c`` measured 1,328 cycles with no repaired word (L = 292;
+  1,326 before release 2.1).
 - RESYNC_CYCLES (0x06) holds the length of the last recovery. At the pins it
   equals the ``clk`` edges from the rise of ``err`` to the restart of
   ``bus_clk_out``, plus three.
@@ -271,7 +273,9 @@ values in one SRAM word, the recovery ends as unrecoverable: ``err`` stays high,
 the bus outputs go idle and the replicas stop. STATUS bit 8 is set. A write of
 bit 0 to ERR_CLEAR (0x14) drops ``err``, and the replicas run again only after
 a reset. With ``auto_resync`` set, an ``err`` that stays high for more than
-1,600 ``clk`` cycles therefore means this halted state.
+1,600 ``clk`` cycles therefore means this halted state, or a scrub that
+reached its repair cap (STATUS bit 13, see below); STATUS tells the two
+apart.
 
 Scrub (release 1.1)
 -------------------
@@ -287,8 +291,8 @@ SCRUB_PERIOD does not restart the timer.
 At the pins a scrub looks like a RESYNC_CMD recovery: ``bus_clk_out`` stops
 low for 1,033 + L cycles (1,325 at L = 292) plus a few cycles for each word
 that the copy repairs, ``err`` stays low, and the board sees one stretched bus
-cycle. A scrub never runs past 1,600 cycles, since its copy stops at a cap of
-repaired words, so the board's allowance for a recovery covers it.
+cycle. A scrub never runs past 1,600 cycles, since its copy stops at the cap
+of repaired words, so the board's allowance for a recovery covers it.
 
 SCRUB_COUNT (0x17) counts completed scrubs and REPAIR_COUNT (0x18) the SRAM
 words repaired by vote in any sequence. A rising REPAIR_COUNT with no flagged
@@ -326,12 +330,14 @@ holds the pin gives no new edge (Interface specification, Error output).
 Software written for release 2.1 that polls STATUS needs no change. The
 pinout, the pad cells, the board budgets and the replica are release 2.1's.
 
-Its hand-off is ``build/handoff/rosefinch-eco/`` beside the replica's
-``build/handoff/replica/``, and its spare list leaves out the cells that the
-change took: the last spare flop of shared chain 5 (``u_spare_5_3``), which
-now drives ``err``, with its tie cell, and the NOR2 of group 06 and an
-inverter each of groups 08, 10 and 12. In test mode ``err`` is not specified,
-so test patterns must not compare it.
+Release 2.3 is a new base, 0x23, with metal revision 0, so REVISION reads
+``0x0000_0023``. It keeps release 2.2's ``err`` and the pinout, pad cells
+and board budgets of release 2.1, and bounds every recovery to 1,600 cycles
+(see Replicas, voting and recovery above). Its base layers are new, so masks
+of release 2.1 and 2.2 do not carry over. The ``err`` register is an ordinary
+flop at the end of shared chain 5, and the chip's spare list has seven spare
+flops. In test mode ``err`` is not specified, so test patterns must not
+compare it.
 
 What is open
 ------------

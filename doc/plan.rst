@@ -2302,3 +2302,54 @@ inout bus gets a port of its own through a wrapper, and the supply bond pads'
 pins are opened in the checker's copy. ``make eco-equivalence`` proves the
 ECO's final netlist against the patched RTL, register to register through the
 same spare flop name.
+
+Release 2.3: recovery held to 1,600 cycles
+------------------------------------------
+
+Up to release 2.2 only a scrub counts its repaired SRAM words toward the cap
+C. A recovery after a disagreement and a RESYNC_CMD sequence repair every word
+in which the source and the other healthy replica differ, each adding 4 to 8
+cycles, so from about 55 such words on they release later than 1,600 cycles
+after the flag. Latent upsets build up in the healthy replicas while the scrub
+is off (SCRUB_PERIOD resets to 0), and a stuck SRAM bit makes hundreds of
+words differ at once. Release 2.3 bounds every copy, takes release 2.2's
+``err`` into the base RTL and makes a new layout at both levels. The base
+revision is 0x23 and REVISION reads ``0x0000_0023``.
+
+Repair cap in every copy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy cannot vote a word without reading the faulty replica's word, and the
+faulty replica's SRAM port is taken by the stream's writes in every cycle, so
+a vote costs a pause of the stream whatever the repair logic does. A bound
+that holds for any number of differing words must therefore stop voting, and
+we stop at the scrub's cap. Every copy counts its repair writes in the scrub
+timer's step counter, which stands still from the start of every sequence
+that copies to its release, and from the start edge on. At the cap a scrub
+leaves its copy as before. A recovery and a RESYNC_CMD sequence copy on to the
+last word with the repair start held off in both lanes: a word in which the
+source and the other healthy replica agree is written into the faulty
+replica, and a word in which they differ is left as the faulty replica holds
+it. Writing the source's word there instead would copy an upset of the source
+into a second replica, after which the majority itself is wrong. The words
+left unrepaired show on the next scrub or read, and REPAIR_COUNT shows the
+copy's repairs. STATUS bit 13 stays a scrub's flag, as the Interface
+specification gives it.
+
+Each lane repairs at most C words and each repair costs at most 8 cycles, so
+every sequence ends within 1,036 + L + 8 x C cycles, 1,600 at L = 292. The
+change is the scrub timer's counting and stop flop (held from the cap to the
+next copy start), two signals from the sequencer (the start of a recovery or
+RESYNC_CMD sequence, and a copying job), and one gate on each lane's repair
+start. No flop is added to chain 4.
+
+``err`` in the base
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 drove ``err`` from a spare flop that a metal-only change gave a
+data input. Release 2.3 writes it as an ordinary register,
+``u_error_register``, at the end of shared chain 5 in the spare's place,
+loading the OR of what the sequencer's hold and the scrub's cap flag load
+next. Chain 5 keeps its length, and the chip has seven spare flops. The
+layout places the register with the rest of the shared logic instead of
+beside a spare group.
