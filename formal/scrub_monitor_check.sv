@@ -1,4 +1,4 @@
-// Mismatch monitor, recovery sequencer and err during a scrub, on clk and the gated bus clock.
+// Mismatch monitor, recovery sequencer, err register and err during a scrub, on clk and the gated bus clock.
 
 module scrub_monitor_check (
   input wire       rst_n_pad,
@@ -15,6 +15,7 @@ module scrub_monitor_check (
   input wire [2:0] scrub_source,
   input wire [2:0] scrub_target,
   input wire       copy_stop,
+  input wire       capped_next,
   input wire       bist_done,
   input wire       copy_fault,
   input wire [2:0] count_clear,
@@ -41,6 +42,7 @@ module scrub_monitor_check (
   wire        accept;
   wire        scrub_start;
   wire        copy_release;
+  wire        err_next;
   wire        err;
   wire        unrecoverable;
   wire        run;
@@ -99,6 +101,8 @@ module scrub_monitor_check (
     .scrub_target      (scrub_target),
     .copy_stop         (copy_stop),
     .scrub_start       (scrub_start),
+    .recovery_start    (),
+    .copying           (),
     .copy_release      (copy_release),
     .bist_start        (),
     .bist_operation    (),
@@ -122,7 +126,7 @@ module scrub_monitor_check (
     .inject_a          (),
     .inject_b          (),
     .inject_c          (),
-    .err               (err),
+    .err_next          (err_next),
     .state_code        (state_code),
     .last_faulty       (),
     .unrecoverable     (unrecoverable),
@@ -134,6 +138,16 @@ module scrub_monitor_check (
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()
+  );
+
+  error_register u_error_register (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sequencer_next(err_next),
+    .capped_next   (capped_next),
+    .scan_shift    (1'b0),
+    .scan_in       (scan_in),
+    .err           (err)
   );
 
   // RESET
@@ -154,10 +168,11 @@ module scrub_monitor_check (
   // SCRUB WINDOW
   // From the cycle after a scrub's start edge to the first cycle in which STATUS shows the sequencer idle with the
   // replicas running again. The edge before each of these cycles must leave every MISMATCH counter as it was, apart
-  // from a clear.
+  // from a clear. status_capped is STATUS bit 13, which the timer loads from capped_next.
   wire idle_running = (state_code == 3'd0) && run;
 
   reg        window;
+  reg        status_capped;
   reg [15:0] count_a_before;
   reg [15:0] count_b_before;
   reg [15:0] count_c_before;
@@ -165,10 +180,13 @@ module scrub_monitor_check (
   reg        unrecoverable_before;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      window <= 1'b0;
-    else
-      window <= scrub_start || (window && !idle_running);
+    if (!rst_n) begin
+      window        <= 1'b0;
+      status_capped <= 1'b0;
+    end else begin
+      window        <= scrub_start || (window && !idle_running);
+      status_capped <= capped_next;
+    end
   end
 
   always @(posedge clk) begin
@@ -186,6 +204,7 @@ module scrub_monitor_check (
   wire       sequencer_fault;
 
   // NO COUNT, NO ERR
+  // err may rise in the window only with STATUS bit 13 or in the unrecoverable state.
   always @(*) begin
     if (rst_n && window) begin
       assert (count_a == (clear_before[0] ? 16'd0 : count_a_before));
@@ -193,7 +212,7 @@ module scrub_monitor_check (
       assert (count_c == (clear_before[2] ? 16'd0 : count_c_before));
     end
     if (rst_n && window)
-      assert (!err || unrecoverable || unrecoverable_before);
+      assert (!err || unrecoverable || unrecoverable_before || status_capped);
   end
 
   // INDUCTION INVARIANTS
@@ -232,7 +251,7 @@ module scrub_monitor_check (
       if (sequencer_step == 4'd1 || sequencer_step == 4'd11 || sequencer_step == 4'd12)
         assert (run);
       if (window && sequencer_job == 3'd1)
-        assert (!err);
+        assert (!err || status_capped);
     end
   end
 

@@ -1,4 +1,5 @@
-// Scrub timer, recovery sequencer and SPI register file, wired as in the chip top, with the flag registers modelled.
+// Scrub timer, recovery sequencer, SPI register file and err register, wired as in the chip top, with the flag
+// registers modelled.
 
 module scrub_sequence_check (
   input wire        clk,
@@ -104,6 +105,8 @@ module scrub_sequence_check (
   wire        scrub_capped;
   wire        watch;
   wire        run;
+  wire        err_next;
+  wire        capped_next;
   wire        err;
   wire        forward_enable;
   wire [2:0]  bist_source;
@@ -113,7 +116,11 @@ module scrub_sequence_check (
   wire [2:0]  scrub_target;
   wire        copy_stop;
   wire        scrub_start;
+  wire        recovery_start;
+  wire        copying;
   wire        copy_release;
+  wire        repair_hold;
+  wire        bist_abort;
 
   // Test mode and scan shift are held low in mission mode, and the pad reset is the core reset here
   spi_registers u_spi_registers (
@@ -171,6 +178,7 @@ module scrub_sequence_check (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .metal_revision    (8'd0),
     .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
@@ -199,11 +207,13 @@ module scrub_sequence_check (
     .scrub_target      (scrub_target),
     .copy_stop         (copy_stop),
     .scrub_start       (scrub_start),
+    .recovery_start    (recovery_start),
+    .copying           (copying),
     .copy_release      (copy_release),
     .bist_start        (),
     .bist_operation    (),
     .bist_macro        (),
-    .bist_abort        (),
+    .bist_abort        (bist_abort),
     .bist_source       (bist_source),
     .bist_target       (bist_target),
     .bist_position     (),
@@ -222,7 +232,7 @@ module scrub_sequence_check (
     .inject_a          (),
     .inject_b          (),
     .inject_c          (),
-    .err               (err),
+    .err_next          (err_next),
     .state_code        (state_code),
     .last_faulty       (last_faulty),
     .unrecoverable     (unrecoverable),
@@ -246,9 +256,12 @@ module scrub_sequence_check (
     .scrub_source      (scrub_source),
     .scrub_target      (scrub_target),
     .scrub_start       (scrub_start),
+    .recovery_start    (recovery_start),
+    .copying           (copying),
     .copy_release      (copy_release),
     .repair            (repair),
     .copy_stop         (copy_stop),
+    .repair_hold       (repair_hold),
     .period_write      (period_write),
     .period_value      (period_value),
     .scrub_count_clear (scrub_count_clear),
@@ -257,10 +270,21 @@ module scrub_sequence_check (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .capped_next       (capped_next),
     .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
     .scan_out          ()
+  );
+
+  error_register u_error_register (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sequencer_next(err_next),
+    .capped_next   (capped_next),
+    .scan_shift    (1'b0),
+    .scan_in       (scan_in),
+    .err           (err)
   );
 
   // INTERNAL STATE
@@ -269,6 +293,7 @@ module scrub_sequence_check (
   wire [2:0]  sequencer_job;
   wire [9:0]  sequencer_counter;
   wire        sequencer_fault;
+  wire        sequencer_err;
   wire [1:0]  timer_repair;
   wire        spi_apply_write;
   wire [6:0]  spi_address;
@@ -293,6 +318,9 @@ module scrub_sequence_check (
 
   reg       run_before;
   reg       scrub_start_before;
+  reg       copy_start_before;
+  reg       copying_before;
+  reg [2:0] job_before;
   reg       copy_release_before;
   reg       scrub_request_before;
   reg       bus_phase_before;
@@ -307,17 +335,21 @@ module scrub_sequence_check (
   reg       copy_fault_before;
   reg [1:0] repair_before = 2'b00;
   reg [1:0] repair_before2 = 2'b00;
+  reg [1:0] repair_before3 = 2'b00;
+  reg [2:0] hold_history = 3'b000;
   reg [6:0] write_address_before;
   reg [7:0] write_data_before;
   reg       write_before;
 
   // REFERENCE MODEL
-  // in_scrub runs from a scrub's start edge to its release edge. A sequence copies and rotates when its states
-  // include the copy (2) and the rotation (3). release_age counts the edges after the release of a sequence that has a
-  // blank time.
+  // in_scrub runs from a scrub's start edge to its release edge. A copy, a scrub's or a recovery's, runs from its
+  // start edge to its release edge, or to the edge at which the sequencer leaves the copying job without a release.
+  // copy_words counts its repaired words in the cycle they are written and keeps the count up to the next copy
+  // start. A sequence copies and rotates when its states include the copy (2) and the rotation (3). release_age
+  // counts the edges after the release of a sequence that has a blank time.
   reg       in_scrub;
-  reg       copy_over;
-  reg [7:0] scrub_words;
+  reg       copy_open;
+  reg [7:0] copy_words;
   reg [1:0] turn;
   reg [1:0] turn_before;
   reg       seen_copy;
@@ -333,8 +365,10 @@ module scrub_sequence_check (
   wire       period_change  = period_write && (period_value != scrub_period);
   wire       release_edge   = run && !run_before;
   wire       copy_rotate    = seen_copy && seen_rotate;
+  wire       copy_start     = scrub_start || recovery_start;
+  wire       in_copy        = copy_open && copying;
   wire [1:0] words_now      = {1'b0, repair[0]} + {1'b0, repair[1]};
-  wire [8:0] words_total    = {1'b0, scrub_words} + {7'd0, words_now};
+  wire [8:0] words_total    = {1'b0, copy_words} + {7'd0, words_now};
   wire       cap_cycle      = in_scrub && (words_now != 2'd0) && (words_total >= {1'b0, CAP});
   reg        cap_before;
   reg        cap_before2;
@@ -342,6 +376,9 @@ module scrub_sequence_check (
   always @(posedge clk) begin
     run_before            <= run;
     scrub_start_before    <= scrub_start;
+    copy_start_before     <= copy_start;
+    copying_before        <= copying;
+    job_before            <= sequencer_job;
     copy_release_before   <= copy_release;
     scrub_request_before  <= scrub_request;
     bus_phase_before      <= bus_phase;
@@ -356,6 +393,8 @@ module scrub_sequence_check (
     copy_fault_before     <= copy_fault;
     repair_before         <= repair;
     repair_before2        <= repair_before;
+    repair_before3        <= repair_before2;
+    hold_history          <= {hold_history[1:0], repair_hold};
     cap_before            <= cap_cycle;
     cap_before2           <= cap_before;
     turn_before           <= turn;
@@ -367,8 +406,8 @@ module scrub_sequence_check (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_scrub          <= 1'b0;
-      copy_over         <= 1'b0;
-      scrub_words       <= 8'd0;
+      copy_open         <= 1'b0;
+      copy_words        <= 8'd0;
       turn              <= 2'd0;
       seen_copy         <= 1'b0;
       seen_rotate       <= 1'b0;
@@ -376,18 +415,19 @@ module scrub_sequence_check (
       run_write_release <= 1'b0;
       release_age       <= 3'd7;
     end else begin
+      if (copy_start) begin
+        copy_open  <= 1'b1;
+        copy_words <= 8'd0;
+      end else begin
+        copy_open  <= in_copy && !copy_release;
+        copy_words <= words_total[8] ? 8'hFF : words_total[7:0];
+      end
+
       if (scrub_start) begin
-        in_scrub    <= 1'b1;
-        copy_over   <= 1'b0;
-        scrub_words <= 8'd0;
-        turn        <= (turn == 2'd2) ? 2'd0 : turn + 2'd1;
+        in_scrub <= 1'b1;
+        turn     <= (turn == 2'd2) ? 2'd0 : turn + 2'd1;
       end else if (copy_release) begin
-        in_scrub    <= 1'b0;
-        copy_over   <= 1'b0;
-        scrub_words <= 8'd0;
-      end else if (in_scrub) begin
-        scrub_words <= words_total[8] ? 8'hFF : words_total[7:0];
-        copy_over   <= copy_over | copy_stop;
+        in_scrub <= 1'b0;
       end
 
       seen_copy   <= (state_code != 3'd0) && (seen_copy || state_code == 3'd2);
@@ -408,12 +448,15 @@ module scrub_sequence_check (
   end
 
   // ENVIRONMENT
-  // The BIST controller writes repaired words only during a copy, at most one every third cycle in each lane.
+  // Each one is asserted on the BIST lanes in the BIST gate proof.
   always @(*) begin
+    // A repair write comes only in the copy step of the copying job, three cycles after its lane chose to repair with
+    // repair_hold low
     if (repair != 2'b00)
-      assume (sequencer_step == S_BIST && sequencer_job == J_RECOVER);
-    assume (!(repair[0] && (repair_before[0] || repair_before2[0])));
-    assume (!(repair[1] && (repair_before[1] || repair_before2[1])));
+      assume (sequencer_step == S_BIST && sequencer_job == J_RECOVER && !hold_history[2]);
+    // A lane makes no repair write in the three cycles after its last one
+    assume (!(repair[0] && (repair_before[0] || repair_before2[0] || repair_before3[0])));
+    assume (!(repair[1] && (repair_before[1] || repair_before2[1] || repair_before3[1])));
   end
 
   // SCRUB START
@@ -436,12 +479,12 @@ module scrub_sequence_check (
   end
 
   // The start edge is the stop edge, where the forwarded bus clock stops until the release, and the sequencer takes
-  // the target and source of the turn
+  // the target and source of the turn. err shows STATUS bit 13 alone there.
   always @(*) begin
     if (in_scrub)
       assert (!forward_enable);
     if (started && scrub_start_before) begin
-      assert (state_code == 3'd1 && !run && !err);
+      assert (state_code == 3'd1 && !run && err == scrub_capped);
       case (turn_before)
         2'd0:    assert (bist_target == 3'b001 && bist_source == 3'b010);
         2'd1:    assert (bist_target == 3'b010 && bist_source == 3'b100);
@@ -470,11 +513,11 @@ module scrub_sequence_check (
   end
 
   // DUE SCRUB
-  // A due scrub is dropped only by its own start, the release of a sequence that copied and rotated, or a change of
-  // SCRUB_PERIOD.
+  // A due scrub is dropped only by its own start, the start or release of a sequence that copies and rotates, or a
+  // change of SCRUB_PERIOD. During a copy the step count holds repaired words instead.
   always @(*) begin
     if (started && scrub_request_before && !scrub_request)
-      assert (scrub_start_before || copy_release_before || period_change_before || in_scrub);
+      assert (copy_start_before || copy_release_before || period_change_before || copying_before);
   end
 
   // RELEASE
@@ -501,17 +544,51 @@ module scrub_sequence_check (
       assert (state_code == 3'd0);
   end
 
-  // REPAIR CAP
-  // A scrub writes at most C + 1 repaired words. The copy of a capped scrub stops one cycle after the cap cycle: the
-  // rotation starts at the edge after it. Recoveries and RESYNC_CMD sequences have no cap.
+  // The timer stands at zero through the blank time after a copy, so a SCRUB_PERIOD write there, which copying keeps
+  // from restarting it, leaves it as a restart would
   always @(*) begin
-    assert (scrub_words <= CAP + 8'd1);
+    if (started && sequencer_step == S_BLANK && copying)
+      assert (timer_elapsed == 8'd0 && timer_prescaler == 20'd0);
+  end
+
+  // COPY START
+  // A recovery or a RESYNC_CMD sequence starts only from idle with the replicas running, never with a scrub. The timer
+  // sees every start of the copying job, a scrub's, a recovery's or a RESYNC_CMD sequence's, and the copy counts its
+  // repairs from zero with the hold released.
+  always @(*) begin
+    if (recovery_start)
+      assert (watch && run_enable && !scrub_start);
+    if (started)
+      assert (copy_start_before == (sequencer_job == J_RECOVER && job_before != J_RECOVER));
+    if (started && copy_start_before)
+      assert (timer_elapsed == 8'd0 && !repair_hold);
+  end
+
+  // REPAIR CAP
+  // Every copy writes at most C + 1 repaired words, and repair_hold is high from the edge that ends its cap cycle to
+  // the next copy start. copy_stop is high only in a scrub, whose copy stops one cycle after the cap cycle: the
+  // rotation starts at the edge after it. A recovery or RESYNC_CMD sequence is never aborted on the cap and leaves its
+  // copy only when the copy is done or has failed.
+  always @(*) begin
+    assert (copy_words <= CAP + 8'd1);
+    assert (repair_hold == (copy_words >= CAP));
     if (copy_stop)
       assert (in_scrub);
     if (started && cap_before2 && state_code_before == 3'd2 && !copy_fault_before)
       assert (state_code == 3'd3);
     if (started && state_code_before == 3'd2 && state_code == 3'd3 && !bist_done_before)
       assert (cap_before2);
+    if (sequencer_job == J_RECOVER && !in_scrub && bist_abort)
+      assert (copy_fault);
+    if (started && state_code_before == 3'd2 && state_code != 3'd2 && !in_scrub)
+      assert (bist_done_before || copy_fault_before);
+  end
+
+  // ERR
+  // The pin is high while the sequencer holds it or STATUS bit 13 is set.
+  always @(*) begin
+    if (started)
+      assert (err == (sequencer_err || scrub_capped));
   end
 
   // SCRUB REGISTERS
@@ -527,14 +604,15 @@ module scrub_sequence_check (
   end
 
   // TIMER GUARANTEES
-  // The assumptions of the timer proof, discharged here.
+  // The assumptions of the timer proof, discharged here. Its assumptions on the lanes are those of this proof's
+  // environment, which puts every repair write in a copy.
   always @(*) begin
-    if (scrub_start)
-      assert (scrub_request && watch && run_enable && auto_resync);
-    if (copy_release || in_scrub)
-      assert (!watch);
-    if (copy_over)
-      assert (sequencer_step != S_BIST);
+    if (watch)
+      assert (!copying);
+    if (started)
+      assert ((copying && !copying_before) == copy_start_before);
+    if (repair != 2'b00)
+      assert (in_copy);
     assert (timer_scrubbing == in_scrub);
     assert (timer_turn == turn);
   end
@@ -635,19 +713,14 @@ module scrub_sequence_check (
         assert ((sequencer_job == J_RECOVER && sequencer_step >= S_OPEN_LOW && sequencer_step <= S_RELEASE_WAIT) ||
                 (sequencer_job == J_HALT && (sequencer_step == S_CLOSE_HIGH || sequencer_step == S_CLOSE_LOW ||
                                              sequencer_step == S_HALTED)));
-      assert (copy_stop == cap_before);
-      if (copy_stop)
-        assert (sequencer_step == S_BIST || sequencer_step == S_ROTATE || sequencer_step == S_CLOSE_HIGH);
-      if (copy_over)
-        assert (in_scrub && scrub_words >= CAP && sequencer_step >= S_ROTATE &&
-                (sequencer_step <= S_RELEASE_WAIT || sequencer_step == S_HALTED));
-      if (in_scrub && !copy_over && scrub_words >= CAP)
-        assert (copy_stop && repair_before != 2'b00 && (scrub_words == CAP || repair_before == 2'b11));
+      assert (copy_stop == (in_scrub && repair_hold));
+      if (in_scrub && repair_hold && !cap_before)
+        assert (sequencer_step != S_BIST);
+      assert (in_copy == (sequencer_job == J_RECOVER && sequencer_step != S_BLANK));
+      assert (copying == (sequencer_job == J_RECOVER));
       assert (timer_repair == repair_before);
-      if (in_scrub)
-        assert ({1'b0, timer_elapsed} + {8'd0, timer_repair[0]} + {8'd0, timer_repair[1]} == {1'b0, scrub_words});
-      else
-        assert (scrub_words == 8'd0 && !copy_over);
+      if (in_copy)
+        assert ({1'b0, timer_elapsed} + {8'd0, timer_repair[0]} + {8'd0, timer_repair[1]} == {1'b0, copy_words});
       assert (turn != 2'd3);
     end
   end

@@ -1,4 +1,4 @@
-// Scrub timer on its own, with its inputs driven as the sequencer and the SPI register file drive them.
+// Scrub timer on its own, with its inputs driven as the sequencer, the SPI register file and the BIST lanes drive them.
 
 module scrub_timer_check (
   input wire       clk,
@@ -7,6 +7,8 @@ module scrub_timer_check (
   input wire       run_enable,
   input wire       auto_resync,
   input wire       scrub_start,
+  input wire       recovery_start,
+  input wire       copying,
   input wire       copy_release,
   input wire [1:0] repair,
   input wire       period_write,
@@ -25,10 +27,12 @@ module scrub_timer_check (
   wire [2:0] scrub_source;
   wire [2:0] scrub_target;
   wire       copy_stop;
+  wire       repair_hold;
   wire [7:0] scrub_period;
   wire [7:0] scrub_count;
   wire [7:0] repair_count;
   wire       scrub_capped;
+  wire       capped_next;
   wire       scan_out;
 
   // Test mode and scan shift are held low in mission mode
@@ -42,9 +46,12 @@ module scrub_timer_check (
     .scrub_source      (scrub_source),
     .scrub_target      (scrub_target),
     .scrub_start       (scrub_start),
+    .recovery_start    (recovery_start),
+    .copying           (copying),
     .copy_release      (copy_release),
     .repair            (repair),
     .copy_stop         (copy_stop),
+    .repair_hold       (repair_hold),
     .period_write      (period_write),
     .period_value      (period_value),
     .scrub_count_clear (scrub_count_clear),
@@ -53,6 +60,7 @@ module scrub_timer_check (
     .scrub_count       (scrub_count),
     .repair_count      (repair_count),
     .scrub_capped      (scrub_capped),
+    .capped_next       (capped_next),
     .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
@@ -73,9 +81,12 @@ module scrub_timer_check (
     .scrub_source      (),
     .scrub_target      (),
     .scrub_start       (scrub_start),
+    .recovery_start    (recovery_start),
+    .copying           (copying),
     .copy_release      (copy_release),
     .repair            (repair),
     .copy_stop         (),
+    .repair_hold       (),
     .period_write      (shadow_period_write),
     .period_value      (period_value),
     .scrub_count_clear (scrub_count_clear),
@@ -84,6 +95,7 @@ module scrub_timer_check (
     .scrub_count       (),
     .repair_count      (),
     .scrub_capped      (),
+    .capped_next       (),
     .test_mode         (1'b0),
     .scan_shift        (1'b0),
     .scan_in           (scan_in),
@@ -110,7 +122,8 @@ module scrub_timer_check (
   wire [1:0]             timer_turn = timer_state[1:0];
 
   // HISTORY
-  // The proof starts in reset. reset_history holds rst_n of the last two cycles.
+  // The proof starts in reset. reset_history holds rst_n of the last two cycles, and hold_history repair_hold of the
+  // last three, the latest in bit 0.
   reg [1:0] reset_history = 2'b00;
 
   always @(posedge clk)
@@ -121,12 +134,16 @@ module scrub_timer_check (
   reg [7:0] repair_count_before;
   reg [1:0] repair_before = 2'b00;
   reg [1:0] repair_before2 = 2'b00;
+  reg [1:0] repair_before3 = 2'b00;
+  reg [2:0] hold_history = 3'b000;
   reg       repair_clear_before;
 
   always @(posedge clk) begin
     repair_count_before <= repair_count;
     repair_before       <= repair;
     repair_before2      <= repair_before;
+    repair_before3      <= repair_before2;
+    hold_history        <= {hold_history[1:0], repair_hold};
     repair_clear_before <= repair_count_clear;
   end
 
@@ -134,60 +151,68 @@ module scrub_timer_check (
   wire settled2 = settled && reset_history[1];
 
   // REFERENCE MODEL
-  // A scrub runs from its start edge to its release edge. The repair words of a scrub are counted the cycle they
-  // are written, and a cap cycle is one whose writes bring the count to the cap or beyond.
+  // A copy, a scrub's or a recovery's, runs from its start edge to its release edge, or to the edge at which the
+  // sequencer drops the copying job without a release. copy_words counts its repaired words in the cycle they are
+  // written and keeps the count up to the next copy start. A cap cycle is one whose writes bring the count to C or
+  // beyond. A scrub runs from its start edge to its release edge.
   reg        in_scrub;
-  reg        copy_over;
-  reg [7:0]  scrub_words;
+  reg        copy_open;
+  reg [7:0]  copy_words;
   reg [1:0]  turn;
 
-  wire [1:0] words_now = {1'b0, repair[0]} + {1'b0, repair[1]};
-  wire [8:0] words_total = {1'b0, scrub_words} + {7'd0, words_now};
-  wire       cap_cycle = in_scrub & (words_now != 2'd0) & (words_total >= {1'b0, CAP});
+  wire       copy_start  = scrub_start || recovery_start;
+  wire       in_copy     = copy_open && copying;
+  wire [1:0] words_now   = {1'b0, repair[0]} + {1'b0, repair[1]};
+  wire [8:0] words_total = {1'b0, copy_words} + {7'd0, words_now};
+  wire       cap_cycle   = (words_now != 2'd0) && (words_total >= {1'b0, CAP});
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_scrub    <= 1'b0;
-      copy_over   <= 1'b0;
-      scrub_words <= 8'd0;
-      turn        <= 2'd0;
+      in_scrub   <= 1'b0;
+      copy_open  <= 1'b0;
+      copy_words <= 8'd0;
+      turn       <= 2'd0;
     end else begin
+      if (copy_start) begin
+        copy_open  <= 1'b1;
+        copy_words <= 8'd0;
+      end else begin
+        copy_open  <= in_copy && !copy_release;
+        copy_words <= words_total[8] ? 8'hFF : words_total[7:0];
+      end
+
       if (scrub_start) begin
-        in_scrub    <= 1'b1;
-        copy_over   <= 1'b0;
-        scrub_words <= 8'd0;
-        turn        <= (turn == 2'd2) ? 2'd0 : turn + 2'd1;
+        in_scrub <= 1'b1;
+        turn     <= (turn == 2'd2) ? 2'd0 : turn + 2'd1;
       end else if (copy_release) begin
-        in_scrub    <= 1'b0;
-        copy_over   <= 1'b0;
-        scrub_words <= 8'd0;
-      end else if (in_scrub) begin
-        scrub_words <= words_total[8] ? 8'hFF : words_total[7:0];
-        copy_over   <= copy_over | copy_stop;
+        in_scrub <= 1'b0;
       end
     end
   end
 
   // SEQUENCER GUARANTEES
-  // Each one is asserted on the sequencer in the sequence proof. The sequencer starts a scrub only from idle with the
-  // replicas running, the scrub due and auto_resync set, and stays busy until the release.
+  // Each one is asserted on the sequencer in the sequence proof.
   always @(*) begin
-    if (scrub_start)
-      assume (scrub_request && sequencer_idle && run_enable && auto_resync);
-    if (copy_release)
-      assume (!sequencer_idle);
-    if (in_scrub)
-      assume (!sequencer_idle);
+    // The sequencer is never idle in the copying job
+    if (sequencer_idle)
+      assume (!copying);
+  end
+
+  always @(posedge clk) begin
+    // The copying job begins exactly at the edge of a copy start
+    if (settled)
+      assume ((copying && !$past(copying)) == $past(copy_start));
   end
 
   // BIST GUARANTEES
-  // Repair writes come only from a copy, at most one every third cycle in each lane, and none after the sequencer
-  // has aborted a capped copy.
-  always @(posedge clk) begin
+  // Each one is asserted on the lanes in the BIST gate proof.
+  always @(*) begin
+    // A repair write comes only during a copy, three cycles after its lane chose to repair with repair_hold low
     if (repair != 2'b00)
-      assume (!sequencer_idle && !copy_over);
-    assume (!(repair[0] && (repair_before[0] || repair_before2[0])));
-    assume (!(repair[1] && (repair_before[1] || repair_before2[1])));
+      assume (in_copy && !hold_history[2]);
+    // A lane makes no repair write in the three cycles after its last one
+    assume (!(repair[0] && (repair_before[0] || repair_before2[0] || repair_before3[0])));
+    assume (!(repair[1] && (repair_before[1] || repair_before2[1] || repair_before3[1])));
   end
 
   // RESET
@@ -218,24 +243,27 @@ module scrub_timer_check (
 
   always @(posedge clk) begin
     if (settled) begin
-      // Restart on a release, a start or a period change outside a scrub
-      if ($past(copy_release || scrub_start || (period_change && !in_scrub)))
+      // Restart on a release, on every copy start and on a period change outside a copy
+      if ($past(copy_release || copy_start || (period_change && !copying)))
         assert (timer_prescaler == 20'd0 && timer_elapsed == 8'd0 && !scrub_request);
 
-      // A new period is taken at once, inside a scrub as outside
+      // A new period is taken at once, inside a copy as outside
       if ($past(period_write))
         assert (scrub_period == $past(period_value));
       else
         assert (scrub_period == $past(scrub_period));
 
-      // A due scrub waits for the sequencer. Inside a scrub the step count holds repaired words instead.
-      if ($past(scrub_request && !in_scrub && !copy_release && !scrub_start && !period_change))
+      // A due scrub waits for the sequencer. During a copy the step count holds repaired words instead.
+      if ($past(scrub_request && !copying && !copy_release && !copy_start && !period_change))
         assert (scrub_request);
 
-      // The timer holds in cycles that it does not count
-      if ($past(!(sequencer_idle && run_enable && auto_resync) && !in_scrub && !copy_release && !scrub_start &&
-                !period_change))
-        assert (timer_prescaler == $past(timer_prescaler) && timer_elapsed == $past(timer_elapsed));
+      // The timer holds in cycles that it does not count, and the prescaler through a copy too
+      if ($past(!(sequencer_idle && run_enable && auto_resync) && !copy_release && !copy_start &&
+                !(period_change && !copying))) begin
+        assert (timer_prescaler == $past(timer_prescaler));
+        if ($past(!copying))
+          assert (timer_elapsed == $past(timer_elapsed));
+      end
     end
   end
 
@@ -245,20 +273,30 @@ module scrub_timer_check (
   end
 
   // REPAIR CAP
+  // The hold is high from the edge that ends a cap cycle to the next copy start, in every copy. copy_stop is the hold
+  // within a scrub, and only a scrub's cap sets STATUS bit 13.
+  always @(*) begin
+    assert (repair_hold == (copy_words >= CAP));
+    assert (copy_stop == (repair_hold && in_scrub));
+    assert (copy_words <= CAP + 8'd1);
+  end
+
   always @(posedge clk) begin
     if (settled) begin
-      assert (copy_stop == $past(cap_cycle));
-      if ($past(cap_cycle))
+      if ($past(cap_cycle && in_scrub))
         assert (scrub_capped);
       else if ($past(scrub_count_clear))
         assert (!scrub_capped);
       else
         assert (scrub_capped == $past(scrub_capped));
-    end
-  end
 
-  always @(*) begin
-    assert (scrub_words <= CAP + 8'd1);
+      // The err register loads capped_next, so it must be bit 13 of the next cycle
+      assert (scrub_capped == $past(capped_next));
+
+      // Every copy counts from zero with the hold released
+      if ($past(copy_start))
+        assert (timer_elapsed == 8'd0 && timer_repair == 2'b00 && !repair_hold);
+    end
   end
 
   // SCRUB COUNT
@@ -292,12 +330,8 @@ module scrub_timer_check (
     assert (timer_turn == turn);
     if (settled)
       assert (timer_repair == repair_before);
-    if (copy_over)
-      assert (in_scrub && scrub_words >= CAP);
-    if (in_scrub && !copy_over && scrub_words >= CAP)
-      assert (copy_stop && repair_before != 2'b00 && (scrub_words == CAP || repair_before == 2'b11));
-    if (in_scrub)
-      assert ({1'b0, timer_elapsed} + {8'd0, timer_repair[0]} + {8'd0, timer_repair[1]} == {1'b0, scrub_words});
+    if (in_copy)
+      assert ({1'b0, timer_elapsed} + {8'd0, timer_repair[0]} + {8'd0, timer_repair[1]} == {1'b0, copy_words});
   end
 
 endmodule
