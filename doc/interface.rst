@@ -862,11 +862,12 @@ scrub's copy stops one cycle later: every write of those two cycles is made,
 and the rotation starts at the edge after them, as it does after the last
 word. Words that the scrub's copy has not reached keep the target's own
 contents. A recovery after a disagreement and a RESYNC_CMD sequence go on
-copying (see Replicas, voting and recovery): from the edge that ends the cap
+copying (see Replicas, voting and recovery): in the cycles after the cap
 cycle no new repair starts, and a repair that has started is completed. A
 stream writes a repaired word at most every third cycle, so at most one more
 word, in the other SRAM, is written after the cap write. It counts too, and a
-copy repairs at most C + 1 words. The sequence releases as usual. When a scrub reaches
+copy repairs at most C + 1 words, at most C of them in each SRAM. The
+sequence releases as usual. When a scrub reaches
 the cap, STATUS bit 13 is set at the edge that ends the cap cycle, to ask the
 host for a March test, and ``err`` rises with it (see Error output). That
 edge comes L + 4 or L + 5 ``clk`` edges before the release edge. A recovery
