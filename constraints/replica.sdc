@@ -102,10 +102,12 @@ set_input_delay {*}$bus_clk_reference -max $bus_input_delay $bus_inputs
 set_input_delay {*}$bus_clk_reference -min 0.0 $bus_inputs
 
 # GPIO AND INTERRUPTS
-# Board setup for GPIO outputs is 9 ns before the forwarded edge.
-set gpio_output_due [expr {$bus_clk_period + 5.7 - 9.0}]
+# Board setup for GPIO outputs is 9 ns before the internal bus clock edge. That edge is at no pin, so these outputs
+# get none of the forwarded clock's 5.7 ns that the bus outputs have.
+set gpio_output_due [expr {$bus_clk_period - 9.0}]
 set gpio_output_delay [expr {$bus_clk_period - ($gpio_output_due - $bus_output_outside - $top_clock_latency)}]
-# GPIO and interrupt inputs arrive like bus inputs, 9 ns after the forwarded edge, over the north pads.
+# The board drives GPIO and interrupt inputs 9 ns after the internal edge, 5.7 ns ahead of a bus input, and they keep
+# the bus inputs' later arrival.
 set gpio_input_delay $bus_input_delay
 
 set gpio_outputs [get_ports {gpio_out[*] gpio_oe[*]}]

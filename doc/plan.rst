@@ -969,6 +969,17 @@ so about 1.9 ns remain for the longest north-strip route, from replica C to
 ``gpio[0]``. A GPIO or interrupt input arrives at about 9 + 1 + 1.5 + 0.5 = 12 ns
 against about 20.9 ns. The output is the tight one.
 
+The replica's constraints count from the same internal edge. A GPIO output is
+due at its pin 20 − 9 = 11 ns after that edge. The top's route, voter and pad
+take 1.5 + 0.5 + 4.3 = 6.3 ns and the top's clock reaches the replica's
+registers 1.0 ns after the edge, so the replica has 11 − 6.3 − 1.0 = 3.7 ns
+from its clock to ``gpio_out`` and ``gpio_oe``, an output delay of
+20 − 3.7 = 16.3 ns. The bus outputs have 10.4 ns (an output delay of 9.6 ns),
+because their reference edge reaches the board 5.7 ns after the internal one.
+GPIO and interrupt inputs keep the bus inputs' input delay of 16.2 ns, which
+places the board's edge 5.7 ns later than theirs and is therefore the harder
+of the two.
+
 SPI
 ~~~
 

@@ -43,7 +43,7 @@ input_ns = [0.0, 16.2]
 
 [[timing.port]]
 name = ["gpio_out*", "gpio_oe*"]
-output_ns = [0.0, 10.6]
+output_ns = [0.0, 16.3]
 
 [[timing.port]]
 name = ["scan_in*", "bist_i_din*", "bist_d_din*"]
