@@ -261,10 +261,10 @@ TOOL_BANNERS := ^(\[INFO |swig/python detected|\[WARNING ORD-0039|OpenROAD [0-9]
         check-clock-slew-fault check-layout check-layout-faults
 
 check-layout: check-flat-timing check-tm2-spacing check-electromigration check-board-transition \
-              check-separation-utilisation check-clock-slew check-pad-list
+              check-electrical-limits check-separation-utilisation check-clock-slew check-pad-list
 check-layout-faults: check-flat-timing-fault check-tm2-spacing-fault check-electromigration-fault \
-                     check-board-transition-fault check-separation-utilisation-fault check-clock-slew-fault \
-                     check-pad-list-fault
+                     check-board-transition-fault check-electrical-limits-fault check-separation-utilisation-fault \
+                     check-clock-slew-fault check-pad-list-fault
 
 # Runs command $(3) into log $(2), prints the check's lines and passes only on exit 0 with the verdict $(4).
 define layout_check
@@ -412,7 +412,8 @@ check-board-transition:
 	    $(LAYOUT_CHECKS)/board_transition),BOARD TRANSITION PASS)
 
 # At the fast corner, where the board's driver stays inside the tables: the constraints with a 100 pF board load,
-# then the pad Liberty with the input index of the 16 mA bidirectional pad's p2c arcs ending at 1.5 ns.
+# then the pad Liberty with the input index of the 16 mA bidirectional pad's p2c arcs ending at 1.0 ns, below the
+# 1.21 ns edge of the 30 mA driver there.
 BOARD_FAULT_DIR := $(LAYOUT_CHECKS)/board_transition_fault
 
 check-board-transition-fault:
@@ -423,11 +424,46 @@ check-board-transition-fault:
 	    $(call BOARD_CORNER,fast_1p32V_m40C,$(BOARD_PADS_fast_1p32V_m40C)),$(BOARD_FAULT_DIR)/load),\
 	  ^FAIL board transition fast_1p32V_m40C .* outside 0.120 to 3.500 ns)
 	@$(DAMAGE) liberty-index $(BOARD_PADS_fast_1p32V_m40C) $(BOARD_FAULT_DIR)/sg13g2_io_fast.lib \
-	  --cell sg13g2_IOPadInOut16mA --cell-pin p2c --limit 1.5
+	  --cell sg13g2_IOPadInOut16mA --cell-pin p2c --limit 1.0
 	$(call layout_fault,check-board-transition-fault (pad tables),$(BOARD_FAULT_DIR)/tables.log,\
 	  $(call BOARD_TRANSITION,constraints/rosefinch.sdc,\
 	    $(call BOARD_CORNER,fast_1p32V_m40C,$(BOARD_FAULT_DIR)/sg13g2_io_fast.lib),$(BOARD_FAULT_DIR)/tables),\
-	  ^FAIL board transition fast_1p32V_m40C .* outside 0.051 to 1.500 ns)
+	  ^FAIL board transition fast_1p32V_m40C .* outside 0.120 to 1.000 ns)
+
+# ELECTRICAL LIMITS
+# Every pin of the chip's final netlist over its slew, capacitance or fanout limit, in each mode at each corner, with
+# the parasitics of its last whole sign-off run. Only the board's driving cell at a bidirectional pin may stand over
+# its limits, since no kit cell drives the board load within its own. The pad pins that the sign-off configuration
+# lists as facing the board are held to the load range of their own tables instead, and their slew is not judged.
+.PHONY: check-electrical-limits check-electrical-limits-fault
+LIMITS_MODES := func resync shift
+LIMITS_RUN ?= $(BUILD)/signoff/$(CHIP)
+
+# $(1) corner, $(2) sign-off run folder
+LIMITS_CORNER = --corner $(1) $(BOARD_PADS_$(1)) $(2)/parasitics/$(1).spef $(CELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
+  $(REPLICA_VIEWS)/replica_$(BOARD_VIEW_$(1)).lib $(BUILD)/$(CHIP)/io_views/bondpad_70x70.lib
+# $(1) modes, $(2) corner options, $(3) work folder
+ELECTRICAL_LIMITS = timeout $(LAYOUT_CHECK_TIME) $(PYTHON_EXE) checks/electrical_limits.py --top rosefinch \
+  --netlist $(BUILD)/$(CHIP)/final.v --layout $(BUILD)/$(CHIP)/final.def --sdc $(CHIP_SDC) \
+  --config signoff/rosefinch.common.toml --modes $(1) --work $(3) --threads $(THREADS) $(2)
+
+check-electrical-limits:
+	$(call layout_check,check-electrical-limits,$(LAYOUT_CHECKS)/electrical_limits/electrical_limits.log,\
+	  $(call ELECTRICAL_LIMITS,$(LIMITS_MODES),\
+	    $(foreach corner,$(BOARD_CORNERS),$(call LIMITS_CORNER,$(corner),$(LIMITS_RUN))),\
+	    $(LAYOUT_CHECKS)/electrical_limits),ELECTRICAL LIMITS PASS)
+
+# In func at the slow corner, the forwarded clock register's output net with 100 times its extracted capacitance
+LIMITS_FAULT_DIR := $(LAYOUT_CHECKS)/electrical_limits_fault
+
+check-electrical-limits-fault:
+	@mkdir -p $(LIMITS_FAULT_DIR)/run/parasitics
+	@cp $(LIMITS_RUN)/report.json $(LIMITS_FAULT_DIR)/run/
+	@$(DAMAGE) spef-capacitance $(LIMITS_RUN)/parasitics/slow_1p08V_125C.spef \
+	  $(LIMITS_FAULT_DIR)/run/parasitics/slow_1p08V_125C.spef --pin 'u_clock_reset\.bus_clk_out_q\$$_DFF_PN0_:Q'
+	$(call layout_fault,check-electrical-limits-fault,$(LIMITS_FAULT_DIR)/electrical_limits.log,\
+	  $(call ELECTRICAL_LIMITS,func,$(call LIMITS_CORNER,slow_1p08V_125C,$(LIMITS_FAULT_DIR)/run),$(LIMITS_FAULT_DIR)),\
+	  ^FAIL capacitance func slow_1p08V_125C: u_clock_reset\.bus_clk_out_q\$$_DFF_PN0_/Q [0-9.]+ pF. over its limit)
 
 # REPLICA SEPARATION AND UTILISATION
 SEPARATION_DEF ?= $(BUILD)/$(CHIP)/final.def

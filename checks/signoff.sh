@@ -99,6 +99,7 @@ step check-electromigration "$make_command" check-electromigration
 step check-separation-utilisation "$make_command" check-separation-utilisation
 step check-clock-slew "$make_command" check-clock-slew
 step check-board-transition "$make_command" check-board-transition
+step check-electrical-limits "$make_command" check-electrical-limits
 step check-pad-list "$make_command" check-pad-list
 step equivalence-chip "$make_command" equivalence-rosefinch
 note=""

@@ -355,9 +355,13 @@ pending in ``tb/pending`` as faults of the check:
      - Sign-off holds the board's driving cell at each bidirectional port
        (``bus_ad``, ``gpio``), the kit's 30 mA pad, to that cell's own
        capacitance limit against the 10 pF board load, and no kit cell
-       drives 10 pF within its limits. The chip's own pads meet the load,
-       input timing at 10 pF passes, and the project's board transition check
-       passes at every corner.
+       drives 10 pF within its limits. Input timing at 10 pF passes, and the
+       project's board transition check passes at every corner. The
+       electrical limits check, added after release 2.2, finds no other pin
+       over its limit on a rebuilt chip, but the 16 mA bidirectional pads
+       drive up to 10.29 pF (the board's 10 pF and their own input
+       capacitance), and their tables end at 10 pF. Their output delays are
+       therefore extrapolated by about 3% (GPIO budget and pin limits run).
    * - cells removed (frozen), ECO chip
      - The frozen check counts the two tie cells whose one pin each the ECO
        left open as removed. The layout removed none, and the ECO's base

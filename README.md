@@ -65,7 +65,10 @@ Release 2.2 is **not signed off**. The replica gives `SIGNOFF PASS`. Release
 
 - The chip's electrical check holds the board's 30 mA driver at `bus_ad` and
   `gpio` to its own capacitance limit against the 10 pF board load, which no
-  kit cell meets. Board transition stands in.
+  kit cell meets. Board transition stands in, and so, after release 2.2, does
+  the electrical limits check. That check fails on the 32 bidirectional pads,
+  whose pins carry up to 10.29 pF against tables that end at 10 pF
+  ([GPIO budget and pin limits](runs/033-gpio-budget-and-pin-limits.rst)).
 - The ECO's frozen check counts 2 cells removed where the layout removed none:
   the spare flop's tie-low and bit 8's tie-low, whose one pin each is now
   open. The stage's comparison of every cell and the base-layer digest of the
