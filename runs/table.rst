@@ -272,3 +272,14 @@ before the clock tree. The record named in the last column gives the reports.
      - 0
      - 155,544, 114,182, 114,182
      - 032-release-2.2-run
+   * - replica, rosefinch
+     - GDS with the replica's GPIO output delay derived from the internal bus
+       clock (16.3 ns); the replica's sign-off timing and the chip's
+       parasitics, electrical and slack groups only
+     - 0 (+0.847, +0.406)
+     - 0
+     - +0.088, +0.078
+     - not run
+     - not run
+     - not measured
+     - 034-gpio-budget-and-pin-limits
