@@ -2364,3 +2364,25 @@ loading the OR of what the sequencer's hold and the scrub's cap flag load
 next. Chain 5 keeps its length, and the chip has seven spare flops. The
 layout places the register with the rest of the shared logic instead of
 beside a spare group.
+
+Constraints and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replica's GPIO outputs were timed from the forwarded bus clock at the
+pad, 5.7 ns later than the internal edge from which the chip times them, so
+the replica allowed 9.4 ns from its clock to ``gpio_out`` where the chip
+carries 3.7 ns. Both now count from the internal edge (Budgets, GPIO and
+interrupts), which changes the replica's synthesis and layout constraints
+and its sign-off budget.
+
+The chip's sign-off items for capacitance fail on the board's driving cell,
+which no kit cell can be at the 10 pF board load, and each item covers every
+pin of the chip in its mode and corner. The project's electrical limits check
+therefore lists every pin over its capacitance, slew or fanout limit in each
+mode and corner from the sign-off run's parasitics, and fails on any pin but
+the board driver's. It finds the board-facing pins of the 32 bidirectional
+pads at 10.28 to 10.29 pF, past the end of their delay tables at 10 pF,
+because the timer adds each pad's own input capacitance and its short wire
+to the board's 10 pF. Every bidirectional pad of the kit has tables that end
+at 10 pF, so no layout can bring these pins inside them, and the check's
+failure stands as a listed miss.
