@@ -333,7 +333,7 @@ pinout, the pad cells, the board budgets and the replica are release 2.1's.
 Release 2.3 is a new base, 0x23, with metal revision 0, so REVISION reads
 ``0x0000_0023``. It keeps release 2.2's ``err`` and the pinout, pad cells
 and board budgets of release 2.1, and bounds every recovery to 1,600 cycles
-(see Replicas, voting and recovery above). Its base layers are new, so masks
+(see Recovery at the pins above). Its base layers are new, so masks
 of release 2.1 and 2.2 do not carry over. The ``err`` register is an ordinary
 flop at the end of shared chain 5, and the chip's spare list has seven spare
 flops. In test mode ``err`` is not specified, so test patterns must not
