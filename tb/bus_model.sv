@@ -18,8 +18,7 @@ module bus_model
   typedef enum int {PHASE_IDLE, PHASE_A2, PHASE_D1, PHASE_D2} phase_t;
 
   // CONTROL FROM THE BENCH
-  int wait_mode = 0;         // 0 none, 1 cycle through the pattern, 2 address bit 19 gives 3 and 3, 3 fixed
-  int fixed_waits = 0;       // before D1 and before D2 in mode 3
+  int wait_mode = 0;         // 0 none, 1 cycle through the pattern, 2 address bit 19 gives 3 and 3
   bit wait_noise = 0;        // pseudo-random wait_n where the rule says it has no effect
   bit checking = 0;
   bit abandon_allowed = 0;   // an idle cycle may cut an access short (unrecoverable stop)
@@ -122,10 +121,6 @@ module bus_model
     else if (wait_mode == 2 && address[19]) begin
       wait_d1 = 3;
       wait_d2 = 3;
-    end
-    else if (wait_mode == 3) begin
-      wait_d1 = fixed_waits;
-      wait_d2 = fixed_waits;
     end
   endfunction
 

@@ -4093,8 +4093,9 @@ module rosefinch_tb;
   endtask
 
   // REPAIR CAP RUNS
-  // A, B and C as the target of a recovery, with 0, 1 and 2 wait states, and
-  // a RESYNC_CMD from C into B with the changing wait pattern.
+  // A, B and C as the target of a recovery, A with no wait states and B and C
+  // with the changing wait pattern, and a RESYNC_CMD from C into B with that
+  // pattern too.
   // - A from B, with 100 instruction words of C upset
   // - B from A, with 40 instruction words of the source A, which B must not
   //   take past the cap
@@ -4108,8 +4109,7 @@ module rosefinch_tb;
     int target, source;
     target = name == "repair_cap_a" ? 1 : name == "repair_cap_c" ? 3 : 2;
     source = name == "repair_cap_b" ? 1 : name == "repair_cap_c" ? 1 : name == "repair_cap_a" ? 2 : 3;
-    board.wait_mode = name == "repair_cap_command" ? 1 : 3;
-    board.fixed_waits = name == "repair_cap_b" ? 1 : name == "repair_cap_c" ? 2 : 0;
+    board.wait_mode = name == "repair_cap_a" ? 0 : 1;
     held.delete();
     boot("repair");
     read_chain_length();
