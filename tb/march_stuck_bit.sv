@@ -21,8 +21,9 @@ bind rosefinch_tb march_stuck_bit stuck_bit ();
 
 // The scrub_stuck_bit run aims SCRUB_COUNT writes at the cap edge and at the edge at which a disagreement raises the
 // sequencer's hold on err. This probe hands the bench the edges at which those really took effect, read from the
-// chip's top-level nets in the cycle after each edge, so that a write that misses its edge fails the run. The
-// netlists name these nets otherwise, so their runs go without it.
+// chip's RTL nets in the cycle after each edge, so that a write that misses its edge fails the run. The hold is the
+// sequencer's own flop, since the err register also follows STATUS bit 13. The netlists name these nets otherwise,
+// so their runs go without it.
 module scrub_edge_probe;
 
   bit clear_before;
@@ -38,11 +39,11 @@ module scrub_edge_probe;
       rosefinch_tb.probe_clear_edge = edge_number;
     if (rosefinch_tb.dut.copy_stop === 1'b1 && !stop_before)
       rosefinch_tb.probe_cap_edge = edge_number;
-    if (rosefinch_tb.dut.err_out === 1'b1 && !hold_before)
+    if (rosefinch_tb.dut.u_recovery_sequencer.err_q === 1'b1 && !hold_before)
       rosefinch_tb.probe_hold_edge = edge_number;
     clear_before = rosefinch_tb.dut.scrub_count_clear === 1'b1;
     stop_before = rosefinch_tb.dut.copy_stop === 1'b1;
-    hold_before = rosefinch_tb.dut.err_out === 1'b1;
+    hold_before = rosefinch_tb.dut.u_recovery_sequencer.err_q === 1'b1;
   end
 
 endmodule
