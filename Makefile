@@ -313,8 +313,9 @@ check-flat-timing:
 	  $(call FLAT_TIMING,rosefinch,$(BUILD)/signoff/$(CHIP),$(FLAT_CORNERS),$(LAYOUT_CHECKS)/flat_timing,,$(CHIP_SDC),\
 	    $(BUILD)/$(CHIP)),FLAT TIMING PASS)
 
-# The replica alone in func, with the instruction SRAM's read net at 100 times its capacitance at the slow corner,
-# must fail on the paths through that pin, since other paths of the replica alone can miss too. Then the replica
+# The replica alone in func, with the instruction SRAM's read net at 300 times its capacitance at the slow corner
+# (about 2 pF), must fail on the paths through that pin, since other paths of the replica alone can miss too. At 100
+# times, 0.69 pF, release 2.3's replica still met timing there by 0.049 ns. Then the replica
 # alone in func, with its first inner net taken out of the slow corner's SPEF, so one driver has no parasitics.
 FLAT_FAULT_DIR := $(LAYOUT_CHECKS)/flat_timing_fault
 FLAT_MISSING_DIR := $(LAYOUT_CHECKS)/flat_timing_missing_net
@@ -324,7 +325,7 @@ check-flat-timing-fault:
 	@mkdir -p $(FLAT_FAULT_DIR)/run/parasitics
 	@cp $(BUILD)/signoff/replica/report.json $(FLAT_FAULT_DIR)/run/
 	@$(DAMAGE) spef-capacitance $(BUILD)/signoff/replica/parasitics/slow_1p08V_125C.spef \
-	  $(FLAT_FAULT_DIR)/run/parasitics/slow_1p08V_125C.spef
+	  $(FLAT_FAULT_DIR)/run/parasitics/slow_1p08V_125C.spef --factor 300
 	$(call layout_fault,check-flat-timing-fault,$(FLAT_FAULT_DIR)/flat_timing.log,\
 	  FLAT_THROUGH='u_isram.u_macro/A_DOUT[0]' $(call FLAT_TIMING,replica,$(FLAT_FAULT_DIR)/run,slow,$(FLAT_FAULT_DIR),func),\
 	  ^FAIL setup func slow through u_isram\.u_macro/A_DOUT\[0\]: -)
