@@ -342,32 +342,28 @@ compare it.
 What is open
 ------------
 
-At release 2.2 the replica is signed off (``SIGNOFF PASS``). Release 2.1's
-chip and the ECO chip of release 2.2 end ``SIGNOFF OPEN``, each only on items
-pending in ``tb/pending`` as faults of the check:
+At release 2.3 the replica is signed off (``SIGNOFF PASS``). The chip ends
+``SIGNOFF OPEN`` on one item pending in ``tb/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - electrical (board driver), both chips
+   * - electrical, capacitance in every mode and corner
      - Sign-off holds the board's driving cell at each bidirectional port
        (``bus_ad``, ``gpio``), the kit's 30 mA pad, to that cell's own
        capacitance limit against the 10 pF board load, and no kit cell
        drives 10 pF within its limits. Input timing at 10 pF passes, and the
-       project's board transition check passes at every corner. The
-       electrical limits check, added after release 2.2, finds no other pin
-       over its limit on a rebuilt chip, but the 16 mA bidirectional pads
-       drive up to 10.29 pF (the board's 10 pF and their own input
-       capacitance), and their tables end at 10 pF. Their output delays are
-       therefore extrapolated by about 3% (GPIO budget and pin limits run).
-   * - cells removed (frozen), ECO chip
-     - The frozen check counts the two tie cells whose one pin each the ECO
-       left open as removed. The layout removed none, and the ECO's base
-       layers equal release 2.1's.
+       board transition check passes at every corner. The electrical limits
+       check stands in for every other pin and finds none over its limit,
+       but the chip's 16 mA bidirectional pads drive 10.28 to 10.29 pF (the
+       board's 10 pF, their own input capacitance and the wire to the bond
+       pad), and the tables of every bidirectional pad of the kit end at
+       10 pF. Their output delays are therefore extrapolated by up to 2.9%
+       past the tables. That check fails on these 32 pins alone.
 
-Every own check of the project passes on the replica's and the ECO chip's
-final layouts (chains, scan shift, four-state, floorplan, flat timing,
-TM2.bR, electromigration, separation and utilization, board transition, pad
-list, equivalence, base layers), and so do the exit-criteria runs.
+Every other own check of the project passes on the final layouts of both
+levels (chains, scan shift, four-state, floorplan, flat timing, TM2.bR,
+electromigration, separation and utilization, board transition, clock slew,
+pad list, equivalence), and so do the exit-criteria runs.

@@ -2056,6 +2056,10 @@ reaches it.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
+The make targets that this subsection names are those of commit ea88d35. From
+release 2.3 the stage scripts stay in ``flow/``, and a later metal-only change
+brings its targets back with its edit files.
+
 From release 2.1 on, a change that the spare groups can take is made in metal
 alone on a level's routed and filled database. The change is an edit file of
 pin reconnections (``eco_connect``, ``eco_disconnect``, ``eco_net``), one
@@ -2175,6 +2179,9 @@ the SPI frame loop, which took over 8 minutes to compile, and generates
 
 Release 2.2: first metal-only ECO, ERR on a capped scrub
 ---------------------------------------------------------
+
+The make targets that this section names are those of commit ea88d35, which
+builds release 2.2 on release 2.1's layout.
 
 A capped scrub (STATUS bit 13) means that a scrub found more bad words than it
 may repair, most likely a stuck SRAM bit, and the host should run a March

@@ -283,3 +283,14 @@ before the clock tree. The record named in the last column gives the reports.
      - not run
      - not measured
      - 034-gpio-budget-and-pin-limits
+   * - replica, rosefinch
+     - GDS, release run of 06c0a63 (release 2.3, a new layout at both
+       levels; the chip OPEN on its 'tool:' row, the electrical limits
+       check failing on the bidirectional pads, every other step passing)
+     - 0 (+0.847, +0.406)
+     - 0
+     - +0.088, +0.078
+     - 0
+     - 0
+     - 156,080, 115,984
+     - 035-release-2.3-run
