@@ -102,7 +102,8 @@ gives `SIGNOFF OPEN`, only on the electrical 'tool:' row of `tb/pending`. Only
   flat timing check's fault case no longer failed the check, and its damage
   was raised from 100 to 300 times the net's capacitance after the release
   commit.
-- CI took 12 min 39 s on a clean clone on an idle machine; the chip's mutant check, which runs both benches for every mutant, sets it.
+- CI took 12 min 39 s on a clean clone on an idle machine. The chip's mutant
+  check, which runs both benches for every mutant, sets that time.
 
 ## Building and running
 
