@@ -838,12 +838,13 @@ at its repair cap (see Error output). RESYNC_CYCLES gives the
 ``clk`` edges from the stop edge to the restart of ``bus_clk_out``, 1,033 + L
 (1,325 at L = 292) when no word is repaired. Repaired words lengthen it while
 the copy of the instruction SRAM is the longer one: one repaired instruction
-word adds 4 cycles, two add 10 and three add 14, and a repair in the data
-SRAM adds nothing unless its stream becomes the longer one. STATUS bits
+word adds 4 cycles, two add 10 and three add 14, two fewer when word 1,023
+is one of them, and a repair in the data SRAM adds nothing unless its stream
+becomes the longer one. STATUS bits
 5:4 keep the last faulty replica of the last recovery or RESYNC_CMD, and
 MISMATCH counters are not touched. A scrub in which all three replicas hold
-different values in one SRAM word ends unrecoverable, as a RESYNC_CMD sequence
-does.
+different values in an SRAM word that the copy repairs ends unrecoverable, as
+a RESYNC_CMD sequence does.
 
 The flag registers take the port stages' last values one bus edge after the
 stop edge, while the replicas are stopped. A disagreement that appears there,
@@ -856,7 +857,8 @@ Repair cap. Every copy, in a scrub, a recovery after a disagreement or a
 RESYNC_CMD sequence, repairs at most C = floor((1,600 - 1,036 - L) / 8)
 words, 34 at L = 292, so that it ends within 1,600 cycles even where a stuck
 SRAM bit makes hundreds of words differ. A repair pauses the stream of its
-own SRAM for 4 cycles, and the two streams run on their own. The repair write
+own SRAM for 4 cycles. The repair of a stream's last word adds 2. The two
+streams run on their own. The repair write
 that brings the copy's count of repaired words to C ends the cap cycle. A
 scrub's copy stops one cycle later: every write of those two cycles is made,
 and the rotation starts at the edge after them, as it does after the last

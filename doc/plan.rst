@@ -1241,8 +1241,8 @@ and releases as usual. The stop takes effect one cycle after the repair write
 that reaches the cap, so that the late repair strobes of the BIST lanes stay
 out of the sequencer's next state, and a scrub repairs at most C + 1 words.
 STATUS bit 13 then asks the host for a March test,
-which names the macro. A flagged recovery and RESYNC_CMD keep release 1.0's
-behaviour, whose open case with many repaired words stays listed.
+which names the macro. From release 2.3 every copy counts toward the cap (see
+Release 2.3).
 
 ECO method
 ~~~~~~~~~~
