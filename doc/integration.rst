@@ -269,8 +269,9 @@ clear a disagreement is counted and shown on ``err``, and the replicas keep
 running.
 
 When two or three replicas disagree in one event, or all three hold different
-values in one SRAM word, the recovery ends as unrecoverable: ``err`` stays high,
-the bus outputs go idle and the replicas stop. STATUS bit 8 is set. A write of
+values in an SRAM word that the copy repairs (one before the cap), the recovery
+ends as unrecoverable: ``err`` stays high, the bus outputs go idle and the
+replicas stop. STATUS bit 8 is set. A write of
 bit 0 to ERR_CLEAR (0x14) drops ``err``, and the replicas run again only after
 a reset. With ``auto_resync`` set, an ``err`` that stays high for more than
 1,600 ``clk`` cycles therefore means this halted state, or a scrub that
