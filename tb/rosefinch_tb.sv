@@ -1381,9 +1381,10 @@ module rosefinch_tb;
     if (repaired != plain)
       check_fail($sformatf("a data word repair made the recovery %0d cycles long, %0d without it", repaired, plain));
     for (int attempt = 0; attempt < 2; attempt++) begin
-      int word, holder;
+      int word, holder, expected_cycles;
       word = attempt == 0 ? 1000 : 1023;
       holder = attempt == 0 ? 1 : 3;
+      expected_cycles = attempt == 0 ? 4 : 2;  // mid stream, last word
       fault_step((attempt << 16) | word, (1 << 8) | holder, 1);
       words = '{0, 0, 0};
       words[holder - 1] = 1 << attempt;
@@ -1392,9 +1393,9 @@ module rosefinch_tb;
       spi_read(REG_RESYNC_CYCLES, repaired);
       $display("repair of instruction word %0d in %s added %0d cycles to the recovery", word,
                replica_name(holder), repaired - plain);
-      if (repaired <= plain || repaired - plain > REPAIR_COST)
-        check_fail($sformatf("an instruction word repair added %0d cycles, 1 to %0d expected", repaired - plain,
-                             REPAIR_COST));
+      if (repaired - plain != expected_cycles)
+        check_fail($sformatf("repair of instruction word %0d added %0d cycles, %0d expected", word, repaired - plain,
+                             expected_cycles));
       else if (attempt == 0)
         $display("FIGURE repair_cycles %0d", repaired - plain);
       words = '{0, 0, 0};
