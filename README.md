@@ -72,6 +72,9 @@ gives `SIGNOFF OPEN`, only on the electrical 'tool:' row of `tb/pending`. Only
   kit cell meets, and each of its capacitance items covers every pin. The
   project's electrical limits check stands in for every other pin and finds
   none over a capacitance, slew or fanout limit. Board transition passes.
+  The electrical group, run again on the release layout after the release,
+  gave the same 64 pins per capacitance item
+  ([Repair of the last word](runs/036-last-word-repair.rst)).
 - That check fails on the board pins of the 32 bidirectional pads: the timer
   puts 10.28 to 10.29 pF on them (the board's 10 pF, the pad's own input
   capacitance and the wire to the bond pad), and the tables of every
