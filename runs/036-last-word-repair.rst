@@ -86,3 +86,9 @@ The pending row of these items stays as it was.
 The replica's timing views were already written one corner per session, so
 the fast view carries the fast corner's clock-to-output, and nothing changed
 there.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 79bbc22 (the bench change), with the lock
+files compared and an empty HOME, passed 16 of 16 steps in 13 min 22 s.
